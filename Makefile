@@ -1,0 +1,17 @@
+# Batna-VRC: bench, models, flow and sign-off
+
+SHELL := /bin/bash
+THREADS ?= 4
+export THREADS
+
+.PHONY: all test ci signoff clean
+all: test
+
+include mk/bench.mk
+include mk/hash.mk
+include mk/model.mk
+include mk/flow.mk
+include mk/signoff.mk
+
+clean:
+	rm -rf build/*
