@@ -1,0 +1,636 @@
+=======================
+Batna-VRC specification
+=======================
+
+Batna-VRC is the vertex reuse cache between the tessellator and the domain
+shaders of one geometry engine. Each cycle it takes up to four domain points,
+looks each one up among the 1,024 shaded vertices it keeps, sends the misses to
+the domain shaders and hands primitive assembly one index per point in arrival
+order. The chip carries eight copies. We build it in ASAP7 at 1.0 GHz as four
+identical bank partitions in a row along the north edge and a shared top whose
+logic and memories form a spine along the south edge.
+
+The ports, handshakes and the rules that the neighbouring units must keep are
+given in the interface document.
+
+Names
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Name
+   * - Top module and its sign-off configuration
+     - ``batna_vrc``
+   * - Partition module and its configuration
+     - ``vrc_bank``, instances ``u_bank0`` to ``u_bank3`` from west to east
+   * - Clock (port and SDC clock at both levels)
+     - ``clk``
+   * - Reset
+     - ``rst_n``, active low, synchronous to ``clk``
+   * - Modes
+     - ``func`` (1.0 ns, ``scan_en`` held at 0) and ``shift`` (10 ns)
+   * - Scan ports
+     - ``scan_en``, ``scan_in``, ``scan_out``, 16 bits at the top and 4 at
+       the partition
+   * - Sizing parameter
+     - ``TRACKER_ENTRIES`` in ``vrc_pkg``, used by ``vrc_bank`` and by the
+       top's credit counters
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Job
+   * - ``vrc_ingress``
+     - West port registers, configuration words, flush and hash-change
+       sequencing
+   * - ``vrc_hash``
+     - Key hash, four lanes
+   * - ``vrc_merge``
+     - Duplicate compare within a beat
+   * - ``vrc_xbar``
+     - Bank grant with lookup credits, replay and reissue
+   * - ``vrc_collect``
+     - Gathers the four results of a beat
+   * - ``vrc_missq``
+     - Per-bank miss queues
+   * - ``vrc_dispatch``
+     - Shader dispatch, round robin over the miss queues
+   * - ``vrc_wb``
+     - Write-back routing and write credits
+   * - ``vrc_order``
+     - Ordered queue, ready map and release to primitive assembly
+   * - ``vrc_fetch``
+     - Fetch requests, read credits, read turns and fetch data
+   * - ``vrc_release``
+     - Release routing to the banks
+   * - ``vrc_reset``
+     - Reset registers for the top and each partition
+   * - ``vrc_bank_lookup``, ``vrc_bank_tracker``
+     - Tag compare, merge, allocate, retry, tracker entries and retirement
+   * - ``vrc_bank_refcount``
+     - Per-slot reference counts
+   * - ``vrc_bank_data``
+     - Data macros, write buffer, read queue and the read and write select
+   * - ``vrc_bank_sweep``
+     - Tag valid sweep after reset and flush
+
+All 29 SRAM macros sit behind wrappers (``vrc_tag_ram``, ``vrc_data_ram``,
+``vrc_missq_ram``, ``vrc_order_ram``), and clock gates are ``vrc_clock_gate``
+instances built on the kit's ICG cell.
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 18 22 10 10 40
+
+   * - Memory
+     - Macro
+     - Count
+     - Level
+     - Contents
+   * - Tag way
+     - ``fakeram7_64x28``
+     - 4 per bank
+     - bank
+     - Valid in bit 27, tag in bits [26:3], bits [2:0] written as zero
+   * - Vertex data
+     - ``fakeram_256x128``
+     - 2 per bank
+     - bank
+     - Vertex bits [127:0] and [255:128] of the 256 slots
+   * - Miss queue
+     - ``fakeregfile_64x64``
+     - 4
+     - top
+     - Index and key of each miss (42 bits used)
+   * - Ordered queue
+     - ``fakeregfile_128x64``
+     - 1
+     - top
+     - One row per accepted point beat, four lanes of index (44 bits used)
+
+Tag and data macros have a single port, so in each cycle a macro either reads
+or writes. The kit models these macros at the typical corner only (218 ps clock
+to output). Sign-off derates them by 10%, and we budget 240 ps after the clock
+edge.
+
+Keys and the hash
+=================
+
+A key is ``{patch[7:0], u[11:0], v[11:0]}``. The coordinates u and v are
+unsigned fractions of the patch domain with 11 fraction bits. Code 0x000 is 0.0
+and 0x800 is 1.0. Codes above 0x800 lie outside the domain but are legal keys
+and are hashed like any other. At an integer factor F the tessellator places
+points at code round(i * 2048 / F). At factor 16 the step is 128 codes, so the
+point in column i and row j has u[11:7] = i and v[11:7] = j, each from 0 to 16.
+
+The top hashes each key with an invertible GF(2)-linear map, h = M_s * key,
+where s is the hash select. The bank is h[1:0], the set h[7:2] and the tag
+h[31:8]. Because M_s is invertible, bank, set and tag together identify the
+key, and the tag way needs to store only 24 bits. The block returns the index
+``{bank[1:0], set[5:0], way[1:0]}``, and the lower eight bits are the slot
+within the bank.
+
+The crossbar passes one distinct key per bank per cycle, so the bank bits set
+the throughput. Both matrices must meet two rules over the 17 x 17 grid of
+factor-16 points, for all patch values:
+
+* the four corners of every unit quad lie in four different banks,
+* every four consecutive points along u with equal v lie in four different
+  banks.
+
+Matrix 0 takes bank = {u8 xor v7, u7 xor p0} and matrix 1 takes bank = {u8 xor
+u7 xor v7 xor p1, u7 xor p2}, where p is the patch field. The patch bits flip
+bank bits for a whole patch at once and cannot break either rule. For patch 0
+under matrix 0, the points u = 0, 128, 256 and 384 of one row give (u8, u7) =
+00, 01, 10 and 11, which are four banks. Across a quad, u7 separates the two
+columns and v7 flips the upper bank bit between the two rows. The bank bits use
+neither u[0] nor v[0], because ECO 2 may clear them.
+
+The set and tag bits multiply groups of key bits by (1 + x) in fields built on
+primitive polynomials from the information-theory textbook (Table 5.2). Each
+bit is then the XOR of two to four key bits, which keeps four lanes of hashing
+near 1,000 cells, and each matrix is block triangular, which keeps it
+invertible. Bank and set together are an invertible map of u[10:7] and v[10:7]
+plus a few patch and other coordinate bits, so the 16 x 16 quads of one
+factor-16 patch spread over all 64 sets of all four banks. Both matrices are
+written out once, in ``vrc_hash``, and the reference model and the grid test
+use that module.
+
+The grid test checks both rules for each matrix over the whole grid. It is seen
+to fail on the rejected map {u8 xor v8, u7 xor v7}, which puts the two diagonal
+corners of a quad in one bank whenever i and j have equal parity.
+
+Lookup pipeline
+===============
+
+The lookup path runs in lockstep by beat. Edges are counted from acceptance at
+the west port registers (e0). Cycle c is the cycle in which the spine register
+drives the bank's lookup inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 60 15
+
+   * - Edge
+     - Bank cycle
+     - Stage
+     - Level
+   * - e1
+     -
+     - Hash, and in parallel the duplicate compare on the raw keys (equal keys
+       have equal hashes)
+     - top
+   * - e2
+     -
+     - Crossbar grant, one distinct key per bank and only with a credit.
+       Losers replay in the next cycle while the beat stays.
+     - top
+   * - e3
+     - start of c
+     - Spine register below the target bank
+     - top
+   * - e4
+     - end of c
+     - Bank input register, which drives the set address to all four ways
+     - bank
+   * - e5
+     - end of c+1
+     - Tag macros read
+     - bank
+   * - e6
+     - end of c+2
+     - Compare, merge and allocate in one cycle, into the result register
+     - bank
+   * - e7
+     - end of c+3
+     - Spine register back
+     - top
+   * - e8
+     -
+     - Beat assembled, misses written to the miss queues
+     - top
+   * - e9
+     -
+     - Row written to the ordered queue
+     - top
+
+A hit's index is in the ordered queue nine cycles after acceptance, one cycle
+inside the required ten, so no stage can be added to this path. Reading the
+head row and the ``pa_`` output register come after it. An all-hit beat that
+meets no contention appears on ``pa_`` within 14 cycles of acceptance when
+``pa_ready`` is held high.
+
+Bank operation
+==============
+
+Compare, merge and allocate
+---------------------------
+
+A lookup carries the set, the tag and ``lk_refs``, the number of lanes merged
+into it (one to four). In its compare cycle the bank checks the four ways of
+the set and all valid tracker entries. A way whose slot a tracker entry holds
+is compared with the entry's tag and not with the macro's, because the entry's
+tag write may still be pending. A hit on a tracker entry returns the in-flight
+slot as a hit. A key is therefore dispatched only once, however many lookups
+ask for it before its vertex returns.
+
+On a miss the bank picks a victim way that no tracker entry holds and whose
+reference count is zero. An invalid way is taken first, otherwise the first
+evictable way after a rotating pointer. The bank allocates a tracker entry in
+the same cycle and returns the slot as a miss. The next lookup compares one
+cycle later and sees the new entry, which is the requirement that forces
+compare, merge and allocate into one cycle.
+
+Tracker entries and retirement
+------------------------------
+
+Each bank has ``TRACKER_ENTRIES`` entries (16 planned, 8 to 24 allowed). An
+entry holds the slot, the tag and two flags, tag written and data written. The
+tag write ({valid, tag, 000}) goes to its way's macro in a cycle whose input
+register holds no lookup while no sweep runs, oldest entry first. The data flag
+is set when the vertex write for that slot completes. An entry with both flags
+set retires, at most one per cycle, and stays allocated until its own
+``lk_retire`` pulse. One retirement a cycle is ample, since a bank takes at
+most one vertex write every two cycles.
+
+Lookup credits
+--------------
+
+The top keeps a count of free tracker entries for each bank, starting at
+``TRACKER_ENTRIES``. A grant takes a credit. A hit or retry result gives it
+back, and each ``lk_retire`` pulse gives one back. The crossbar grants a bank
+only while it holds a credit, so no lookup can meet a full tracker. Each entry
+is counted once at any time, as a credit at the top, a granted lookup without a
+result, an allocated entry, or a retirement on its way back. The RTL and the
+testbench assert that these add up to ``TRACKER_ENTRIES``. When a bank runs out
+of credits it gets no lookups, and its pending tag writes take those idle
+cycles.
+
+Retry and reissue
+-----------------
+
+A lookup that finds no evictable way, or would take a reference count above 63,
+returns retry. From then on the bank answers retry to all later lookups until a
+lookup with ``lk_reissue`` set gets a hit or a miss. The top sets
+``lk_reissue`` only on the oldest retried lookup of that bank, stalls new
+grants while any retried lookup is outstanding, and reissues the retried
+lookups in their original order.
+
+Without the block, later lookups could take references on the ways of the full
+set ahead of the retried key. Those references sit behind the retried row in
+the ordered queue and are not released, and the retry would not find a way. The
+bank needs the explicit reissue bit because it cannot tell a reissue from a new
+lookup of the same key. In the sequence K (retry), X (retry), a new K, then Y1
+to Y3, the new K would otherwise lift the block while X still waits.
+
+Reference counts
+----------------
+
+Each of the 256 slots has a 6-bit count in flops beside the lookup logic. A hit
+or miss adds ``lk_refs``, and each release lane naming the slot subtracts one,
+up to four a cycle. The counts of the set are read while the tag macros read,
+and the references of the lookup one cycle ahead are added by a bypass. A
+release that lands after that read is not seen by the compare. A count seen too
+high only costs a retry or another victim, and a referenced slot is never
+evicted. A release of a zero count is a protocol error and is asserted.
+
+Data array
+----------
+
+Two single-port 256x128 macros hold the two halves of each vertex. Write-back
+has strict priority over reads. Each bank has a two-entry write buffer, and the
+top holds two write credits per bank, returned by ``vd_valid``. The credit
+round trip is four cycles. The spine register drives ``vw_`` at edge 0, the
+bank captures it at edge 1, writes both macros and loads ``vd_`` at edge 2, and
+the top's spine register takes ``vd_`` back at edge 3. The next write leaves at
+edge 4. Two credits therefore give one write every two cycles per bank and two
+a cycle over four banks.
+
+Reads queue per bank in four entries, with four read credits at the top
+returned by ``rr_valid``. The top drives ``vr_turn`` toggling every cycle,
+banks 0 and 1 in one phase and banks 2 and 3 in the other. A bank reads only
+when its captured turn is 1, no write is selected and its queue is not empty.
+Banks 0 and 2 thus never return data in the same cycle, nor do banks 1 and 3,
+and fetch lane 0 takes whichever of banks 0 and 2 is valid while lane 1 serves
+banks 1 and 3. A bank serves at most one read every two cycles. This select is
+what ECO 1 changes.
+
+Top operation
+=============
+
+Misses are written at e8 into the miss queue of their bank, 64 entries of
+``{index, key}``. The queue cannot fill, because a bank holds at most 24
+misses. Dispatch takes misses round robin over the four queues, up to two a
+cycle on ``ds_``. Each miss is dispatched once, and nothing is replayed after a
+reset or flush. The ``ds_`` and ``pa_`` outputs use ready with a latency of two
+cycles. Ready is captured into a flop beside its pin, and the block can act on
+it only a cycle later, so the receivers hold two beats of buffer.
+
+A write-back is routed to bank ``index[9:8]``. The ordered queue reserves a row
+for each accepted point beat and writes it with the lanes' indices at e9. A
+1,024-bit ready map is cleared when a miss result arrives and set by ``vd_``.
+The head row leaves on ``pa_``, four indices at once, when the indices of all
+its valid lanes are written and their slots are ready. Releases are forwarded
+to bank ``index[9:8]`` as ``rl_`` lanes, and fetch requests to the same bank's
+read queue.
+
+Configuration and flush
+=======================
+
+A beat with ``pt_cfg`` set carries one configuration word in lane 0 and no
+points. Bit 0 is the hash select, bit 1 requests a flush and bit 2 is the round
+bit of ECO 2, which the base ignores. The encoding is given in the interface
+document.
+
+A flush, or a word whose select differs from the current one, stops input after
+the word. The top waits until all earlier lookups have returned and all tracker
+entries have retired (all lookup credits home), sends ``lk_flush`` to all four
+banks, waits for their 64-cycle sweeps, switches the select and accepts again.
+The wait for retirement matters. A tracker entry that outlived the sweep would
+still match its old key, or under the new matrix the alias K' = M1^-1 * M0 * K,
+and hand out the wrong vertex. A flush leaves reference counts and vertex data
+alone, and indices already issued stay valid until released.
+
+The patch field is only eight bits, and a new patch in a reused slot would hit
+the old patch's vertices. The tessellator therefore flushes before it reuses a
+slot, a rule of the interface that the block does not check.
+
+Reset and modes
+===============
+
+Reset is synchronous and lasts at least 16 cycles. It is shared with the shader
+dispatch and primitive-assembly logic of the geometry engine, and all work in
+flight on all interfaces is dropped on both sides. The top registers ``rst_n``
+twice in ``vrc_reset`` and gives each partition its own registered copy, which
+the bank registers once more at its pin. All four banks therefore leave reset
+in the same cycle. The reset reaches the bank logic through at most four
+registers, so 16 cycles hold all control flops of both levels in reset for at
+least twelve cycles. With one clock and one reset, no part of the block is ever
+reset alone.
+
+After reset each bank clears its tag valid bits in a 64-cycle sweep with
+``lk_sweep`` high. ``pt_ready``, ``wb_ready`` and ``fr_ready`` stay low from
+the start of reset until the sweeps have ended, the output valids stay low and
+releases are ignored, since no index is outstanding. The hash select and the
+round bit reset to 0.
+
+Every flop has a synchronous reset or none, because the ASAP7 scan flops have
+no asynchronous reset. In ``func`` the clock period is 1.0 ns and ``scan_en``
+is held at 0. In ``shift`` the period is 10 ns, ``scan_en`` is timed as an
+input and the clock gates' test enables follow it.
+
+Scan
+====
+
+Scan is full. The top has 16 chains, and each is a top segment followed by one
+of the four chains of one bank. Chain 4b+j enters at ``scan_in[4b+j]``, runs
+through its top segment into ``u_bank<b>.scan_in[j]``, and leaves the bank at
+``u_bank<b>.scan_out[j]``, which drives ``scan_out[4b+j]``. A bank's 4,000
+flops give about 1,000 per chain and no chain exceeds about 1,400 flops. A full
+load at 100 MHz takes 14 us. The chains are stitched in layout by the floorplan
+and placement scripts, and the RTL ties the bank's ``scan_out`` to 0.
+
+Partitions and floorplan
+========================
+
+Partition size
+--------------
+
+We size the partition from the cell estimate and the macro outlines. The
+placement check counts cells, tap cells and macros against the core area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Item
+     - Count and size
+     - Area (um2)
+   * - Scan flops
+     - about 4,000 at 0.365 um2
+     - 1,460
+   * - Other cells
+     - about 18,000 at 0.09 um2
+     - 1,620
+   * - Data macros
+     - 2 at 16.72 x 84.0 um
+     - 2,809
+   * - Tag macros
+     - 4 at 14.63 x 6.0 um
+     - 351
+   * - Total
+     -
+     - about 6,260 with taps
+
+At 46% utilization the core needs 6,260 / 0.46 = 13,600 um2. An upright 1:1.6
+rectangle of that area is w x 1.6w with w = sqrt(13,600 / 1.6) = 92 um. On the
+placement grid the core is 92.016 x 146.88 um (1,704 sites by 544 rows). A
+margin of two rows (0.54 um) on every side gives the edge rails room for their
+vias, and the partition outline is 93.1 x 148.0 um. We derive the core again
+from the synthesized area at RTL freeze.
+
+The two data macros stand in the southwest and southeast corners, 84 um tall,
+pins facing each other. With their 2 um halos they leave a 55 um channel, which
+holds the data registers and the south port registers. All 648 signal pins sit
+on the south edge of that channel, one stretch per interface, with writes at
+the west and reads at the east. That is about a quarter of the 2,670 M3 and M5
+tracks there. The four tag macros form a 2 x 2 block of about 29 x 12 um in the
+northern part, with compare, tracker and reference counts around them, so that
+the one-cycle compare loop stays compact and the 256-bit buses stay short. The
+clock pin is at the middle of the north edge. Power pins are M6 straps.
+
+Top die
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Direction
+     - Sum
+   * - Width
+     - 10 (west margin) + 4 x 93.1 (partitions) + 3 x 10 (channels) + 10
+       (east margin) = 422.4 um
+   * - Height
+     - 70 (spine) + 2 (gap) + 148.0 (partitions) + 8 (north margin and clock
+       trunk) = 228.0 um
+
+The plan estimated the die at about 418 x 227 um from the core alone. The 10 um
+channels stay inside the 12 um limit. The 2 um gap keeps spine cells clear of
+the partitions' edges. The spine's height is set by routing, not area. Two
+write-back buses go out along it to all four banks and two read-return buses
+come back, each 266 bits (256 data bits and a 10-bit index). With the lookup,
+result and release buses, about 1,360 wires cross the spine at bank 3's miss
+queue. That macro is 28 um tall and blocks M1 to M4, which leaves (70 - 28) /
+0.048 = 875 M4 tracks and 70 / 0.064 = 1,094 M6 tracks. The 1,360 wires use
+about 70% of those 1,969 horizontal tracks. A 60 um spine would have 1,605
+tracks, 85% used before straps and the clock's wide rule.
+
+Each bank's miss queue sits below it, on the spine's south edge. The west end
+of the spine holds ingress, hash, merge and crossbar. The south middle holds
+the dispatch and write-back ports. The east end holds the ordered queue, the
+ready map, fetch return and releases.
+
+Clocking
+========
+
+The clock enters at the northwest corner, where the GPU's clock spine ends. Two
+trunks leave it on M6 and M7 with double width and spacing and large buffers.
+The first runs east along the 8 um north margin and taps each partition's clock
+pin at the middle of its north edge, about 57, 160, 263 and 366 um from the
+corner. The taps are one partition pitch (103 um) apart, about 41 ps at 0.4 ps
+per um of repeated trunk, so the pins would see about 23, 64, 105 and 146 ps.
+Banks 0, 1 and 2 get about 122, 82 and 41 ps of added delay at their taps, and
+all four partition pins see the same arrival. The second trunk runs down the
+west margin and east along the top of the spine to its clusters. This spine
+branch is balanced to the same arrival, and its leaf trees to the partitions'
+internal trees, so that the spine registers below each bank and the bank's port
+registers are clocked together.
+
+The farthest sinks are bank 3's southern corners (366 um of trunk and 195 um
+inside the bank, about 560 um) and the spine's southeast corner (154 um down
+the west margin, 402 um along the spine and 70 um down, about 625 um). With the
+pins at about 146 ps, each partition has about 375 ps for the tree inside it
+within the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Quantity at SS, 0.63 V, 100 C
+     - Plan
+     - Limit
+   * - Insertion delay to any flop or SRAM
+     - 520 ps
+     - 595 ps
+   * - Skew across the hierarchy
+     - 60 ps
+     - 100 ps
+   * - Skew within a partition
+     - 50 ps
+     - 80 ps
+
+Setup is signed off at SS, 0.63 V and 100 C with 5% OCV, and hold at SS and FF,
+with 30 ps of setup and 8 ps of hold uncertainty. Insertion and skew are
+measured by our script on the first clock tree of both levels, and flat timing
+across both levels by another. Neither has run yet, and the measured figures
+will be recorded in runs/.
+
+Power
+=====
+
+The partition grid uses M1 and M2 rails with M5 and M6 straps. The M5 straps
+cross the macros' M4 rails, and the M6 straps are the partition's power pins.
+The top adds M7 over the partitions and an M8 and M9 mesh fed at bump points,
+with each bump's source points spread over its pad.
+
+.. list-table:: Macro power
+   :header-rows: 1
+   :widths: 35 20 20 25
+
+   * - Macro
+     - Each
+     - Count
+     - Total
+   * - ``fakeram_256x128``
+     - 6 mW
+     - 8
+     - 48 mW
+   * - ``fakeram7_64x28``
+     - 1.5 mW
+     - 16
+     - 24 mW
+   * - ``fakeregfile_64x64``
+     - 2 mW
+     - 4
+     - 8 mW
+   * - ``fakeregfile_128x64``
+     - 2 mW
+     - 1
+     - 2 mW
+
+A partition's macros draw 18 mW and the top's 10 mW. The static drop limit of
+3% per rail is shared out because the two levels' drops add. The partition gets
+1.0% (6.3 mV at 0.63 V), measured inside the partition, and the top 2.0% (12.6
+mV), measured to the partitions' pins.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Quantity
+     - Plan
+     - Limit
+   * - Cells
+     - 22,000 per bank, 17,000 of the top's own
+     - 44,000 and 34,000
+   * - Sustained rate
+     - To be measured on the workload run
+     - At least 2.5 points a cycle
+   * - Misses in flight, busiest bank
+     - 0.47 misses a cycle x 0.25 x 1.3 at a patch start x 78 cycles = 12,
+       plus up to 4 lookups holding credits
+     - ``TRACKER_ENTRIES`` at least 16, chosen from 16 to 24
+   * - Points in flight
+     - 2.5 x 80 = 200, or 50 rows
+     - 128 rows
+   * - Write-back
+     - 0.47 a cycle
+     - 2 a cycle over four banks, 0.5 per bank
+   * - Fetch reads
+     - Up to about 1.2 a cycle, since a vertex is fetched again once released
+     - 2 a cycle over four banks, 0.5 per bank
+   * - SLVT share
+     - RVT flops and clock, LVT logic, SLVT only in repair
+     - 25% per level
+
+The miss rate comes from the workload. A factor-16 quad patch has 289 points
+and 1,536 references as a triangle list. At 2.5 points a cycle, 289 / 1,536 x
+2.5 = 0.47 misses a cycle reach the shaders. The busiest bank gets a quarter of
+them, 30% more at a patch start, and each tracker entry lives about 78 cycles,
+the 64-cycle shader latency plus about 14 cycles of pipeline. The workload uses
+at least 16 such patches in row order. The shader model returns each vertex 64
+cycles after dispatch, two a cycle at most. The primitive-assembly model
+accepts four indices a cycle, fetches a vertex unless it holds an unreleased
+copy of that index, and releases each index 32 cycles after its vertex is in
+hand. The workload run prints ``FIGURE points_per_cycle`` and the busiest
+bank's peak tracker use.
+
+Protocol models
+===============
+
+The messages between the top and a bank, and the bank pipeline cycle by cycle,
+are model-checked in Murphi (``verif/murphi/vrc_messages.m`` and
+``verif/murphi/vrc_bank_pipeline.m``, run by ``make model``). Their scope, what
+they leave out and what they found are described in the verification models
+document.
+
+ECOs
+====
+
+Two changes come after netlist freeze as ECOs. Both are designed in now, with
+spare room beside the units they touch. Each adds or moves at most 250 cells
+per level, and its new flops join existing clock leaves and scan chains. The
+base database, clock tree, outlines, pins, macros and grid stay frozen. ECO 1
+lands first and ECO 2 on top of it, each proved equivalent to its changed RTL.
+
+ECO 1 is in ``vrc_bank_data``. A 3-bit age counter per bank lets a read that
+has waited four cycles win the data-array select over write-back. The write
+buffer already lets a write wait, so no port or storage changes. The base goes
+without it until primitive assembly accepts the read-latency bound.
+
+ECO 2 is in ``vrc_ingress``. When the round bit (word bit 2) is set, u[0] and
+v[0] are cleared in all four lanes before the hash and the duplicate compare.
+This merges points that neighbouring edges place one code apart under
+fractional-odd spacing. The bank bits use neither bit and the bank spread is
+unchanged. Changing the bit needs no flush, because a rounded key is still an
+exact key. The change belongs to the next stepping and waits for the driver
+team's approval of image tolerance.

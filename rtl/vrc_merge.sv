@@ -1,0 +1,106 @@
+// Duplicate merge and the crossbar's holding register (e1). Valid lanes with equal raw keys are merged onto
+// the lowest of them, which carries the number of merged lanes as its reference count. The register keeps a
+// beat until the crossbar has granted every merged lane, and takes the next beat in that same cycle.
+module vrc_merge (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  // offered beat and its hashes
+  input  logic             head_valid,
+  input  logic [3:0][31:0] head_key,
+  input  logic [3:0]       head_lanes,
+  input  logic             head_reissue,
+  input  logic [7:0]       head_row,
+  output logic             head_take,
+  input  logic [3:0][1:0]  hash_bank,
+  input  logic [3:0][5:0]  hash_set,
+  input  logic [3:0][23:0] hash_tag,
+
+  // held beat
+  output logic [3:0]       beat_pending,
+  output logic [3:0][1:0]  beat_bank,
+  output logic [3:0][5:0]  beat_set,
+  output logic [3:0][23:0] beat_tag,
+  output logic [3:0][31:0] beat_key,
+  output logic [3:0][2:0]  beat_refs,
+  output logic [3:0][1:0]  beat_leader,
+  output logic [3:0]       beat_lanes,
+  output logic [7:0]       beat_row,
+  output logic             beat_reissue,
+  output logic             beat_first,
+  output logic             beat_busy,
+  input  logic [3:0]       lane_granted
+);
+
+  logic [3:0][1:0] leader;
+  logic [3:0]      request;
+  logic [3:0][2:0] refs;
+  logic            done;
+  logic            beat_clk;
+
+  // duplicate compare, lowest equal lane leads
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      leader[j] = 2'(j);
+      for (int i = 3; i >= 0; i--) begin
+        if (i < j && head_lanes[i] && head_key[i] == head_key[j]) begin
+          leader[j] = 2'(i);
+        end
+      end
+    end
+  end
+
+  // merged lanes and their counts
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      request[i] = head_lanes[i] && leader[i] == 2'(i);
+      refs[i] = 3'd0;
+      for (int j = 0; j < 4; j++) begin
+        if (head_lanes[j] && leader[j] == 2'(i)) begin
+          refs[i] = refs[i] + 3'd1;
+        end
+      end
+    end
+  end
+
+  // holding register
+  assign done = (beat_pending & ~lane_granted) == 4'd0;
+  assign head_take = head_valid && done;
+  assign beat_busy = beat_pending != 4'd0;
+
+  vrc_clock_gate u_gate (
+    .clk(clk),
+    .enable(head_take),
+    .scan_en(scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_bank <= hash_bank;
+    beat_set <= hash_set;
+    beat_tag <= hash_tag;
+    beat_key <= head_key;
+    beat_refs <= refs;
+    beat_leader <= leader;
+    beat_lanes <= head_lanes;
+    beat_row <= head_row;
+    beat_reissue <= head_reissue;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_pending <= 4'd0;
+      beat_first <= 1'b0;
+    end else if (head_take) begin
+      beat_pending <= request;
+      beat_first <= !head_reissue;
+    end else begin
+      beat_pending <= beat_pending & ~lane_granted;
+      if (lane_granted != 4'd0) begin
+        beat_first <= 1'b0;
+      end
+    end
+  end
+
+endmodule

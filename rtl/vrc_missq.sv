@@ -1,0 +1,190 @@
+// Miss and retry queues, one register file per bank. The lower half of each file queues the bank's misses for
+// dispatch, the upper half its retried lookups in the order they came back. We keep one reissue in flight
+// at a time. The oldest retry of a bank is read, offered to the head of the lookup pipeline, and leaves its
+// queue only once it returns as a hit or a miss, so a reissue always carries the oldest retry of its bank.
+module vrc_missq (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // writes from the collect stage
+  input  logic [3:0]       miss_write,
+  input  logic [3:0]       retry_write,
+  input  logic [3:0][31:0] queue_key,
+  input  logic [3:0][7:0]  queue_slot,
+  input  logic [3:0][3:0]  retry_lanes,
+  input  logic [7:0]       retry_row,
+
+  // dispatch reads
+  input  logic [3:0]       dispatch_read,
+  output logic [3:0]       miss_available,
+  output logic [3:0]       read_blocked,
+  output logic [3:0][63:0] read_data,
+
+  // retries and reissue
+  input  logic             retry_arrival,
+  input  logic             pipeline_idle,
+  input  logic             reissue_done,
+  input  logic             reissue_failed,
+  input  logic             head_take,
+  output logic             retry_mode,
+  output logic             reissue_valid,
+  output logic [31:0]      reissue_key,
+  output logic [3:0]       reissue_lanes,
+  output logic [7:0]       reissue_row
+);
+
+  typedef enum logic [2:0] {
+    REISSUE_IDLE,
+    REISSUE_READ,
+    REISSUE_LOAD,
+    REISSUE_OFFER,
+    REISSUE_WAIT
+  } reissue_state_t;
+
+  // queue pointers, five address bits and a wrap bit
+  logic [3:0][5:0]  miss_tail;
+  logic [3:0][5:0]  miss_head;
+  logic [3:0][5:0]  retry_tail;
+  logic [3:0][5:0]  retry_head;
+  logic [3:0]       retry_pending;
+
+  // register file ports
+  logic [3:0]       write_enable;
+  logic [3:0][5:0]  write_address;
+  logic [3:0][63:0] write_data;
+  logic [3:0]       read_enable;
+  logic [3:0][5:0]  read_address;
+
+  // reissue
+  reissue_state_t   state;
+  logic [1:0]       reissue_bank;
+  logic [1:0]       oldest_bank;
+  logic [3:0]       reissue_pop;
+  logic [63:0]      reissue_entry;
+
+  // A miss entry holds {index, key} and a retry entry {row, lanes, key}.
+  for (genvar b = 0; b < 4; b++) begin : gen_bank
+    assign miss_available[b] = miss_tail[b] != miss_head[b];
+    assign retry_pending[b] = retry_tail[b] != retry_head[b];
+    assign read_blocked[b] = state == REISSUE_READ && reissue_bank == 2'(b);
+    assign reissue_pop[b] = state == REISSUE_WAIT && reissue_done && reissue_bank == 2'(b);
+
+    assign write_enable[b] = miss_write[b] || retry_write[b];
+    assign write_address[b] = retry_write[b] ? {1'b1, retry_tail[b][4:0]} : {1'b0, miss_tail[b][4:0]};
+    assign write_data[b] = retry_write[b] ? {20'd0, retry_row, retry_lanes[b], queue_key[b]}
+                                          : {22'd0, 2'(b), queue_slot[b], queue_key[b]};
+    assign read_enable[b] = dispatch_read[b] || read_blocked[b];
+    assign read_address[b] = read_blocked[b] ? {1'b1, retry_head[b][4:0]} : {1'b0, miss_head[b][4:0]};
+
+    vrc_missq_ram u_ram (
+      .clk(clk),
+      .read_enable(read_enable[b]),
+      .read_address(read_address[b]),
+      .read_data(read_data[b]),
+      .write_enable(write_enable[b]),
+      .write_address(write_address[b]),
+      .write_data(write_data[b])
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        miss_tail[b] <= 6'd0;
+        miss_head[b] <= 6'd0;
+        retry_tail[b] <= 6'd0;
+        retry_head[b] <= 6'd0;
+      end else begin
+        miss_tail[b] <= miss_tail[b] + 6'(miss_write[b]);
+        miss_head[b] <= miss_head[b] + 6'(dispatch_read[b]);
+        retry_tail[b] <= retry_tail[b] + 6'(retry_write[b]);
+        retry_head[b] <= retry_head[b] + 6'(reissue_pop[b]);
+      end
+    end
+
+    // checks
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(miss_write[b] && retry_write[b]));
+        assert (!(miss_write[b] && miss_tail[b] - miss_head[b] == 6'd32));
+        assert (!(retry_write[b] && retry_tail[b] - retry_head[b] == 6'd32));
+        assert (!(dispatch_read[b] && (!miss_available[b] || read_blocked[b])));
+      end
+    end
+  end
+
+  // lowest bank with a retry waiting
+  always_comb begin
+    oldest_bank = 2'd0;
+    for (int b = 3; b >= 0; b--) begin
+      if (retry_pending[b]) begin
+        oldest_bank = 2'(b);
+      end
+    end
+  end
+
+  // reissue sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= REISSUE_IDLE;
+      reissue_bank <= 2'd0;
+    end else begin
+      case (state)
+        REISSUE_IDLE: begin
+          if (retry_mode && retry_pending != 4'd0) begin
+            reissue_bank <= oldest_bank;
+            state <= REISSUE_READ;
+          end
+        end
+        REISSUE_READ: begin
+          state <= REISSUE_LOAD;
+        end
+        REISSUE_LOAD: begin
+          state <= REISSUE_OFFER;
+        end
+        REISSUE_OFFER: begin
+          if (head_take) begin
+            state <= REISSUE_WAIT;
+          end
+        end
+        REISSUE_WAIT: begin
+          if (reissue_done || reissue_failed) begin
+            state <= REISSUE_IDLE;
+          end
+        end
+        default: begin
+          state <= REISSUE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign reissue_entry = read_data[reissue_bank];
+
+  always_ff @(posedge clk) begin
+    if (state == REISSUE_LOAD) begin
+      reissue_key <= reissue_entry[31:0];
+      reissue_lanes <= reissue_entry[35:32];
+      reissue_row <= reissue_entry[43:36];
+    end
+  end
+
+  assign reissue_valid = state == REISSUE_OFFER;
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (state != REISSUE_LOAD || (reissue_entry[63:44] == 20'd0 && reissue_entry[35:32] != 4'd0));
+    end
+  end
+
+  // New beats wait from the first retry until every retried lookup has been reissued and the pipeline is empty.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_mode <= 1'b0;
+    end else if (retry_arrival) begin
+      retry_mode <= 1'b1;
+    end else if (state == REISSUE_IDLE && retry_pending == 4'd0 && pipeline_idle) begin
+      retry_mode <= 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,55 @@
+include = "signoff/batna_vrc.limits.toml"
+design = "designs/batna_vrc.json"
+
+[files]
+synth = "build/batna_vrc/1_synth.v"
+odb = "build/batna_vrc/6_final.odb"
+gds = "build/batna_vrc/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/batna_vrc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/batna_vrc.sdc"]
+
+# Scan ports in functional mode: scan_en is held, scan_in and scan_out keep 30% of the cycle
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "vrc_bank"
+lef = "build/vrc_bank/vrc_bank.lef"
+gds = "build/vrc_bank/6_final.gds"
+lib = { slow = "build/vrc_bank/vrc_bank_slow.lib", typical = "build/vrc_bank/vrc_bank_typical.lib", fast = "build/vrc_bank/vrc_bank_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement"
