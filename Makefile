@@ -12,6 +12,8 @@ include mk/hash.mk
 include mk/model.mk
 include mk/flow.mk
 include mk/signoff.mk
+-include mk/backend.mk
+-include mk/checks.mk
 
 clean:
 	rm -rf build/*
