@@ -1,7 +1,8 @@
 // Miss and retry queues, one register file per bank. The lower half of each file queues the bank's misses for
 // dispatch, the upper half its retried lookups in the order they came back. We keep one reissue in flight
-// at a time. The oldest retry of a bank is read, offered to the head of the lookup pipeline, and leaves its
-// queue only once it returns as a hit or a miss, so a reissue always carries the oldest retry of its bank.
+// at a time. The oldest retry of every bank is read, the one with the oldest row is offered to the head of
+// the lookup pipeline, and it leaves its queue only once it returns as a hit or a miss, so a reissue always
+// carries the oldest retry of its bank and retried rows are served in row order across the banks.
 module vrc_missq (
   input  logic             clk,
   input  logic             rst_n,
@@ -57,8 +58,12 @@ module vrc_missq (
 
   // reissue
   reissue_state_t   state;
+  logic [3:0]       reissue_read;
+  logic [3:0]       reissue_read_q;
   logic [1:0]       reissue_bank;
   logic [1:0]       oldest_bank;
+  logic [3:0][7:0]  head_row;
+  logic [3:0]       oldest;
   logic [3:0]       reissue_pop;
   logic [63:0]      reissue_entry;
 
@@ -66,7 +71,8 @@ module vrc_missq (
   for (genvar b = 0; b < 4; b++) begin : gen_bank
     assign miss_available[b] = miss_tail[b] != miss_head[b];
     assign retry_pending[b] = retry_tail[b] != retry_head[b];
-    assign read_blocked[b] = state == REISSUE_READ && reissue_bank == 2'(b);
+    assign reissue_read[b] = state == REISSUE_READ && retry_pending[b];
+    assign read_blocked[b] = reissue_read[b];
     assign reissue_pop[b] = state == REISSUE_WAIT && reissue_done && reissue_bank == 2'(b);
 
     assign write_enable[b] = miss_write[b] || retry_write[b];
@@ -111,13 +117,39 @@ module vrc_missq (
     end
   end
 
-  // lowest bank with a retry waiting
+  // Oldest retried row over the banks, the lower bank on a tie. A bank's retry can wait for releases of
+  // rows ahead of it, so a younger row must never be served while an older one waits in another bank.
+  // Rows in flight span fewer than 128 numbers, so the sign of the difference orders them.
+  for (genvar b = 0; b < 4; b++) begin : gen_order
+    logic [3:0] ahead;
+
+    assign head_row[b] = read_data[b][43:36];
+
+    for (genvar c = 0; c < 4; c++) begin : gen_other
+      logic [7:0] distance;
+
+      assign distance = head_row[c] - head_row[b];
+      assign ahead[c] = reissue_read_q[c] && (distance[7] || (c < b && distance == 8'd0));
+    end
+
+    assign oldest[b] = reissue_read_q[b] && ahead == 4'd0;
+  end
+
   always_comb begin
     oldest_bank = 2'd0;
     for (int b = 3; b >= 0; b--) begin
-      if (retry_pending[b]) begin
+      if (oldest[b]) begin
         oldest_bank = 2'(b);
       end
+    end
+  end
+
+  // banks whose retry head is in read_data
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reissue_read_q <= 4'd0;
+    end else begin
+      reissue_read_q <= reissue_read;
     end
   end
 
@@ -130,7 +162,6 @@ module vrc_missq (
       case (state)
         REISSUE_IDLE: begin
           if (retry_mode && retry_pending != 4'd0) begin
-            reissue_bank <= oldest_bank;
             state <= REISSUE_READ;
           end
         end
@@ -138,6 +169,7 @@ module vrc_missq (
           state <= REISSUE_LOAD;
         end
         REISSUE_LOAD: begin
+          reissue_bank <= oldest_bank;
           state <= REISSUE_OFFER;
         end
         REISSUE_OFFER: begin
@@ -157,7 +189,7 @@ module vrc_missq (
     end
   end
 
-  assign reissue_entry = read_data[reissue_bank];
+  assign reissue_entry = read_data[oldest_bank];
 
   always_ff @(posedge clk) begin
     if (state == REISSUE_LOAD) begin
@@ -173,6 +205,7 @@ module vrc_missq (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (state != REISSUE_LOAD || (reissue_entry[63:44] == 20'd0 && reissue_entry[35:32] != 4'd0));
+      assert (state != REISSUE_LOAD || (oldest != 4'd0 && (oldest & (oldest - 4'd1)) == 4'd0));
     end
   end
 

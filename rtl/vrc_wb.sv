@@ -43,6 +43,7 @@ module vrc_wb (
   logic                    conflict;
   logic                    priority_lane;
   logic [3:0][1:0]         credit;
+  logic [3:0]              credit_available;
   logic [3:0]              bank_load;
   logic [3:0]              bank_source;
   logic [3:0]              bank_clk;
@@ -78,7 +79,7 @@ module vrc_wb (
     assign head_index[i] = read_pointer[i] ? entry_index[i][1] : entry_index[i][0];
     assign head_data[i] = ({256{!read_pointer[i]}} & entry_data[i][0]) | ({256{read_pointer[i]}} & entry_data[i][1]);
     assign head_bank[i] = head_index[i][9:8];
-    assign want[i] = count[i] != 2'd0 && credit[head_bank[i]] != 2'd0;
+    assign want[i] = count[i] != 2'd0 && credit_available[head_bank[i]];
   end
 
   // Two lanes for one bank alternate, one write per bank and cycle.
@@ -120,6 +121,9 @@ module vrc_wb (
     assign bank_load[b] = (go[0] && head_bank[0] == 2'(b)) || (go[1] && head_bank[1] == 2'(b));
     assign bank_source[b] = go[1] && head_bank[1] == 2'(b);
 
+    // A credit in the vd_valid register is spent at once, which keeps the round trip at four cycles.
+    assign credit_available[b] = credit[b] != 2'd0 || vd_valid_q[b];
+
     vrc_clock_gate u_gate (
       .clk(clk),
       .enable(bank_load[b]),
@@ -158,7 +162,7 @@ module vrc_wb (
     always_ff @(posedge clk) begin
       if (rst_n) begin
         assert (credit[b] <= 2'd2);
-        assert (!(bank_load[b] && credit[b] == 2'd0));
+        assert (!(bank_load[b] && !credit_available[b]));
       end
     end
   end
