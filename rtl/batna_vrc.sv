@@ -59,6 +59,7 @@ module batna_vrc (
   logic                head_valid;
   logic [3:0][31:0]    head_key;
   logic [3:0]          head_lanes;
+  logic [3:0][1:0]     head_leader;
   logic                head_reissue;
   logic [7:0]          head_row;
   logic                head_take;
@@ -121,7 +122,7 @@ module batna_vrc (
 
   // miss queues and reissue
   logic [3:0]          dispatch_read;
-  logic [3:0]          miss_available;
+  logic [3:0][4:0]     dispatch_address;
   logic [3:0]          read_blocked;
   logic [3:0][63:0]    read_data;
   logic                retry_mode;
@@ -187,6 +188,7 @@ module batna_vrc (
     .head_valid(head_valid),
     .head_key(head_key),
     .head_lanes(head_lanes),
+    .head_leader(head_leader),
     .head_reissue(head_reissue),
     .head_row(head_row),
     .head_take(head_take),
@@ -222,6 +224,7 @@ module batna_vrc (
     .head_valid(head_valid),
     .head_key(head_key),
     .head_lanes(head_lanes),
+    .head_leader(head_leader),
     .head_reissue(head_reissue),
     .head_row(head_row),
     .head_take(head_take),
@@ -330,7 +333,7 @@ module batna_vrc (
     .retry_lanes(retry_lanes),
     .retry_row(retry_row),
     .dispatch_read(dispatch_read),
-    .miss_available(miss_available),
+    .dispatch_address(dispatch_address),
     .read_blocked(read_blocked),
     .read_data(read_data),
     .retry_arrival(retry_arrival),
@@ -353,9 +356,10 @@ module batna_vrc (
     .ds_valid(ds_valid),
     .ds_key(ds_key),
     .ds_index(ds_index),
-    .miss_available(miss_available),
+    .miss_write(miss_write),
     .read_blocked(read_blocked),
     .dispatch_read(dispatch_read),
+    .dispatch_address(dispatch_address),
     .read_data(read_data)
   );
 

@@ -53,6 +53,8 @@ module vrc_bank #(
   logic         lk_valid_q;
   logic [1:0]   lk_lane_q;
   logic [5:0]   lk_set_q;
+  logic [3:0]   count_quarter_q;
+  logic [3:0][3:0] count_set_q;
   logic [23:0]  lk_tag_q;
   logic [2:0]   lk_refs_q;
   logic         lk_reissue_q;
@@ -92,7 +94,7 @@ module vrc_bank #(
   logic [7:0]  data_slot;
 
   // reference counts
-  logic [3:0][5:0] set_counts;
+  logic [3:0][3:0][5:0] set_counts;
   logic            add_valid;
   logic [7:0]      add_slot;
   logic [2:0]      add_refs;
@@ -135,6 +137,25 @@ module vrc_bank #(
     vw_data_q <= vw_data;
     vr_slot_q <= vr_slot;
     rl_slot_q <= rl_slot;
+  end
+
+  // Copies of the set register for the reference-count read, one per quarter of the sets. Each loads only
+  // for lookups in its own quarter, so synthesis keeps four of them, and each drives only its quarter's
+  // decoders.
+  for (genvar q = 0; q < 4; q++) begin : gen_count_set
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        count_quarter_q[q] <= 1'b0;
+      end else begin
+        count_quarter_q[q] <= lk_valid && lk_set[5:4] == 2'(q);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (lk_valid && lk_set[5:4] == 2'(q)) begin
+        count_set_q[q] <= lk_set[3:0];
+      end
+    end
   end
 
   // tag ways
@@ -219,7 +240,8 @@ module vrc_bank #(
   vrc_bank_refcount u_refcount (
     .clk(clk),
     .reset_n(reset_n),
-    .read_set(lk_set_q),
+    .read_quarter(count_quarter_q),
+    .read_set(count_set_q),
     .read_counts(set_counts),
     .add_valid(add_valid),
     .add_slot(add_slot),

@@ -42,8 +42,8 @@ module vrc_bank_lookup (
   input  logic [23:0]      tag_pending_tag,
   output logic             tag_write_done,
 
-  // reference counts
-  input  logic [3:0][5:0]  set_counts,
+  // reference counts, by quarter of the sets
+  input  logic [3:0][3:0][5:0] set_counts,
   output logic             add_valid,
   output logic [7:0]       add_slot,
   output logic [2:0]       add_refs,
@@ -66,7 +66,8 @@ module vrc_bank_lookup (
   logic            compare_tracker_hit;
   logic [1:0]      compare_tracker_way;
   logic [3:0]      compare_held;
-  logic [3:0][5:0] compare_counts;
+  logic [3:0][3:0][5:0] compare_counts;
+  logic [3:0]      compare_zero;
   logic [3:0]      compare_earlier_way;
   logic [2:0]      compare_earlier_refs;
   logic [3:0]      compare_oldest_way;
@@ -98,6 +99,8 @@ module vrc_bank_lookup (
   logic            tag_write_now;
 
   logic [3:0]      held;
+  logic [3:0][5:0] read_counts;
+  logic [3:0]      zero;
   logic [3:0][5:0] counts;
   logic [3:0]      evictable;
   logic [3:0]      overflow;
@@ -167,6 +170,9 @@ module vrc_bank_lookup (
     compare_tracker_way <= probe_way;
     compare_held <= probe_held;
     compare_counts <= set_counts;
+    for (int w = 0; w < 4; w++) begin
+      compare_zero[w] <= (set_counts[0][w] | set_counts[1][w] | set_counts[2][w] | set_counts[3][w]) == 6'd0;
+    end
     compare_earlier_way <= earlier_way;
     compare_earlier_refs <= result_refs;
     compare_oldest_way <= oldest_way;
@@ -180,12 +186,17 @@ module vrc_bank_lookup (
   // results before it are still on their way into the counters.
   always_comb begin
     for (int w = 0; w < 4; w++) begin
+      read_counts[w] = compare_counts[0][w] | compare_counts[1][w] | compare_counts[2][w] | compare_counts[3][w];
       held[w] = compare_held[w] || (compare_same_set && result_allocate && result_way == 2'(w));
       oldest_refs[w] = compare_oldest_way[w] ? compare_oldest_refs : 3'd0;
       earlier_refs[w] = compare_earlier_way[w] ? compare_earlier_refs : 3'd0;
       previous_refs[w] = (compare_same_set && result_took_ref && result_way == 2'(w)) ? result_refs : 3'd0;
-      counts[w] = compare_counts[w] + 6'(oldest_refs[w]) + 6'(earlier_refs[w]) + 6'(previous_refs[w]);
-      evictable[w] = !held[w] && counts[w] == 6'd0;
+      counts[w] = read_counts[w] + 6'(oldest_refs[w]) + 6'(earlier_refs[w]) + 6'(previous_refs[w]);
+
+      // The terms never wrap, so the count is zero exactly when every term is, which spares the
+      // victim choice the adders.
+      zero[w] = compare_zero[w] && oldest_refs[w] == 3'd0 && earlier_refs[w] == 3'd0 && previous_refs[w] == 3'd0;
+      evictable[w] = !held[w] && zero[w];
       overflow[w] = 7'(counts[w]) + 7'(compare_refs) > 7'd63;
     end
     tracker_hit = compare_tracker_hit || (compare_same_set && compare_same_tag && result_allocate);
@@ -315,6 +326,7 @@ module vrc_bank_lookup (
     if (reset_n) begin
       assert (!(compare_valid && tracker_full));
       assert (!(lookup_valid && sweep_write));
+      assert (!compare_valid || zero == {counts[3] == 6'd0, counts[2] == 6'd0, counts[1] == 6'd0, counts[0] == 6'd0});
     end
   end
 

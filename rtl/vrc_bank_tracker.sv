@@ -138,7 +138,8 @@ module vrc_bank_tracker #(
   assign retire_select = retire_ready & ~(retire_ready - 1'b1);
   assign retire_any = |retire_ready;
 
-  // entry flags
+  // Entry flags. The free entry's written flags are cleared on every load, since they mean nothing
+  // while it is free, and only the valid bit waits for the late allocate decision.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       entry_valid <= '0;
@@ -148,12 +149,13 @@ module vrc_bank_tracker #(
       for (int i = 0; i < ENTRIES; i++) begin
         if (entry_allocate[i]) begin
           entry_valid[i] <= 1'b1;
+        end else if (retire_select[i]) begin
+          entry_valid[i] <= 1'b0;
+        end
+        if (entry_load[i]) begin
           entry_tag_written[i] <= 1'b0;
           entry_data_written[i] <= 1'b0;
         end else begin
-          if (retire_select[i]) begin
-            entry_valid[i] <= 1'b0;
-          end
           if (tag_write_done && pending_index[pending_head] == INDEX_BITS'(i)) begin
             entry_tag_written[i] <= 1'b1;
           end

@@ -1,6 +1,8 @@
 // Shader dispatch. Each of the two lanes keeps up to two misses read ahead from the banks' queues, so that it
 // can present a beat two cycles after ds_ready without a read in between. Reads go round-robin over the
-// banks that have misses queued, at most one per bank and one per lane in a cycle.
+// banks that have misses queued, at most one per bank and one per lane in a cycle. We keep each queue's
+// count and read pointer here, so the choice uses only flops of this unit and the registered reissue block,
+// because the queues sit far apart along the spine.
 module vrc_dispatch (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,9 +15,10 @@ module vrc_dispatch (
   output logic [19:0]      ds_index,
 
   // miss queues
-  input  logic [3:0]       miss_available,
+  input  logic [3:0]       miss_write,
   input  logic [3:0]       read_blocked,
   output logic [3:0]       dispatch_read,
+  output logic [3:0][4:0]  dispatch_address,
   input  logic [3:0][63:0] read_data
 );
 
@@ -23,6 +26,9 @@ module vrc_dispatch (
   localparam int ENTRY_BITS = 42;
 
   logic [1:0]                       ready_q;
+  logic [3:0][5:0]                  queued;
+  logic [3:0]                       miss_available;
+  logic [3:0][4:0]                  head;
   logic [1:0][1:0][ENTRY_BITS-1:0]  buffer;
   logic [1:0]                       buffer_write;
   logic [1:0]                       buffer_read;
@@ -54,6 +60,35 @@ module vrc_dispatch (
   for (genvar i = 0; i < 2; i++) begin : gen_demand
     assign consume[i] = ready_q[i] && buffer_count[i] != 2'd0;
     assign want[i] = {1'b0, buffer_count[i]} + {2'b00, inflight[i]} <= 3'd1 + {2'b00, consume[i]};
+  end
+
+  // misses queued per bank, and the queue's head
+  for (genvar b = 0; b < 4; b++) begin : gen_queue
+    logic [4:0] head_next;
+
+    assign miss_available[b] = queued[b] != 6'd0;
+    assign head_next = head[b] + 5'd1;
+    assign dispatch_address[b] = head[b];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queued[b] <= 6'd0;
+        head[b] <= 5'd0;
+      end else begin
+        queued[b] <= queued[b] + 6'(miss_write[b]) - 6'(dispatch_read[b]);
+        if (dispatch_read[b]) begin
+          head[b] <= head_next;
+        end
+      end
+    end
+
+    // checks
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(miss_write[b] && queued[b] == 6'd32));
+        assert (!(dispatch_read[b] && (!miss_available[b] || read_blocked[b])));
+      end
+    end
   end
 
   // round-robin bank choice

@@ -1,5 +1,5 @@
 // Point and configuration input. Accepted beats are written from the pins straight into a three-entry
-// queue, and the head entry feeds the hash and the duplicate compare in the next cycle. A configuration
+// queue, and the head entry feeds the hash and the duplicate merge in the next cycle. A configuration
 // word that flushes or changes the hash waits at the head until every lookup has returned and every
 // tracker entry has retired, then sweeps the banks and switches the select. While retried lookups are
 // outstanding, new beats wait and the reissues take the head's place.
@@ -21,6 +21,7 @@ module vrc_ingress (
   output logic             head_valid,
   output logic [3:0][31:0] head_key,
   output logic [3:0]       head_lanes,
+  output logic [3:0][1:0]  head_leader,
   output logic             head_reissue,
   output logic [7:0]       head_row,
   input  logic             head_take,
@@ -48,8 +49,9 @@ module vrc_ingress (
 
   localparam int DEPTH = 3;
 
-  // 128 rows, less the three queue entries and the beat that may arrive next
-  localparam logic [7:0] ROW_LIMIT = 8'd123;
+  // 128 rows, less the three queue entries, the beat that may arrive next and the take that the count
+  // sees a cycle late
+  localparam logic [7:0] ROW_LIMIT = 8'd122;
 
   typedef enum logic [1:0] {
     FLUSH_IDLE,
@@ -63,6 +65,9 @@ module vrc_ingress (
   logic [DEPTH-1:0]        entry_cfg;
   logic [DEPTH-1:0][3:0]   entry_lane;
   logic [DEPTH-1:0][127:0] entry_key;
+  logic [DEPTH-1:0][3:0][1:0] entry_leader;
+  logic [3:0][1:0]         reissue_leader;
+  logic [3:0][1:0]         pin_leader;
   logic [1:0]              write_pointer;
   logic [1:0]              read_pointer;
   logic [1:0]              count;
@@ -74,6 +79,7 @@ module vrc_ingress (
   logic                    head_cfg;
   logic [3:0]              head_lane;
   logic [127:0]            head_bits;
+  logic [3:0][1:0]         head_entry_leader;
   logic [31:0]             head_word;
   logic                    head_flush;
   logic                    head_point;
@@ -88,13 +94,28 @@ module vrc_ingress (
 
   // rows
   logic [7:0]              next_row;
+  logic [7:0]              next_row_added;
   logic [7:0]              rows_used;
   logic                    row_take;
+  logic                    row_take_q;
 
   logic                    ready_next;
 
   // queue entries, loaded from the pins
   assign accept = pt_valid && pt_ready;
+
+  // Duplicate compare at the pins, the lowest equal valid lane leading. The result is stored with the
+  // keys, so that only these few bits, not the keys, pass the queue's read mux on the way to the merge.
+  for (genvar j = 0; j < 4; j++) begin : gen_compare
+    always_comb begin
+      pin_leader[j] = 2'(j);
+      for (int i = j - 1; i >= 0; i--) begin
+        if (pt_lane[i] && pt_key[32*i +: 32] == pt_key[32*j +: 32]) begin
+          pin_leader[j] = 2'(i);
+        end
+      end
+    end
+  end
 
   for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
     assign entry_load[e] = accept && write_pointer == 2'(e);
@@ -109,16 +130,19 @@ module vrc_ingress (
     logic         cfg_q;
     logic [3:0]   lane_q;
     logic [127:0] key_q;
+    logic [3:0][1:0] leader_q;
 
     always_ff @(posedge entry_clk[e]) begin
       cfg_q <= pt_cfg;
       lane_q <= pt_lane;
       key_q <= pt_key;
+      leader_q <= pin_leader;
     end
 
     assign entry_cfg[e] = cfg_q;
     assign entry_lane[e] = lane_q;
     assign entry_key[e] = key_q;
+    assign entry_leader[e] = leader_q;
   end
 
   // head entry
@@ -126,11 +150,13 @@ module vrc_ingress (
     head_cfg = entry_cfg[0];
     head_lane = entry_lane[0];
     head_bits = entry_key[0];
+    head_entry_leader = entry_leader[0];
     for (int e = 1; e < DEPTH; e++) begin
       if (read_pointer == 2'(e)) begin
         head_cfg = entry_cfg[e];
         head_lane = entry_lane[e];
         head_bits = entry_key[e];
+        head_entry_leader = entry_leader[e];
       end
     end
   end
@@ -146,6 +172,20 @@ module vrc_ingress (
   assign head_reissue = reissue_valid;
   assign head_key = reissue_valid ? {4{reissue_key}} : head_bits;
   assign head_lanes = reissue_valid ? reissue_lanes : head_lane;
+  assign head_leader = reissue_valid ? reissue_leader : head_entry_leader;
+
+  // A reissue carries one key in all its lanes, so its lowest lane leads.
+  for (genvar j = 0; j < 4; j++) begin : gen_reissue
+    always_comb begin
+      reissue_leader[j] = 2'(j);
+      for (int i = j - 1; i >= 0; i--) begin
+        if (reissue_lanes[i]) begin
+          reissue_leader[j] = 2'(i);
+        end
+      end
+    end
+  end
+
   assign head_row = reissue_valid ? reissue_row : next_row;
 
   assign row_take = head_take && !reissue_valid;
@@ -217,7 +257,6 @@ module vrc_ingress (
       read_pointer <= 2'd0;
       count <= 2'd0;
       pt_ready <= 1'b0;
-      next_row <= 8'd0;
       rows_used <= 8'd0;
     end else begin
       if (accept) begin
@@ -228,10 +267,23 @@ module vrc_ingress (
       end
       count <= count + 2'(accept) - 2'(pop);
       pt_ready <= ready_next;
+      rows_used <= rows_used + 8'(row_take_q) - 8'(row_release);
+    end
+  end
+
+  // The take comes late in the cycle, so the next row number is kept ready beside the current one, and the
+  // row count takes the take a cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_row <= 8'd0;
+      next_row_added <= 8'd1;
+      row_take_q <= 1'b0;
+    end else begin
       if (row_take) begin
-        next_row <= next_row + 8'd1;
+        next_row <= next_row_added;
+        next_row_added <= next_row_added + 8'd1;
       end
-      rows_used <= rows_used + 8'(row_take) - 8'(row_release);
+      row_take_q <= row_take;
     end
   end
 
@@ -239,7 +291,8 @@ module vrc_ingress (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(accept && count == 2'(DEPTH)));
-      assert (!(row_release && rows_used == 8'd0));
+      assert (!(row_release && rows_used == 8'd0 && !row_take_q));
+      assert (next_row_added == next_row + 8'd1);
     end
   end
 

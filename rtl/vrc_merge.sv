@@ -1,6 +1,7 @@
 // Duplicate merge and the crossbar's holding register (e1). Valid lanes with equal raw keys are merged onto
-// the lowest of them, which carries the number of merged lanes as its reference count. The register keeps a
-// beat until the crossbar has granted every merged lane, and takes the next beat in that same cycle.
+// the lowest of them, which the ingress compare names, and the leader carries the number of merged lanes as
+// its reference count. The register keeps a beat until the crossbar has granted every merged lane, and takes
+// the next beat in that same cycle.
 module vrc_merge (
   input  logic             clk,
   input  logic             rst_n,
@@ -10,6 +11,7 @@ module vrc_merge (
   input  logic             head_valid,
   input  logic [3:0][31:0] head_key,
   input  logic [3:0]       head_lanes,
+  input  logic [3:0][1:0]  head_leader,
   input  logic             head_reissue,
   input  logic [7:0]       head_row,
   output logic             head_take,
@@ -39,17 +41,8 @@ module vrc_merge (
   logic            done;
   logic            beat_clk;
 
-  // duplicate compare, lowest equal lane leads
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      leader[j] = 2'(j);
-      for (int i = 3; i >= 0; i--) begin
-        if (i < j && head_lanes[i] && head_key[i] == head_key[j]) begin
-          leader[j] = 2'(i);
-        end
-      end
-    end
-  end
+  // leaders from the ingress compare
+  assign leader = head_leader;
 
   // merged lanes and their counts
   always_comb begin
@@ -99,6 +92,19 @@ module vrc_merge (
       beat_pending <= beat_pending & ~lane_granted;
       if (lane_granted != 4'd0) begin
         beat_first <= 1'b0;
+      end
+    end
+  end
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (rst_n && head_valid) begin
+      for (int j = 0; j < 4; j++) begin
+        assert (leader[j] <= 2'(j) && head_key[leader[j]] == head_key[j]);
+        assert (leader[j] == 2'(j) || head_lanes[leader[j]]);
+        for (int i = 0; i < j; i++) begin
+          assert (!(2'(i) < leader[j] && head_lanes[i] && head_key[i] == head_key[j]));
+        end
       end
     end
   end

@@ -1,8 +1,9 @@
 // Miss and retry queues, one register file per bank. The lower half of each file queues the bank's misses for
 // dispatch, the upper half its retried lookups in the order they came back. We keep one reissue in flight
-// at a time. The oldest retry of every bank is read, the one with the oldest row is offered to the head of
-// the lookup pipeline, and it leaves its queue only once it returns as a hit or a miss, so a reissue always
-// carries the oldest retry of its bank and retried rows are served in row order across the banks.
+// at a time. The oldest retry of every bank is read and its row registered, the one with the oldest row is
+// chosen, read again and loaded, and it leaves its queue only once it returns as a hit or a miss, so a
+// reissue always carries the oldest retry of its bank and retried rows are served in row order across the
+// banks.
 module vrc_missq (
   input  logic             clk,
   input  logic             rst_n,
@@ -17,7 +18,7 @@ module vrc_missq (
 
   // dispatch reads
   input  logic [3:0]       dispatch_read,
-  output logic [3:0]       miss_available,
+  input  logic [3:0][4:0]  dispatch_address,
   output logic [3:0]       read_blocked,
   output logic [3:0][63:0] read_data,
 
@@ -37,14 +38,16 @@ module vrc_missq (
   typedef enum logic [2:0] {
     REISSUE_IDLE,
     REISSUE_READ,
+    REISSUE_CAPTURE,
+    REISSUE_ORDER,
+    REISSUE_FETCH,
     REISSUE_LOAD,
     REISSUE_OFFER,
     REISSUE_WAIT
   } reissue_state_t;
 
-  // queue pointers, five address bits and a wrap bit
-  logic [3:0][5:0]  miss_tail;
-  logic [3:0][5:0]  miss_head;
+  // Queue pointers, five address bits and a wrap bit. The miss queue's head and count are kept by dispatch.
+  logic [3:0][4:0]  miss_tail;
   logic [3:0][5:0]  retry_tail;
   logic [3:0][5:0]  retry_head;
   logic [3:0]       retry_pending;
@@ -58,8 +61,11 @@ module vrc_missq (
 
   // reissue
   reissue_state_t   state;
+  logic             reissue_start;
   logic [3:0]       reissue_read;
-  logic [3:0]       reissue_read_q;
+  logic [3:0]       reissue_banks;
+  logic             reissue_done_q;
+  logic             reissue_failed_q;
   logic [1:0]       reissue_bank;
   logic [1:0]       oldest_bank;
   logic [3:0][7:0]  head_row;
@@ -69,18 +75,16 @@ module vrc_missq (
 
   // A miss entry holds {index, key} and a retry entry {row, lanes, key}.
   for (genvar b = 0; b < 4; b++) begin : gen_bank
-    assign miss_available[b] = miss_tail[b] != miss_head[b];
     assign retry_pending[b] = retry_tail[b] != retry_head[b];
-    assign reissue_read[b] = state == REISSUE_READ && retry_pending[b];
-    assign read_blocked[b] = reissue_read[b];
-    assign reissue_pop[b] = state == REISSUE_WAIT && reissue_done && reissue_bank == 2'(b);
+    assign reissue_read[b] = (state == REISSUE_READ && reissue_banks[b]) || (state == REISSUE_FETCH && reissue_bank == 2'(b));
+    assign reissue_pop[b] = state == REISSUE_WAIT && reissue_done_q && reissue_bank == 2'(b);
 
     assign write_enable[b] = miss_write[b] || retry_write[b];
-    assign write_address[b] = retry_write[b] ? {1'b1, retry_tail[b][4:0]} : {1'b0, miss_tail[b][4:0]};
+    assign write_address[b] = retry_write[b] ? {1'b1, retry_tail[b][4:0]} : {1'b0, miss_tail[b]};
     assign write_data[b] = retry_write[b] ? {20'd0, retry_row, retry_lanes[b], queue_key[b]}
                                           : {22'd0, 2'(b), queue_slot[b], queue_key[b]};
-    assign read_enable[b] = dispatch_read[b] || read_blocked[b];
-    assign read_address[b] = read_blocked[b] ? {1'b1, retry_head[b][4:0]} : {1'b0, miss_head[b][4:0]};
+    assign read_enable[b] = dispatch_read[b] || reissue_read[b];
+    assign read_address[b] = reissue_read[b] ? {1'b1, retry_head[b][4:0]} : {1'b0, dispatch_address[b]};
 
     vrc_missq_ram u_ram (
       .clk(clk),
@@ -94,13 +98,11 @@ module vrc_missq (
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        miss_tail[b] <= 6'd0;
-        miss_head[b] <= 6'd0;
+        miss_tail[b] <= 5'd0;
         retry_tail[b] <= 6'd0;
         retry_head[b] <= 6'd0;
       end else begin
-        miss_tail[b] <= miss_tail[b] + 6'(miss_write[b]);
-        miss_head[b] <= miss_head[b] + 6'(dispatch_read[b]);
+        miss_tail[b] <= miss_tail[b] + 5'(miss_write[b]);
         retry_tail[b] <= retry_tail[b] + 6'(retry_write[b]);
         retry_head[b] <= retry_head[b] + 6'(reissue_pop[b]);
       end
@@ -110,9 +112,7 @@ module vrc_missq (
     always_ff @(posedge clk) begin
       if (rst_n) begin
         assert (!(miss_write[b] && retry_write[b]));
-        assert (!(miss_write[b] && miss_tail[b] - miss_head[b] == 6'd32));
         assert (!(retry_write[b] && retry_tail[b] - retry_head[b] == 6'd32));
-        assert (!(dispatch_read[b] && (!miss_available[b] || read_blocked[b])));
       end
     end
   end
@@ -123,16 +123,20 @@ module vrc_missq (
   for (genvar b = 0; b < 4; b++) begin : gen_order
     logic [3:0] ahead;
 
-    assign head_row[b] = read_data[b][43:36];
+    always_ff @(posedge clk) begin
+      if (state == REISSUE_CAPTURE) begin
+        head_row[b] <= read_data[b][43:36];
+      end
+    end
 
     for (genvar c = 0; c < 4; c++) begin : gen_other
       logic [7:0] distance;
 
       assign distance = head_row[c] - head_row[b];
-      assign ahead[c] = reissue_read_q[c] && (distance[7] || (c < b && distance == 8'd0));
+      assign ahead[c] = reissue_banks[c] && (distance[7] || (c < b && distance == 8'd0));
     end
 
-    assign oldest[b] = reissue_read_q[b] && ahead == 4'd0;
+    assign oldest[b] = reissue_banks[b] && ahead == 4'd0;
   end
 
   always_comb begin
@@ -144,12 +148,37 @@ module vrc_missq (
     end
   end
 
-  // banks whose retry head is in read_data
+  // Banks whose retry head is read. The macro's read data lasts one cycle and the macros stand far apart, so
+  // the rows are registered and compared a cycle later, and the chosen bank's head is read once more.
+  // Dispatch learns a cycle ahead which banks a reissue read takes.
+  assign reissue_start = state == REISSUE_IDLE && retry_mode && retry_pending != 4'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reissue_read_q <= 4'd0;
+      reissue_banks <= 4'd0;
+      read_blocked <= 4'd0;
     end else begin
-      reissue_read_q <= reissue_read;
+      if (reissue_start) begin
+        reissue_banks <= retry_pending;
+      end
+      if (reissue_start) begin
+        read_blocked <= retry_pending;
+      end else if (state == REISSUE_ORDER) begin
+        read_blocked <= 4'(1 << oldest_bank);
+      end else begin
+        read_blocked <= 4'd0;
+      end
+    end
+  end
+
+  // The collect stage's verdict on the reissue is registered here, beside the queues it pops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reissue_done_q <= 1'b0;
+      reissue_failed_q <= 1'b0;
+    end else begin
+      reissue_done_q <= reissue_done;
+      reissue_failed_q <= reissue_failed;
     end
   end
 
@@ -161,15 +190,24 @@ module vrc_missq (
     end else begin
       case (state)
         REISSUE_IDLE: begin
-          if (retry_mode && retry_pending != 4'd0) begin
+          if (reissue_start) begin
             state <= REISSUE_READ;
           end
         end
         REISSUE_READ: begin
+          state <= REISSUE_CAPTURE;
+        end
+        REISSUE_CAPTURE: begin
+          state <= REISSUE_ORDER;
+        end
+        REISSUE_ORDER: begin
+          reissue_bank <= oldest_bank;
+          state <= REISSUE_FETCH;
+        end
+        REISSUE_FETCH: begin
           state <= REISSUE_LOAD;
         end
         REISSUE_LOAD: begin
-          reissue_bank <= oldest_bank;
           state <= REISSUE_OFFER;
         end
         REISSUE_OFFER: begin
@@ -178,7 +216,7 @@ module vrc_missq (
           end
         end
         REISSUE_WAIT: begin
-          if (reissue_done || reissue_failed) begin
+          if (reissue_done_q || reissue_failed_q) begin
             state <= REISSUE_IDLE;
           end
         end
@@ -189,7 +227,7 @@ module vrc_missq (
     end
   end
 
-  assign reissue_entry = read_data[oldest_bank];
+  assign reissue_entry = read_data[reissue_bank];
 
   always_ff @(posedge clk) begin
     if (state == REISSUE_LOAD) begin
@@ -205,7 +243,8 @@ module vrc_missq (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (state != REISSUE_LOAD || (reissue_entry[63:44] == 20'd0 && reissue_entry[35:32] != 4'd0));
-      assert (state != REISSUE_LOAD || (oldest != 4'd0 && (oldest & (oldest - 4'd1)) == 4'd0));
+      assert (state != REISSUE_ORDER || (oldest != 4'd0 && (oldest & (oldest - 4'd1)) == 4'd0));
+      assert ((dispatch_read & reissue_read) == 4'd0);
     end
   end
 

@@ -60,8 +60,9 @@ module vrc_xbar #(
   logic [3:0]                  grant;
   logic [3:0][1:0]             grant_lane;
   logic [3:0][CREDIT_BITS-1:0] credit;
+  logic [3:0][CREDIT_BITS-1:0] credit_next;
+  logic [3:0]                  credit_available;
   logic [3:0]                  retire_q;
-  logic [3:0]                  sweep_q;
   logic [HISTORY-1:0]          history;
 
   // grant registers
@@ -84,7 +85,7 @@ module vrc_xbar #(
           grant_lane[b] = 2'(i);
         end
       end
-      grant[b] = grant[b] && credit[b] != '0 && !sweep_active;
+      grant[b] = grant[b] && credit_available[b] && !sweep_active;
       if (grant[b]) begin
         lane_granted[grant_lane[b]] = 1'b1;
       end
@@ -146,28 +147,35 @@ module vrc_xbar #(
     lk_reissue <= {4{grant_reissue}} & grant_valid;
   end
 
-  // retire and sweep from the banks
+  // Retire and sweep from the banks. The four sweep flags are merged before the register, because the
+  // grant needs them early.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retire_q <= 4'd0;
-      sweep_q <= 4'd0;
+      sweep_active <= 1'b0;
     end else begin
       retire_q <= lk_retire;
-      sweep_q <= lk_sweep;
+      sweep_active <= lk_sweep != 4'd0;
     end
   end
 
-  assign sweep_active = sweep_q != 4'd0;
+  // tracker credits, with a registered flag of a credit in hand
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      credit_next[b] = credit[b] - CREDIT_BITS'(grant[b]) + CREDIT_BITS'(result_credit[b]) + CREDIT_BITS'(retire_q[b]);
+    end
+  end
 
-  // tracker credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int b = 0; b < 4; b++) begin
         credit[b] <= CREDIT_FULL;
       end
+      credit_available <= 4'hf;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        credit[b] <= credit[b] - CREDIT_BITS'(grant[b]) + CREDIT_BITS'(result_credit[b]) + CREDIT_BITS'(retire_q[b]);
+        credit[b] <= credit_next[b];
+        credit_available[b] <= credit_next[b] != '0;
       end
     end
   end
@@ -197,6 +205,7 @@ module vrc_xbar #(
     if (rst_n) begin
       for (int b = 0; b < 4; b++) begin
         assert (!grant[b] || credit[b] != '0);
+        assert (credit_available[b] == (credit[b] != '0));
         assert (credit[b] <= CREDIT_FULL);
       end
     end
