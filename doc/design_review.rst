@@ -7,7 +7,10 @@ reading concrete cases through it and recomputing its budgets. The
 implementation decisions that changed the architecture were reviewed the same
 way. Each finding below was shown with a failing case and is fixed in the
 specification. Severity is as judged after checking the case against the plan.
-Runs named ``+test=`` are testbench runs, and their results are kept in runs/.
+Runs named ``+test=`` are testbench runs (``make bench``). Unless a row says
+otherwise, their results are those of commit 0adaafe, on which all eleven runs
+pass. The Murphi results are those of ``make model`` and ``make model-fault``
+in the verification models document.
 
 Plan
 ====
@@ -29,9 +32,9 @@ Plan
      - serious
      - The top counts each bank's free entries as credits and grants only
        with a credit. The hold is gone.
-     - ``+test=miss_storm`` with the full-tracker assertion, and the credit
+     - ``+test=miss_storm`` with the full-tracker assertion: pass. The credit
        loop in ``verif/murphi/vrc_messages.m`` and
-       ``verif/murphi/vrc_bank_pipeline.m``
+       ``verif/murphi/vrc_bank_pipeline.m``: pass
    * - R2
      - With a 96-cycle shader latency and three entries held back, the
        busiest bank needed 16 to 17 entries at a patch start and had 13.
@@ -40,8 +43,8 @@ Plan
      - Credits use all the entries, the workload's shader latency is 64 cycles,
        and the budget counts the busiest bank's peak (12 plus 4 lookups
        holding credits). ``TRACKER_ENTRIES`` is then 16 to 24.
-     - ``+test=workload``, its ``FIGURE points_per_cycle`` and peak tracker
-       use per bank
+     - ``+test=workload``: 2.687 points a cycle against 2.5, peak tracker use
+       13 of 16 (bank 0)
    * - R3
      - bank = {u1 xor v1, u0 xor v0} puts the diagonal corners of a quad in
        one bank when i and j have equal parity. Two quads in row order take
@@ -49,7 +52,8 @@ Plan
      - serious
      - Each matrix puts the four corners of a unit quad, and four
        consecutive points along u, in four different banks.
-     - Hash grid unit test, seen to fail on the rejected map
+     - Hash grid unit test: pass for both matrices, and fails on rule (a)
+       for the rejected map
    * - R4
      - Key K misses into a tracker entry. A hash change sweeps before K's
        vertex returns, and the alias M1^-1 M0 K then hits the live entry and
@@ -57,7 +61,7 @@ Plan
      - serious
      - A flush or hash change stops input, drains the lookups, waits until
        all tracker entries have retired and only then sweeps.
-     - ``+test=flush`` with aliasing keys in mid-traffic
+     - ``+test=flush`` with aliasing keys in mid-traffic: pass
    * - R5
      - A miss for A is dispatched and a reset follows. After the sweep key B
        gets the same slot, and A's late write-back marks B ready with A's
@@ -65,7 +69,8 @@ Plan
      - serious
      - The reset is shared with shader dispatch and primitive assembly, which
        drop all work in flight. The bench resets its models with the block.
-     - ``+test=reset``, with an access in the first cycle after the sweep
+     - ``+test=reset``, with an access in the first cycle after the sweep:
+       pass
    * - R6
      - Keys A1 to A4 fill slots 20 to 23 of one set and are released. Key B
        evicts slot 20 while primitive assembly still keeps index 20 among its
@@ -75,7 +80,7 @@ Plan
        unreleased copy of that index. The interface and the bench model say
        so.
      - ``+test=reuse``, evicting freshly released slots, with each fetched
-       vertex checked against its key
+       vertex checked against its key: pass
    * - R7
      - A lookup finds all four ways of its set referenced and retries. Later
        lookups already past the crossbar take references in that set, and
@@ -83,9 +88,11 @@ Plan
        Found by reasoning.
      - serious
      - After a retry the bank retries all later lookups until the reissue.
-       The top stalls grants and reissues retried lookups in order.
-     - Deadlock check in ``verif/murphi/vrc_bank_pipeline.m`` and
-       ``+test=retry``
+       The top stops new beats for all banks and reissues retried lookups
+       one at a time, the oldest row first over all banks (see M2 and B1).
+     - Deadlock check in ``verif/murphi/vrc_bank_pipeline.m``: pass, and its
+       fault case without the block fails. ``+test=retry`` and
+       ``+test=retry_order``: pass
    * - R8
      - With the partition clock pins at their south middle, the path from the
        northwest corner along the spine to bank 3 and up to its north corners
@@ -93,9 +100,10 @@ Plan
      - serious
      - Partition clock pins move to the middle of the north edge, fed by a
        trunk in an 8 um north margin. The spine gets a separate branch. The
-       farthest sinks are about 560 and 625 um, target 520 ps.
+       farthest sinks are about 560 and 625 um, target 520 ps (about 590
+       and 650 um on the built outline).
      - Clock insertion and skew script on the first clock tree of both
-       levels, not yet run
+       levels, waiting for the clock tree
    * - R9
      - The write credit round trip is four cycles, not three. Two credits
        give 0.5 writes a cycle per bank and 2 over four banks, not 2.67.
@@ -103,21 +111,23 @@ Plan
      - The budget states 0.5 per bank and 2 a cycle over four banks, which
        the hash spread and round-robin dispatch provide.
      - ``+test=wb_spread``, two write-backs a cycle spread over four banks
-       with ``wb_ready`` held high
+       with ``wb_ready`` held high: pass since the fix of B2 (commit
+       894cb9d)
    * - R10
      - A miss-queue macro blocks M1 to M4 over 28 um. A 60 um spine then had
        about 1,600 horizontal tracks for about 1,360 wires, before straps
        and the clock's wide rule.
      - minor
      - The spine is 70 um, with about 70% of the tracks used at that cut.
-     - Top global-route congestion report at the first full pass, not yet
-       run
+     - Top global-route congestion report at the first full pass, waiting
+       for routing
    * - R11
      - Four dense 32 x 32 matrices in four lanes come to about 8,000 cells of
        the top's 17,000.
      - minor
      - Two selectable matrices, each output bit the XOR of a few key bits.
-     - Cell count per unit at first synthesis, not yet run
+     - Cell count per unit at first synthesis (commit 2771dd2): 123 cells a
+       lane, 492 for four
 
 Implementation decisions
 ========================
@@ -140,8 +150,8 @@ Implementation decisions
      - u and v are fractions with 0x800 as 1.0. The rules are stated and
        tested on the factor-16 grid at 128-code steps, and the bank bits come
        from u[8:7] and v[7].
-     - Hash grid unit test over codes 0 to 2048 at 128-code steps, and
-       ``+test=workload``
+     - Hash grid unit test over codes 0 to 2048 at 128-code steps: pass.
+       ``+test=workload``: pass
    * - C2
      - The patch field has eight bits and patch slots are reused. Points of a
        new patch in a reused slot have the keys of the old patch's points and
@@ -150,7 +160,7 @@ Implementation decisions
      - The tessellator must send a flush before the first point of a patch
        that reuses a slot whose points may still be cached. The block does
        not check it.
-     - ``+test=slot_wrap``
+     - ``+test=slot_wrap``: pass
    * - C3
      - The bank could not tell a reissue from a new lookup of the same key.
        In the sequence K, X, K, Y1 to Y3 at one bank, K and X retry, the
@@ -160,7 +170,8 @@ Implementation decisions
      - A new port ``lk_reissue`` marks the oldest retried lookup, and only
        that lookup lifts the block when it gets a hit or miss. The top stalls
        grants while a retried lookup is outstanding.
-     - ``verif/murphi/vrc_bank_pipeline.m`` and ``+test=retry_order``
+     - ``verif/murphi/vrc_bank_pipeline.m``: pass. ``+test=retry_order``:
+       pass
    * - C4
      - Two tracker entries finish in one cycle, but ``lk_retire`` is one bit,
        so one credit never comes back. Each such cycle costs the bank an
@@ -169,13 +180,76 @@ Implementation decisions
      - At most one entry retires per cycle, and each stays allocated until
        its own ``lk_retire`` pulse. The RTL and the bench assert that credits
        and entries add up to ``TRACKER_ENTRIES``.
-     - The credit assertion in all runs, ``+test=miss_storm`` and
-       ``verif/murphi/vrc_messages.m``
+     - The credit assertion in all runs and ``+test=miss_storm``: pass.
+       ``verif/murphi/vrc_bank_pipeline.m`` reaches two entries finishing in
+       one cycle and passes, and ``verif/murphi/vrc_messages.m`` passes
    * - C5
      - One trunk along the north margin reaches the four partition clock pins
        at about 23, 64, 105 and 146 ps, about 122 ps apart between banks 0
        and 3 against the 100 ps skew limit.
      - serious
      - Banks 0, 1 and 2 get about 122, 82 and 41 ps of added delay at their
-       taps, and the spine branch is balanced to the same arrival.
-     - Clock insertion and skew script, not yet run
+       taps (129, 86 and 43 ps on the built outline), and the spine branch is
+       balanced to the same arrival.
+     - Clock insertion and skew script, waiting for the clock tree
+
+Findings of the models and the testbench
+========================================
+
+The protocol models and the testbench found four more faults after the plan
+was fixed. Each changed a rule or the RTL, and each is kept here in the same
+form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Primitive assembly holds X for K1, fetches it, and releases X before
+       the data returns, which can take long while write-backs hold the
+       bank. A lookup of K0 evicts X, K0's vertex is written and X is
+       delivered for K0. K1's fetch data then arrives and is taken as K0's
+       vertex.
+     - serious
+     - Primitive assembly never releases an index while a fetch of that
+       index is outstanding. The specification and the interface state it.
+     - ``verif/murphi/vrc_messages.m``: pass, and its fault case fails on
+       fetch data for an index not held. The testbench's primitive-assembly
+       model releases only after its fetch data has arrived.
+   * - M2
+     - With three credits, row R0's reissue retries again, R1 behind it
+       retries on the block, and R2 is reissued while R1's result is on its
+       way. R0 and R2 hit, R2 takes references on the key that R1 then
+       overflows, and R1 waits for R2, which is behind it. The ordered queue
+       never drains.
+     - serious
+     - At most one reissued lookup is in flight. The next is sent only after
+       the result of the last has returned.
+     - ``verif/murphi/vrc_bank_pipeline.m`` with three credits: pass, and
+       its fault case with pipelined reissue fails (ordered queue does not
+       drain). ``+test=retry``: pass
+   * - B1
+     - Retries wait in two banks. The reissue served the lowest-numbered
+       bank first, but that bank's set was held by rows behind the other
+       bank's older retry, so its reissue kept retrying and the older row was
+       never reissued. The reuse run hung.
+     - serious
+     - Retried lookups are reissued in row order over all four banks, the
+       oldest first. ``vrc_missq`` reads every bank's retry head and chooses
+       the oldest row (commit 894cb9d).
+     - ``+test=reuse``: pass since the fix. The single-bank models cannot
+       show it.
+   * - B2
+     - A write credit returned on ``vd_`` waited a cycle in the top's
+       counter before it could be spent. The loop took five cycles, and
+       wb_spread saw 1.6 write-backs a cycle over four banks instead of 2.
+     - minor
+     - The credit is spent from the spine register that takes ``vd_``, in
+       the cycle it arrives, which gives the four-cycle loop of R9 (commit
+       894cb9d).
+     - ``+test=wb_spread``: pass since the fix

@@ -342,12 +342,13 @@ written. For example, a beat with ``pt_lane`` = 0101 and keys a, x, b, y in
 lanes 0 to 3 gives a row with ``pa_lane`` = 0101, a's index in
 ``pa_index[9:0]`` and b's in ``pa_index[29:20]``.
 
-An all-hit beat that meets no contention appears on ``pa_`` within 14 cycles of
-its acceptance, with ``pa_ready`` held high. The block sustains at least 2.5
-points a cycle on the testbench's factor-16 workload. ``pt_ready`` may fall at
-any time, for example while keys of one beat wait for the same bank, while the
-128 rows of the ordered queue are in use, during a flush and in the sweep after
-reset.
+An all-hit beat that meets no contention appears on ``pa_`` in the 13th cycle
+after its acceptance cycle, with ``pa_ready`` held high. The block sustains at
+least 2.5 points a cycle on the testbench's factor-16 workload. ``pt_ready``
+may fall at any time, for example while keys of one beat wait for the same
+bank, while a retried lookup is outstanding in any bank, while more than 122
+of the 128 rows of the ordered queue are in use, during a flush and in the
+sweep after reset.
 
 Dispatch and write-back
 =======================
@@ -461,8 +462,11 @@ Where requests meet
      - One passes per cycle and the others are replayed in the next cycles.
        Only ``pt_ready`` and the rate show it.
    * - A set whose four ways are all referenced
-     - The lookup retries inside the block, and later lookups of that bank
-       wait behind it. Only the rate shows it.
+     - The lookup retries inside the block, and new beats for all banks wait
+       until it has been reissued and found a way. Only the rate shows it.
+   * - Retried lookups in two or more banks
+     - They are reissued one at a time, the oldest row first over all banks,
+       and rows still leave in order. Only the rate shows it.
    * - Write-back and fetch read in one bank in one cycle
      - The write goes first and the read waits. The two cannot name the same
        slot, because a fetched index stays held until its response arrives and
@@ -506,8 +510,8 @@ beats per lane.
 
 Primitive assembly needs room for two rows. It must release each index it
 received without waiting for later rows, which guarantees forward progress. It
-may fetch only an index that it holds unreleased, and it must keep that copy
-unreleased until the fetch response has arrived. It may reuse fetched vertex
+may fetch only an index that it holds unreleased, and it must never release an
+index while a fetch of that index is outstanding. It may reuse fetched vertex
 data only while it still holds an unreleased copy of that index. Both rules
 exist because a released slot can be given to another key and rewritten. A
 release of an index that it does not hold is a protocol error.
@@ -522,7 +526,7 @@ both sides. No write-back, fetch response or release of work from before the
 reset crosses the ports afterwards. With one clock and one reset, no part of
 the block is reset alone.
 
-During reset and until all four banks have finished its 64-cycle sweep,
+During reset and until all four banks have finished their 64-cycle sweep,
 ``pt_ready``, ``wb_ready`` and ``fr_ready`` are low, ``ds_valid``, ``pa_valid``
 and ``fd_valid`` are low, and releases are ignored. The sweep starts when reset
 ends, and the bench waits for ``pt_ready`` instead of counting cycles. A beat
@@ -695,14 +699,15 @@ drives an input.
        which the captured turn is 1 and no write is selected, ``rr_`` valid
        in the second cycle after the read edge (c+4 at the earliest)
    * - Release on ``rl_``
-     - Input register at the end of c, counts updated at the end of c+1
+     - Input register at the end of c, merged with the other requests for
+       the slot at the end of c+1, count updated at the end of c+2
 
 The top must keep these rules at the partition ports:
 
 * a lookup is sent only with a credit (``TRACKER_ENTRIES`` at reset, one taken
   per lookup, one returned per hit or retry result and per ``lk_retire``),
-* ``lk_reissue`` is set only on the oldest retried lookup of the bank, and no
-  new lookup is sent while a retried one is outstanding,
+* ``lk_reissue`` is set only on a reissue of the bank's oldest retried lookup,
+  and the next reissue is sent only after the result of the last has returned,
 * ``lk_flush`` is sent only with no lookup in the bank's pipeline and all
   credits home, and no lookup is sent while any ``lk_sweep`` is high,
 * at most two vertex writes are outstanding per bank (credits returned by

@@ -36,8 +36,8 @@ Names
      - ``scan_en``, ``scan_in``, ``scan_out``, 16 bits at the top and 4 at
        the partition
    * - Sizing parameter
-     - ``TRACKER_ENTRIES`` in ``vrc_pkg``, used by ``vrc_bank`` and by the
-       top's credit counters
+     - ``TRACKER_ENTRIES`` in ``vrc_pkg`` (16), used by ``vrc_bank`` and by
+       the top's credit counters
 
 .. list-table:: Units
    :header-rows: 1
@@ -46,24 +46,26 @@ Names
    * - Unit
      - Job
    * - ``vrc_ingress``
-     - West port registers, configuration words, flush and hash-change
-       sequencing
+     - West port registers and queue, duplicate compare at the pins,
+       configuration words, flush and hash-change sequencing, row limit
    * - ``vrc_hash``
      - Key hash, four lanes
    * - ``vrc_merge``
-     - Duplicate compare within a beat
+     - Merge of duplicate lanes and the crossbar's holding register
    * - ``vrc_xbar``
      - Bank grant with lookup credits, replay and reissue
    * - ``vrc_collect``
      - Gathers the four results of a beat
    * - ``vrc_missq``
-     - Per-bank miss queues
+     - Per-bank miss and retry queues, reissue of retried lookups
    * - ``vrc_dispatch``
-     - Shader dispatch, round robin over the miss queues
+     - Shader dispatch, round robin over the miss queues, with each queue's
+       count and read pointer
    * - ``vrc_wb``
      - Write-back routing and write credits
    * - ``vrc_order``
-     - Ordered queue, ready map and release to primitive assembly
+     - Ordered queue, head buffer, ready map and ready check, and the
+       ``pa_`` port
    * - ``vrc_fetch``
      - Fetch requests, read credits, read turns and fetch data
    * - ``vrc_release``
@@ -106,17 +108,24 @@ instances built on the kit's ICG cell.
      - ``fakeregfile_64x64``
      - 4
      - top
-     - Index and key of each miss (42 bits used)
+     - The bank's misses in rows 0 to 31, ``{index, key}`` (42 bits used),
+       and its retried lookups in rows 32 to 63, ``{row, lanes, key}`` (44
+       bits used)
    * - Ordered queue
      - ``fakeregfile_128x64``
      - 1
      - top
-     - One row per accepted point beat, four lanes of index (44 bits used)
+     - One row per accepted point beat: four lanes of ``{phase, index}``,
+       the lane mask and the row's phase (49 bits used)
 
 Tag and data macros have a single port, so in each cycle a macro either reads
 or writes. The kit models these macros at the typical corner only (218 ps clock
 to output). Sign-off derates them by 10%, and we budget 240 ps after the clock
 edge.
+
+A macro's read data is valid only in the cycle after the read. The simulation
+models return unknown data in every other cycle, and the RTL relies on nothing
+else. Where a unit needs a value longer, it registers it.
 
 Keys and the hash
 =================
@@ -180,10 +189,15 @@ drives the bank's lookup inputs.
      - Bank cycle
      - Stage
      - Level
+   * - e0
+     -
+     - Beat taken into the ingress queue, with each lane's leader from the
+       duplicate compare on the keys at the pins
+     - top
    * - e1
      -
-     - Hash, and in parallel the duplicate compare on the raw keys (equal keys
-       have equal hashes)
+     - Hash, and merge of duplicate lanes onto their leader in the
+       crossbar's holding register
      - top
    * - e2
      -
@@ -212,18 +226,40 @@ drives the bank's lookup inputs.
      - top
    * - e8
      -
-     - Beat assembled, misses written to the miss queues
+     - Results matched with their beat, misses and retries written to their
+       bank's miss-queue macro
      - top
    * - e9
      -
-     - Row written to the ordered queue
+     - Row written to the ordered queue, and into the head buffer at once if
+       it is written whole while the read-ahead is idle
+     - top
+   * - e10
+     -
+     - Ready check, first step: each bank's ready-map port chooses a lane
+     - top
+   * - e11
+     -
+     - Ready check, second step: ready map read
+     - top
+   * - e12
+     -
+     - Ready check, third step: lanes marked, and a row found ready goes
+       into the ``pa_`` output register
      - top
 
 A hit's index is in the ordered queue nine cycles after acceptance, one cycle
-inside the required ten, so no stage can be added to this path. Reading the
-head row and the ``pa_`` output register come after it. An all-hit beat that
-meets no contention appears on ``pa_`` within 14 cycles of acceptance when
-``pa_ready`` is held high.
+inside the required ten, so no stage can be added up to e9. An all-hit beat
+that meets no contention is on ``pa_`` in the 13th cycle after its acceptance
+cycle when ``pa_ready`` is held high. The testbench measured 13 cycles at
+commit 0adaafe, and it checks at most 14.
+
+Equal keys have equal hashes, so duplicates can be found on the raw keys. The
+compare runs on the keys at the pins, in the acceptance cycle, and each lane's
+leader (the lowest valid lane with an equal key) is stored with the keys in the
+ingress queue. Only those eight bits, and not the 128 key bits, then pass the
+queue's read multiplexer on the way to the merge. The compare fits in the 550
+ps that the 450 ps input delay leaves of the cycle.
 
 Bank operation
 ==============
@@ -249,7 +285,7 @@ compare, merge and allocate into one cycle.
 Tracker entries and retirement
 ------------------------------
 
-Each bank has ``TRACKER_ENTRIES`` entries (16 planned, 8 to 24 allowed). An
+Each bank has ``TRACKER_ENTRIES`` entries (16, from the 8 to 24 allowed). An
 entry holds the slot, the tag and two flags, tag written and data written. The
 tag write ({valid, tag, 000}) goes to its way's macro in a cycle whose input
 register holds no lookup while no sweep runs, oldest entry first. The data flag
@@ -276,10 +312,7 @@ Retry and reissue
 
 A lookup that finds no evictable way, or would take a reference count above 63,
 returns retry. From then on the bank answers retry to all later lookups until a
-lookup with ``lk_reissue`` set gets a hit or a miss. The top sets
-``lk_reissue`` only on the oldest retried lookup of that bank, stalls new
-grants while any retried lookup is outstanding, and reissues the retried
-lookups in their original order.
+lookup with ``lk_reissue`` set gets a hit or a miss.
 
 Without the block, later lookups could take references on the ways of the full
 set ahead of the retried key. Those references sit behind the retried row in
@@ -288,16 +321,65 @@ bank needs the explicit reissue bit because it cannot tell a reissue from a new
 lookup of the same key. In the sequence K (retry), X (retry), a new K, then Y1
 to Y3, the new K would otherwise lift the block while X still waits.
 
+At the top, the first retry stops new beats from entering the lookup pipeline,
+for all four banks and not only for the one that retried. Lookups already past
+the ingress go on, and the bank's block retries those that reach it. New beats
+wait until every retried lookup has been reissued with a hit or a miss and the
+lookup pipeline is empty. Each retried lookup is written at e8 to the upper
+half of its bank's miss-queue macro, with its row and lanes, in the order the
+results come back. Retried lookups are then reissued one at a time, in row
+order over all four banks, the oldest retried row first. A bank's retried row
+can wait for releases of rows ahead of it, and those rows may themselves wait
+on an older retry in another bank. Serving the lowest-numbered bank first
+therefore deadlocks. The testbench's reuse run found this, and it hung until
+the order was changed (commit 894cb9d).
+
+``vrc_missq`` runs each reissue as a fixed sequence:
+
+#. read the head of every retry queue that holds one,
+#. register the rows of those heads, since read data lasts one cycle and the
+   four macros stand far apart along the spine,
+#. choose the oldest row, the lower bank on a tie (rows in flight span fewer
+   than 128 numbers, so the sign of their difference orders them),
+#. read that head again,
+#. load its key, lanes and row,
+#. offer it to the crossbar in place of the next beat, where it is granted
+   with ``lk_reissue`` set,
+#. wait for its result.
+
+A hit or miss removes the head from its queue. A retry leaves it in place, and
+the sequence starts again from the first step. Only one reissue is in flight at
+a time, which the pipeline model requires (see Protocol models). Dispatch reads
+the same macros, so ``vrc_missq`` tells it a cycle ahead which banks a reissue
+read takes, and dispatch keeps off those macros in those cycles.
+
 Reference counts
 ----------------
 
 Each of the 256 slots has a 6-bit count in flops beside the lookup logic. A hit
 or miss adds ``lk_refs``, and each release lane naming the slot subtracts one,
-up to four a cycle. The counts of the set are read while the tag macros read,
-and the references of the lookup one cycle ahead are added by a bypass. A
-release that lands after that read is not seen by the compare. A count seen too
-high only costs a retry or another victim, and a referenced slot is never
-evicted. A release of a zero count is a protocol error and is asserted.
+up to four a cycle. Requests that name one slot are merged in one cycle and
+applied in the next, so a count reflects a request two edges after it reaches
+the counters. The counters are grouped by quarter of the sets (16 sets, 64
+slots each). The merged requests are registered once per quarter, and each copy
+loads only the requests of its own quarter.
+
+The counts of the lookup's set are read while the tag macros read. The set for
+this read is copied per quarter as well. Four copies are loaded at the bank's
+input edge through an enable taken from ``lk_set`` and ``lk_valid`` at the
+pins, each only for lookups in its own quarter, and each drives only its
+quarter's decoders. The lookup registers one flag per way that says whether the
+count read is zero. In the compare cycle a way is evictable when its flag is
+set, no tracker entry holds it, and none of the three earlier lookups whose
+references are still on their way into the counters took a reference on it.
+Those references are added by bypass for the overflow check. A release that
+lands after the read is not seen by the compare. A count seen too high only
+costs a retry or another victim, and a referenced slot is never evicted. A
+release of a zero count is a protocol error and is asserted.
+
+The counters have their own reset register, placed among them, because the
+bank's reset register sits at its pin. It ends reset a cycle after the bank's,
+when no change can yet arrive.
 
 Data array
 ----------
@@ -307,9 +389,13 @@ has strict priority over reads. Each bank has a two-entry write buffer, and the
 top holds two write credits per bank, returned by ``vd_valid``. The credit
 round trip is four cycles. The spine register drives ``vw_`` at edge 0, the
 bank captures it at edge 1, writes both macros and loads ``vd_`` at edge 2, and
-the top's spine register takes ``vd_`` back at edge 3. The next write leaves at
-edge 4. Two credits therefore give one write every two cycles per bank and two
-a cycle over four banks.
+the top's spine register takes ``vd_`` back at edge 3. The credit can be spent
+from that register in the cycle after edge 3, before the counter has taken it,
+so the next write leaves at edge 4. Two credits therefore give one write every
+two cycles per bank and two a cycle over four banks. Spending the credit only
+from the counter adds a cycle. The loop then takes five cycles, 0.4 writes a
+cycle per bank and 1.6 over four banks, which the testbench's wb_spread run
+found before commit 894cb9d.
 
 Reads queue per bank in four entries, with four read credits at the top
 returned by ``rr_valid``. The top drives ``vr_turn`` toggling every cycle,
@@ -323,21 +409,79 @@ what ECO 1 changes.
 Top operation
 =============
 
-Misses are written at e8 into the miss queue of their bank, 64 entries of
-``{index, key}``. The queue cannot fill, because a bank holds at most 24
-misses. Dispatch takes misses round robin over the four queues, up to two a
-cycle on ``ds_``. Each miss is dispatched once, and nothing is replayed after a
-reset or flush. The ``ds_`` and ``pa_`` outputs use ready with a latency of two
-cycles. Ready is captured into a flop beside its pin, and the block can act on
-it only a cycle later, so the receivers hold two beats of buffer.
+Ingress
+-------
 
-A write-back is routed to bank ``index[9:8]``. The ordered queue reserves a row
-for each accepted point beat and writes it with the lanes' indices at e9. A
-1,024-bit ready map is cleared when a miss result arrives and set by ``vd_``.
-The head row leaves on ``pa_``, four indices at once, when the indices of all
-its valid lanes are written and their slots are ready. Releases are forwarded
-to bank ``index[9:8]`` as ``rl_`` lanes, and fetch requests to the same bank's
-read queue.
+Accepted beats are written from the pins into a three-entry queue, with the
+leaders from the duplicate compare. The head entry feeds the hash and the merge
+in the next cycle, and a reissue takes its place while one is offered.
+``pt_ready`` comes from a flop and counts a beat as arriving whenever ready was
+high, which keeps the pins out of the count. Every point beat takes one row of
+the ordered queue, and ``pt_ready`` stays high only while at most 122 of the
+128 rows are in use. The rows held back cover the three queue entries, the beat
+that can arrive as ready falls and a row taken in the cycle before the count
+sees it. The plan's estimate of 50 rows in flight stays well below the limit.
+
+Miss queues and dispatch
+------------------------
+
+Misses are written at e8 into rows 0 to 31 of their bank's miss-queue macro.
+That half cannot fill, because a bank holds at most ``TRACKER_ENTRIES`` misses.
+Rows 32 to 63 hold the bank's retried lookups (see Retry and reissue). Dispatch
+keeps each bank's count of queued misses and its read pointer in its own flops,
+because the four macros stand far apart along the spine and a loop through
+their state would not close in a cycle. It reads round robin over the banks
+that have misses queued, at most one read per bank and one per lane a cycle,
+and keeps up to two misses read ahead per lane. It presents them on ``ds_``, up
+to two a cycle. Each miss is dispatched once, and nothing is replayed after a
+reset or flush.
+
+The ``ds_`` and ``pa_`` outputs use ready with a latency of two cycles. Ready
+is captured into a flop beside its pin, and the block can act on it only a
+cycle later, so the receivers hold two beats of buffer.
+
+Write-back, fetch and release
+-----------------------------
+
+Each ``wb_`` lane has two entries loaded straight from the pins, so that
+``wb_ready`` comes from a flop and the lane still takes a write-back every
+cycle. The older entry of a lane moves to its bank's spine register while the
+top holds one of that bank's write credits. When both lanes name one bank, they
+take turns. Fetch requests go to the named bank's read queue, and read data
+returns through a spine register below each bank to fetch lane ``index[8]``.
+Releases are forwarded to bank ``index[9:8]`` as ``rl_`` lanes.
+
+Ordered queue
+-------------
+
+The ordered queue reserves a row for each accepted point beat. A beat whose
+lookups resolve over several cycles is written in parts, the first part with
+every lane. Every lane and the lane mask carry the row's phase (the wrap bit of
+its pointer), so a lane of an earlier use never looks written, and rows need no
+clearing.
+
+Rows are read ahead in order into a four-entry head buffer. A row read while
+still incomplete is read again. A row written whole while the read-ahead is
+idle goes straight into the buffer at e9, which skips the macro read and keeps
+the all-hit latency.
+
+A 1,024-bit ready map, one quarter per bank, is cleared when a miss result
+arrives and set by ``vd_``. A clear wins over a set of the same slot in one
+cycle, because it belongs to the slot's newer use. The buffered lanes are
+checked against the map in three registered steps:
+
+#. each bank's quarter has one read port, which takes the oldest buffered lane
+   of that bank not yet found ready and not under a read,
+#. the port reads the map,
+#. the lanes found ready are marked, and the head row leaves on ``pa_``, four
+   indices at once, once every valid lane is marked.
+
+Lanes of one row that carry the same index (one key merged in the beat) share
+one check. The lowest of them leads, and its result marks them all. A slot
+found ready stays ready while a buffered row holds a reference to it, so each
+lane needs one look. A lane found not ready can be chosen again in the next
+cycle. The ordered queue takes its own copy of the top's reset, because the
+top's reset register reaches too many flops to arrive in time.
 
 Configuration and flush
 =======================
@@ -368,10 +512,11 @@ dispatch and primitive-assembly logic of the geometry engine, and all work in
 flight on all interfaces is dropped on both sides. The top registers ``rst_n``
 twice in ``vrc_reset`` and gives each partition its own registered copy, which
 the bank registers once more at its pin. All four banks therefore leave reset
-in the same cycle. The reset reaches the bank logic through at most four
-registers, so 16 cycles hold all control flops of both levels in reset for at
-least twelve cycles. With one clock and one reset, no part of the block is ever
-reset alone.
+in the same cycle. The reference counters and the ordered queue take one more
+copy each, placed among their flops. The reset reaches any flop through at most
+four registers, so 16 cycles hold all control flops of both levels in reset for
+at least twelve cycles. With one clock and one reset, no part of the block is
+ever reset alone.
 
 After reset each bank clears its tag valid bits in a 64-cycle sweep with
 ``lk_sweep`` high. ``pt_ready``, ``wb_ready`` and ``fr_ready`` stay low from
@@ -390,10 +535,12 @@ Scan
 Scan is full. The top has 16 chains, and each is a top segment followed by one
 of the four chains of one bank. Chain 4b+j enters at ``scan_in[4b+j]``, runs
 through its top segment into ``u_bank<b>.scan_in[j]``, and leaves the bank at
-``u_bank<b>.scan_out[j]``, which drives ``scan_out[4b+j]``. A bank's 4,000
-flops give about 1,000 per chain and no chain exceeds about 1,400 flops. A full
-load at 100 MHz takes 14 us. The chains are stitched in layout by the floorplan
-and placement scripts, and the RTL ties the bank's ``scan_out`` to 0.
+``u_bank<b>.scan_out[j]``, which drives ``scan_out[4b+j]``. In the first
+placement (commit 2771dd2) a bank's 3,561 flops form four chains of 890 and 891
+flops, and each top segment holds 489 or 490, so a full chain is about 1,380
+flops. A full load at 100 MHz takes about 14 us. The chains are stitched in
+layout by the floorplan and placement scripts, and the RTL ties the bank's
+``scan_out`` to 0.
 
 Partitions and floorplan
 ========================
@@ -401,10 +548,10 @@ Partitions and floorplan
 Partition size
 --------------
 
-We size the partition from the cell estimate and the macro outlines. The
+The plan sized the partition from a cell estimate and the macro outlines. The
 placement check counts cells, tap cells and macros against the core area.
 
-.. list-table::
+.. list-table:: Plan estimate
    :header-rows: 1
    :widths: 40 35 25
 
@@ -427,25 +574,63 @@ placement check counts cells, tap cells and macros against the core area.
      -
      - about 6,260 with taps
 
-At 46% utilization the core needs 6,260 / 0.46 = 13,600 um2. An upright 1:1.6
-rectangle of that area is w x 1.6w with w = sqrt(13,600 / 1.6) = 92 um. On the
-placement grid the core is 92.016 x 146.88 um (1,704 sites by 544 rows). A
-margin of two rows (0.54 um) on every side gives the edge rails room for their
-vias, and the partition outline is 93.1 x 148.0 um. We derive the core again
-from the synthesized area at RTL freeze.
+At 46% utilization that estimate needs 6,260 / 0.46 = 13,600 um2 of core, an
+upright 1:1.6 rectangle of about 92 x 147 um, which is the plan's core.
+
+The built outline comes from the synthesized netlist. ``flow/floorplan.tcl``
+adds up the area of every cell and macro, counts each flop at the size of its
+scan twin (the scan step swaps every flop after the floorplan), and divides by
+45.6%, which is 46% less the 0.4% that taps and end caps take. It then makes the
+core 1:1.6 on the placement grid and adds a margin of two rows (0.54 um) on
+every side, which gives the edge rails room for their vias.
+
+.. list-table:: Built outline, first synthesis to placement, commit 2771dd2
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Item
+     - Count and size
+     - Area (um2)
+   * - Standard cells of the synthesized netlist
+     - 25,379
+     - 3,400
+   * - Growth of the flops to scan flops
+     - 3,561 flops
+     - 260
+   * - Macros
+     - 2 data and 4 tag
+     - 3,160
+   * - Total
+     -
+     - 6,820
+   * - Core at 45.6%
+     - 96.7 x 154.7 um
+     - 14,960
+   * - Die
+     - 97.79 x 155.79 um
+     -
+
+The placed partition of that run has a utilization of 47.1%, with scan flops,
+taps and the placement's repair included. The netlist of commit 0adaafe is
+1,452 cells larger (see Sizes), and the outline is derived again from it when
+the flow is rerun. The outline joins the locked limits at RTL freeze.
 
 The two data macros stand in the southwest and southeast corners, 84 um tall,
-pins facing each other. With their 2 um halos they leave a 55 um channel, which
-holds the data registers and the south port registers. All 648 signal pins sit
-on the south edge of that channel, one stretch per interface, with writes at
-the west and reads at the east. That is about a quarter of the 2,670 M3 and M5
-tracks there. The four tag macros form a 2 x 2 block of about 29 x 12 um in the
-northern part, with compare, tracker and reference counts around them, so that
-the one-cycle compare loop stays compact and the 256-bit buses stay short. The
-clock pin is at the middle of the north edge. Power pins are M6 straps.
+pins facing each other. With their 2 um halos they leave a channel of about 59
+um, which holds the data registers and the south port registers. All 648 signal
+pins sit on the south edge of that channel, one stretch per interface, with
+writes at the west and reads at the east. That is under a quarter of the about
+2,880 M3 and M5 tracks there. The four tag macros form a 2 x 2 block of about
+29 x 12 um in the northern part, with compare, tracker and reference counts
+around them, so that the one-cycle compare loop stays compact and the 256-bit
+buses stay short. The clock pin is at the middle of the north edge. Power pins
+are M6 straps.
 
 Top die
 -------
+
+The top's outline follows from the partitions' (first placement, commit
+2771dd2).
 
 .. list-table::
    :header-rows: 1
@@ -454,21 +639,21 @@ Top die
    * - Direction
      - Sum
    * - Width
-     - 10 (west margin) + 4 x 93.1 (partitions) + 3 x 10 (channels) + 10
-       (east margin) = 422.4 um
+     - 10 (west margin) + 4 x 97.79 (partitions) + 3 x 10 (channels) + 10
+       (east margin) = 441.2 um
    * - Height
-     - 70 (spine) + 2 (gap) + 148.0 (partitions) + 8 (north margin and clock
-       trunk) = 228.0 um
+     - 70 (spine) + 2 (gap) + 155.79 (partitions) + 8 (north margin and clock
+       trunk) = 235.8 um
 
-The plan estimated the die at about 418 x 227 um from the core alone. The 10 um
-channels stay inside the 12 um limit. The 2 um gap keeps spine cells clear of
-the partitions' edges. The spine's height is set by routing, not area. Two
-write-back buses go out along it to all four banks and two read-return buses
-come back, each 266 bits (256 data bits and a 10-bit index). With the lookup,
-result and release buses, about 1,360 wires cross the spine at bank 3's miss
-queue. That macro is 28 um tall and blocks M1 to M4, which leaves (70 - 28) /
-0.048 = 875 M4 tracks and 70 / 0.064 = 1,094 M6 tracks. The 1,360 wires use
-about 70% of those 1,969 horizontal tracks. A 60 um spine would have 1,605
+The plan estimated the die at about 418 x 227 um from its partition estimate.
+The 10 um channels stay inside the 12 um limit. The 2 um gap keeps spine cells
+clear of the partitions' edges. The spine's height is set by routing, not area.
+Two write-back buses go out along it to all four banks and two read-return
+buses come back, each 266 bits (256 data bits and a 10-bit index). With the
+lookup, result and release buses, about 1,360 wires cross the spine at bank 3's
+miss queue. That macro is 28 um tall and blocks M1 to M4, which leaves (70 -
+28) / 0.048 = 875 M4 tracks and 70 / 0.064 = 1,094 M6 tracks. The 1,360 wires
+use about 70% of those 1,969 horizontal tracks. A 60 um spine would have 1,605
 tracks, 85% used before straps and the clock's wide rule.
 
 Each bank's miss queue sits below it, on the spine's south edge. The west end
@@ -482,21 +667,23 @@ Clocking
 The clock enters at the northwest corner, where the GPU's clock spine ends. Two
 trunks leave it on M6 and M7 with double width and spacing and large buffers.
 The first runs east along the 8 um north margin and taps each partition's clock
-pin at the middle of its north edge, about 57, 160, 263 and 366 um from the
-corner. The taps are one partition pitch (103 um) apart, about 41 ps at 0.4 ps
-per um of repeated trunk, so the pins would see about 23, 64, 105 and 146 ps.
-Banks 0, 1 and 2 get about 122, 82 and 41 ps of added delay at their taps, and
-all four partition pins see the same arrival. The second trunk runs down the
-west margin and east along the top of the spine to its clusters. This spine
-branch is balanced to the same arrival, and its leaf trees to the partitions'
-internal trees, so that the spine registers below each bank and the bank's port
-registers are clocked together.
+pin at the middle of its north edge, about 59, 167, 275 and 382 um from the
+corner on the built outline. The taps are one partition pitch (107.8 um) apart,
+about 43 ps at 0.4 ps per um of repeated trunk, so the pins would see about 24,
+67, 110 and 153 ps. Banks 0, 1 and 2 get about 129, 86 and 43 ps of added delay
+at their taps, and all four partition pins see the same arrival. The second
+trunk runs down the west margin and east along the top of the spine to its
+clusters. This spine branch is balanced to the same arrival, and its leaf trees
+to the partitions' internal trees, so that the spine registers below each bank
+and the bank's port registers are clocked together.
 
-The farthest sinks are bank 3's southern corners (366 um of trunk and 195 um
-inside the bank, about 560 um) and the spine's southeast corner (154 um down
-the west margin, 402 um along the spine and 70 um down, about 625 um). With the
-pins at about 146 ps, each partition has about 375 ps for the tree inside it
-within the target.
+The farthest sinks are bank 3's southern corners (386 um of trunk and 205 um
+inside the bank, about 590 um) and the spine's southeast corner (160 um down
+the west margin, 421 um along the spine and 70 um down, about 650 um). With the
+pins at about 153 ps, each partition has about 365 ps for the tree inside it
+within the target. These distances are taken on the built outline (first
+placement, commit 2771dd2). On the plan's outline they were about 560 and 625
+um.
 
 .. list-table::
    :header-rows: 1
@@ -562,34 +749,46 @@ mV), measured to the partitions' pins.
 Budgets
 =======
 
+The measured figures are from commit 0adaafe, its synthesis and its testbench
+runs (``make bench``).
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 18 34 26 22
 
    * - Quantity
      - Plan
+     - Measured
      - Limit
    * - Cells
      - 22,000 per bank, 17,000 of the top's own
+     - 26,837 per bank, 33,090 of the top's own
      - 44,000 and 34,000
    * - Sustained rate
-     - To be measured on the workload run
+     - Measured on the workload run
+     - 2.687 points a cycle
      - At least 2.5 points a cycle
    * - Misses in flight, busiest bank
      - 0.47 misses a cycle x 0.25 x 1.3 at a patch start x 78 cycles = 12,
        plus up to 4 lookups holding credits
+     - Peak tracker use 13 of 16 (bank 0)
      - ``TRACKER_ENTRIES`` at least 16, chosen from 16 to 24
    * - Points in flight
      - 2.5 x 80 = 200, or 50 rows
+     - Not measured. Ingress stops at 122 rows in use.
      - 128 rows
    * - Write-back
      - 0.47 a cycle
+     - wb_spread run: two a cycle spread over four banks, ``wb_ready`` held
+       high
      - 2 a cycle over four banks, 0.5 per bank
    * - Fetch reads
      - Up to about 1.2 a cycle, since a vertex is fetched again once released
+     - Not measured
      - 2 a cycle over four banks, 0.5 per bank
    * - SLVT share
      - RVT flops and clock, LVT logic, SLVT only in repair
+     - Not yet measured on a routed layout
      - 25% per level
 
 The miss rate comes from the workload. A factor-16 quad patch has 289 points
@@ -602,7 +801,115 @@ cycles after dispatch, two a cycle at most. The primitive-assembly model
 accepts four indices a cycle, fetches a vertex unless it holds an unreleased
 copy of that index, and releases each index 32 cycles after its vertex is in
 hand. The workload run prints ``FIGURE points_per_cycle`` and the busiest
-bank's peak tracker use.
+bank's peak tracker use. At commit 0adaafe it gave 2.687 points a cycle
+against the goal of 2.5.
+
+Sizes
+-----
+
+.. list-table:: Cell counts by run
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Run
+     - Top's own
+     - Partition
+   * - Trial synthesis of the first RTL (commit 3775dde), before the flow's
+       synthesis script
+     - about 22,300
+     - 19,000 to 23,000, by ABC script
+   * - First synthesis to placement (commit 2771dd2)
+     - 30,068
+     - 25,385
+   * - Synthesis after the timing changes (commit 0adaafe)
+     - 33,090
+     - 26,837
+
+The timing changes of commit 0adaafe shortened the long paths of the first
+placement. They added the ordered queue's head buffer and three-step ready
+check, dispatch's own count and read pointer per bank, the registered reissue
+choice, the duplicate compare at the pins and the per-quarter copies in the
+reference counts. The top's counts include the four partition instances, one
+cell each.
+
+.. list-table:: Cells per unit of the top
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - Commit 2771dd2
+     - Commit 0adaafe
+   * - ``vrc_order``
+     - 7,523
+     - 9,729
+   * - ``vrc_wb``
+     - 7,304
+     - 7,559
+   * - ``vrc_fetch``
+     - 3,476
+     - 3,482
+   * - ``vrc_xbar``
+     - 2,411
+     - 2,409
+   * - ``vrc_collect``
+     - 2,227
+     - 2,226
+   * - ``vrc_dispatch``
+     - 1,837
+     - 2,206
+   * - ``vrc_ingress``
+     - 1,680
+     - 2,041
+   * - ``vrc_missq`` (with its four macros)
+     - 1,788
+     - 1,844
+   * - ``vrc_merge``
+     - 907
+     - 679
+   * - ``vrc_hash``, four lanes
+     - 492
+     - 492
+   * - ``vrc_release`` and ``vrc_reset``
+     - 419
+     - 419
+
+.. list-table:: Cells per unit of the partition
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - Commit 2771dd2
+     - Commit 0adaafe
+   * - ``vrc_bank_refcount``
+     - 17,981
+     - 19,253
+   * - ``vrc_bank_tracker``
+     - 3,059
+     - 3,202
+   * - ``vrc_bank_data`` (with its two macros)
+     - 2,533
+     - 2,533
+   * - ``vrc_bank_lookup``
+     - 1,056
+     - 1,003
+   * - ``vrc_bank`` port registers, sweep and tag wrappers
+     - 756
+     - 846
+
+The top's own count is well over the plan's 17,000 and under the 34,000
+ceiling. Most of it is in three units. ``vrc_wb`` and ``vrc_fetch`` carry the
+two 256-bit write-back paths and the two read-return paths through a spine
+register below each bank, and ``vrc_wb`` also holds the two-entry write-back
+queue of each lane. ``vrc_order`` holds the 1,024-bit ready map and the head
+buffer that the ready check works on. The hash came to 123 cells a lane, well
+under the plan's 1,000 for four lanes.
+
+``TRACKER_ENTRIES`` is chosen by the size rule, which takes the value within 16
+to 24 that brings the partition nearest 22,000 cells. The reference counts are
+about 70% of the partition and do not depend on the tracker, so the partition
+is above 22,000 already at 16, and every larger value only moves it further
+away. We keep 16. The workload run's peak use of 13 of the 16 entries shows
+that 16 also carries the sustained rate.
 
 Protocol models
 ===============
@@ -610,8 +917,46 @@ Protocol models
 The messages between the top and a bank, and the bank pipeline cycle by cycle,
 are model-checked in Murphi (``verif/murphi/vrc_messages.m`` and
 ``verif/murphi/vrc_bank_pipeline.m``, run by ``make model``). Their scope, what
-they leave out and what they found are described in the verification models
-document.
+they leave out and their runs are described in the verification models
+document. What they found, and what their writer had to decide, is part of this
+specification.
+
+Two rules were missing from the first version of this specification, and the
+models found both:
+
+* Primitive assembly must not release an index while a fetch of that index is
+  outstanding. Otherwise the slot can be given to another key and rewritten,
+  and the late response carries the old key's vertex under an index that
+  primitive assembly now holds for the new key. Fetch latency is not bounded,
+  because reads yield to write-backs, so this can happen.
+* Retried lookups are reissued one at a time per bank. The top sends the next
+  reissue only after the result of the last has returned. Two reissues in
+  flight let a younger retried row take references that an older one then
+  waits for. The RTL keeps one reissue in flight over all four banks.
+
+The order of reissues across banks (see Retry and reissue) lies outside the
+single-bank models. The testbench's reuse run found it and covers it.
+
+The models rest on these decisions, which the design must keep true:
+
+* The victim may be any evictable way. The replacement rule is free, and the
+  rotating pointer of the RTL is one choice.
+* Lookups and their results stay in order between the top and a bank.
+  Write-backs may return in any order, and releases, written pulses, retire
+  pulses and the end of a sweep may be delayed by any amount.
+* Primitive assembly keeps an index until the data of its fetch has returned,
+  so it is enough to check in every cycle that a held index holds its key's
+  vertex. Fetch reads are therefore left out of the pipeline model.
+* A pending tag write may wait in a cycle without a lookup. This stands for
+  the lookups on the remaining credits of the full-size bank, and it makes two
+  tracker entries finishing in one cycle reachable.
+* Merged lanes are one lookup that carries their number of references, and a
+  count that would overflow gets retry, as a count above 63 does in the RTL.
+* A tracker entry is named by the slot it holds, since its way is never a
+  victim.
+* The model writes a row's index in the cycle the top takes the result. The
+  RTL writes it a cycle later, which moves the row write and the ready map
+  clear by the same cycle.
 
 ECOs
 ====
@@ -629,8 +974,9 @@ without it until primitive assembly accepts the read-latency bound.
 
 ECO 2 is in ``vrc_ingress``. When the round bit (word bit 2) is set, u[0] and
 v[0] are cleared in all four lanes before the hash and the duplicate compare.
-This merges points that neighbouring edges place one code apart under
-fractional-odd spacing. The bank bits use neither bit and the bank spread is
-unchanged. Changing the bit needs no flush, because a rounded key is still an
-exact key. The change belongs to the next stepping and waits for the driver
-team's approval of image tolerance.
+The compare works on the keys at the pins, so the clear goes in front of it
+there, within the same 550 ps. This merges points that neighbouring edges place
+one code apart under fractional-odd spacing. The bank bits use neither bit and
+the bank spread is unchanged. Changing the bit needs no flush, because a
+rounded key is still an exact key. The change belongs to the next stepping and
+waits for the driver team's approval of image tolerance.

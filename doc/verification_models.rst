@@ -177,6 +177,12 @@ What the models leave out
 
 * More than one bank and set, the hash, the crossbar and its replay, and the
   merge of duplicate lanes within a beat.
+* The order of reissues across banks. A bank's retried row can wait for
+  releases of rows ahead of it, which may themselves wait on an older retry in
+  another bank, so the top must reissue the oldest retried row over all four
+  banks first. The single-bank models cannot show this. The testbench's reuse
+  run covers it. It hung while the lowest-numbered bank was served first, and
+  passes since the fix (commit 894cb9d).
 * Reset, the post-reset sweep and, in the pipeline model, flush and hash
   change. Aliasing after a hash change is not modelled in either.
 * The data array's write buffer and write credits, the read queue, read turns
@@ -241,8 +247,8 @@ Findings
 --------
 
 Two rules of the specification were incomplete. The models found both, and
-the passing runs use the fixed rules below, which the interface document must
-state.
+the passing runs use the fixed rules below, which the specification and the
+interface document now state.
 
 **Release with a fetch outstanding.** Primitive assembly holds index X for key
 K1 and fetches it. The bank reads K1's vertex. Primitive assembly releases X,
@@ -264,14 +270,16 @@ R2, behind it in the ordered queue, can return, so the queue never drains.
 With two credits this order cannot arise, which is why the three-credit run
 exists. The fix is that the top keeps at most one reissued lookup per bank in
 flight. It reissues the oldest retried lookup with ``lk_reissue`` set and
-sends the next reissue only after that result has returned.
+sends the next reissue only after that result has returned. The RTL keeps one
+reissue in flight over all four banks.
 
 The fault runs also show the retry block at work. Without it, at the smallest
-size, a count overflow deadlocks. K1 is held twice (count 2). Primitive assembly releases one,
-and row A, a beat with K1 in two lanes, retries on overflow. Row B, K1 in one
-lane, is granted the next cycle, the second release lands before its compare,
-and B hits. A's reissue now needs B's reference, and B is behind A. With one
-way, the same happens when a retried key's only way is taken by a later miss.
+size, a count overflow deadlocks. K1 is held twice (count 2). Primitive
+assembly releases one, and row A, a beat with K1 in two lanes, retries on
+overflow. Row B, K1 in one lane, is granted the next cycle, the second release
+lands before its compare, and B hits. A's reissue now needs B's reference, and
+B is behind A. With one way, the same happens when a retried key's only way is
+taken by a later miss.
 
 The retire rule holds. With retirement limited to one per cycle and one credit
 returned per retire pulse, credits plus entries stay constant when two
