@@ -13,7 +13,7 @@ repair_design -slew_margin 10 -cap_margin 10
 set ::env(SIGNOFF_MODE) func
 read_design_sdc
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 60
+repair_timing -setup -setup_margin 20 -repair_tns 100
 
 # Legalize
 detailed_placement

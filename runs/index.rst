@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is one flow run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) in func mode with placement parasitics unless the stage says
+otherwise; hold is at the fast corner once the clock tree exists. Area is the
+standard-cell area that OpenROAD reports, macros included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL
+     - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - place-01
+     - vrc_bank
+     - 3775dde
+     - placed, no setup repair
+     - -59.3
+     - -0.65
+     - not run
+     - not run
+     - not run
+     - 7,041
+   * - place-01
+     - batna_vrc
+     - 3775dde
+     - placed, no setup repair
+     - -423.2
+     - -25.4
+     - not run
+     - not run
+     - not run
+     - 67,840
+   * - place-02
+     - vrc_bank
+     - 894cb9d
+     - placed, setup repair
+     - +19.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,042
+   * - place-03
+     - vrc_bank
+     - 0adaafe
+     - placed, setup repair
+     - +44.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,154
+   * - place-03
+     - batna_vrc
+     - 0adaafe
+     - placed, setup repair
+     - +26.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 69,751
