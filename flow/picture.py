@@ -1,41 +1,56 @@
-"""Small picture of a placed level: picture.py DEF PNG LEF..."""
+"""Layout picture of a placed level: picture.py BOXES PNG"""
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
-definition, picture, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
+boxes, picture = sys.argv[1], sys.argv[2]
 
-options = db.LoadLayoutOptions()
-options.lefdef_config.lef_files = lefs
-options.lefdef_config.read_lef_with_def = False
+# Cells take the colour of their unit; macros and partitions are grey
+palette = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2,
+           0x7f7f7f, 0xbcbd22, 0x17becf, 0x393b79, 0xad494a, 0x637939, 0x7b4173]
+
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("picture")
+numbers = {}
+with open(boxes) as file:
+    for line in file:
+        kind, unit, *corners = line.split()
+        key = unit if kind == "cell" else kind
+        if key not in numbers:
+            numbers[key] = len(numbers) + 1
+        index = layout.layer(numbers[key], 0)
+        top.shapes(index).insert(db.Box(*map(int, corners)))
 
 view = lay.LayoutView()
-view.load_layout(definition, options, True)
-view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
+view.show_layout(layout, False)
+view.max_hier()
+view.add_missing_layers()
 
-# Cells by their M1 pins, macros by their M4 pins and rails, and the supply
-# straps on M6 and M9 as outlines, each as (colour, stipple)
-styles = {"OUTLINE": (0x000000, 1), "M1": (0x8080b0, 2), "M4": (0xc03030, 0),
-          "M6": (0x3060c0, 1), "M9": (0x404040, 1)}
-layout = view.active_cellview().layout()
-view.clear_layers()
-names = {layout.get_info(index).name: index for index in layout.layer_indexes()}
-for name, (color, stipple) in styles.items():
-    if name not in names:
-        continue
-    node = lay.LayerPropertiesNode()
-    node.source_layer_index = names[name]
-    node.source_cellview = 0
+styles = {}
+for key, number in numbers.items():
+    if key == "die":
+        styles[number] = (0x000000, 1)
+    elif key == "macro":
+        styles[number] = (0x909090, 0)
+    else:
+        styles[number] = (palette[number % len(palette)], 0)
+
+layer = view.begin_layers()
+while not layer.at_end():
+    node = layer.current().dup()
+    color, dither = styles[int(node.source.split("/")[0])]
     node.fill_color = color
     node.frame_color = color
-    node.dither_pattern = stipple
-    view.insert_layer(view.end_layers(), node)
+    node.dither_pattern = dither
+    view.set_layer_properties(layer, node)
+    layer.next()
 
 view.zoom_fit()
-box = layout.top_cell().bbox()
+box = top.bbox()
 width = 480
 view.save_image(picture, width, round(width * box.height() / box.width()))

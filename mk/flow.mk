@@ -89,15 +89,11 @@ build/%/3_3_place.odb: build/%/inputs/3_3_place
 build/vrc_bank/vrc_bank.lef build/vrc_bank/vrc_bank_$(CORNER).lib: build/vrc_bank/3_3_place.odb
 	@test -f $@ || { echo "$@ missing after placement"; exit 1; }
 
-# Picture of the placed level, 480 pixels wide; KLayout looks for relative LEF
-# paths beside the DEF
-picture_lefs = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
-  $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(foreach macro,fakeram7_64x28 fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_LEF)/$(macro).lef) \
-  $(if $(filter batna_vrc,$(1)),$(abspath build/vrc_bank/vrc_bank.lef))
-build/%/reports/3_3_place.png: build/%/3_3_place.odb flow/picture.py
+# Picture of the placed level, 480 pixels wide: cells coloured by unit, macros grey
+build/%/reports/3_3_place.png: build/%/3_3_place.odb flow/boxes.tcl flow/picture.py
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) flow/picture.py build/$*/3_3_place.def $@ $(call picture_lefs,$*)
+	DESIGN=$* STAGE=3_3_place $(OPENROAD) flow/boxes.tcl > build/$*/logs/boxes.log 2>&1
+	$(PYTHON_EXE) flow/picture.py build/$*/reports/3_3_place.boxes $@
 
 # Floorplan and scan targets on the placed partition, and once on a damaged copy,
 # which must fail each check that the damage breaks

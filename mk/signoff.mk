@@ -1,19 +1,25 @@
 # Sign-off runs, each in its own output folder
 
 LEVELS := vrc_bank batna_vrc
+SIGNOFF_JOBS ?= 6
 
-.PHONY: ci signoff-quick signoff-early signoff
+.PHONY: ci ci-function ci-flow signoff-quick signoff-early signoff $(addprefix signoff-quick-,$(LEVELS))
 
-# CI: lock, design, bench and mutants at both levels, early checks, flow to global placement
-ci: hash-test hash-fault signoff-quick flow-ci floorplan-check signoff-early
+# CI: two lanes that run side by side under make -j: the bench, mutants and
+# unit tests, and the flow of the partition to placement with its checks
+ci: ci-function ci-flow
 
-signoff-quick:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/signoff/$$level.quick || exit 1; \
-	done
+ci-function: hash-test hash-fault signoff-quick
 
-signoff-early: build/vrc_bank/3_1_gplace.odb build/batna_vrc/1_synth.v
-	signoff run signoff/vrc_bank.toml --early build/vrc_bank/3_1_gplace.odb --out build/signoff/vrc_bank.early
+ci-flow: flow-ci floorplan-check signoff-early
+
+signoff-quick: $(addprefix signoff-quick-,$(LEVELS))
+
+$(addprefix signoff-quick-,$(LEVELS)): signoff-quick-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$*.quick
+
+signoff-early: build/vrc_bank/3_3_place.odb build/batna_vrc/1_synth.v
+	signoff run signoff/vrc_bank.toml --early build/vrc_bank/3_3_place.odb --out build/signoff/vrc_bank.early
 	signoff run signoff/batna_vrc.toml --early build/batna_vrc/1_synth.v --out build/signoff/batna_vrc.early
 
 signoff:
