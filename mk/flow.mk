@@ -114,3 +114,13 @@ floorplan-fault: build/vrc_bank/3_3_place.odb
 	echo "floorplan-fault: the damaged floorplan fails every damaged check"
 
 FORCE:
+
+# Trial timing views of the placed partition, one corner a session, for the top's early check
+TRIAL_CORNERS := slow typical fast
+build/vrc_bank/trial/views.done: build/vrc_bank/3_3_place.odb flow/trial_view.tcl
+	@mkdir -p build/vrc_bank/trial build/vrc_bank/logs
+	for corner in $(TRIAL_CORNERS); do \
+	  CORNER=$$corner DESIGN=vrc_bank $(OPENROAD) flow/trial_view.tcl > build/vrc_bank/logs/trial_view_$$corner.log 2>&1 \
+	    || { tail -20 build/vrc_bank/logs/trial_view_$$corner.log; exit 1; }; \
+	done
+	touch $@

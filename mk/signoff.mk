@@ -18,9 +18,10 @@ signoff-quick: $(addprefix signoff-quick-,$(LEVELS))
 $(addprefix signoff-quick-,$(LEVELS)): signoff-quick-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$*.quick
 
-signoff-early: build/vrc_bank/3_3_place.odb build/batna_vrc/1_synth.v
+signoff-early: build/vrc_bank/3_3_place.odb build/vrc_bank/trial/views.done build/batna_vrc/1_synth.v
 	signoff run signoff/vrc_bank.toml --early build/vrc_bank/3_3_place.odb --out build/signoff/vrc_bank.early
-	signoff run signoff/batna_vrc.toml --early build/batna_vrc/1_synth.v --out build/signoff/batna_vrc.early
+	signoff run signoff/batna_vrc.toml --early build/batna_vrc/1_synth.v --out build/signoff/batna_vrc.early \
+	  $(foreach corner,slow typical fast,-D bank_view_$(corner)=build/vrc_bank/trial/vrc_bank_$(corner).lib)
 
 signoff:
 	for level in $(LEVELS); do \

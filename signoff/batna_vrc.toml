@@ -1,6 +1,13 @@
 include = "signoff/batna_vrc.limits.toml"
 design = "designs/batna_vrc.json"
 
+# The partition's timing views; the early check in CI points them at the trial
+# views written from the partition's placement
+[vars]
+bank_view_slow = "build/vrc_bank/vrc_bank_slow.lib"
+bank_view_typical = "build/vrc_bank/vrc_bank_typical.lib"
+bank_view_fast = "build/vrc_bank/vrc_bank_fast.lib"
+
 [files]
 synth = "build/batna_vrc/1_synth.v"
 odb = "build/batna_vrc/6_final.odb"
@@ -30,7 +37,7 @@ load_ff = 10
 name = "vrc_bank"
 lef = "build/vrc_bank/vrc_bank.lef"
 gds = "build/vrc_bank/6_final.gds"
-lib = { slow = "build/vrc_bank/vrc_bank_slow.lib", typical = "build/vrc_bank/vrc_bank_typical.lib", fast = "build/vrc_bank/vrc_bank_fast.lib" }
+lib = { slow = "$bank_view_slow", typical = "$bank_view_typical", fast = "$bank_view_fast" }
 
 [[macro]]
 name = "fakeregfile_64x64"
