@@ -63,7 +63,8 @@
       "+test=reuse",
       "+test=wb_spread",
       "+test=slot_wrap",
-      "+test=retry_order"
+      "+test=retry_order",
+      "+test=every_slot"
     ],
     "timescale": "1ns/1ps"
   },

@@ -8,7 +8,7 @@ BENCH_RTL ?= rtl/vrc_pkg.sv $(filter-out rtl/vrc_pkg.sv,$(wildcard rtl/*.sv)) $(
 BENCH_SOURCES := model/vrc_model_pkg.sv $(filter-out tb/batna_vrc_tb.sv,$(wildcard tb/*.sv)) tb/batna_vrc_tb.sv
 
 # A run is a test name, with the seed after a colon
-BENCH_RUNS := workload random:1 random:2 reset flush miss_storm retry reuse wb_spread slot_wrap retry_order
+BENCH_RUNS := workload random:1 random:2 reset flush miss_storm retry reuse wb_spread slot_wrap retry_order every_slot
 RUN ?= $(BENCH_RUNS)
 
 BENCH_BINARY := $(BENCH_DIR)/obj/Vbatna_vrc_tb
@@ -48,21 +48,29 @@ bench: $(BENCH_BINARY)
 	done; \
 	if [ -n "$$failed" ]; then echo "bench failed:$$failed"; exit 1; fi
 
-# Fault case: on a block whose bank bits ignore the hash select the flush run must fail
+# Fault cases: each patch in tests/cases breaks a copy of the RTL, and the run named after it must fail
 BENCH_FAULT_DIR := $(BENCH_DIR)/fault
+BENCH_FAULTS := bench_hash_select:flush bench_flush_reopen:flush bench_dispatch_single:miss_storm \
+  bench_refcount_sign:every_slot
 
 .PHONY: bench-fault
 
 bench-fault:
-	rm -rf $(BENCH_FAULT_DIR)
-	mkdir -p $(BENCH_FAULT_DIR)/rtl
-	cp rtl/*.sv $(BENCH_FAULT_DIR)/rtl/
-	patch -s -d $(BENCH_FAULT_DIR) -p0 < tests/cases/bench_hash_select.patch
-	$(MAKE) -f mk/bench.mk bench-build BENCH_DIR=$(BENCH_FAULT_DIR) \
-	  BENCH_RTL="$(patsubst rtl/%,$(BENCH_FAULT_DIR)/rtl/%,$(BENCH_RTL))"
-	@$(BENCH_FAULT_DIR)/obj/Vbatna_vrc_tb +test=flush +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_FAULT_DIR)/flush.log 2>&1; \
-	if grep -q "^BENCH FAIL" $(BENCH_FAULT_DIR)/flush.log; then \
-	  echo "fault case caught: $$(grep -m 1 '^BENCH FAIL' $(BENCH_FAULT_DIR)/flush.log)"; \
-	else \
-	  echo "fault case not caught by the flush run"; exit 1; \
-	fi
+	@for fault in $(BENCH_FAULTS); do \
+	  case=$${fault%%:*}; \
+	  run=$${fault#*:}; \
+	  dir=$(BENCH_FAULT_DIR)/$$case; \
+	  rm -rf $$dir; \
+	  mkdir -p $$dir/rtl; \
+	  cp rtl/*.sv $$dir/rtl/; \
+	  patch -s -d $$dir -p0 < tests/cases/$$case.patch || exit 1; \
+	  $(MAKE) -s -f mk/bench.mk bench-build BENCH_DIR=$$dir \
+	    BENCH_RTL="$(patsubst rtl/%,$$dir/rtl/%,$(BENCH_RTL))" || exit 1; \
+	  $$dir/obj/Vbatna_vrc_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$dir/$$run.log 2>&1; \
+	  if grep -q "^BENCH FAIL" $$dir/$$run.log; then \
+	    echo "$$case caught by $$run: $$(grep -m 1 '^BENCH FAIL' $$dir/$$run.log)"; \
+	  else \
+	    echo "$$case not caught by $$run"; \
+	    exit 1; \
+	  fi; \
+	done

@@ -8,6 +8,10 @@ module batna_vrc_tb;
   localparam int RESET_CYCLES = 16;
   localparam int SWEEP_CYCLES = 64;
   localparam int READY_BOUND = 100;
+  localparam int FLUSH_READY_BOUND = 100;
+  localparam int DISPATCH_WINDOW = 36;
+  localparam int DISPATCH_PAIRS = 28;
+  localparam int RETRY_SETTLE = 20;
   localparam int STALL_LIMIT = 2000;
   localparam int TRACKER_ENTRIES = vrc_pkg::TRACKER_ENTRIES;
 
@@ -109,9 +113,13 @@ module batna_vrc_tb;
   int          release_min;
   int          release_max;
   logic        release_hold;
+  logic        release_direct;
+  logic [3:0]  direct_valid;
+  logic [39:0] direct_index;
   int          copies_held;
   int          fetches_open;
   int          releases_open;
+  int          release_errors;
   logic [7:0]  patch_generation [256];
 
   vrc_shader_model u_shader (
@@ -147,6 +155,9 @@ module batna_vrc_tb;
     .release_min(release_min),
     .release_max(release_max),
     .hold(release_hold),
+    .direct(release_direct),
+    .direct_valid(direct_valid),
+    .direct_index(direct_index),
     .pa_valid(pa_valid),
     .pa_lane(pa_lane),
     .pa_index(pa_index),
@@ -160,7 +171,8 @@ module batna_vrc_tb;
     .rel_index(model_rel_index),
     .copies_held(copies_held),
     .fetches_open(fetches_open),
-    .releases_open(releases_open)
+    .releases_open(releases_open),
+    .release_errors(release_errors)
   );
 
   // Stray releases during reset and sweep, which the block must ignore
@@ -355,6 +367,24 @@ module batna_vrc_tb;
   longint      reset_first_accept;
   logic        wb_ready_required;
 
+  // Flush and hash change as seen at the ports
+  logic        flush_pending;
+  longint      flush_accepted;
+  longint      flush_settled;
+  longint      last_writeback_cycle;
+  int          flush_count;
+  int          flush_wait_max;
+
+  // Dispatch rate while misses wait in several banks
+  logic        dispatch_measure;
+  longint      dispatch_first_cycle;
+  longint      dispatch_last_cycle;
+  int          dispatch_counted;
+  int          dispatch_pairs;
+
+  // Releases that the bench names itself
+  logic [9:0]  release_tokens [$];
+
   task automatic clear_scoreboard();
     rows_expected.delete();
     for (int index = 0; index < 1024; index++) begin
@@ -480,6 +510,15 @@ module batna_vrc_tb;
                          index[9:8], bank_open[index[9:8]], TRACKER_ENTRIES));
       end
     end
+
+    if (dispatch_measure && ds_valid != 2'b00) begin
+      if (dispatch_first_cycle < 0)
+        dispatch_first_cycle = cycle;
+      dispatch_last_cycle = cycle;
+      dispatch_counted += ds_valid[0] + ds_valid[1];
+      if (ds_valid == 2'b11)
+        dispatch_pairs++;
+    end
   endtask
 
   task automatic watch_writeback();
@@ -497,6 +536,7 @@ module batna_vrc_tb;
           bank_open[index[9:8]]--;
         end
         writebacks_total++;
+        last_writeback_cycle = cycle;
         last_progress = cycle;
       end
     end
@@ -640,6 +680,9 @@ module batna_vrc_tb;
       if (word[1] || word[0] != select_current) begin
         epoch++;
         epoch_start = cycle;
+        flush_pending = 1'b1;
+        flush_accepted = cycle;
+        flush_settled = -1;
       end
       select_current = word[0];
     end else if (beat.lanes != 4'b0000) begin
@@ -660,6 +703,34 @@ module batna_vrc_tb;
         end
       end
     end
+  endtask
+
+  // After a flushing word pt_ready stays low until every earlier miss has been
+  // written back and a sweep of 64 cycles could have run since, and it must
+  // rise again within FLUSH_READY_BOUND cycles once every earlier row is out
+  // and no miss is left at the shader.
+  task automatic watch_flush();
+    int open_misses;
+    if (!flush_pending)
+      return;
+    open_misses = bank_open[0] + bank_open[1] + bank_open[2] + bank_open[3];
+    if (pt_ready) begin
+      if (open_misses > 0)
+        fail($sformatf("pt_ready rose after a flush word while %0d misses are at the shader", open_misses));
+      else if (cycle - flush_accepted <= SWEEP_CYCLES || cycle - last_writeback_cycle <= SWEEP_CYCLES)
+        fail($sformatf("pt_ready rose %0d cycles after a flush word and %0d after the last write-back, before the sweep could end",
+                       cycle - flush_accepted, cycle - last_writeback_cycle));
+      if (flush_settled >= 0 && int'(cycle - flush_settled) > flush_wait_max)
+        flush_wait_max = int'(cycle - flush_settled);
+      flush_count++;
+      flush_pending = 1'b0;
+      return;
+    end
+    if (flush_settled < 0 && rows_expected.size() == 0 && open_misses == 0)
+      flush_settled = cycle;
+    if (flush_settled >= 0 && cycle - flush_settled == FLUSH_READY_BOUND)
+      fail($sformatf("pt_ready still low %0d cycles after a flush word found nothing left to wait for",
+                     FLUSH_READY_BOUND));
   endtask
 
   // Outputs quiet and readies low from the fourth cycle of reset to the end of the sweep
@@ -737,6 +808,7 @@ module batna_vrc_tb;
       clear_scoreboard();
       epoch++;
       epoch_start = cycle;
+      flush_pending = 1'b0;
     end else begin
       watch_ready_rise();
       watch_fetch();
@@ -744,6 +816,7 @@ module batna_vrc_tb;
       watch_writeback();
       watch_rows();
       watch_release();
+      watch_flush();
       watch_points();
     end
 
@@ -820,6 +893,7 @@ module batna_vrc_tb;
     release_min = 32;
     release_max = 32;
     release_hold = 1'b0;
+    release_direct = 1'b0;
     wb_ready_required = 1'b0;
   endtask
 
@@ -1109,6 +1183,43 @@ module batna_vrc_tb;
     expected = 384;
     drain();
 
+    // Misses pile up in all four banks while the shader is not ready. With
+    // ds_ready then held high, dispatch must send two of them a cycle: the
+    // misses of a full tracker in every bank may take at most
+    // DISPATCH_WINDOW cycles from the first dispatch to the last, and at
+    // least DISPATCH_PAIRS of those cycles must carry two.
+    shader_ready_percent = 0;
+    shader_latency_min = 16;
+    shader_latency_max = 16;
+    wait_cycles(4);
+    for (int number = 0; number < 4 * TRACKER_ENTRIES; number++) begin
+      lane_key[count] = key_at(1'b0, 2'(number % 4), 6'(number / 4), 24'h2d0000);
+      count++;
+      if (count == 4) begin
+        push_points(4'b1111, lane_key[0], lane_key[1], lane_key[2], lane_key[3]);
+        count = 0;
+      end
+    end
+    expected += 4 * TRACKER_ENTRIES;
+    wait_source_below(0);
+    wait_cycles(40);
+    if (dispatches_total != expected - 4 * TRACKER_ENTRIES)
+      fail("dispatch went on while ds_ready was low");
+    dispatch_measure = 1'b1;
+    shader_ready_percent = 100;
+    for (int count_down = 200; count_down > 0 && dispatches_total < expected; count_down--)
+      @(negedge clk);
+    dispatch_measure = 1'b0;
+    $display("dispatch of %0d waiting misses: %0d cycles, %0d of them with two",
+             dispatch_counted, dispatch_last_cycle - dispatch_first_cycle + 1, dispatch_pairs);
+    if (dispatch_counted != 4 * TRACKER_ENTRIES)
+      fail($sformatf("%0d of %0d waiting misses dispatched within 200 cycles", dispatch_counted, 4 * TRACKER_ENTRIES));
+    else if (dispatch_last_cycle - dispatch_first_cycle + 1 > DISPATCH_WINDOW || dispatch_pairs < DISPATCH_PAIRS)
+      fail($sformatf("%0d waiting misses took %0d cycles with %0d pairs, two a cycle needs at most %0d and %0d",
+                     dispatch_counted, dispatch_last_cycle - dispatch_first_cycle + 1, dispatch_pairs,
+                     DISPATCH_WINDOW, DISPATCH_PAIRS));
+    drain();
+
     if (dispatches_total != expected)
       fail($sformatf("%0d distinct missing keys gave %0d dispatches", expected, dispatches_total));
     foreach (key_dispatches[key]) begin
@@ -1288,6 +1399,256 @@ module batna_vrc_tb;
     end
   endtask
 
+  // One cycle of releases named by the bench
+  task automatic release_lanes(logic [3:0] valid, logic [39:0] index);
+    direct_valid = valid;
+    direct_index = index;
+    wait_cycles(1);
+    direct_valid = '0;
+  endtask
+
+  // The queued tokens in order, four lanes a cycle
+  task automatic release_tokens_in_order();
+    logic [3:0]  valid;
+    logic [39:0] index;
+    int          lane;
+    valid = '0;
+    index = '0;
+    lane = 0;
+    foreach (release_tokens[position]) begin
+      index[10 * lane +: 10] = release_tokens[position];
+      valid[lane] = 1'b1;
+      lane++;
+      if (lane == 4) begin
+        release_lanes(valid, index);
+        valid = '0;
+        lane = 0;
+      end
+    end
+    if (valid != '0)
+      release_lanes(valid, index);
+    release_tokens.delete();
+  endtask
+
+  // Five of the six references of every index, by the four ways of a set at a
+  // time. Two cycles release two ways each, on two lanes per way, and three
+  // cycles release one copy of each way on its own lane, moving the ways from
+  // lane to lane. A counter takes a release apart from the merge only as the
+  // first lane naming its slot, so the last copy goes alone on the one lane
+  // that the three cycles left out (last_lane).
+  task automatic release_down_to_one();
+    logic [9:0] way_index [4];
+    int         turn;
+    for (int set = 0; set < 64; set++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int way = 0; way < 4; way++)
+          way_index[way] = {2'(bank), 6'(set), 2'(way)};
+        turn = (set + bank) % 4;
+        for (int pair = 0; pair < 2; pair++) begin
+          logic [39:0] index;
+          for (int lane = 0; lane < 4; lane++)
+            index[10 * ((lane + turn) % 4) +: 10] = way_index[2 * pair + lane / 2];
+          release_lanes(4'b1111, index);
+        end
+        for (int step = 0; step < 3; step++) begin
+          logic [39:0] index;
+          for (int lane = 0; lane < 4; lane++)
+            index[10 * lane +: 10] = way_index[(lane + step) % 4];
+          release_lanes(4'b1111, index);
+        end
+      end
+    end
+  endtask
+
+  function automatic int last_lane(logic [9:0] index);
+    return (int'(index[1:0]) + 1) % 4;
+  endfunction
+
+  task automatic release_on_last_lanes(logic [9:0] indices [4]);
+    logic [3:0]  left;
+    logic [3:0]  valid;
+    logic [39:0] index;
+    left = 4'b1111;
+    while (left != '0) begin
+      valid = '0;
+      index = '0;
+      for (int number = 0; number < 4; number++) begin
+        if (left[number] && !valid[last_lane(indices[number])]) begin
+          valid[last_lane(indices[number])] = 1'b1;
+          index[10 * last_lane(indices[number]) +: 10] = indices[number];
+          left[number] = 1'b0;
+        end
+      end
+      release_lanes(valid, index);
+    end
+  endtask
+
+  task automatic wait_rows_within(longint count, int limit, string what);
+    for (int waited = 0; waited < limit && rows_delivered < count; waited++)
+      @(negedge clk);
+    if (rows_delivered < count)
+      fail($sformatf("%s: %0d of %0d rows delivered after %0d cycles", what, rows_delivered, count, limit));
+  endtask
+
+  // Every one of the 1,024 slots is referenced at once, released down to one
+  // reference and then handed to a second set of keys. A count that is too
+  // high keeps a key from its slot and hangs the run, and a count that drops
+  // to zero early lets a key take a slot that assembly still holds.
+  task automatic test_every_slot();
+    logic [31:0] resident [4][64][4];
+    logic [31:0] fresh [4][64][4];
+    logic [31:0] crowded;
+    logic [9:0]  crowded_index;
+    logic [9:0]  leaving [4];
+    longint      rows_goal;
+    longint      accepted_goal;
+    longint      dispatch_goal;
+    friendly_knobs();
+    shader_latency_min = 8;
+    shader_latency_max = 40;
+    release_direct = 1'b1;
+    // The resident tags of a set differ from each other in at least two bits,
+    // and each fresh tag differs from its resident in one bit only, which
+    // walks over all 24 tag bits from set to set. A stuck tag bit then makes
+    // a fresh key hit its resident.
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int set = 0; set < 64; set++) begin
+        for (int number = 0; number < 4; number++) begin
+          logic [23:0] tag;
+          tag = 24'h6a0000 ^ (24'(number) * 24'h030303);
+          resident[bank][set][number] = key_at(1'b0, 2'(bank), 6'(set), tag);
+          fresh[bank][set][number] = key_at(1'b0, 2'(bank), 6'(set), tag ^ (24'h1 << ((set + number) % 24)));
+        end
+      end
+    end
+    rows_goal = rows_delivered;
+
+    // four keys to every set, each first taking two references in one lookup,
+    // then four more in beats of four banks
+    for (int set = 0; set < 64; set++) begin
+      for (int number = 0; number < 4; number++) begin
+        if (number % 2 == 0) begin
+          push_points(4'b1111, resident[0][set][number], resident[0][set][number],
+                      resident[1][set][number], resident[1][set][number]);
+          push_points(4'b1111, resident[2][set][number], resident[3][set][number],
+                      resident[2][set][number], resident[3][set][number]);
+        end else begin
+          push_points(4'b1111, resident[2][set][number], resident[3][set][number],
+                      resident[3][set][number], resident[2][set][number]);
+          push_points(4'b1111, resident[0][set][number], resident[0][set][number],
+                      resident[1][set][number], resident[1][set][number]);
+        end
+        rows_goal += 2;
+      end
+    end
+    for (int turn = 0; turn < 4; turn++) begin
+      for (int set = 0; set < 64; set++) begin
+        for (int number = 0; number < 4; number++) begin
+          push_points(4'b1111, resident[turn][set][number], resident[(turn + 1) % 4][set][number],
+                      resident[(turn + 2) % 4][set][number], resident[(turn + 3) % 4][set][number]);
+          rows_goal++;
+        end
+      end
+    end
+
+    // One key is taken to 63 references. A beat of four lanes of it would take
+    // the count to 67 and a single lane after it to 64, so neither may leave
+    // until releases come.
+    crowded = resident[random_below(4)][random_below(64)][random_below(4)];
+    for (int beat = 0; beat < 14; beat++)
+      push_points(4'b1111, crowded, crowded, crowded, crowded);
+    push_points(4'b0010, fresh[0][0][0], crowded, fresh[0][0][0], fresh[1][1][1]);
+    push_points(4'b1111, crowded, crowded, crowded, crowded);
+    push_points(4'b0100, fresh[1][1][1], fresh[2][2][2], crowded, fresh[3][3][3]);
+    rows_goal += 17;
+
+    wait_source_below(0);
+    while (rows_delivered < rows_goal - 2 || fetches_open > 0)
+      @(negedge clk);
+    wait_cycles(200);
+    if (rows_delivered != rows_goal - 2)
+      fail($sformatf("%0d rows delivered, but a key held 63 times cannot take four or one more", rows_delivered));
+    for (int index = 0; index < 1024; index++) begin
+      if (index_holds[index] == 0)
+        fail($sformatf("index %03x is not referenced after four keys went to each set", index));
+    end
+    crowded_index = 10'(key_index[crowded]);
+    if (index_holds[crowded_index] != 63)
+      fail($sformatf("key %s holds %0d references, not 63", key_text(crowded), index_holds[crowded_index]));
+
+    // four lanes release the crowded index in one cycle, then two more
+    release_lanes(4'b1111, {4{crowded_index}});
+    wait_rows_within(rows_goal - 1, 300, "four references released from 63");
+    release_lanes(4'b1100, {crowded_index, crowded_index, 20'h0});
+    wait_rows_within(rows_goal, 300, "two more released");
+    while (fetches_open > 0)
+      @(negedge clk);
+    wait_cycles(4);
+
+    // every index down to one reference
+    while (index_holds[crowded_index] > 6) begin
+      for (int lane = 0; lane < 4 && index_holds[crowded_index] - release_tokens.size() > 6; lane++)
+        release_tokens.push_back(crowded_index);
+      release_tokens_in_order();
+      wait_cycles(1);
+    end
+    for (int index = 0; index < 1024; index++) begin
+      if (index_holds[index] != 6)
+        fail($sformatf("index %03x holds %0d references, not 6", index, index_holds[index]));
+    end
+    release_down_to_one();
+    wait_cycles(8);
+    for (int index = 0; index < 1024; index++) begin
+      if (index_holds[index] != 1)
+        fail($sformatf("index %03x holds %0d references after the releases", index, index_holds[index]));
+    end
+
+    // A second set of keys, one beat of four banks at a time. Each beat finds
+    // every way of its sets referenced and must wait, and it takes the slots
+    // that the bench releases after RETRY_SETTLE cycles.
+    for (int set = 0; set < 64; set++) begin
+      for (int number = 0; number < 4; number++) begin
+        dispatch_goal = dispatches_total + 4;
+        accepted_goal = beats_accepted + 1;
+        push_points(4'b1111, fresh[number][set][number], fresh[(number + 1) % 4][set][number],
+                    fresh[(number + 2) % 4][set][number], fresh[(number + 3) % 4][set][number]);
+        rows_goal++;
+        while (beats_accepted < accepted_goal)
+          @(negedge clk);
+        wait_cycles(RETRY_SETTLE);
+        if (dispatches_total != dispatch_goal - 4)
+          fail($sformatf("a key of set %0d was shaded while all its ways were referenced", set));
+        for (int bank = 0; bank < 4; bank++)
+          leaving[bank] = 10'(key_index[resident[bank][set][number]]);
+        release_on_last_lanes(leaving);
+        while (dispatches_total < dispatch_goal)
+          @(negedge clk);
+      end
+    end
+    while (rows_delivered < rows_goal || fetches_open > 0)
+      @(negedge clk);
+    wait_cycles(8);
+    for (int index = 0; index < 1024; index++) begin
+      if (index_holds[index] != 1)
+        fail($sformatf("index %03x holds %0d references after the second set of keys", index, index_holds[index]));
+    end
+
+    // the second set leaves in a shuffled order
+    for (int index = 0; index < 1024; index++)
+      release_tokens.push_back(10'(index));
+    for (int position = 1023; position > 0; position--) begin
+      int          other;
+      logic [9:0]  swap;
+      other = random_below(position + 1);
+      swap = release_tokens[position];
+      release_tokens[position] = release_tokens[other];
+      release_tokens[other] = swap;
+    end
+    release_tokens_in_order();
+    release_direct = 1'b0;
+    drain();
+  endtask
+
   // Main
 
   initial begin
@@ -1302,6 +1663,19 @@ module batna_vrc_tb;
     stray_active = 1'b0;
     stray_valid = '0;
     stray_index = '0;
+    direct_valid = '0;
+    direct_index = '0;
+    flush_pending = 1'b0;
+    flush_accepted = 0;
+    flush_settled = -1;
+    last_writeback_cycle = -1000000;
+    flush_count = 0;
+    flush_wait_max = 0;
+    dispatch_measure = 1'b0;
+    dispatch_first_cycle = -1;
+    dispatch_last_cycle = -1;
+    dispatch_counted = 0;
+    dispatch_pairs = 0;
     for (int patch = 0; patch < 256; patch++)
       patch_generation[patch] = '0;
     errors = 0;
@@ -1367,6 +1741,7 @@ module batna_vrc_tb;
       "wb_spread": test_wb_spread();
       "slot_wrap": test_slot_wrap();
       "retry_order": test_retry_order();
+      "every_slot": test_every_slot();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1377,6 +1752,13 @@ module batna_vrc_tb;
              ready_rise_transfers[0], ready_rise_transfers[1], ready_rise_transfers[2]);
     if (probe_count > 0)
       $display("all-hit beats %0d, longest %0d cycles from acceptance to pa_", probe_count, probe_latency_max);
+    if (flush_count > 0)
+      $display("flushes %0d, longest wait for pt_ready after the last row and write-back %0d cycles",
+               flush_count, flush_wait_max);
+    if (flush_pending)
+      fail("a flush word was accepted and pt_ready never rose again");
+    if (release_errors > 0)
+      fail($sformatf("bench named %0d releases of indices that assembly did not hold in hand", release_errors));
     if (errors == 0)
       $display("BENCH PASS");
     else

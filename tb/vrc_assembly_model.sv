@@ -12,6 +12,11 @@ module vrc_assembly_model (
   input  int           release_max,
   input  logic         hold,
 
+  // releases named by the bench, one cycle of lanes at a time, while direct is set
+  input  logic         direct,
+  input  logic [3:0]   direct_valid,
+  input  logic [39:0]  direct_index,
+
   // indices
   input  logic         pa_valid,
   input  logic [3:0]   pa_lane,
@@ -32,7 +37,8 @@ module vrc_assembly_model (
   // status
   output int           copies_held,
   output int           fetches_open,
-  output int           releases_open
+  output int           releases_open,
+  output int           release_errors
 );
 
   typedef enum logic [1:0] {
@@ -48,11 +54,14 @@ module vrc_assembly_model (
 
   int            copies [1024];
   int            waiting [1024];
+  int            parked [1024];
+  int            parked_total;
   vertex_state_t vertex [1024];
   logic [9:0]    fetch_queue [$];
   release_t      release_queue [$];
   longint        cycle;
   int unsigned   random_state;
+  int unsigned   idle_state;
   int            sent;
 
   function automatic int unsigned random_next();
@@ -66,19 +75,44 @@ module vrc_assembly_model (
     return (random_next() % 100) < percent;
   endfunction
 
+  // In direct mode a copy in hand waits for the bench to name it
   function automatic void schedule_release(logic [9:0] index);
     release_t entry;
+    if (direct) begin
+      parked[index]++;
+      parked_total++;
+      return;
+    end
     entry.index = index;
     entry.due = cycle - 1 + release_min + (random_next() % (release_max - release_min + 1));
     release_queue.push_back(entry);
   endfunction
 
+  // Idle release lanes carry a changing index, which the block must ignore
+  function automatic logic [9:0] idle_index();
+    idle_state = idle_state ^ (idle_state << 13);
+    idle_state = idle_state ^ (idle_state >> 17);
+    idle_state = idle_state ^ (idle_state << 5);
+    return 10'(idle_state);
+  endfunction
+
+  task automatic send_release(int lane, logic [9:0] index);
+    rel_valid[lane] <= 1'b1;
+    rel_index[10 * lane +: 10] <= index;
+    copies[index]--;
+    copies_held--;
+    if (copies[index] == 0)
+      vertex[index] = VERTEX_NONE;
+  endtask
+
   task automatic clear();
     for (int index = 0; index < 1024; index++) begin
       copies[index] = 0;
       waiting[index] = 0;
+      parked[index] = 0;
       vertex[index] = VERTEX_NONE;
     end
+    parked_total = 0;
     fetch_queue.delete();
     release_queue.delete();
     copies_held = 0;
@@ -89,6 +123,8 @@ module vrc_assembly_model (
   initial begin
     cycle = 0;
     random_state = 32'h5eed0002;
+    idle_state = 32'h1d1e0003;
+    release_errors = 0;
     clear();
     pa_ready = 1'b0;
     fr_valid = '0;
@@ -159,20 +195,43 @@ module vrc_assembly_model (
         end
       end
 
-      // releases, four a cycle, oldest due first
+      // Parked copies join the queue, due now, once direct mode ends
+      if (!direct && parked_total > 0) begin
+        for (int index = 0; index < 1024; index++) begin
+          for (int copy = 0; copy < parked[index]; copy++) begin
+            release_t entry;
+            entry.index = 10'(index);
+            entry.due = cycle;
+            release_queue.push_back(entry);
+          end
+          parked[index] = 0;
+        end
+        parked_total = 0;
+      end
+
+      // releases, four a cycle, oldest due first, or the lanes that the bench names
       rel_valid <= '0;
+      for (int lane = 0; lane < 4; lane++)
+        rel_index[10 * lane +: 10] <= idle_index();
       sent = 0;
-      if (!hold) begin
+      if (direct) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (direct_valid[lane]) begin
+            logic [9:0] index;
+            index = direct_index[10 * lane +: 10];
+            if (parked[index] > 0) begin
+              parked[index]--;
+              parked_total--;
+              send_release(lane, index);
+            end else begin
+              release_errors++;
+            end
+          end
+        end
+      end else if (!hold) begin
         for (int position = 0; position < release_queue.size() && sent < 4; ) begin
           if (release_queue[position].due <= cycle) begin
-            logic [9:0] index;
-            index = release_queue[position].index;
-            rel_valid[sent] <= 1'b1;
-            rel_index[10 * sent +: 10] <= index;
-            copies[index]--;
-            copies_held--;
-            if (copies[index] == 0)
-              vertex[index] = VERTEX_NONE;
+            send_release(sent, release_queue[position].index);
             release_queue.delete(position);
             sent++;
           end else begin
