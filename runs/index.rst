@@ -69,3 +69,23 @@ standard-cell area that OpenROAD reports, macros included.
      - not run
      - not run
      - 69,751
+   * - cts-01
+     - vrc_bank
+     - 0adaafe
+     - clock tree
+     - +17.9
+     - 0
+     - +17.7 (FF)
+     - not run
+     - not run
+     - 7,514
+   * - cts-01
+     - vrc_bank
+     - 0adaafe
+     - global route
+     - +2.7
+     - 0
+     - +3.3 (FF)
+     - 11 edges, 1 track each
+     - not run
+     - 7,539

@@ -1,0 +1,225 @@
+# Clock tree, then timing repair against the propagated clock
+# Hold is repaired at the fast corner in the same session, so both corners are loaded.
+set ::env(CORNER) {slow fast}
+set build build/$::env(DESIGN)
+source flow/common.tcl
+load_design $build/3_3_place.odb
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+# Macro clock pins
+# The tree builder would give the SRAMs and register files a macro tree of their own, clocked
+# well before the registers, so their clock pins leave the net now and join the register tree
+# afterwards. The banks' clock pins leave it too, for the top's own trunk along the north margin.
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clocks {}
+set bank_clocks {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {![$master isBlock]} continue
+  if {[$master getName] eq "vrc_bank"} {
+    lappend bank_clocks $iterm
+  } else {
+    lappend macro_clocks $iterm
+  }
+}
+foreach iterm [concat $macro_clocks $bank_clocks] {
+  $iterm disconnect
+}
+
+# Register tree
+# BUFx12f on M5 (set_wire_rc -clock in load_design) keeps the insertion short. At the slow corner
+# it gave the partition's registers about 35 ps less latency than BUFx12. The buffers are LVT:
+# with RVT ones the top's latest register came at 633 ps, over the 595 ps limit, and at 548 ps
+# with LVT.
+set clock_buffer BUFx12f_ASAP7_75t_L
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+  -sink_clustering_enable -repair_clock_nets
+
+# Leaf buffers of the free-running tree: a walk down from the clock port that stops at the
+# clock gates and at the tree builder's dummy loads, which drive nothing
+set nets [list $clock_net]
+set leaves {}
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    lappend nets $output
+    foreach load [$output getITerms] {
+      if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+        lappend leaves $inst
+        break
+      }
+    }
+  }
+}
+
+# Each macro clock pin joins the leaf net whose buffer is nearest to it
+foreach iterm $macro_clocks {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect [[$best findITerm Y] getNet]
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName],\
+    [ord::dbu_to_microns $best_distance] um away"
+}
+estimate_parasitics -placement
+
+if {$design eq "batna_vrc"} {
+  # Trunk buffers are placed by hand and legalized with the repair buffers
+  proc add_clock_buffer {name x y input} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_buffer] $name]
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    return $output
+  }
+
+  proc clock_arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+  }
+
+  # The spine's tree hangs on the port net; keep its roots for the balance below
+  set spine_roots {}
+  foreach iterm [$clock_net getITerms] {
+    lappend spine_roots "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+
+  # North trunk
+  # A binary tree in the north margin: one line from the clock port to the middle between banks
+  # 1 and 2, which splits to the middle of each pair of banks and then to each bank's pin. All
+  # four paths have the same length and the same buffers, so the pins need no delay to agree,
+  # and the latest pin is one stage earlier than at the end of a chain along the margin.
+  lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
+  set trunk_y [ord::dbu_to_microns $port_y]
+  set banks {}
+  foreach iterm $bank_clocks {
+    lassign [$iterm getAvgXY] found x y
+    lappend banks [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $iterm]
+  }
+  set banks [lsort -real -index 0 $banks]
+  set middle [expr {([lindex $banks 1 0] + [lindex $banks 2 0]) / 2}]
+  set trunk [add_clock_buffer clock_trunk_root 1.0 $trunk_y $clock_net]
+  set trunk [add_clock_buffer clock_trunk_repeater [expr {$middle / 2}] $trunk_y $trunk]
+  set trunk [add_clock_buffer clock_trunk_middle $middle $trunk_y $trunk]
+  set taps {}
+  foreach side {west east} pair {{0 1} {2 3}} {
+    lassign $pair first second
+    set x [expr {([lindex $banks $first 0] + [lindex $banks $second 0]) / 2}]
+    set branch [add_clock_buffer clock_trunk_$side $x $trunk_y $trunk]
+    foreach index $pair {
+      lassign [lindex $banks $index] x y iterm
+      $iterm connect [add_clock_buffer clock_tap_$index $x [expr {$y + 1.0}] $branch]
+      lappend taps "[[$iterm getInst] getName]/clk"
+    }
+  }
+  estimate_parasitics -placement
+  foreach pin $taps {
+    puts [format "%s: %.1f ps" $pin [clock_arrival $pin]]
+  }
+
+  # Spine against the banks
+  # A bank's registers see its pin's arrival plus the latency inside it, which its slow timing
+  # view gives as the clock pin's insertion delay (the mean of its earliest and latest register).
+  # The trunk's arrival is the late one, 5% over the mean by the SDC's derate. Whichever side is
+  # early gets BUFx12f stages ahead of its root until the two means agree within half a stage.
+  set file [open [format $bank_lib_pattern slow]]
+  set view [read $file]
+  close $file
+  regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view -> first_register
+  regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view -> last_register
+  set internal [expr {($first_register + $last_register) / 2}]
+  set ::clock_tree_built 1
+  set heads [dict create spine $spine_roots trunk clock_trunk_root/A]
+  set count 0
+  while 1 {
+    set latest 0.0
+    foreach pin $taps {
+      set latest [expr {max($latest, [clock_arrival $pin])}]
+    }
+    set banks_mean [expr {$latest / 1.05 + $internal}]
+    set spine_mean [mean_clock_arrival clk slow]
+    set gap [expr {$banks_mean - $spine_mean}]
+    puts [format "bank registers %.1f ps, spine registers %.1f ps" $banks_mean $spine_mean]
+    if {abs($gap) < 17.5} break
+    set side [expr {$gap > 0 ? "spine" : "trunk"}]
+    set name clock_${side}_delay_$count
+    set buffer [insert_buffer -buffer_cell $clock_buffer -net clk -load_pins [dict get $heads $side] \
+      -location [list 1.0 $trunk_y] -buffer_name $name -net_name $name]
+    puts "inserted $buffer"
+    dict set heads $side [get_full_name $buffer]/A
+    estimate_parasitics -placement
+    incr count
+  }
+}
+
+# Constraints against the built tree
+set ::clock_tree_built 1
+read_design_sdc
+
+# Shift mode times scan_en against its own 10 ns clock, and functional mode holds it still. The
+# flow's 1 ns clock would send setup repair after the scan enable tree, which spans the whole die
+# at the top, so that setup is left out here. Its hold stays checked.
+set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -placement
+file mkdir $build/reports
+set report $build/reports/4_cts_clock.rpt
+tee -file $report -quiet {report_clock_latency -scenes slow}
+tee -file $report -append -quiet {report_clock_latency -include_internal_latency -scenes slow}
+tee -file $report -append -quiet {report_clock_skew -scenes slow}
+tee -file $report -append -quiet {report_clock_latency -scenes fast}
+tee -file $report -append -quiet {report_clock_skew -hold -scenes fast}
+
+# Repair
+# SLVT is freed for repair only. The hold margin covers the gap between this estimate and the
+# extracted fast corner, and the few picoseconds that the top's flat timing loses.
+unset_dont_use $slvt_cells
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 20
+set_dont_use $slvt_cells
+set_dont_use $dont_use_cells
+
+detailed_placement
+check_placement -verbose
+write_db $build/4_cts.odb
+
+# Reports
+estimate_parasitics -placement
+set report $build/reports/4_cts.rpt
+tee -file $report -quiet {report_design_area}
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+  incr cells
+  if {[string match $slvt_cells $master]} {
+    incr slvt
+  }
+}
+tee -file $report -append -quiet [list puts [format "SLVT: %d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]]
+foreach corner $corners {
+  foreach {check side} {setup max hold min} {
+    set line [format "%s %s: worst slack %.1f ps, total negative slack %.1f ps" $corner $check \
+      [sta::worst_slack -$side -scene $corner] [sta::total_negative_slack -$side -scene $corner]]
+    tee -file $report -append -quiet [list puts $line]
+  }
+}
+tee -file $report -append -quiet {report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1}
+tee -file $report -append -quiet {report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1}
+tee -file $report -append -quiet {report_clock_latency -scenes slow}
+tee -file $report -append -quiet {report_clock_skew -scenes slow}
