@@ -911,6 +911,50 @@ is above 22,000 already at 16, and every larger value only moves it further
 away. We keep 16. The workload run's peak use of 13 of the 16 entries shows
 that 16 also carries the sustained rate.
 
+Testbench
+=========
+
+The top-level testbench (``tb/``, ``make bench``) is written from this
+specification and the interface document, and checks the block at its ports
+against the reference model in ``model/``. It has twelve runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it drives
+   * - ``workload``
+     - Factor-16 quad patches in row order, 64-cycle shader, the primitive
+       assembly model of the budgets; prints ``points_per_cycle``
+   * - ``random`` (two seeds)
+     - Keys from a small pool, back-pressure on every port, shader latency 32
+       to 160 cycles
+   * - ``reset``
+     - Reset of minimum length in mid-traffic, then a transfer in the first
+       cycle each ready rises
+   * - ``flush``
+     - Flush and hash change in mid-traffic with aliasing keys
+   * - ``miss_storm``
+     - Distinct misses into one bank; also checks two dispatches a cycle
+   * - ``retry``, ``retry_order``
+     - Sets whose ways are all referenced, and a retried key with a later
+       duplicate in flight
+   * - ``reuse``
+     - Eviction of freshly released slots
+   * - ``wb_spread``
+     - Two write-backs a cycle over four banks
+   * - ``slot_wrap``
+     - Patch slots reused after a flush, with new vertex data
+   * - ``every_slot``
+     - All 1,024 slots held at once, one count at its limit, releases with
+       several lanes on one index, then every slot refilled with keys whose tags
+       differ from the residents' in one bit each
+
+Every run also checks that no points are accepted from a flushing
+configuration word until the sweep has ended, and that they are accepted again
+within 100 cycles of it.
+
 Protocol models
 ===============
 
