@@ -16,14 +16,27 @@ ci-flow: flow-ci floorplan-check signoff-early
 signoff-quick: $(addprefix signoff-quick-,$(LEVELS))
 
 $(addprefix signoff-quick-,$(LEVELS)): signoff-quick-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$*.quick
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/$*.quick
 
 signoff-early: build/vrc_bank/3_3_place.odb build/vrc_bank/trial/views.done build/batna_vrc/1_synth.v
 	signoff run signoff/vrc_bank.toml --early build/vrc_bank/3_3_place.odb --out build/signoff/vrc_bank.early
 	signoff run signoff/batna_vrc.toml --early build/batna_vrc/1_synth.v --out build/signoff/batna_vrc.early \
 	  $(foreach corner,slow typical fast,-D bank_view_$(corner)=build/vrc_bank/trial/vrc_bank_$(corner).lib)
 
-signoff:
+# Sign-off from a clean checkout: both levels to GDS with the partition's views, the command at
+# each level, then the own checks. Every step runs even when an earlier one failed, the verdicts
+# go to build/signoff/verdicts.txt, and the target fails if any step did.
+signoff: $(foreach level,$(LEVELS),build/$(level)/6_final.gds) build/vrc_bank/abstract.sha256
+	@mkdir -p build/signoff
+	@rm -f build/signoff/verdicts.txt; status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level || exit 1; \
-	done
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level \
+	    > build/signoff/$$level.log 2>&1 || status=1; \
+	  echo "$$level: $$(tail -1 build/signoff/$$level.log)" | tee -a build/signoff/verdicts.txt; \
+	done; \
+	for check in fourstate scan-shift slvt partitions ir-sum flat-timing; do \
+	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then verdict=PASS; \
+	  else verdict=FAIL; status=1; fi; \
+	  echo "$$check: $$verdict" | tee -a build/signoff/verdicts.txt; \
+	done; \
+	exit $$status

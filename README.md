@@ -42,7 +42,7 @@ make checks            # the project's own checks, each with a -fault target
 make ci                # what CI runs: .ci/run calls it with an empty HOME
 ```
 
-The test command is `make ci`. It runs the hash unit test, `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through placement with its floorplan and scan check, and `signoff run --early` at both levels.
+The test command is `make ci`. It runs the hash unit test, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement with its floorplan and scan check, and `signoff run --early` at both levels.
 
 ## Tools
 
