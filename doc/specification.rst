@@ -577,14 +577,17 @@ placement check counts cells, tap cells and macros against the core area.
 At 46% utilization that estimate needs 6,260 / 0.46 = 13,600 um2 of core, an
 upright 1:1.6 rectangle of about 92 x 147 um, which is the plan's core.
 
-The built outline comes from the synthesized netlist. ``flow/floorplan.tcl``
-adds up the area of every cell and macro, counts each flop at the size of its
-scan twin (the scan step swaps every flop after the floorplan), and divides by
-45.6%, which is 46% less the 0.4% that taps and end caps take. It then makes the
-core 1:1.6 on the placement grid and adds a margin of two rows (0.54 um) on
-every side, which gives the edge rails room for their vias.
+The outline is frozen with the RTL. It is derived from the synthesized netlist
+of the frozen RTL and from the growth measured after it. ``flow/floorplan.tcl``
+adds up the area of every cell and macro, and counts each flop at the size of
+its scan twin, since the scan step swaps every flop after the floorplan.
+Placement, the clock tree and hold repair then add about 7%: in run cts-01 the
+same netlist grew from 6,985 to 7,478 um2, taps left out. The grown area is
+divided by 45.6%, which is 46% less the 0.4% that taps and end caps take. The
+core is then made 1:1.6 on the placement grid, and a margin of two rows (0.54
+um) on every side gives the edge rails room for their vias.
 
-.. list-table:: Built outline, first synthesis to placement, commit 2771dd2
+.. list-table:: Frozen outline, RTL of commit 0adaafe
    :header-rows: 1
    :widths: 40 35 25
 
@@ -592,45 +595,43 @@ every side, which gives the edge rails room for their vias.
      - Count and size
      - Area (um2)
    * - Standard cells of the synthesized netlist
-     - 25,379
-     - 3,400
+     - 26,831
+     - 3,549
    * - Growth of the flops to scan flops
-     - 3,561 flops
-     - 260
+     - 3,783 flops
+     - 276
    * - Macros
      - 2 data and 4 tag
      - 3,160
-   * - Total
+   * - Total at synthesis
      -
-     - 6,820
-   * - Core at 45.6%
-     - 96.7 x 154.7 um
-     - 14,960
+     - 6,985
+   * - Grown by 7%, core at 45.6%
+     - 101.196 x 162.0 um
+     - 16,394
    * - Die
-     - 97.79 x 155.79 um
+     - 102.276 x 163.08 um
      -
 
-The placed partition of that run has a utilization of 47.1%, with scan flops,
-taps and the placement's repair included. The netlist of commit 0adaafe is
-1,452 cells larger (see Sizes), and the outline is derived again from it when
-the flow is rerun. The outline joins the locked limits at RTL freeze.
-
-The two data macros stand in the southwest and southeast corners, 84 um tall,
-pins facing each other. With their 2 um halos they leave a channel of about 59
-um, which holds the data registers and the south port registers. All 648 signal
-pins sit on the south edge of that channel, one stretch per interface, with
-writes at the west and reads at the east. That is under a quarter of the about
-2,880 M3 and M5 tracks there. The four tag macros form a 2 x 2 block of about
-29 x 12 um in the northern part, with compare, tracker and reference counts
-around them, so that the one-cycle compare loop stays compact and the 256-bit
-buses stay short. The clock pin is at the middle of the north edge. Power pins
-are M6 straps.
+The two data macros stand against the west and east edges, 84 um tall, pins
+facing each other across a channel of about 64 um that holds the data
+registers. They stand on a strip 10.26 um tall along the south edge, which
+holds the port registers. All 648 signal pins sit on that edge on M5, evenly,
+about 0.16 um apart. The low half of the write and read data buses (bits 0 to
+127, write and read bits alternating) lies below the west macro, which holds
+those bits, and the high half below the east macro, with the control
+interfaces between them. So no 128-bit half crosses the channel. In the first
+floorplan the macros stood on the south edge and the pins were packed into the
+channel between them, and detailed routing did not converge there (run
+route-01). The four tag macros form a 2 x 2 block of about 29 x 12 um in the
+northern part, with compare, tracker and reference counts around them, so that
+the one-cycle compare loop stays compact and the 256-bit buses stay short. The
+clock pin is at the middle of the north edge. Power pins are M6 straps.
 
 Top die
 -------
 
-The top's outline follows from the partitions' (first placement, commit
-2771dd2).
+The top's outline follows from the partitions'.
 
 .. list-table::
    :header-rows: 1
@@ -639,11 +640,11 @@ The top's outline follows from the partitions' (first placement, commit
    * - Direction
      - Sum
    * - Width
-     - 10 (west margin) + 4 x 97.79 (partitions) + 3 x 10 (channels) + 10
-       (east margin) = 441.2 um
+     - 10 (west margin) + 4 x 102.276 (partitions) + 3 x 10 (channels) + 10
+       (east margin) = 459.1 um
    * - Height
-     - 70 (spine) + 2 (gap) + 155.79 (partitions) + 8 (north margin and clock
-       trunk) = 235.8 um
+     - 70 (spine) + 2 (gap) + 163.08 (partitions) + 8 (north margin and clock
+       trunk) = 243.1 um
 
 The plan estimated the die at about 418 x 227 um from its partition estimate.
 The 10 um channels stay inside the 12 um limit. The 2 um gap keeps spine cells
@@ -660,6 +661,12 @@ Each bank's miss queue sits below it, on the spine's south edge. The west end
 of the spine holds ingress, hash, merge and crossbar. The south middle holds
 the dispatch and write-back ports. The east end holds the ordered queue, the
 ready map, fetch return and releases.
+
+The top's ports are placed one by one and evenly over their stretch of edge:
+the west and east ports over the spine's height, M4 and M6 in turn, and the
+dispatch and write-back ports on M5 between the middles of banks 1 and 2. The
+pin placer had packed the 650 east-edge ports into about 13 um near the fetch
+logic, and the first global route of the top overflowed on 133 edges there.
 
 Clocking
 ========

@@ -3,6 +3,10 @@ set design $::env(DESIGN)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set bank_lef build/vrc_bank/vrc_bank.lef
 set bank_lib_pattern build/vrc_bank/vrc_bank_%s.lib
+# Trial views of an unrouted partition, for a top that starts early
+if {[info exists ::env(BANK_VIEWS)]} {
+  set bank_lib_pattern $::env(BANK_VIEWS)/vrc_bank_%s.lib
+}
 set sdc_file constraints/$design.sdc
 
 set corners slow

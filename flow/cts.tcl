@@ -57,9 +57,36 @@ while {[llength $nets]} {
   }
 }
 
-# Each macro clock pin joins the leaf net whose buffer is nearest to it
+# Clock buffers placed by hand, legalized later with the repair buffers
+proc add_clock_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_buffer] $name]
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+# Each macro gets a leaf buffer of its own beside its clock pins, driven from the net above the
+# nearest leaf buffer, so it sits as many stages down the tree as the registers. Hung directly on
+# a leaf net 14 to 25 um away, a register file at the top was clocked 138 ps after the earliest
+# register, through 37 ps of wire and a leaf slowed by the extra load.
+set macro_pins [dict create]
 foreach iterm $macro_clocks {
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  dict lappend macro_pins [[$iterm getInst] getName] $iterm
+}
+set count 0
+dict for {macro iterms} $macro_pins {
+  set pin_x 0.0
+  set pin_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set pin_x [expr {$pin_x + $x / [llength $iterms]}]
+    set pin_y [expr {$pin_y + $y / [llength $iterms]}]
+  }
   set best ""
   foreach leaf $leaves {
     lassign [$leaf getLocation] x y
@@ -69,26 +96,18 @@ foreach iterm $macro_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect [[$best findITerm Y] getNet]
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName],\
-    [ord::dbu_to_microns $best_distance] um away"
+  set net [add_clock_buffer clock_macro_$count [ord::dbu_to_microns [expr {round($pin_x)}]] \
+    [ord::dbu_to_microns [expr {round($pin_y)}]] \
+    [[$best findITerm A] getNet]]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  puts "$macro: clock_macro_$count beside its clock pins, fed above [$best getName]"
+  incr count
 }
 estimate_parasitics -placement
 
 if {$design eq "batna_vrc"} {
-  # Trunk buffers are placed by hand and legalized with the repair buffers
-  proc add_clock_buffer {name x y input} {
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_buffer] $name]
-    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
-    $output setSigType CLOCK
-    [$buffer findITerm Y] connect $output
-    return $output
-  }
-
   proc clock_arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
   }

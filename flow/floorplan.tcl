@@ -11,11 +11,12 @@ proc master_area {name} {
 set site asap7sc7p5t
 set halo 2.0
 if {$design eq "vrc_bank"} {
-  # The core holds cells, taps and macros at 46%, 1:1.6 upright. Flops count at
-  # their scan size, since the scan step swaps every one for SDFHx1 after this
-  # stage, and taps and end caps take about 0.4% of the core. The netlist of
-  # 25,400 cells has 3,400 um2 of cells, 260 um2 of scan growth (3,561 flops)
-  # and 3,160 um2 of macros, so 6,820 / 0.456 = 14,960 um2, or 96.7 x 154.7 um.
+  # The core holds cells, taps and macros at 46%, 1:1.6 upright, once routed. Flops count at
+  # their scan size, since the scan step swaps every one for SDFHx1 after this stage, and taps
+  # and end caps take about 0.4% of the core. Placement, the clock tree and hold repair then
+  # add 7%, as measured from this netlist to the tree in run cts-01 (6,985 to 7,478 um2 without
+  # taps), so the derivation divides the grown area by 45.6%.
+  set growth 1.07
   set scan_growth [expr {[master_area SDFHx1_ASAP7_75t_R] - [master_area DFFHQNx1_ASAP7_75t_R]}]
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -24,7 +25,7 @@ if {$design eq "vrc_bank"} {
       set area [expr {$area + $scan_growth}]
     }
   }
-  set core_area [expr {$area / (0.46 - 0.004)}]
+  set core_area [expr {$area * $growth / (0.46 - 0.004)}]
   set core_width [expr {round(sqrt($core_area / 1.6) / 0.054) * 0.054}]
   set core_height [expr {round(1.6 * $core_width / 0.27) * 0.27}]
   puts [format "Core %.3f x %.3f um for %.0f um2 of cells and macros" $core_width $core_height $area]

@@ -26,18 +26,26 @@ set site_width 0.054
 set row_height 0.27
 
 if {$design eq "vrc_bank"} {
-  # Data macros at the south corners, pins facing each other across the channel
+  # Data macros against the west and east edges, pins facing each other across the channel,
+  # low half west. They stand on a strip along the south edge that holds the port registers,
+  # so that the 648 signal pins can spread over the whole edge. With the macros on the edge
+  # and the pins in the channel between them, detailed routing left 6,200 of its 8,300
+  # violations in the southern 10 um after two rounds (run route-01).
+  set port_strip 10.26
   lassign [master_size fakeram_256x128] data_width data_height
-  lassign [instances_of fakeram_256x128] data_west data_east
-  place_macro -macro_name $data_west -location [list $core_lx $core_ly] -orientation MY
-  place_macro -macro_name $data_east -location [list [expr {$core_ux - $data_width}] $core_ly] -orientation R0
+  set data_y [expr {$core_ly + $port_strip}]
+  foreach half {low high} {
+    set data_$half [lindex [instances_of fakeram_256x128] [lsearch [instances_of fakeram_256x128] *u_$half.*]]
+  }
+  place_macro -macro_name $data_low -location [list $core_lx $data_y] -orientation MY
+  place_macro -macro_name $data_high -location [list [expr {$core_ux - $data_width}] $data_y] -orientation R0
 
   # Tag ways as a 2 x 2 block in the north, back to back with pins facing out,
   # centered between the data macros' tops and the core's top
   lassign [master_size fakeram7_64x28] tag_width tag_height
   set ways [instances_of fakeram7_64x28]
   set block_x [snap [expr {($core_lx + $core_ux) / 2 - $tag_width}] $site_width]
-  set block_y [snap [expr {($core_ly + $data_height + $core_uy) / 2 - $tag_height}] $row_height]
+  set block_y [snap [expr {($data_y + $data_height + $core_uy) / 2 - $tag_height}] $row_height]
   set east_x [expr {$block_x + ceil($tag_width / $site_width) * $site_width}]
   set upper_y [expr {$block_y + ceil($tag_height / $row_height) * $row_height}]
   place_macro -macro_name [lindex $ways 0] -location [list $block_x $block_y] -orientation R0

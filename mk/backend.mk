@@ -9,25 +9,40 @@ ABSTRACT_CORNERS := slow fast typical
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-.PHONY: cts route finish abstract gds
-.PRECIOUS: build/%/inputs/4_cts build/%/inputs/5_route build/%/inputs/6_final build/%/inputs/6_gds \
-  build/%/4_cts.odb build/%/5_route.odb build/%/6_final.odb build/%/6_final.gds
+.PHONY: cts global_route route finish abstract gds congestion
+
+.PRECIOUS: build/%/inputs/4_cts build/%/inputs/5_1_global_route build/%/inputs/5_route build/%/inputs/6_final build/%/inputs/6_gds \
+  build/%/4_cts.odb build/%/5_1_global_route.odb build/%/5_route.odb build/%/6_final.odb build/%/6_final.gds
 
 cts: $(foreach level,$(DESIGN),build/$(level)/4_cts.odb)
-route: $(foreach level,$(DESIGN),build/$(level)/5_route.odb build/$(level)/reports/5_route.png)
+global_route: $(foreach level,$(DESIGN),build/$(level)/5_1_global_route.odb)
+route: $(foreach level,$(DESIGN),build/$(level)/5_route.odb)
 finish: $(foreach level,$(DESIGN),build/$(level)/6_final.odb)
-gds: $(foreach level,$(DESIGN),build/$(level)/6_final.gds)
+gds: $(foreach level,$(DESIGN),build/$(level)/6_final.gds build/$(level)/reports/6_final.png)
 abstract: build/vrc_bank/abstract.sha256
+congestion: $(foreach level,$(DESIGN),build/$(level)/reports/5_route_congestion.png)
 
-backend_inputs = flow/common.tcl constraints/$(1).sdc \
-  $(if $(filter batna_vrc,$(1)),build/vrc_bank/abstract.sha256)
+# The top reads the routed partition's abstract, or with BANK_VIEWS set, trial views and the
+# placed partition's LEF
+ifneq ($(BANK_VIEWS),)
+export BANK_VIEWS
+bank_views := $(BANK_VIEWS)/views.done build/vrc_bank/vrc_bank.lef
+else
+bank_views := build/vrc_bank/abstract.sha256
+endif
+backend_inputs = flow/common.tcl constraints/$(1).sdc $(if $(filter batna_vrc,$(1)),$(bank_views))
 
 build/%/inputs/4_cts: build/%/3_3_place.odb flow/cts.tcl $$(call backend_inputs,$$*) FORCE
 	$(record_inputs)
 build/%/4_cts.odb: build/%/inputs/4_cts
 	$(call run_stage,cts)
 
-build/%/inputs/5_route: build/%/4_cts.odb flow/route.tcl $$(call backend_inputs,$$*) FORCE
+build/%/inputs/5_1_global_route: build/%/4_cts.odb flow/global_route.tcl $$(call backend_inputs,$$*) FORCE
+	$(record_inputs)
+build/%/5_1_global_route.odb: build/%/inputs/5_1_global_route
+	$(call run_stage,global_route)
+
+build/%/inputs/5_route: build/%/5_1_global_route.odb flow/route.tcl $$(call backend_inputs,$$*) FORCE
 	$(record_inputs)
 build/%/5_route.odb: build/%/inputs/5_route
 	$(call run_stage,route)
@@ -69,7 +84,14 @@ $(gds_files): build/%/6_final.gds: build/%/inputs/6_gds
 	  -- $(call gds_libraries,$*) > build/$*/logs/gds.log 2>&1 \
 	  || { rm -f $@; tail -30 build/$*/logs/gds.log; exit 1; }
 
-# Picture of the routed level
-build/%/reports/5_route.png: build/%/5_route.odb flow/picture.py
+# Pictures of the routed level and of its global-route congestion
+build/%/reports/6_final.png: build/%/6_final.gds flow/routed_picture.py
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) flow/picture.py build/$*/5_route.def $@ $(call picture_lefs,$*)
+	$(PYTHON_EXE) flow/routed_picture.py $< $@
+
+build/%/reports/5_route_congestion.png: build/%/4_cts.odb flow/congestion.tcl flow/heatmap.py
+	@mkdir -p $(@D)
+	DESIGN=$* QT_QPA_PLATFORM=offscreen openroad -no_init -gui -threads $(THREADS) flow/congestion.tcl \
+	  > build/$*/logs/congestion.log 2>&1 \
+	  || { tail -20 build/$*/logs/congestion.log; exit 1; }
+	$(PYTHON_EXE) flow/heatmap.py build/$*/reports/5_route_congestion.csv $@

@@ -124,3 +124,14 @@ build/vrc_bank/trial/views.done: build/vrc_bank/3_3_place.odb flow/trial_view.tc
 	    || { tail -20 build/vrc_bank/logs/trial_view_$$corner.log; exit 1; }; \
 	done
 	touch $@
+
+# The same from the partition's clock tree, with its latency, for a top that is built before the
+# partition is routed: make route DESIGN=batna_vrc BANK_VIEWS=build/vrc_bank/trial_cts
+build/vrc_bank/trial_cts/views.done: build/vrc_bank/4_cts.odb flow/trial_view.tcl
+	@mkdir -p build/vrc_bank/trial_cts build/vrc_bank/logs
+	for corner in $(TRIAL_CORNERS); do \
+	  CORNER=$$corner DESIGN=vrc_bank TRIAL_STAGE=4_cts $(OPENROAD) flow/trial_view.tcl \
+	    > build/vrc_bank/logs/trial_cts_view_$$corner.log 2>&1 \
+	    || { tail -20 build/vrc_bank/logs/trial_cts_view_$$corner.log; exit 1; }; \
+	done
+	sha256sum $(foreach corner,$(TRIAL_CORNERS),build/vrc_bank/trial_cts/vrc_bank_$(corner).lib) > $@

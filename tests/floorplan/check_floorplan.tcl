@@ -9,20 +9,24 @@ set tech [ord::get_db_tech]
 set halo 2.0
 set facing_depth 5.0
 if {$design eq "vrc_bank"} {
-  set utilization_range {44.0 48.0}
+  # 46% once routed, less the 7% that the clock tree and hold repair add after placement
+  set utilization_range {41.0 45.0}
   set top_layer M6
   set chain_count 4
   set sides {
     bottom {lk_* lr_* vw_* vd_* vr_* rr_* rl_* rst_n scan_*}
     top {clk}
   }
+  # Data halves by bit range (BUS LOW HIGH), the other groups by pattern
   set groups {
-    write {vw_* vd_*}
+    data_low {{vw_data 0 127} {rr_data 0 127}}
+    write {vw_valid vw_slot* vd_*}
     lookup {lk_*}
     result {lr_*}
-    read {vr_* rr_*}
     release {rl_*}
     control {rst_n scan_*}
+    read {vr_* rr_valid rr_slot*}
+    data_high {{vw_data 128 255} {rr_data 128 255}}
   }
 } else {
   set utilization_range {}
@@ -154,7 +158,15 @@ dict for {group patterns} $groups {
   set high ""
   foreach bterm [$block getBTerms] {
     foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
+      set name [$bterm getName]
+      if {[llength $pattern] == 3} {
+        lassign $pattern bus low high
+        set member [expr {[regexp {^(\w+)\[([0-9]+)\]$} $name -> base bit] && $base eq $bus \
+          && $bit >= $low && $bit <= $high}]
+      } else {
+        set member [string match $pattern $name]
+      }
+      if {$member} {
         set x [expr {([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2}]
         if {$low eq "" || $x < $low} { set low $x }
         if {$high eq "" || $x > $high} { set high $x }
