@@ -8,6 +8,16 @@ load_design $build/5_route.odb
 set block [ord::get_db_block]
 
 global_connect
+
+# Net names that equal an instance's name
+# The hand-placed clock buffers of the tree give their output nets their own names, and Yosys
+# cannot read a netlist in which a cell and a net share a name, so those nets take a suffix.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 write_db $build/6_final.odb
 write_def $build/6_final.def
 

@@ -17,8 +17,10 @@ view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("cell-box-visible", "false")
+view.set_config("text-visible", "false")
 view.show_layout(layout, False)
 view.max_hier()
+view.clear_layers()
 for number, colour in colours.items():
     node = lay.LayerPropertiesNode()
     node.source = f"{number}/0@1"

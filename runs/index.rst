@@ -89,3 +89,33 @@ standard-cell area that OpenROAD reports, macros included.
      - 11 edges, 1 track each
      - not run
      - 7,539
+   * - route-01
+     - vrc_bank
+     - 0adaafe
+     - detailed route, stopped in round 13
+     - not read
+     - not read
+     - not read
+     - 11 edges
+     - 4,364 (stopped)
+     - 7,539
+   * - route-02
+     - vrc_bank
+     - 0adaafe
+     - clock tree, new outline and pins
+     - +11.6
+     - 0
+     - +15.6 (FF)
+     - not run
+     - not run
+     - 7,557
+   * - route-02
+     - vrc_bank
+     - 0adaafe
+     - routed, flow's extraction
+     - +20.3
+     - 0
+     - +5.8 (FF)
+     - 23 edges at global route
+     - 0
+     - 7,566
