@@ -671,26 +671,28 @@ logic, and the first global route of the top overflowed on 133 edges there.
 Clocking
 ========
 
-The clock enters at the northwest corner, where the GPU's clock spine ends. Two
-trunks leave it on M6 and M7 with double width and spacing and large buffers.
-The first runs east along the 8 um north margin and taps each partition's clock
-pin at the middle of its north edge, about 59, 167, 275 and 382 um from the
-corner on the built outline. The taps are one partition pitch (107.8 um) apart,
-about 43 ps at 0.4 ps per um of repeated trunk, so the pins would see about 24,
-67, 110 and 153 ps. Banks 0, 1 and 2 get about 129, 86 and 43 ps of added delay
-at their taps, and all four partition pins see the same arrival. The second
-trunk runs down the west margin and east along the top of the spine to its
-clusters. This spine branch is balanced to the same arrival, and its leaf trees
-to the partitions' internal trees, so that the spine registers below each bank
-and the bank's port registers are clocked together.
+The clock enters at the northwest corner, where the GPU's clock spine ends.
+The partition's tree is its own, built from the clock pin at the middle of its
+north edge. Each SRAM's clock pins get a leaf buffer of their own beside them,
+driven from the level above the nearest leaf, so the SRAMs sit as many stages
+down the tree as the registers.
 
-The farthest sinks are bank 3's southern corners (386 um of trunk and 205 um
-inside the bank, about 590 um) and the spine's southeast corner (160 um down
-the west margin, 421 um along the spine and 70 um down, about 650 um). With the
-pins at about 153 ps, each partition has about 365 ps for the tree inside it
-within the target. These distances are taken on the built outline (first
-placement, commit 2771dd2). On the plan's outline they were about 560 and 625
-um.
+At the top a trunk of hand-placed BUFx12f buffers runs in the 8 um north
+margin. It is a binary tree rather than a chain: one line from the clock port
+to the middle between banks 1 and 2, which splits to the middle of each pair of
+banks and then to each partition's pin. All four paths have the same length and
+the same buffers, so the partition pins need no added delay to agree, and the
+latest pin is one stage earlier than at the end of a chain. The spine's tree
+hangs on the clock port and runs down the west margin. The flow compares the
+partitions' mean register arrival (pin arrival plus the partition's own
+latency, from its slow timing view) with the spine's, and puts BUFx12f stages
+ahead of whichever side is early until the two agree within half a stage.
+
+On the built layout (top clock tree against the routed partition's views, run
+route-03) the partition pins see 301 to 302 ps at SS. The partition's own tree
+adds 210 to 271 ps (its slow view), so its registers see about 511 to 573 ps,
+and the flow puts the means of the partitions' and the spine's registers at 521
+and 522 ps.
 
 .. list-table::
    :header-rows: 1
@@ -710,10 +712,9 @@ um.
      - 80 ps
 
 Setup is signed off at SS, 0.63 V and 100 C with 5% OCV, and hold at SS and FF,
-with 30 ps of setup and 8 ps of hold uncertainty. Insertion and skew are
-measured by our script on the first clock tree of both levels, and flat timing
-across both levels by another. Neither has run yet, and the measured figures
-will be recorded in runs/.
+with 30 ps of setup and 8 ps of hold uncertainty. Insertion and skew across the
+hierarchy are measured by ``tests/timing/flat_timing.tcl`` on the final
+netlists and parasitics of both levels, and the figures are recorded in runs/.
 
 Power
 =====

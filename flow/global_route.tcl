@@ -34,10 +34,16 @@ estimate_parasitics -global_routing
 repair_design
 unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin 10 -repair_tns 100
-# At the top every hold buffer is routed again on the spot, and with the partition's 20 ps margin
-# the repair ran for over 40 minutes after the tree's own repair had inserted 4,695 hold buffers.
-# The top keeps 5 ps here, for the misses that the routes make.
-repair_timing -hold -hold_margin [dict get {vrc_bank 20 batna_vrc 5} $design]
+
+# Against global-route parasitics every hold buffer is routed again on the spot. At the top,
+# after the tree's own repair had inserted 6,583 hold buffers, that ran for over 40 minutes with a
+# 20 ps margin and for over 50 with 5 ps (2,290 endpoints), and repairing on placement parasitics
+# here stopped the incremental route below with a crash. The top's hold is left to the tree's
+# repair and to the ECO on the routed database.
+if {$design eq "vrc_bank"} {
+  repair_timing -hold -hold_margin 20
+}
+
 set_dont_use $slvt_cells
 set_dont_use $dont_use_cells
 global_route -start_incremental

@@ -23,8 +23,8 @@ global_connect
 check_placement -verbose
 
 # Detailed route
-# The thread count is pinned, because the router's result depends on it.
-set_thread_count 8
+# The thread count is pinned for each level, because the router's result depends on it.
+set_thread_count [dict get {vrc_bank 8 batna_vrc 12} $design]
 detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 set_thread_count 4
 
