@@ -156,9 +156,12 @@ FLAT_TOP_SPEF ?= $(word 2,$(call flat_views,batna_vrc))
 FLAT_BANK_NETLIST ?= $(word 1,$(call flat_views,vrc_bank))
 FLAT_BANK_SPEF ?= $(word 2,$(call flat_views,vrc_bank))
 
+# Sign-off extracts a slow and a fast SPEF only, from one set of RC rules; typical reads the slow one
+spef_corner = $(if $(filter FF,$(1)),FF,SS)
+
 # $(1) mode, $(2) corner, $(3) log, $(4) extra settings
 define flat_run
-MODE=$(1) CORNER=$(2) $(4) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(subst CORNER,$(2),$(FLAT_TOP_SPEF)) BANK_NETLIST=$(FLAT_BANK_NETLIST) BANK_SPEF=$(subst CORNER,$(2),$(FLAT_BANK_SPEF)) $(CHECKS_STA) tests/timing/flat_timing.tcl > $(3) 2>&1
+MODE=$(1) CORNER=$(2) $(4) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(subst CORNER,$(call spef_corner,$(2)),$(FLAT_TOP_SPEF)) BANK_NETLIST=$(FLAT_BANK_NETLIST) BANK_SPEF=$(subst CORNER,$(call spef_corner,$(2)),$(FLAT_BANK_SPEF)) $(CHECKS_STA) tests/timing/flat_timing.tcl > $(3) 2>&1
 endef
 
 flat-timing:

@@ -12,15 +12,19 @@ proc instances_of {master_name} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
+# The data macros from west to east
+set data [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+  [instances_of fakeram_256x128]]
+
 # Orientation: the east data macro turned to face the core's east edge
-set east [lindex [instances_of fakeram_256x128] end]
+set east [lindex $data end]
 set box [$east getBBox]
 $east setPlacementStatus PLACED
 place_macro -macro_name [$east getName] -orientation MY -allow_overlap \
   -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 
 # Keep-out: one flop moved against the west data macro's pin edge
-set west [lindex [instances_of fakeram_256x128] 0]
+set west [lindex $data 0]
 set flop [lindex [instances_of SDFHx1_ASAP7_75t_R] 0]
 set box [$west getBBox]
 $flop setLocation [expr {[$box xMax] + [ord::microns_to_dbu 0.5]}] [expr {([$box yMin] + [$box yMax]) / 2}]
