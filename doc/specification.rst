@@ -963,6 +963,13 @@ Every run also checks that no points are accepted from a flushing
 configuration word until the sweep has ended, and that they are accepted again
 within 100 cycles of it.
 
+The RTL carries its own assertions beside the logic they guard (the credit
+count, the tracker, the ordered queue and others). They judge nothing until
+their unit's reset has been low for four cycles in a row. Sign-off simulates
+the netlists from random register contents, and before the reset has passed
+through the reset registers and reached every unit, an assertion can see any
+value. The assertions and their enables are for simulation only.
+
 Protocol models
 ===============
 

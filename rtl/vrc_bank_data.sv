@@ -28,6 +28,20 @@ module vrc_bank_data (
   output logic [255:0] rr_data
 );
 
+  // The checks start once the reset has been low for four cycles in a row. Before that the
+  // registers, and the units that feed this one, may hold any value.
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+  initial reset_cycles = 3'd0;
+  always @(posedge clk) begin
+    if (!reset_n && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else if (reset_n && reset_cycles != 3'd4) begin
+      reset_cycles <= 3'd0;
+    end
+  end
+  assign checks_on = reset_cycles == 3'd4;
+
   // write buffer
   logic [1:0]          buffer_valid;
   logic [1:0][7:0]     buffer_slot;
@@ -224,7 +238,7 @@ module vrc_bank_data (
 
   // checks
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert (!(buffer_push && (&buffer_valid)));
       assert (!(read_valid && queue_count == 3'd4 && !read_select));
     end

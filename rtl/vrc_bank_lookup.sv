@@ -55,6 +55,20 @@ module vrc_bank_lookup (
   output logic [7:0]       lr_slot
 );
 
+  // The checks start once the reset has been low for four cycles in a row. Before that the
+  // registers, and the units that feed this one, may hold any value.
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+  initial reset_cycles = 3'd0;
+  always @(posedge clk) begin
+    if (!reset_n && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else if (reset_n && reset_cycles != 3'd4) begin
+      reset_cycles <= 3'd0;
+    end
+  end
+  assign checks_on = reset_cycles == 3'd4;
+
   import vrc_pkg::*;
 
   // compare stage registers, loaded with the macro read
@@ -323,7 +337,7 @@ module vrc_bank_lookup (
 
   // checks
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert (!(compare_valid && tracker_full));
       assert (!(lookup_valid && sweep_write));
       assert (!compare_valid || zero == {counts[3] == 6'd0, counts[2] == 6'd0, counts[1] == 6'd0, counts[0] == 6'd0});

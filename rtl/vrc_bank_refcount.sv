@@ -22,6 +22,20 @@ module vrc_bank_refcount (
   input  logic [31:0]     release_slot
 );
 
+  // The checks start once the reset has been low for four cycles in a row. Before that the
+  // registers, and the units that feed this one, may hold any value.
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+  initial reset_cycles = 3'd0;
+  always @(posedge clk) begin
+    if (!reset_n && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else if (reset_n && reset_cycles != 3'd4) begin
+      reset_cycles <= 3'd0;
+    end
+  end
+  assign checks_on = reset_cycles == 3'd4;
+
   logic              count_reset_n;
   logic [255:0][5:0] count;
   logic [255:0][5:0] count_next;
@@ -167,7 +181,7 @@ module vrc_bank_refcount (
 
   // checks
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert (!count_reset_n || underflow == '0);
       assert (count_reset_n || change_valid == '0);
     end

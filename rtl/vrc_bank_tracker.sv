@@ -39,6 +39,20 @@ module vrc_bank_tracker #(
   output logic        lk_retire
 );
 
+  // The checks start once the reset has been low for four cycles in a row. Before that the
+  // registers, and the units that feed this one, may hold any value.
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+  initial reset_cycles = 3'd0;
+  always @(posedge clk) begin
+    if (!reset_n && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else if (reset_n && reset_cycles != 3'd4) begin
+      reset_cycles <= 3'd0;
+    end
+  end
+  assign checks_on = reset_cycles == 3'd4;
+
   localparam int INDEX_BITS = (ENTRIES > 1) ? $clog2(ENTRIES) : 1;
   localparam int COUNT_BITS = $clog2(ENTRIES + 1);
 
@@ -210,7 +224,7 @@ module vrc_bank_tracker #(
 
   // checks
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert ((retire_select & (retire_select - 1'b1)) == '0);
       assert (!(data_write && (slot_match & ~entry_data_written) == '0));
       assert (!(tag_write_done && !tag_pending));

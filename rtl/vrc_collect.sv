@@ -47,6 +47,20 @@ module vrc_collect (
   output logic [3:0]       order_lanes
 );
 
+  // The checks start once the reset has been low for four cycles in a row. Before that the
+  // registers, and the units that feed this one, may hold any value.
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+  initial reset_cycles = 3'd0;
+  always @(posedge clk) begin
+    if (!rst_n && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else if (rst_n && reset_cycles != 3'd4) begin
+      reset_cycles <= 3'd0;
+    end
+  end
+  assign checks_on = reset_cycles == 3'd4;
+
   import vrc_pkg::*;
 
   // e3 to e7
@@ -179,7 +193,7 @@ module vrc_collect (
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (result_valid == (delay_banks[DELAY-1] & {4{arrived_valid}}));
       assert (!(arrived_reissue && reissue_done && reissue_failed));
     end

@@ -22,6 +22,20 @@ module vrc_dispatch (
   input  logic [3:0][63:0] read_data
 );
 
+  // The checks start once the reset has been low for four cycles in a row. Before that the
+  // registers, and the units that feed this one, may hold any value.
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+  initial reset_cycles = 3'd0;
+  always @(posedge clk) begin
+    if (!rst_n && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else if (rst_n && reset_cycles != 3'd4) begin
+      reset_cycles <= 3'd0;
+    end
+  end
+  assign checks_on = reset_cycles == 3'd4;
+
   // buffered miss, {index, key}
   localparam int ENTRY_BITS = 42;
 
@@ -84,7 +98,7 @@ module vrc_dispatch (
 
     // checks
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert (!(miss_write[b] && queued[b] == 6'd32));
         assert (!(dispatch_read[b] && (!miss_available[b] || read_blocked[b])));
       end
@@ -197,7 +211,7 @@ module vrc_dispatch (
 
     // checks
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert (!(inflight[i] && buffer_count[i] == 2'd2 && !consume[i]));
         assert (!inflight[i] || source[63:42] == 22'd0);
       end

@@ -28,6 +28,20 @@ module vrc_fetch (
   output logic [511:0]      fd_data
 );
 
+  // The checks start once the reset has been low for four cycles in a row. Before that the
+  // registers, and the units that feed this one, may hold any value.
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+  initial reset_cycles = 3'd0;
+  always @(posedge clk) begin
+    if (!rst_n && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else if (rst_n && reset_cycles != 3'd4) begin
+      reset_cycles <= 3'd0;
+    end
+  end
+  assign checks_on = reset_cycles == 3'd4;
+
   localparam int DEPTH = 4;
 
   logic [1:0]             accept;
@@ -118,7 +132,7 @@ module vrc_fetch (
 
     // checks
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert (credit[b] <= 3'd4);
       end
     end
@@ -161,7 +175,7 @@ module vrc_fetch (
 
     // checks
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert (!(rr_valid_q[j] && rr_valid_q[j + 2]));
       end
     end

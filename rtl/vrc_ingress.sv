@@ -45,6 +45,20 @@ module vrc_ingress (
   input  logic             row_release
 );
 
+  // The checks start once the reset has been low for four cycles in a row. Before that the
+  // registers, and the units that feed this one, may hold any value.
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+  initial reset_cycles = 3'd0;
+  always @(posedge clk) begin
+    if (!rst_n && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else if (rst_n && reset_cycles != 3'd4) begin
+      reset_cycles <= 3'd0;
+    end
+  end
+  assign checks_on = reset_cycles == 3'd4;
+
   import vrc_pkg::*;
 
   localparam int DEPTH = 3;
@@ -289,7 +303,7 @@ module vrc_ingress (
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(accept && count == 2'(DEPTH)));
       assert (!(row_release && rows_used == 8'd0 && !row_take_q));
       assert (next_row_added == next_row + 8'd1);

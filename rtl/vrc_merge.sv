@@ -35,6 +35,20 @@ module vrc_merge (
   input  logic [3:0]       lane_granted
 );
 
+  // The checks start once the reset has been low for four cycles in a row. Before that the
+  // registers, and the units that feed this one, may hold any value.
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+  initial reset_cycles = 3'd0;
+  always @(posedge clk) begin
+    if (!rst_n && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else if (rst_n && reset_cycles != 3'd4) begin
+      reset_cycles <= 3'd0;
+    end
+  end
+  assign checks_on = reset_cycles == 3'd4;
+
   logic [3:0][1:0] leader;
   logic [3:0]      request;
   logic [3:0][2:0] refs;
@@ -98,7 +112,7 @@ module vrc_merge (
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n && head_valid) begin
+    if (rst_n && checks_on && head_valid) begin
       for (int j = 0; j < 4; j++) begin
         assert (leader[j] <= 2'(j) && head_key[leader[j]] == head_key[j]);
         assert (leader[j] == 2'(j) || head_lanes[leader[j]]);

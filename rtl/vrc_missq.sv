@@ -35,6 +35,20 @@ module vrc_missq (
   output logic [7:0]       reissue_row
 );
 
+  // The checks start once the reset has been low for four cycles in a row. Before that the
+  // registers, and the units that feed this one, may hold any value.
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+  initial reset_cycles = 3'd0;
+  always @(posedge clk) begin
+    if (!rst_n && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else if (rst_n && reset_cycles != 3'd4) begin
+      reset_cycles <= 3'd0;
+    end
+  end
+  assign checks_on = reset_cycles == 3'd4;
+
   typedef enum logic [2:0] {
     REISSUE_IDLE,
     REISSUE_READ,
@@ -110,7 +124,7 @@ module vrc_missq (
 
     // checks
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert (!(miss_write[b] && retry_write[b]));
         assert (!(retry_write[b] && retry_tail[b] - retry_head[b] == 6'd32));
       end
@@ -241,7 +255,7 @@ module vrc_missq (
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (state != REISSUE_LOAD || (reissue_entry[63:44] == 20'd0 && reissue_entry[35:32] != 4'd0));
       assert (state != REISSUE_ORDER || (oldest != 4'd0 && (oldest & (oldest - 4'd1)) == 4'd0));
       assert ((dispatch_read & reissue_read) == 4'd0);

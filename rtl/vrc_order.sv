@@ -40,6 +40,20 @@ module vrc_order (
   // The unit's own reset copy, since the top's reset reaches too many flops to arrive in time
   logic                        reset_n;
 
+  // The checks start once the reset has been low for four cycles in a row. Before that the
+  // registers, and the units that feed this one, may hold any value.
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+  initial reset_cycles = 3'd0;
+  always @(posedge clk) begin
+    if (!reset_n && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else if (reset_n && reset_cycles != 3'd4) begin
+      reset_cycles <= 3'd0;
+    end
+  end
+  assign checks_on = reset_cycles == 3'd4;
+
   // row writes
   logic                        phase;
   logic [63:0]                 write_data;
@@ -385,7 +399,7 @@ module vrc_order (
 
     // checks
     always_ff @(posedge clk) begin
-      if (reset_n) begin
+      if (reset_n && checks_on) begin
         assert (!(ready_set[b] && ready_q[ready_set_slot[b]]));
       end
     end
@@ -393,7 +407,7 @@ module vrc_order (
 
   // checks
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert (!(order_write && order_first && order_row != written_pointer));
       assert (!(push && bypass));
       assert (!(load && buffer_count == 3'(BUFFER)));

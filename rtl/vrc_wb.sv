@@ -27,6 +27,20 @@ module vrc_wb (
   output logic [3:0][7:0]   ready_set_slot
 );
 
+  // The checks start once the reset has been low for four cycles in a row. Before that the
+  // registers, and the units that feed this one, may hold any value.
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+  initial reset_cycles = 3'd0;
+  always @(posedge clk) begin
+    if (!rst_n && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else if (rst_n && reset_cycles != 3'd4) begin
+      reset_cycles <= 3'd0;
+    end
+  end
+  assign checks_on = reset_cycles == 3'd4;
+
   logic [1:0]              accept;
   logic [1:0][1:0]         entry_load;
   logic [1:0][1:0]         entry_clk;
@@ -160,7 +174,7 @@ module vrc_wb (
 
     // checks
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert (credit[b] <= 2'd2);
         assert (!(bank_load[b] && !credit_available[b]));
       end

@@ -51,6 +51,20 @@ module vrc_xbar #(
   input  logic [3:0]       lk_sweep
 );
 
+  // The checks start once the reset has been low for four cycles in a row. Before that the
+  // registers, and the units that feed this one, may hold any value.
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+  initial reset_cycles = 3'd0;
+  always @(posedge clk) begin
+    if (!rst_n && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else if (rst_n && reset_cycles != 3'd4) begin
+      reset_cycles <= 3'd0;
+    end
+  end
+  assign checks_on = reset_cycles == 3'd4;
+
   localparam int CREDIT_BITS = $clog2(TRACKER_ENTRIES + 1);
   localparam logic [CREDIT_BITS-1:0] CREDIT_FULL = CREDIT_BITS'(TRACKER_ENTRIES);
 
@@ -202,7 +216,7 @@ module vrc_xbar #(
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       for (int b = 0; b < 4; b++) begin
         assert (!grant[b] || credit[b] != '0);
         assert (credit_available[b] == (credit[b] != '0));
