@@ -119,8 +119,9 @@ Plan
        and the clock's wide rule.
      - minor
      - The spine is 70 um, with about 70% of the tracks used at that cut.
-     - Top global-route congestion report at the first full pass, waiting
-       for routing
+     - Top global-route congestion map of run route-03: no overflow, 31% of
+       the spine's bins at 80% or more, and 65% average usage at bank 3's
+       miss queue
    * - R11
      - Four dense 32 x 32 matrices in four lanes come to about 8,000 cells of
        the top's 17,000.

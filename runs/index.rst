@@ -119,3 +119,53 @@ standard-cell area that OpenROAD reports, macros included.
      - 23 edges at global route
      - 0
      - 7,566
+   * - route-02
+     - vrc_bank
+     - 0adaafe
+     - sign-off, extracted
+     - +25.9
+     - 0
+     - +5.8 (FF)
+     - not read
+     - 0
+     - 7,566
+   * - route-03
+     - batna_vrc
+     - 0adaafe
+     - placed on the routed partition's abstract
+     - +21.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 74,173
+   * - route-03
+     - batna_vrc
+     - 0adaafe
+     - clock tree
+     - +7.6
+     - 0
+     - +4.8 (FF)
+     - not run
+     - not run
+     - 75,103
+   * - route-03
+     - batna_vrc
+     - 0adaafe
+     - global route
+     - -52.2
+     - -0.13
+     - -140.1 (FF)
+     - 0
+     - not run
+     - 75,159
+   * - route-03
+     - batna_vrc
+     - 0adaafe
+     - sign-off, extracted
+     - -43.2
+     - -0.65
+     - -98.4 (FF)
+     - not read
+     - 0 (router)
+     - 75,159

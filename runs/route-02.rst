@@ -59,3 +59,30 @@ The first sign-off run on this layout stopped in yosys, which cannot read a
 netlist in which a cell and a net share a name: the macros' leaf buffers gave
 their output nets their own names. flow/finish.tcl now renames such nets with
 a suffix before it writes the final views.
+
+The whole sign-off run on this layout (``signoff run signoff/vrc_bank.toml``,
+RTL of 0adaafe) passed 24 checks and failed three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - pass in both modes at every corner: setup +25.9 ps (func, SS), hold
+       +5.8 ps (FF)
+   * - ir
+     - VDD 1.75% (12.2 mV at a tag macro), VSS 1.58%, against 1.0%
+   * - electrical
+     - 3 pins over the 320 ps slew limit at SS, worst u_data/_3386_/Y at
+       339 ps
+   * - gatesim
+     - 0 of 24: from random register contents an RTL assertion of the top
+       fired before the reset had reached its unit
+
+Power on the workload's activity is 42.0 mW at the typical corner, 35.1 mW of
+it in the macros, and the partition's clock latency is 261 ps at SS with 38 ps
+of skew as sign-off counts it. The assertions now wait until their unit's
+reset has been low for four cycles (commit d75a0e5), and
+``signoff run signoff/vrc_bank.toml --only gatesim`` then passed 24 of 24 on
+the same netlists.

@@ -1,0 +1,37 @@
+name,figure,value
+batna_vrc,bench_cycles,9146
+batna_vrc,bench_peak_tracker_bank,0
+batna_vrc,bench_peak_tracker_use,13
+batna_vrc,bench_points_per_cycle,2.687
+batna_vrc,bench_workload_end_ns,9234.5
+batna_vrc,bench_workload_start_ns,89.5
+batna_vrc,cell_area_um2,6930.34
+batna_vrc,core_area_um2,110793
+batna_vrc,die_area_um2,111599
+batna_vrc,excepted_endpoints,0
+batna_vrc,exceptions,1
+batna_vrc,hold_slack_ns,-0.098449
+batna_vrc,period_ns,1
+batna_vrc,power_mw,228.705
+batna_vrc,setup_slack_ns,-0.043201
+batna_vrc,synth_cells,33081
+batna_vrc,timed_endpoints,45966
+batna_vrc,wire_length_um,830435
+vrc_bank,bench_cycles,9146
+vrc_bank,bench_peak_tracker_bank,0
+vrc_bank,bench_peak_tracker_use,13
+vrc_bank,bench_points_per_cycle,2.687
+vrc_bank,bench_workload_end_ns,9234.5
+vrc_bank,bench_workload_start_ns,89.5
+vrc_bank,cell_area_um2,4343.56
+vrc_bank,core_area_um2,16393.8
+vrc_bank,die_area_um2,16679.2
+vrc_bank,excepted_endpoints,0
+vrc_bank,exceptions,1
+vrc_bank,hold_slack_ns,0.00579
+vrc_bank,period_ns,1
+vrc_bank,power_mw,42.029
+vrc_bank,setup_slack_ns,0.025881
+vrc_bank,synth_cells,26831
+vrc_bank,timed_endpoints,20374
+vrc_bank,wire_length_um,232126
