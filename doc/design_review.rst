@@ -102,8 +102,10 @@ Plan
        trunk in an 8 um north margin. The spine gets a separate branch. The
        farthest sinks are about 560 and 625 um, target 520 ps (about 590
        and 650 um on the built outline).
-     - Clock insertion and skew script on the first clock tree of both
-       levels, waiting for the clock tree
+     - Flat timing of run route-03: insertion 460.8 to 667.2 ps, over the
+       595 ps limit at the spine's registers, skew 206.4 ps across levels and
+       40.8 ps in each partition. Open: the routed top clock is slower than
+       the balance assumed
    * - R9
      - The write credit round trip is four cycles, not three. Two credits
        give 0.5 writes a cycle per bank and 2 over four banks, not 2.67.
