@@ -796,7 +796,8 @@ runs (``make bench``).
      - 2 a cycle over four banks, 0.5 per bank
    * - SLVT share
      - RVT flops and clock, LVT logic, SLVT only in repair
-     - Not yet measured on a routed layout
+     - 0.0% in the partition and 0.3% at the top, routed (runs route-02
+       and route-03)
      - 25% per level
 
 The miss rate comes from the workload. A factor-16 quad patch has 289 points
