@@ -154,15 +154,18 @@ module vrc_fetch (
       .gated_clk(data_clk)
     );
 
-    logic [9:0]   index_q;
+    logic         upper_q;
+    logic [7:0]   slot_q;
     logic [255:0] data_q;
 
     always_ff @(posedge data_clk) begin
-      index_q <= upper ? {2'(j + 2), rr_slot_q[j + 2]} : {2'(j), rr_slot_q[j]};
+      upper_q <= upper;
+      slot_q <= upper ? rr_slot_q[j + 2] : rr_slot_q[j];
       data_q <= ({256{rr_valid_q[j]}} & rr_data_q[j]) | ({256{rr_valid_q[j + 2]}} & rr_data_q[j + 2]);
     end
 
-    assign fd_index[10*j +: 10] = index_q;
+    // The low bank bit is the lane's own, so it is wired and not stored
+    assign fd_index[10*j +: 10] = {upper_q, 1'(j), slot_q};
     assign fd_data[256*j +: 256] = data_q;
 
     always_ff @(posedge clk) begin
