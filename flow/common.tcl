@@ -1,9 +1,14 @@
 # Libraries, wire parasitics and constraints for every OpenROAD stage
 set design $::env(DESIGN)
 set platform $::env(FLOW_HOME)/platforms/asap7
+
+# The partition's views
+# The top's floorplan and placement take the placed partition's abstract and trial timing views,
+# and its later stages the routed partition's, which keep the same outline and pins. Routing the
+# partition again then leaves the top's placement as it is.
 set bank_lef build/vrc_bank/vrc_bank.lef
+set trial_lef build/vrc_bank/trial/vrc_bank.lef
 set bank_lib_pattern build/vrc_bank/vrc_bank_%s.lib
-# Trial views of an unrouted partition, for a top that starts early
 if {[info exists ::env(BANK_VIEWS)]} {
   set bank_lib_pattern $::env(BANK_VIEWS)/vrc_bank_%s.lib
 }
@@ -65,7 +70,7 @@ proc load_design {input} {
       read_lef $::platform/lef/$macro.lef
     }
     if {$::design eq "batna_vrc"} {
-      read_lef $::bank_lef
+      read_lef $::trial_lef
     }
     read_verilog $input
     link_design $::design

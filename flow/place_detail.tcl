@@ -23,9 +23,10 @@ check_placement -verbose
 write_db $build/3_3_place.odb
 write_def $build/3_3_place.def
 
-# The partition's abstract, for the top's trial floorplan and placement
+# The partition's abstract, for the top's floorplan and placement
 if {$design eq "vrc_bank"} {
-  write_abstract_lef -bloat_occupied_layers $bank_lef
+  file mkdir [file dirname $trial_lef]
+  write_abstract_lef -bloat_occupied_layers $trial_lef
 }
 
 # Reports at the slow corner in functional mode
@@ -37,20 +38,3 @@ tee -file $report -append -quiet {report_worst_slack -max}
 tee -file $report -append -quiet {report_tns}
 tee -file $report -append -quiet {report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1}
 tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-
-# Trial timing view of the partition for the top, with placement parasitics,
-# until the routed views replace it. The clock is not built yet, and the model
-# would carry the unbuffered clock net's 1 to 3 ns as the bank's clock tree
-# delay, so that entry is dropped and the top sees the bank at an ideal clock.
-if {$design eq "vrc_bank"} {
-  set view [format $bank_lib_pattern $corners]
-  write_timing_model -library_name vrc_bank_$corners -cell_name vrc_bank $view
-  set file [open $view]
-  set text [read $file]
-  close $file
-  regsub -all {\n *timing\(\) \{\n *timing_sense : [a-z_]+;\n *timing_type : (?:min|max)_clock_tree_path;(?:\n(?!      \})[^\n]*)*\n      \}} \
-    $text {} text
-  set file [open $view w]
-  puts -nonewline $file $text
-  close $file
-}

@@ -21,7 +21,8 @@ $(addprefix signoff-quick-,$(LEVELS)): signoff-quick-%:
 signoff-early: build/vrc_bank/3_3_place.odb build/vrc_bank/trial/views.done build/batna_vrc/1_synth.v
 	signoff run signoff/vrc_bank.toml --early build/vrc_bank/3_3_place.odb --out build/signoff/vrc_bank.early
 	signoff run signoff/batna_vrc.toml --early build/batna_vrc/1_synth.v --out build/signoff/batna_vrc.early \
-	  $(foreach corner,slow typical fast,-D bank_view_$(corner)=build/vrc_bank/trial/vrc_bank_$(corner).lib)
+	  $(foreach corner,slow typical fast,-D bank_view_$(corner)=build/vrc_bank/trial/vrc_bank_$(corner).lib) \
+	  -D bank_lef=build/vrc_bank/trial/vrc_bank.lef
 
 # Sign-off from a clean checkout: both levels to GDS with the partition's views, the command at
 # each level, then the own checks. Every step runs even when an earlier one failed, the verdicts
