@@ -25,20 +25,26 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Top mesh over the banks and the spine. The cut pitches keep the V6 and V8
 # arrays at the deck's spacing, which the default arrays break.
+# M8 and M9 carry no signals, so they are dense. The 5.4 um pitch keeps every
+# bump feed point in the sign-off configuration on a strap of its own net.
 if {$design eq "batna_vrc"} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 4.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 4.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-  # Banks: M7 straps drop onto their M6 supply pins
-  define_pdn_grid -name banks -macro -cells vrc_bank -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+  # Banks: M7 straps at twice the core density drop onto their M6 supply pins,
+  # since most of the top's current enters there. A halo of 1 um keeps the core
+  # M5 straps over the last row below each bank.
+  define_pdn_grid -name banks -macro -cells vrc_bank -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+  add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
   add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid banks -layers {M7 M8}
 }
 
-# SRAMs: M5 straps cross their M4 rails
+# SRAMs and register files
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -46,10 +52,22 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend sram_masters [$master getName]
   }
 }
+
+# M5 straps of their own cross the M4 rails every 1.08 um, clear of the pin
+# edge, and meet the core M6 straps above. The small halo keeps the grids of
+# the abutting tag macros from trimming each other.
 define_pdn_grid -name srams -macro -cells [lsort -unique $sram_masters] -voltage_domains CORE \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {0.2 0.2 0.2 0.2}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+
+# Register files at the top: M7 straps over each one carry its current up to M8
+if {$design eq "batna_vrc"} {
+  add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.4 -pitch 2.16 -offset 0.6
+  add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid srams -layers {M7 M8}
+}
 
 pdngen
 check_power_grid -net VDD
