@@ -4,7 +4,7 @@ set ::env(SIGNOFF_MODE) func
 set build build/$::env(DESIGN)
 set ::clock_tree_built 1
 source flow/common.tcl
-load_design $build/5_route.odb
+load_design $build/5_2_repair.odb
 set block [ord::get_db_block]
 
 global_connect

@@ -9,14 +9,17 @@ ABSTRACT_CORNERS := slow fast typical
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-.PHONY: cts global_route route finish abstract gds congestion
+.PHONY: cts global_route route repair finish abstract gds congestion
 
-.PRECIOUS: build/%/inputs/4_cts build/%/inputs/5_1_global_route build/%/inputs/5_route build/%/inputs/6_final build/%/inputs/6_gds \
-  build/%/4_cts.odb build/%/5_1_global_route.odb build/%/5_route.odb build/%/6_final.odb build/%/6_final.gds
+.PRECIOUS: build/%/inputs/4_cts build/%/inputs/5_1_global_route build/%/inputs/5_route build/%/inputs/5_2_repair \
+  build/%/inputs/6_final build/%/inputs/6_gds \
+  build/%/4_cts.odb build/%/5_1_global_route.odb build/%/5_route.odb build/%/5_2_repair.odb build/%/6_final.odb \
+  build/%/6_final.gds
 
 cts: $(foreach level,$(DESIGN),build/$(level)/4_cts.odb)
 global_route: $(foreach level,$(DESIGN),build/$(level)/5_1_global_route.odb)
 route: $(foreach level,$(DESIGN),build/$(level)/5_route.odb)
+repair: $(foreach level,$(DESIGN),build/$(level)/5_2_repair.odb)
 finish: $(foreach level,$(DESIGN),build/$(level)/6_final.odb)
 gds: $(foreach level,$(DESIGN),build/$(level)/6_final.gds build/$(level)/reports/6_final.png)
 abstract: build/vrc_bank/abstract.sha256
@@ -47,8 +50,15 @@ build/%/inputs/5_route: build/%/5_1_global_route.odb flow/route.tcl $$(call back
 build/%/5_route.odb: build/%/inputs/5_route
 	$(call run_stage,route)
 
+# Slew and hold repair on the extracted routed database, an incremental global route of the nets
+# that it changed, and detailed routing again
+build/%/inputs/5_2_repair: build/%/5_route.odb flow/repair.tcl $$(call backend_inputs,$$*) FORCE
+	$(record_inputs)
+build/%/5_2_repair.odb: build/%/inputs/5_2_repair
+	$(call run_stage,repair)
+
 # Writes 6_final.def, 6_final.v and 6_final.spef beside the database
-build/%/inputs/6_final: build/%/5_route.odb flow/finish.tcl $$(call backend_inputs,$$*) FORCE
+build/%/inputs/6_final: build/%/5_2_repair.odb flow/finish.tcl $$(call backend_inputs,$$*) FORCE
 	$(record_inputs)
 build/%/6_final.odb: build/%/inputs/6_final
 	$(call run_stage,finish)
