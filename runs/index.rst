@@ -169,3 +169,33 @@ standard-cell area that OpenROAD reports, macros included.
      - not read
      - 0 (router)
      - 75,159
+   * - route-04
+     - vrc_bank
+     - 82eab1c
+     - global route
+     - +12.7
+     - 0
+     - +19.4 (FF)
+     - 0
+     - not run
+     - 7,591
+   * - route-04
+     - vrc_bank
+     - 82eab1c
+     - repaired and routed again, flow's extraction
+     - +18.1
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0 (router)
+     - 7,600
+   * - route-04
+     - vrc_bank
+     - 82eab1c
+     - sign-off, extracted
+     - +32.0
+     - 0
+     - +8.4 (FF)
+     - not read
+     - 0
+     - 7,600
