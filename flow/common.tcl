@@ -29,6 +29,9 @@ set slvt_cells *_ASAP7_75t_SL
 
 set macros {fakeram7_64x28 fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64}
 
+# Routing layers of clock nets above the leaves; the leaves take the signal layers
+set clock_layers [dict get {vrc_bank M4-M6 batna_vrc M6-M7} $design]
+
 # The kit's Liberty warns of timing groups on outputs
 suppress_message STA 1212
 
@@ -85,8 +88,9 @@ proc load_design {input} {
   # Wire parasitics
   source $::platform/setRC.tcl
 
-  # Clock nets are routed on M5, at 19 ohm/um against the platform's estimate of 51.
-  set_wire_rc -clock -layer M5
+  # Clock nets above the leaves are routed on M5 in the partition, at 19 ohm/um against the
+  # platform's estimate of 51, and on M6 and M7 at the top.
+  set_wire_rc -clock -layer [dict get {vrc_bank M5 batna_vrc M6} $::design]
 
   # M8 and M9 have no resistance in the technology LEF; these are the extraction rules' values.
   set_layer_rc -layer M8 -resistance 8.4e-3

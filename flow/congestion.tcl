@@ -9,7 +9,7 @@ source flow/common.tcl
 load_design $build/4_cts.odb
 
 set top_layer [dict get {vrc_bank M6 batna_vrc M7} $design]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_routing_layers -signal M2-$top_layer -clock $clock_layers
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 pin_access
 global_route -congestion_iterations 50 -allow_congestion

@@ -27,14 +27,114 @@ foreach iterm [concat $macro_clocks $bank_clocks] {
   $iterm disconnect
 }
 
-# Register tree
-# BUFx12f on M5 (set_wire_rc -clock in load_design) keeps the insertion short. At the slow corner
-# it gave the partition's registers about 35 ps less latency than BUFx12. The buffers are LVT:
-# with RVT ones the top's latest register came at 633 ps, over the 595 ps limit, and at 548 ps
-# with LVT.
+# Clock buffers placed by hand, legalized later with the repair buffers
 set clock_buffer BUFx12f_ASAP7_75t_L
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets
+proc add_clock_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_buffer] $name]
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+# Register tree
+# BUFx12f on the clock layers (set_wire_rc -clock in load_design) keeps the insertion short. At
+# the slow corner it gave the partition's registers about 35 ps less latency than BUFx12. The
+# buffers are LVT: with RVT ones the top's latest register came at 633 ps, over the 595 ps
+# limit, and at 548 ps with LVT.
+set cts_options [list -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
+  -repair_clock_nets]
+if {$design eq "vrc_bank"} {
+  clock_tree_synthesis {*}$cts_options
+} else {
+  # Clock gates beside their registers
+  # Placement leaves a gate near its enable logic, up to 120 um from the registers it clocks, and
+  # the gated tree then starts late and spans the spine.
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    }
+    if {$sinks == 0} continue
+    $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+    lappend gates $inst
+  }
+
+  # Spine trunk
+  # The clock comes down the west margin from the port to the spine's trunk line, and runs east
+  # to the middle of the die, where a binary tree splits it three times to eight taps, one in the
+  # middle of each column of the spine. Every tap is the same wire length and the same number of
+  # buffers from the port. Each tap's own tree is built below, on its column's registers and gates.
+  set columns 8
+  set repeater_distance 100.0
+  set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+  set column_width [expr {$die_width / $columns}]
+  set sinks_y 0.0
+  set sinks [$clock_net getITerms]
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set sinks_y [expr {$sinks_y + [ord::dbu_to_microns $y] / [llength $sinks]}]
+  }
+  set trunk_line [expr {round($sinks_y)}]
+  lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
+  set feed_x 5.0
+  set feed_y [ord::dbu_to_microns $port_y]
+  set points {}
+  set steps [expr {int(ceil(($feed_y - $trunk_line) / $repeater_distance))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    lappend points [list $feed_x [expr {$feed_y - ($feed_y - $trunk_line) * $step / $steps}]]
+  }
+  set steps [expr {int(ceil(($die_width / 2 - $feed_x) / $repeater_distance))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    lappend points [list [expr {$feed_x + ($die_width / 2 - $feed_x) * $step / $steps}] $trunk_line]
+  }
+  set spine_net $clock_net
+  set count 0
+  foreach point $points {
+    lassign $point x y
+    set spine_net [add_clock_buffer clock_spine_feed_$count $x $y $spine_net]
+    incr count
+  }
+  set level_nets [list [list $spine_net [expr {$die_width / 2}]]]
+  set offset [expr {$die_width / 4}]
+  for {set level 1} {[llength $level_nets] < $columns} {incr level} {
+    set next {}
+    set index 0
+    foreach item $level_nets {
+      lassign $item net x
+      foreach side {-1 1} {
+        set branch_x [expr {$x + $side * $offset}]
+        lappend next [list [add_clock_buffer clock_spine_${level}_$index $branch_x $trunk_line $net] $branch_x]
+        incr index
+      }
+    }
+    set level_nets $next
+    set offset [expr {$offset / 2}]
+  }
+
+  # Registers and gates to their column's tap
+  set tap_nets [lmap item $level_nets {lindex $item 0}]
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set column [expr {min($columns - 1, int([ord::dbu_to_microns $x] / $column_width))}]
+    $iterm disconnect
+    $iterm connect [lindex $tap_nets $column]
+  }
+  set gated_nets [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}]
+  clock_tree_synthesis {*}$cts_options -clk_nets [join [concat [lmap net $tap_nets {$net getName}] $gated_nets]]
+}
 
 # Leaf buffers of the free-running tree: a walk down from the clock port that stops at the
 # clock gates and at the tree builder's dummy loads, which drive nothing
@@ -55,19 +155,6 @@ while {[llength $nets]} {
       }
     }
   }
-}
-
-# Clock buffers placed by hand, legalized later with the repair buffers
-proc add_clock_buffer {name x y input} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_buffer] $name]
-  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
-  $output setSigType CLOCK
-  [$buffer findITerm Y] connect $output
-  return $output
 }
 
 # Each macro gets a leaf buffer of its own beside its clock pins, driven from the net above the
@@ -149,6 +236,91 @@ if {$design eq "batna_vrc"} {
   estimate_parasitics -placement
   foreach pin $taps {
     puts [format "%s: %.1f ps" $pin [clock_arrival $pin]]
+  }
+
+  # Gated registers against free ones
+  # A gate's registers sit one gate and a few buffers below the tap, the free registers only
+  # below the buffers. Each gate whose registers come more than half a stage after its column's
+  # free registers moves one level up the column's tree in a round, up to the tap itself.
+  proc tree_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          # the tree builder's dummy loads drive nothing
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend nets $output
+          }
+        } else {
+          lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    return $sinks
+  }
+  proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [clock_arrival $pin]}]
+    }
+    return [expr {$sum / max(1, [llength $pins])}]
+  }
+  set gate_pins [lmap gate $gates {format %s/CLK [$gate getName]}]
+  set count 0
+  for {set round 0} {$round < 6} {incr round} {
+    set changed 0
+    foreach tap $tap_nets {
+      set free {}
+      set column_gates {}
+      foreach pin [tree_sinks $tap] {
+        set index [lsearch -exact $gate_pins $pin]
+        if {$index < 0} {
+          lappend free $pin
+        } else {
+          lappend column_gates [lindex $gates $index]
+        }
+      }
+      set free_mean [mean_arrival $free]
+      set delay_free 0
+      foreach gate $column_gates {
+        set late [expr {[mean_arrival [tree_sinks [[$gate findITerm GCLK] getNet]]] - $free_mean}]
+        puts [format "%s: gated registers %.1f ps after the free ones" [$gate getName] $late]
+        if {$late < 10.0} continue
+        set clock [$gate findITerm CLK]
+        if {[$clock getNet] eq $tap} {
+          set delay_free 1
+          continue
+        }
+        set upper [[[[[$clock getNet] getFirstOutput] getInst] findITerm A] getNet]
+        $clock disconnect
+        $clock connect $upper
+        set changed 1
+      }
+
+      # A gate already on the tap is still late: the column's free tree starts a buffer later
+      if {$delay_free} {
+        set loads {}
+        foreach iterm [$tap getITerms] {
+          set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          if {[$iterm isInputSignal] && [lsearch -exact $gate_pins $pin] < 0} {
+            lappend loads $pin
+          }
+        }
+        lassign [[[$tap getFirstOutput] getInst] getLocation] x y
+        set name clock_free_delay_$count
+        insert_buffer -buffer_cell $clock_buffer -net [$tap getName] -load_pins $loads \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name
+        incr count
+        set changed 1
+      }
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
   }
 
   # Spine against the banks

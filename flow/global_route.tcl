@@ -10,10 +10,10 @@ set block [ord::get_db_block]
 set_false_path -setup -from [get_ports scan_en]
 
 # Layers
-# The partition routes on M2 to M6 under the top's M7 straps, the top up to M7. Clock nets stay
-# on M4 and above, where the tree's wire estimate (M5) holds.
+# The partition routes on M2 to M6 under the top's M7 straps, the top up to M7. Clock nets above
+# the leaves keep to the layers of the tree's wire estimate.
 set top_layer [dict get {vrc_bank M6 batna_vrc M7} $design]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_routing_layers -signal M2-$top_layer -clock $clock_layers
 
 # Capacity held back per layer
 # The platform's 0.25 on every layer. It overflowed only at the partition's south edge while its

@@ -6,7 +6,7 @@ source flow/common.tcl
 load_design $build/5_1_global_route.odb
 set block [ord::get_db_block]
 set top_layer [dict get {vrc_bank M6 batna_vrc M7} $design]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_routing_layers -signal M2-$top_layer -clock $clock_layers
 
 # Decap and fill
 # Both go in before detailed routing, so that the router sees their M1 shapes. The decap cells
