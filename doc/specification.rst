@@ -677,22 +677,38 @@ north edge. Each SRAM's clock pins get a leaf buffer of their own beside them,
 driven from the level above the nearest leaf, so the SRAMs sit as many stages
 down the tree as the registers.
 
-At the top a trunk of hand-placed BUFx12f buffers runs in the 8 um north
-margin. It is a binary tree rather than a chain: one line from the clock port
-to the middle between banks 1 and 2, which splits to the middle of each pair of
-banks and then to each partition's pin. All four paths have the same length and
-the same buffers, so the partition pins need no added delay to agree, and the
-latest pin is one stage earlier than at the end of a chain. The spine's tree
-hangs on the clock port and runs down the west margin. The flow compares the
-partitions' mean register arrival (pin arrival plus the partition's own
-latency, from its slow timing view) with the spine's, and puts BUFx12f stages
-ahead of whichever side is early until the two agree within half a stage.
+At the top, two trunks of hand-placed BUFx12f buffers leave the clock port, and
+the global router keeps every clock net above the leaves on M6 and M7. The
+north trunk runs in the 8 um north margin. It is a binary tree rather than a
+chain: one line from the clock port to the middle between banks 1 and 2, which
+splits to the middle of each pair of banks and then to each partition's pin.
+All four paths have the same length and the same buffers, so the partition
+pins need no added delay to agree, and the latest pin is one stage earlier than
+at the end of a chain.
 
-On the built layout (top clock tree against the routed partition's views, run
-route-03) the partition pins see 301 to 302 ps at SS. The partition's own tree
-adds 210 to 271 ps (its slow view), so its registers see about 511 to 573 ps,
-and the flow puts the means of the partitions' and the spine's registers at 521
-and 522 ps.
+The spine trunk runs down the west margin to the spine's trunk line (the mean
+height of the spine's registers), with a repeater every 100 um, and east along
+it to the middle of the die. There a binary tree splits it three times into
+eight taps, one at the middle of each 57 um column of the spine, so every tap
+is the same wire length and the same number of buffers from the port. The tree
+builder then builds each column's own tree from its tap, and each clock gate's
+tree from the gate. Placement leaves a clock gate near its enable logic, up to
+120 um from the registers that it clocks, so each gate is first moved to the
+middle of its registers.
+
+A gate and its tree put its registers a few stages below the tap. The flow
+compares each gate's registers with the free registers of its column, moves a
+gate that is more than 10 ps late one level up the column's tree, and once the
+gate hangs on the tap itself, starts the column's free tree one buffer later.
+Finally it compares the partitions' mean register arrival (pin arrival plus
+the partition's own latency, from its slow timing view) with the spine's, and
+puts BUFx12f stages ahead of whichever trunk is early until the two agree
+within half a stage.
+
+On the first build (route-03) the spine's tree was the tree builder's own from
+the clock port. On the routed layout its registers came at 528 to 667 ps, and
+the gated ones were the latest: the write-back gates stood up to 120 um from
+their registers, and their trees spanned the spine.
 
 .. list-table::
    :header-rows: 1
@@ -719,10 +735,21 @@ netlists and parasitics of both levels, and the figures are recorded in runs/.
 Power
 =====
 
-The partition grid uses M1 and M2 rails with M5 and M6 straps. The M5 straps
-cross the macros' M4 rails, and the M6 straps are the partition's power pins.
-The top adds M7 over the partitions and an M8 and M9 mesh fed at bump points,
-with each bump's source points spread over its pad.
+The partition grid uses M1 and M2 rails with M5 and M6 straps, and the M6
+straps are the partition's power pins. The top adds M7 over the partitions, at
+twice the core's density since most of the top's current enters there, and an
+M8 and M9 mesh at a 5.4 um pitch. The top carries no signals on M8 and M9.
+
+The macros draw most of the current, and their M4 rails reach the grid only
+where M5 crosses them. Every SRAM and register file therefore has M5 straps of
+its own every 1.08 um, which meet the core's M6 straps, and at the top each
+register file also has M7 straps every 2.16 um up to M8. On the first routed
+layouts the macros hung on the core's M5 straps alone, two or three a rail, and
+the drop reached 1.75% in the partition at a tag macro and 9.38% at the top at
+the ordered queue (runs route-02 and route-03).
+
+The bumps stand 50 um apart on each rail, the two rails half a pitch apart.
+Each bump's 16 um pad feeds the M9 straps of its net that it covers.
 
 .. list-table:: Macro power
    :header-rows: 1
