@@ -199,3 +199,23 @@ standard-cell area that OpenROAD reports, macros included.
      - not read
      - 0
      - 7,600
+   * - signoff-01
+     - vrc_bank
+     - 1425f24 (0adaafe)
+     - make signoff, sign-off
+     - +29.4
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0
+     - 7,584
+   * - signoff-01
+     - batna_vrc
+     - 1425f24 (0adaafe)
+     - make signoff, sign-off
+     - -46.4
+     - -0.14
+     - -57.1 (FF)
+     - 0
+     - 0
+     - 75,252
