@@ -58,6 +58,29 @@ The open items, with this run's figures::
 Power was 228.9 mW and utilization 67.9%; the routers and the DRC deck
 reported no violation.
 
+The own checks, in the same run::
+
+   fourstate: PASS
+   scan-shift: FAIL     top chain 13: 30 of 64 bits wrong, the first at bit 1;
+                        the other 15 top chains and the partition's 4 pass
+   slvt: PASS
+   partitions: PASS
+   ir-sum: FAIL         build/signoff/vrc_bank/report.json has no ir result
+   flat-timing: FAIL    insertion 498.8 to 679.9 ps (limit 595), skew 181.1 ps
+                        across levels (limit 100), 52.2 ps in each partition;
+                        setup SS -92.5 ps, hold SS -91.8 ps, FF -76.4 ps
+
+The whole second start took 3 h 9 min.
+
+Two of these need a word. The IR sum stopped because the partition's ir check
+was OPEN, which the script did not accept as a result; it now reads pass, fail
+and open alike, and on this run's reports gives VDD 1.75% + 9.37% = 11.12%
+and VSS 9.24% against 3%. The scan shift failure in top chain 13 has not been
+diagnosed. The simulation has no delays, so a flop whose clock passes through
+more buffers than its neighbour's can race it; a real fault in that chain is
+not ruled out either. route-03's top had passed all 16 chains. It stands in
+signoff/pending as scan_shift.
+
 Since this commit
 -----------------
 

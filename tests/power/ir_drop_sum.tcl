@@ -9,7 +9,7 @@ proc level_drops {file_name} {
   set channel [open $file_name]
   set report [json::json2dict [read $channel]]
   close $channel
-  if {![dict exists $report checks ir status] || [dict get $report checks ir status] ni {pass fail}} {
+  if {![dict exists $report checks ir status] || [dict get $report checks ir status] ni {pass fail open}} {
     error "$file_name has no ir result"
   }
   set drops {}
