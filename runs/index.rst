@@ -219,3 +219,33 @@ standard-cell area that OpenROAD reports, macros included.
      - 0
      - 0
      - 75,252
+   * - route-05
+     - batna_vrc
+     - 82eab1c
+     - clock tree
+     - +5.9
+     - 0
+     - -3.2 (FF)
+     - not run
+     - not run
+     - 74,960
+   * - route-05
+     - batna_vrc
+     - 82eab1c
+     - global route
+     - +6.6
+     - 0
+     - -51.8 (FF)
+     - 0
+     - not run
+     - 75,010
+   * - route-05
+     - batna_vrc
+     - 82eab1c
+     - routed, no repair, flat with route-04 (sign-off style extraction)
+     - -158.4
+     - -1.57
+     - -79.5 (FF)
+     - 0
+     - 0 (router)
+     - 75,010

@@ -21,8 +21,8 @@ Batna-VRC is the vertex reuse cache between the tessellator and the domain shade
 | partition utilization | 46% | 46.4% routed (sign-off) | route-04 |
 | channels between partitions | at most 12 um | 10.0 um | own check `partitions`, route-03 |
 | SLVT share per level | at most 25% | partition 0.0%, top 0.3% | own check `slvt`, route-02, route-03 |
-| clock insertion | at most 595 ps | 460.8 to 667.2 ps (late at the spine's registers) | own check `flat-timing`, route-03 |
-| skew across levels, within a partition | 100 ps, 80 ps | 206.4 ps across levels; 40.8 ps in each partition | own check `flat-timing`, route-03 |
+| clock insertion | at most 595 ps | 485.8 to 694.4 ps (late at the spine's registers); 460.8 to 667.2 ps on route-03 | own check `flat-timing` script, route-05 (routed top, not repaired) with route-04 |
+| skew across levels, within a partition | 100 ps, 80 ps | 208.5 ps across levels; 44.1 ps in each partition | own check `flat-timing` script, route-05 with route-04 |
 | static IR drop per rail | 3% (1.0% partition, 2.0% top) | partition 0.68% VDD, 0.63% VSS; top 9.38% VDD on the old grid; the top's new grid reads 1.74% VDD on a placed copy | sign-off `ir`, route-04, route-03; own check `ir-sum` not yet run on both new grids |
 | power, workload activity | | partition 42.1 mW (typical), top 228.7 mW with its four partitions | sign-off `power`, route-04, route-03 |
 | DRC, routing | clean | partition 0 router violations, 0 DRC; top 0 router violations, 0 DRC | route-04, route-03 |
