@@ -74,3 +74,8 @@ output_ns = [0.0, 3.0]
 [[goal]]
 figure = "bench_points_per_cycle"
 min = 2.5
+
+# die at RTL freeze: four partitions at 46% in a row, 10 um channels, 70 um spine (459.104 x 243.08 um)
+[[goal]]
+figure = "die_area_um2"
+max = 111600

@@ -30,3 +30,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 46% utilization, upright 1:1.6 (102.276 x 163.08 um)
+[[goal]]
+figure = "die_area_um2"
+max = 16680
