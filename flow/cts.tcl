@@ -75,8 +75,11 @@ if {$design eq "vrc_bank"} {
   # Spine trunk
   # The clock comes down the west margin from the port to the spine's trunk line, and runs east
   # to the middle of the die, where a binary tree splits it three times to eight taps, one in the
-  # middle of each column of the spine. Every tap is the same wire length and the same number of
-  # buffers from the port. Each tap's own tree is built below, on its column's registers and gates.
+  # middle of each column of the spine. Each split point holds a buffer for each of its two
+  # branches, so that no trunk net carries more than one branch: on route-05 one buffer drove
+  # both 115 um branches and that stage took 120 ps. Every tap is the same wire length and the
+  # same number of buffers from the port. Each tap's own tree is built below, on its column's
+  # registers and gates.
   set columns 8
   set repeater_distance 100.0
   set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
@@ -97,7 +100,7 @@ if {$design eq "vrc_bank"} {
     lappend points [list $feed_x [expr {$feed_y - ($feed_y - $trunk_line) * $step / $steps}]]
   }
   set steps [expr {int(ceil(($die_width / 2 - $feed_x) / $repeater_distance))}]
-  for {set step 1} {$step <= $steps} {incr step} {
+  for {set step 1} {$step < $steps} {incr step} {
     lappend points [list [expr {$feed_x + ($die_width / 2 - $feed_x) * $step / $steps}] $trunk_line]
   }
   set spine_net $clock_net
@@ -116,7 +119,7 @@ if {$design eq "vrc_bank"} {
       lassign $item net x
       foreach side {-1 1} {
         set branch_x [expr {$x + $side * $offset}]
-        lappend next [list [add_clock_buffer clock_spine_${level}_$index $branch_x $trunk_line $net] $branch_x]
+        lappend next [list [add_clock_buffer clock_spine_${level}_$index $x $trunk_line $net] $branch_x]
         incr index
       }
     }
@@ -133,7 +136,13 @@ if {$design eq "vrc_bank"} {
     $iterm connect [lindex $tap_nets $column]
   }
   set gated_nets [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}]
-  clock_tree_synthesis {*}$cts_options -clk_nets [join [concat [lmap net $tap_nets {$net getName}] $gated_nets]]
+
+  # Leaf clusters at most 20 um across
+  # Leaf nets are routed on the signal layers, at two to four times the resistance of the M6
+  # that the tree's estimate assumes. With the tree builder's clusters of up to 50 um, leaves of
+  # 22 registers drove 33 fF with 85 ps of slew, and the spine's registers spread over 160 ps.
+  clock_tree_synthesis {*}$cts_options -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
+    -clk_nets [join [concat [lmap net $tap_nets {$net getName}] $gated_nets]]
 }
 
 # Leaf buffers of the free-running tree: a walk down from the clock port that stops at the
@@ -209,7 +218,8 @@ if {$design eq "batna_vrc"} {
   # A binary tree in the north margin: one line from the clock port to the middle between banks
   # 1 and 2, which splits to the middle of each pair of banks and then to each bank's pin. All
   # four paths have the same length and the same buffers, so the pins need no delay to agree,
-  # and the latest pin is one stage earlier than at the end of a chain along the margin.
+  # and the latest pin is one stage earlier than at the end of a chain along the margin. As in
+  # the spine trunk, each branch has a buffer of its own at its split point.
   lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
   set trunk_y [ord::dbu_to_microns $port_y]
   set banks {}
@@ -221,15 +231,14 @@ if {$design eq "batna_vrc"} {
   set middle [expr {([lindex $banks 1 0] + [lindex $banks 2 0]) / 2}]
   set trunk [add_clock_buffer clock_trunk_root 1.0 $trunk_y $clock_net]
   set trunk [add_clock_buffer clock_trunk_repeater [expr {$middle / 2}] $trunk_y $trunk]
-  set trunk [add_clock_buffer clock_trunk_middle $middle $trunk_y $trunk]
   set taps {}
   foreach side {west east} pair {{0 1} {2 3}} {
     lassign $pair first second
-    set x [expr {([lindex $banks $first 0] + [lindex $banks $second 0]) / 2}]
-    set branch [add_clock_buffer clock_trunk_$side $x $trunk_y $trunk]
+    set pair_x [expr {([lindex $banks $first 0] + [lindex $banks $second 0]) / 2}]
+    set branch [add_clock_buffer clock_trunk_$side $middle $trunk_y $trunk]
     foreach index $pair {
-      lassign [lindex $banks $index] x y iterm
-      $iterm connect [add_clock_buffer clock_tap_$index $x [expr {$y + 1.0}] $branch]
+      set iterm [lindex $banks $index 2]
+      $iterm connect [add_clock_buffer clock_tap_$index $pair_x $trunk_y $branch]
       lappend taps "[[$iterm getInst] getName]/clk"
     }
   }
@@ -238,10 +247,7 @@ if {$design eq "batna_vrc"} {
     puts [format "%s: %.1f ps" $pin [clock_arrival $pin]]
   }
 
-  # Gated registers against free ones
-  # A gate's registers sit one gate and a few buffers below the tap, the free registers only
-  # below the buffers. Each gate whose registers come more than half a stage after its column's
-  # free registers moves one level up the column's tree in a round, up to the tap itself.
+  # Clock sinks below a net, through buffers
   proc tree_sinks {net} {
     set sinks {}
     set nets [list $net]
@@ -271,56 +277,120 @@ if {$design eq "batna_vrc"} {
     return [expr {$sum / max(1, [llength $pins])}]
   }
   set gate_pins [lmap gate $gates {format %s/CLK [$gate getName]}]
-  set count 0
-  for {set round 0} {$round < 6} {incr round} {
-    set changed 0
-    foreach tap $tap_nets {
-      set free {}
-      set column_gates {}
-      foreach pin [tree_sinks $tap] {
-        set index [lsearch -exact $gate_pins $pin]
-        if {$index < 0} {
-          lappend free $pin
-        } else {
-          lappend column_gates [lindex $gates $index]
-        }
+  proc free_sinks {tap} {
+    set free {}
+    foreach pin [tree_sinks $tap] {
+      if {[lsearch -exact $::gate_pins $pin] < 0} {
+        lappend free $pin
       }
-      set free_mean [mean_arrival $free]
-      set delay_free 0
-      foreach gate $column_gates {
-        set late [expr {[mean_arrival [tree_sinks [[$gate findITerm GCLK] getNet]]] - $free_mean}]
-        puts [format "%s: gated registers %.1f ps after the free ones" [$gate getName] $late]
-        if {$late < 10.0} continue
-        set clock [$gate findITerm CLK]
-        if {[$clock getNet] eq $tap} {
-          set delay_free 1
-          continue
-        }
-        set upper [[[[[$clock getNet] getFirstOutput] getInst] findITerm A] getNet]
-        $clock disconnect
-        $clock connect $upper
-        set changed 1
-      }
+    }
+    return $free
+  }
 
-      # A gate already on the tap is still late: the column's free tree starts a buffer later
-      if {$delay_free} {
+  # Columns against each other
+  # The tree builder builds each tap's tree on its own, so the columns' free registers come at
+  # different times: 451 to 530 ps on average at this stage, before this step. An early column
+  # gets BUFx12f stages between its tap buffer and its tree until its free registers are within
+  # half a stage of the latest column's. The step runs again after the gates have moved, since a
+  # gate on a trunk net slows the taps below that net.
+  proc balance_columns {} {
+    set means [dict create]
+    foreach tap $::tap_nets {
+      dict set means $tap [mean_arrival [free_sinks $tap]]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    foreach tap $::tap_nets {
+      set gap [expr {$latest - [dict get $means $tap]}]
+      puts [format "%s: free registers %.1f ps before the latest column's" [$tap getName] $gap]
+      while {$gap > 11.0} {
         set loads {}
         foreach iterm [$tap getITerms] {
-          set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-          if {[$iterm isInputSignal] && [lsearch -exact $gate_pins $pin] < 0} {
-            lappend loads $pin
+          if {[$iterm isInputSignal]} {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
           }
         }
         lassign [[[$tap getFirstOutput] getInst] getLocation] x y
-        set name clock_free_delay_$count
-        insert_buffer -buffer_cell $clock_buffer -net [$tap getName] -load_pins $loads \
+        set name clock_column_delay_$::column_delays
+        insert_buffer -buffer_cell $::clock_buffer -net [$tap getName] -load_pins $loads \
           -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name
-        incr count
-        set changed 1
+        incr ::column_delays
+        estimate_parasitics -placement
+        set gap [expr {$latest - [mean_arrival [free_sinks $tap]]}]
+        puts [format "%s: %.1f ps before the latest column's after %s" [$tap getName] $gap $name]
       }
     }
-    if {!$changed} break
-    estimate_parasitics -placement
+  }
+  set column_delays 0
+
+  # Gated registers against free ones
+  # A gate's registers sit one gate and a few buffers below the tap, the free registers only
+  # below the buffers. Each gate whose registers come more than 10 ps after its column's free
+  # registers moves one level up in a round: up the tap's own tree, and from the tap up the
+  # trunk. A gate more than 10 ps early moves back down the way it came. A move that leaves the
+  # gate further from the free registers than before is taken back, because a trunk stage is up
+  # to 85 ps. The free trees are never delayed for a gate, since that made the whole column late
+  # on route-05.
+  set column_gates [dict create]
+  foreach tap $tap_nets {
+    dict set column_gates $tap {}
+    foreach pin [tree_sinks $tap] {
+      set index [lsearch -exact $gate_pins $pin]
+      if {$index >= 0} {
+        dict lappend column_gates $tap [lindex $gates $index]
+      }
+    }
+  }
+  set gate_paths [dict create]
+  proc balance_gates {} {
+    for {set round 0} {$round < 6} {incr round} {
+      set changed 0
+      foreach tap $::tap_nets {
+        set free_mean [mean_arrival [free_sinks $tap]]
+        foreach gate [dict get $::column_gates $tap] {
+          set gated [tree_sinks [[$gate findITerm GCLK] getNet]]
+          set late [expr {[mean_arrival $gated] - $free_mean}]
+          puts [format "%s: gated registers %.1f ps after the free ones" [$gate getName] $late]
+          set clock [$gate findITerm CLK]
+          set from [$clock getNet]
+          set path {}
+          if {[dict exists $::gate_paths $gate]} {
+            set path [dict get $::gate_paths $gate]
+          }
+          if {$late > 10.0} {
+            set driver [[$from getFirstOutput] getInst]
+            if {[string match clock_spine_feed_* [$driver getName]]} continue
+            set to [[$driver findITerm A] getNet]
+            set moved_path [concat $path [list $from]]
+          } elseif {$late < -10.0 && [llength $path]} {
+            set to [lindex $path end]
+            set moved_path [lrange $path 0 end-1]
+          } else {
+            continue
+          }
+          $clock disconnect
+          $clock connect $to
+          estimate_parasitics -placement
+          set moved [expr {[mean_arrival $gated] - $free_mean}]
+          if {abs($moved) < abs($late)} {
+            puts [format "%s: to %s, %.1f ps" [$gate getName] [$to getName] $moved]
+            dict set ::gate_paths $gate $moved_path
+            set changed 1
+          } else {
+            $clock disconnect
+            $clock connect $from
+            estimate_parasitics -placement
+          }
+        }
+      }
+      if {!$changed} break
+    }
+  }
+
+  # Columns and gates twice, since moved gates load the trunk and delayed columns move the
+  # gates' target
+  foreach pass {1 2} {
+    balance_columns
+    balance_gates
   }
 
   # Spine against the banks
