@@ -14,6 +14,7 @@ include mk/flow.mk
 include mk/signoff.mk
 -include mk/backend.mk
 -include mk/checks.mk
+-include mk/eco.mk
 
 clean:
 	rm -rf build/*
