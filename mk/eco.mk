@@ -51,7 +51,7 @@ eco1-base-read-age:
 ECO2_DIR := build/eco2
 ECO2_SOURCE := $(ECO2_DIR)/src
 ECO2_PATCHES = $(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard eco/eco2/*.patch))
-ECO2_FAULTS := eco2_round_ignored:round_merge eco2_round_config:round_change eco2_round_reset:round_change
+ECO2_FAULTS := eco2_round_ignored:flush eco2_round_config:flush eco2_round_reset:flush
 
 .PHONY: eco2-source eco2-bench eco2-bench-fault
 
@@ -70,3 +70,75 @@ eco2-bench: eco2-source
 
 eco2-bench-fault: eco2-source
 	$(MAKE) -C $(ECO2_SOURCE) bench-fault BENCH_DIR=$(CURDIR)/$(ECO2_DIR)/bench BENCH_FAULTS="$(ECO2_FAULTS)"
+
+# The layout ECO starts from the base top's final database, its parasitics, netlist and scan
+# chains, and takes the partition's views from ECO 1
+ECO2_BASE_ODB ?= build/batna_vrc/6_final.odb
+ECO2_BASE_SPEF ?= build/batna_vrc/6_final.spef
+ECO2_BASE_NETLIST ?= build/batna_vrc/1_synth.v
+ECO2_BASE_CHAINS ?= build/batna_vrc/scan_chains.txt
+ECO2_BANK_VIEWS ?= $(ECO1_DIR)/layout
+ECO2_SYNTH := $(ECO2_DIR)/synth
+ECO2_PATCH := $(ECO2_DIR)/patch
+ECO2_LAYOUT := $(ECO2_DIR)/layout
+ECO2_UNIT := u_ingress
+ECO2_PROVE = BASE_NETLIST=$(ECO2_BASE_NETLIST) ECO_NETLIST=$(ECO2_SYNTH)/1_synth.v UNIT=$(ECO2_UNIT) \
+  BANK_LIB=$(ECO2_BANK_VIEWS)/vrc_bank_typical.lib yosys -c eco/eco2/prove.tcl
+ECO2_RUN = DESIGN=batna_vrc BANK_VIEWS=$(ECO2_BANK_VIEWS) ECO_BASE=$(ECO2_BASE_ODB) ECO_SPEF=$(ECO2_BASE_SPEF) \
+  ECO_PATCH=$(ECO2_PATCH)/patch.tcl ECO_CHAINS=$(ECO2_BASE_CHAINS) ECO_OUTPUT=$(ECO2_LAYOUT) \
+  $(OPENROAD) eco/eco2/layout.tcl
+
+.PHONY: eco2 eco2-global-route eco2-synth eco2-patch eco2-patch-fault eco2-signoff
+
+# The changed top RTL, synthesized in the copy as the flow synthesizes the base
+eco2-synth: eco2-source
+	@mkdir -p $(ECO2_SYNTH)
+	cd $(ECO2_SOURCE) && DESIGN=batna_vrc yosys -c flow/synth.tcl > $(CURDIR)/$(ECO2_SYNTH)/synth.log 2>&1 \
+	  || { tail -30 $(CURDIR)/$(ECO2_SYNTH)/synth.log; exit 1; }
+	cp $(ECO2_SOURCE)/build/batna_vrc/1_synth.v $(ECO2_SOURCE)/build/batna_vrc/1_synth.stat $(ECO2_SYNTH)/
+
+# The functional patch, and its proof: the patched unit equals the changed netlist's, and every other
+# unit its base
+eco2-patch: eco2-synth
+	python3 eco/eco2/patch.py $(ECO2_BASE_NETLIST) $(ECO2_SYNTH)/1_synth.v $(ECO2_UNIT) $(ECO2_PATCH)
+	PATCHED_UNIT=$(ECO2_PATCH)/patched_unit.v $(ECO2_PROVE) > $(ECO2_PATCH)/prove.log 2>&1 \
+	  || { grep "^PROOF\|ERROR" $(ECO2_PATCH)/prove.log; exit 1; }
+	grep "^PROOF" $(ECO2_PATCH)/prove.log
+
+# A patch with one wrong gate must fail the proof
+eco2-patch-fault: eco2-patch
+	@mkdir -p $(ECO2_PATCH)/fault
+	sed -f tests/cases/eco2_patch_wrong_gate.sed $(ECO2_PATCH)/patched_unit.v > $(ECO2_PATCH)/fault/patched_unit.v
+	@if cmp -s $(ECO2_PATCH)/patched_unit.v $(ECO2_PATCH)/fault/patched_unit.v; then \
+	  echo "eco2-patch-fault: the fault case changed nothing"; exit 1; fi
+	@if PATCHED_UNIT=$(ECO2_PATCH)/fault/patched_unit.v $(ECO2_PROVE) > $(ECO2_PATCH)/fault/prove.log 2>&1; then \
+	  echo "eco2-patch-fault: the wrong gate passed the proof"; exit 1; fi
+	@grep -q "^PROOF $(ECO2_UNIT): [0-9]* points differ" $(ECO2_PATCH)/fault/prove.log \
+	  || { echo "eco2-patch-fault: the proof failed for another reason"; tail -5 $(ECO2_PATCH)/fault/prove.log; exit 1; }
+	@echo "eco2-patch-fault: $$(grep '^PROOF $(ECO2_UNIT)' $(ECO2_PATCH)/fault/prove.log)"
+
+# The ECO database, its final views and GDS, with the partition of ECO 1
+eco2: eco2-patch
+	@mkdir -p $(ECO2_LAYOUT)
+	$(ECO2_RUN) > $(ECO2_LAYOUT)/eco2.log 2>&1 || { tail -30 $(ECO2_LAYOUT)/eco2.log; exit 1; }
+	$(PYTHON_EXE) flow/stream.py $(KLAYOUT_TECH) $(ECO2_LAYOUT)/6_final.def $(ECO2_LAYOUT)/6_final.gds batna_vrc \
+	  $(filter-out %/vrc_bank.lef,$(call gds_lefs,batna_vrc)) $(abspath $(ECO2_BANK_VIEWS)/vrc_bank.lef) \
+	  -- $(call gds_libraries,vrc_bank) $(ECO2_BANK_VIEWS)/6_final.gds > $(ECO2_LAYOUT)/gds.log 2>&1 \
+	  || { tail -30 $(ECO2_LAYOUT)/gds.log; exit 1; }
+	head -3 $(ECO2_LAYOUT)/reports/6_final.rpt
+
+# The same up to the incremental global route, for a trial on another routed database: detailed
+# routing the top takes 22 GB
+eco2-global-route: eco2-patch
+	@mkdir -p $(ECO2_LAYOUT)
+	ECO_STOP=global_route $(ECO2_RUN) > $(ECO2_LAYOUT)/eco2_global_route.log 2>&1 \
+	  || { tail -30 $(ECO2_LAYOUT)/eco2_global_route.log; exit 1; }
+	grep "^cells\|^fill" $(ECO2_LAYOUT)/reports/eco2_global_route.rpt
+
+# Sign-off runs in a fresh copy, whose RTL, bench and design file carry both ECOs, with the
+# checkout's build folder linked in for the views. Outside the checkout there is no lock to
+# compare, so the lock check runs from the checkout.
+eco2-signoff: eco2-source
+	signoff run signoff/batna_vrc_eco2.toml --only lock --out build/signoff/batna_vrc-eco2.lock
+	ln -s $(CURDIR)/build $(ECO2_SOURCE)/build
+	cd $(ECO2_SOURCE) && signoff run signoff/batna_vrc_eco2.toml -j $(SIGNOFF_JOBS) --out build/signoff/batna_vrc-eco2

@@ -19,7 +19,7 @@
     * - ``ds_index``
       - 20
       - out
-@@ -405,8 +406,9 @@
+@@ -413,8 +414,9 @@
       - Flush the cache
     * - 2
       - round
@@ -31,7 +31,7 @@
     * - [31:3]
       - reserved
       - Must be 0, ignored
-@@ -426,8 +428,8 @@
+@@ -434,8 +436,8 @@
     * - round
       - 1
       - 0
@@ -42,7 +42,7 @@
  
  Neither register can be read back. When bit 1 is set, or bit 0 differs from the
  current select, the block stops accepting beats after the word. It waits until
-@@ -443,6 +445,25 @@
+@@ -451,6 +453,25 @@
  counts and vertex data alone, and indices already issued stay valid until they
  are released. After a flush, a key that was cached misses and is shaded again.
  
@@ -68,7 +68,7 @@
  Where requests meet
  ===================
  
-@@ -483,6 +504,12 @@
+@@ -494,6 +515,12 @@
       - The slot may be given to the new key from then on.
     * - Configuration word among points
       - Points before it use the old select, points after it the new one.
@@ -83,7 +83,7 @@
     * - Fetches and releases during a flush
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -488,8 +488,22 @@
+@@ -513,8 +513,22 @@
  
  A beat with ``pt_cfg`` set carries one configuration word in lane 0 and no
  points. Bit 0 is the hash select, bit 1 requests a flush and bit 2 is the round
@@ -108,20 +108,21 @@
  
  A flush, or a word whose select differs from the current one, stops input after
  the word. The top waits until all earlier lookups have returned and all tracker
-@@ -1067,3 +1081,16 @@
+@@ -1123,3 +1137,17 @@
  the bank spread is unchanged. Changing the bit needs no flush, because a
  rounded key is still an exact key. The change belongs to the next stepping and
  waits for the driver team's approval of image tolerance.
 +
-+The testbench checks ECO 2 in two more runs. ``round_merge`` sends an even
-+point and its three neighbours one code away (in u, in v and in both) in one
-+beat. With the bit clear each such beat gets four indices and four dispatches,
-+and with it set one index and one dispatch, also when the neighbours come in
-+later beats or were cached apart before the bit was set. ``round_change`` sets
-+and clears the bit between back-to-back beats of one group, then changes it
-+every few beats in random traffic with back-pressure, where now and then a word
-+also flushes or changes the hash, and finally resets the block with the bit
-+set. The workload run sets the bit before its patches. Integer spacing puts
-+every factor-16 point on a multiple of 128 codes, so there the bit changes no
-+key and the run shows only that the bit costs no rate. With the bit set it gave
-+2.687 points a cycle, as the base does (``make eco2-bench``).
++The testbench checks ECO 2 in the flush run, which goes on with two more
++sequences after its own, because the bench may hold no more than twelve runs.
++The first sends an even point and its three neighbours one code away (in u, in
++v and in both) in one beat. With the bit clear each such beat gets four indices
++and four dispatches, and with it set one index and one dispatch, also when the
++neighbours come in later beats or were cached apart before the bit was set. The
++second sets and clears the bit between back-to-back beats of one group, then
++changes it every few beats in random traffic with back-pressure, where now and
++then a word also flushes or changes the hash, and finally resets the block with
++the bit set. The workload run sets the bit before its patches. Integer spacing
++puts every factor-16 point on a multiple of 128 codes, so there the bit changes
++no key and the run shows only that the bit costs no rate. With the bit set it
++gave 2.687 points a cycle, as the base does (``make eco2-bench``).

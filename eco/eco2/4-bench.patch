@@ -8,7 +8,7 @@
    localparam int TRACKER_ENTRIES = vrc_pkg::TRACKER_ENTRIES;
  
    // The block registers rst_n twice ahead of its port flops, so its outputs
-@@ -334,6 +335,7 @@
+@@ -336,6 +337,7 @@
    int          bank_open [4];
    int          bank_peak [4];
    logic        select_current;
@@ -16,11 +16,11 @@
    int          epoch;
    longint      epoch_start;
  
-@@ -385,6 +387,11 @@
+@@ -391,6 +393,11 @@
    // Releases that the bench names itself
    logic [9:0]  release_tokens [$];
  
-+  // Rows and acceptance cycles kept for the round runs
++  // Rows and acceptance cycles kept for the round sequences
 +  logic        record;
 +  logic [39:0] recorded_index [$];
 +  longint      recorded_accept [$];
@@ -28,7 +28,7 @@
    task automatic clear_scoreboard();
      rows_expected.delete();
      for (int index = 0; index < 1024; index++) begin
-@@ -404,6 +411,7 @@
+@@ -412,6 +419,7 @@
        bank_open[bank] = 0;
      end
      select_current = 1'b0;
@@ -36,7 +36,7 @@
    endtask
  
    function automatic string key_text(logic [31:0] key);
-@@ -561,6 +569,8 @@
+@@ -597,6 +605,8 @@
      end
      row = rows_expected.pop_front();
      rows_delivered++;
@@ -45,7 +45,7 @@
      last_row_cycle = cycle;
      last_row_time = $realtime;
      last_progress = cycle;
-@@ -674,6 +684,8 @@
+@@ -710,6 +720,8 @@
      end
      if (reset_first_accept < 0)
        reset_first_accept = cycle;
@@ -54,7 +54,7 @@
      if (beat.cfg) begin
        logic [31:0] word;
        word = beat.keys[31:0];
-@@ -685,9 +697,11 @@
+@@ -721,9 +733,11 @@
          flush_settled = -1;
        end
        select_current = word[0];
@@ -67,7 +67,7 @@
        row.select = select_current;
        row.epoch = epoch;
        row.epoch_start = epoch_start;
-@@ -1019,6 +1033,9 @@
+@@ -1055,6 +1069,9 @@
      int     peak;
      int     busiest;
      friendly_knobs();
@@ -77,7 +77,7 @@
      for (int patch = 0; patch < patches; patch++)
        push_patch(patch, 16, 8'd0);
      drain();
-@@ -1153,6 +1170,207 @@
+@@ -1189,6 +1206,210 @@
      drain();
    endtask
  
@@ -111,10 +111,10 @@
 +  endfunction
 +
 +  // Even points whose neighbour groups take sets of their own, so that no group evicts another
-+  task automatic choose_even_points(output logic [31:0] even [8]);
++  task automatic choose_even_points(int first_patch, output logic [31:0] even [8]);
 +    logic [7:0] place [8];
 +    for (int number = 0; number < 8; number++) begin
-+      even[number] = grid_key(30 + number, 3 * number % 16, 5 * number % 16);
++      even[number] = grid_key(first_patch + number, 3 * number % 16, 5 * number % 16);
 +      place[number] = index_place(1'b0, even[number]);
 +      for (int other = 0; other < number; other++) begin
 +        if (place[other] == place[number])
@@ -134,7 +134,8 @@
 +    int          set_dispatches;
 +    int          again_dispatches;
 +    friendly_knobs();
-+    choose_even_points(even);
++    choose_even_points(30, even);
++    recorded_index.delete();
 +    record = 1'b1;
 +
 +    // bit clear: rows 0 to 3
@@ -209,9 +210,11 @@
 +    int          changes;
 +    logic        select_next;
 +    friendly_knobs();
-+    choose_even_points(even);
++    choose_even_points(40, even);
 +
 +    // one group, clear, set and clear again in back-to-back beats
++    recorded_index.delete();
++    recorded_accept.delete();
 +    record = 1'b1;
 +    push_neighbours(even[0]);
 +    push_config(32'h0000_0004);
@@ -285,7 +288,7 @@
    task automatic test_miss_storm();
      logic [31:0] lane_key [4];
      int          count;
-@@ -1663,6 +1881,7 @@
+@@ -1751,6 +1972,7 @@
      stray_active = 1'b0;
      stray_valid = '0;
      stray_index = '0;
@@ -293,22 +296,25 @@
      direct_valid = '0;
      direct_index = '0;
      flush_pending = 1'b0;
-@@ -1735,6 +1954,8 @@
+@@ -1826,7 +2048,11 @@
+       "workload": test_workload();
        "random": test_random();
        "reset": test_reset();
-       "flush": test_flush();
-+      "round_merge": test_round_merge();
-+      "round_change": test_round_change();
+-      "flush": test_flush();
++      "flush": begin
++        test_flush();
++        test_round_merge();
++        test_round_change();
++      end
        "miss_storm": test_miss_storm();
-       "retry": test_retry();
-       "reuse": test_reuse();
+       "retry": begin
+         test_retry();
 --- a/mk/bench.mk
 +++ b/mk/bench.mk
-@@ -74,3 +74,7 @@
+@@ -140,3 +140,6 @@
  	    exit 1; \
  	  fi; \
  	done
 +
-+# Runs and fault cases of the round bit (ECO 2)
-+BENCH_RUNS += round_merge round_change
-+BENCH_FAULTS += eco2_round_ignored:round_merge eco2_round_config:round_change eco2_round_reset:round_change
++# Fault cases of the round bit (ECO 2), whose sequences run in the flush run
++BENCH_FAULTS += eco2_round_ignored:flush eco2_round_config:flush eco2_round_reset:flush
