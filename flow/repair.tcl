@@ -65,6 +65,73 @@ foreach inst [$block getInsts] {
 est::set_parasitics_src placement
 global_route -start_incremental
 
+# Spine against the partitions
+# On route-05 the placement and global-route estimates missed the top's extracted clock by 30 to
+# 120 ps, so the top's balance is struck again here, on the extraction, with both levels read
+# flat as the flat-timing check reads them. The side whose registers come early gets BUFx12f
+# stages at its root beside the clock port, until the middles of the two windows agree within
+# half a stage.
+if {$design eq "batna_vrc"} {
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $build/5_2_repair_flat.v
+  catch {exec env MODE=func CORNER=SS TOP_NETLIST=$build/5_2_repair_flat.v TOP_SPEF=$build/5_2_repair.spef \
+    BANK_NETLIST=build/vrc_bank/6_final.v BANK_SPEF=build/vrc_bank/6_final.spef \
+    sta -no_init -no_splash -exit -threads 4 tests/timing/flat_timing.tcl 2>@1} flat
+  set windows [dict create]
+  foreach line [split $flat "\n"] {
+    if {[regexp {^(top|u_bank\d): \d+ clock pins, insertion ([-0-9.]+) to ([-0-9.]+) ps} $line -> level early late]} {
+      set side [expr {$level eq "top" ? "spine" : "trunk"}]
+      if {[dict exists $windows $side]} {
+        lassign [dict get $windows $side] first last
+        set early [expr {min($early, $first)}]
+        set late [expr {max($late, $last)}]
+      }
+      dict set windows $side [list $early $late]
+    }
+  }
+  if {[dict size $windows] != 2} {
+    error "flat clock windows not read:\n$flat"
+  }
+  lassign [dict get $windows spine] spine_early spine_late
+  lassign [dict get $windows trunk] bank_early bank_late
+  set gap [expr {($bank_early + $bank_late - $spine_early - $spine_late) / 2.0}]
+  set balance_lines [list [format "extracted: spine registers %.1f to %.1f ps, partition registers %.1f to %.1f ps" \
+    $spine_early $spine_late $bank_early $bank_late]]
+  set side [expr {$gap > 0 ? "spine" : "trunk"}]
+  set clock_net [[$block findBTerm clk] getNet]
+  set head ""
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && [string match clock_${side}_* [[$iterm getInst] getName]]} {
+      set head "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  set remaining [expr {abs($gap)}]
+  set count 0
+  while {$remaining > 11.0} {
+    set before [get_property [get_pins $head] arrival_max_rise]
+    set name clock_${side}_balance_$count
+    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$clock_net getName] -load_pins $head \
+      -location [list 1.0 [ord::dbu_to_microns [lindex [[$block findBTerm clk] getFirstPinLocation] 2]]] \
+      -buffer_name $name -net_name $name]
+    set stage [expr {[get_property [get_pins $head] arrival_max_rise] - $before}]
+    set remaining [expr {$remaining - $stage}]
+    lappend balance_lines [format "%s before the %s: %.1f ps" [get_full_name $buffer] $side $stage]
+    set head [get_full_name $buffer]/A
+    incr count
+  }
+  lappend balance_lines [format "left: %.1f ps between the windows' middles" $remaining]
+  foreach line $balance_lines {
+    puts $line
+  }
+}
+
 # Slew, capacitance and fanout
 # With no margin, 120 of the top's 372 slew misses remained after repair, so nets are repaired to
 # 20% under the limit.
@@ -163,6 +230,11 @@ foreach line $figures {
 }
 tee -file $report -append -quiet [list puts "cells: $added added, $removed removed, $changed resized or moved"]
 tee -file $report -append -quiet [list puts "detailed route: $violations violations"]
+if {$design eq "batna_vrc"} {
+  foreach line $balance_lines {
+    tee -file $report -append -quiet [list puts "clock balance: $line"]
+  }
+}
 tee -file $report -append -quiet {report_design_area}
 tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -file $report -append -quiet {report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1}

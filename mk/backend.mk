@@ -52,7 +52,9 @@ build/%/5_route.odb: build/%/inputs/5_route
 
 # Slew and hold repair on the extracted routed database, an incremental global route of the nets
 # that it changed, and detailed routing again
-build/%/inputs/5_2_repair: build/%/5_route.odb flow/repair.tcl $$(call backend_inputs,$$*) FORCE
+# The top strikes its clock balance on the flat-timing check's reading of both levels.
+build/%/inputs/5_2_repair: build/%/5_route.odb flow/repair.tcl $$(call backend_inputs,$$*) \
+  $$(if $$(filter batna_vrc,$$*),tests/timing/flat_timing.tcl) FORCE
 	$(record_inputs)
 build/%/5_2_repair.odb: build/%/inputs/5_2_repair
 	$(call run_stage,repair)
@@ -94,10 +96,13 @@ $(gds_files): build/%/6_final.gds: build/%/inputs/6_gds
 	  -- $(call gds_libraries,$*) > build/$*/logs/gds.log 2>&1 \
 	  || { rm -f $@; tail -30 build/$*/logs/gds.log; exit 1; }
 
-# Pictures of the routed level and of its global-route congestion
-build/%/reports/6_final.png: build/%/6_final.gds flow/routed_picture.py
+# Pictures of the routed level by unit, and of its global-route congestion
+build/%/reports/6_final.png: build/%/6_final.odb flow/boxes.tcl flow/routed_picture.py
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) flow/routed_picture.py $< $@
+	DESIGN=$* STAGE=6_final $(OPENROAD) flow/boxes.tcl > build/$*/logs/boxes_6_final.log 2>&1 \
+	  || { tail -20 build/$*/logs/boxes_6_final.log; exit 1; }
+	$(PYTHON_EXE) flow/routed_picture.py build/$*/reports/6_final.boxes $@ --title "$*, 6_final" \
+	  --table build/$*/reports/6_final_legend.md
 
 build/%/reports/5_route_congestion.png: build/%/4_cts.odb flow/congestion.tcl flow/heatmap.py
 	@mkdir -p $(@D)
