@@ -62,9 +62,17 @@ foreach corner $corners {
   }
 }
 
-# The design from a netlist or a database, with its cell choices, parasitics and constraints
+# Every cell's supply pins, on cells placed now and on those that later stages add
+proc supply_connections {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+}
+
+# The design from a netlist, a DEF or a database, with its cell choices, parasitics and
+# constraints. A DEF is read with the routed partition's abstract, a netlist with the placed one's.
 proc load_design {input} {
-  if {[file extension $input] eq ".v"} {
+  set extension [file extension $input]
+  if {$extension in {.v .def}} {
     read_lef $::platform/lef/asap7_tech_1x_201209.lef
     foreach vt {L R SL} {
       read_lef $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -73,10 +81,15 @@ proc load_design {input} {
       read_lef $::platform/lef/$macro.lef
     }
     if {$::design eq "batna_vrc"} {
-      read_lef $::trial_lef
+      read_lef [expr {$extension eq ".v" ? $::trial_lef : $::bank_lef}]
     }
-    read_verilog $input
-    link_design $::design
+    if {$extension eq ".v"} {
+      read_verilog $input
+      link_design $::design
+    } else {
+      read_def $input
+      supply_connections
+    }
   } else {
     read_db $input
   }

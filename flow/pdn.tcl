@@ -3,8 +3,7 @@ source flow/common.tcl
 load_design $build/2_2_scan.odb
 
 # Supplies
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+supply_connections
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
