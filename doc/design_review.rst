@@ -191,10 +191,11 @@ Implementation decisions
        at about 23, 64, 105 and 146 ps, about 122 ps apart between banks 0
        and 3 against the 100 ps skew limit.
      - serious
-     - Banks 0, 1 and 2 get about 122, 82 and 41 ps of added delay at their
-       taps (129, 86 and 43 ps on the built outline), and the spine branch is
-       balanced to the same arrival.
-     - Clock insertion and skew script, waiting for the clock tree
+     - The north trunk is a binary tree from the clock port to the middle
+       between banks 1 and 2, then to each pair of banks and to each pin, so
+       that all four paths are alike and need no added delay (route-05). The
+       spine is balanced to the partitions' registers.
+     - Extraction of route-06: the four pins at 217.9 to 242.0 ps
 
 Findings of the models and the testbench
 ========================================
@@ -256,3 +257,73 @@ form.
        the cycle it arrives, which gives the four-cycle loop of R9 (commit
        894cb9d).
      - ``+test=wb_spread``: pass since the fix
+
+Findings of the layout
+======================
+
+Layout runs found these faults in the physical design. Each changed the
+floorplan, the grid or the clock structure, and runs/ holds the record of the
+run that found it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The partition's SRAMs have their supply rails on M4, and they met the
+       grid only where two or three of the core's M5 straps crossed them. The
+       partition dropped 1.75% on VDD against its 1.0% share (route-02).
+     - serious
+     - Every SRAM gets M5 straps of its own at 1.08 um pitch, the top's
+       register files M7 straps, the partitions M7 at 5.4 um and the top an
+       M8 and M9 mesh at 5.4 um, fed over each bump's pad.
+     - Sign-off ``ir`` on route-04: 0.68% on VDD and 0.63% on VSS in the
+       partition
+   * - L2
+     - The top's clock gates stood beside their enable logic, up to 120 um
+       from their registers, and the tree builder's tree from the clock port
+       left a 269 um net unbuffered. The spine's registers spread over 275 ps
+       (route-03).
+     - serious
+     - A hand-placed spine trunk: repeaters every 100 um down the west margin
+       and along the spine, then a binary tree to eight column taps. Gates
+       move beside their registers before the tree is built.
+     - Flat timing on route-05: spine registers 531.7 to 694.4 ps, still
+       failing (L3)
+   * - L3
+     - One trunk buffer drove both first branches of a split on a single
+       230 um net, which took 120 ps against 58 ps estimated, and the gate
+       balance delayed whole free trees (route-05).
+     - serious
+     - Every branch of every split has a buffer of its own. Gates move up or
+       down the tree to their column's free registers, and early columns get
+       stages below their taps. Leaf clusters are at most 20 um across. The
+       balance between the spine and the partitions is struck again on the
+       extraction in the repair stage.
+     - Flat reading on route-06: spine taps 359 to 371 ps, spine registers
+       499.3 to 623.4 ps, still failing (L4)
+   * - L4
+     - Six write-back clock gates moved up the tree were wired straight to
+       one trunk net, 50 um beyond its end. They reached it 60 to 70 ps after
+       its driver, and the taps below it came 65 ps late. The registers under
+       each write-back gate spread over 100 to 200 um of the spine, and
+       their trees took 30 to 40 ps more than estimated (route-06).
+     - serious
+     - Open: a gate moved up gets a buffer of its own at the trunk, and each
+       bank's write-back registers are kept below that bank.
+     - Not yet run
+   * - L5
+     - The top was placed on the placed partition's abstract, and its
+       database kept it to the end. The routed abstract obstructs more of
+       the partitions' edges, and against it ten of the top's wires break
+       spacing (route-06, sign-off's macros and routing checks).
+     - serious
+     - The top's clock tree stage starts from the placed top's DEF, read with
+       the routed partition's abstract, so that every later stage and the
+       final database use it.
+     - Not yet run: the top has not been routed again

@@ -249,3 +249,33 @@ standard-cell area that OpenROAD reports, macros included.
      - 0
      - 0 (router)
      - 75,010
+   * - route-06
+     - batna_vrc
+     - 82eab1c
+     - clock tree
+     - +5.9
+     - 0
+     - +16.8 (FF)
+     - not run
+     - not run
+     - 74,972
+   * - route-06
+     - batna_vrc
+     - 82eab1c
+     - global route
+     - -9.8
+     - -0.02
+     - -59.8 (FF)
+     - 0
+     - not run
+     - 75,025
+   * - route-06
+     - batna_vrc
+     - 82eab1c
+     - repaired and routed, flat with route-04 (flow's extraction)
+     - -42.9
+     - -1.37
+     - -2.4 (FF)
+     - 0
+     - 0 (router)
+     - 75,288

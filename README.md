@@ -2,32 +2,36 @@
 
 Batna-VRC is the vertex reuse cache between the tessellator and the domain shaders of one geometry engine in a desktop GPU. It takes up to four domain points a cycle, looks each one up among 1,024 shaded vertices, sends misses to the domain shaders two a cycle and hands primitive assembly one index per point in arrival order. It is built in ASAP7 at 1.0 GHz as four bank partitions (`vrc_bank`) in a row along the north edge and a shared top (`batna_vrc`) whose logic and queues form a spine along the south edge, with 29 SRAM macros in all. The chip carries eight copies.
 
-![Routed top level, M3 to M7](runs/route-03-batna_vrc.png)
+![Routed top of route-06, cells coloured by unit](runs/route-06-batna_vrc.png)
 
-**Status: not signed off.** The partition is signed off: `signoff run signoff/vrc_bank.toml` gives SIGNOFF PASS on its route-04 database, both modes at every corner. The top is not: its last whole sign-off (route-03) misses setup, hold, slew, the static drop and the clock targets. Its clock tree, power grid and a repair stage on the routed database have since been rebuilt (route-05), but the top has not been signed off on them yet. Every miss stands in `signoff/pending`.
+**Status: not signed off.** The partition is signed off: `signoff run signoff/vrc_bank.toml` gives SIGNOFF PASS on its route-04 database, both modes at every corner, run again at this commit with the outline's die-area goal. The top is not. Its sign-off on route-06 (RTL 82eab1c, flow of commit 97c53e9) gives SIGNOFF FAIL. 25 checks pass, among them the static drop, DRC, the LVS trace, rtl, equiv and levels. Setup, hold, slew and the clock items stay open, and the macros check fails because the top's database carries the placed partition's abstract, not the routed one (see Open). The project's own checks fourstate, slvt, partitions and ir-sum pass, and flat-timing fails on the clock's insertion and skew across levels. Every miss stands in `signoff/pending`.
 
-**RTL freeze.** The RTL is frozen at commit 0adaafe. Two later changes each have a reason from a failing check: d75a0e5 delays the RTL's own assertions until the reset has acted, because sign-off's netlist simulations start from random register contents, and 82eab1c wires the constant bank bit of each fetch lane's index instead of storing it, because sign-off's rtl check found the stored bit unreset. Further RTL changes need a reason from a report, a review or a failing test.
+**RTL freeze.** The RTL is frozen at commit 0adaafe. Two later changes each have a reason from a failing check: d75a0e5 delays the RTL's own assertions until the reset has acted, because sign-off's netlist simulations start from random register contents, and 82eab1c wires the constant bank bit of each fetch lane's index instead of storing it, because sign-off's rtl check found the stored bit unreset. Further RTL changes need a reason from a report, a review or a failing test. The two late changes are ECOs on the frozen design (`eco/`).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, func mode, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | partition: setup +32.0 ps, hold +8.4 ps (FF); top: setup -43.2 ps, hold -98.4 ps (FF) | partition route-04 sign-off, RTL 82eab1c, flow 3a67a76; top route-03 sign-off, RTL 0adaafe |
-| scan shift, shift mode | 100 MHz | partition: setup +5.29 ns, hold +8.4 ps (FF); top: setup +2.18 ns, hold -98.4 ps (FF) | route-04, route-03 (sign-off) |
-| sustained rate, factor-16 workload | at least 2.5 points a cycle | 2.687 | bench `+test=workload`, 0adaafe |
+| clock, func mode, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | partition: setup +32.0 ps, hold +8.4 ps (FF); top: setup -42.9 ps on 67 endpoints, hold -2.4 ps (FF) on one | partition route-04 sign-off; top route-06 sign-off, RTL 82eab1c |
+| scan shift, shift mode | 100 MHz | partition: setup +5.29 ns, hold +8.4 ps (FF); top: setup +1.87 ns, hold -2.4 ps (FF) | route-04, route-06 (sign-off) |
+| sustained rate, factor-16 workload | at least 2.5 points a cycle | 2.687 | bench `+test=workload`, 0adaafe; sign-off bench, 82eab1c |
 | hit latency to the ordered queue | within 10 cycles | row written 9 cycles after acceptance; on `pa_` after 13 | bench, 0adaafe |
-| cells per partition | about 22,000 (size bar 1.5 x 44,000) | 26,665 at synthesis | route-04, 82eab1c |
-| top's own cells | about 17,000 (size bar 1.5 x 34,000) | 33,081 at synthesis | route-03, 0adaafe |
+| cells per partition | about 22,000 | 26,665 at synthesis, 32,578 placed | route-04 |
+| top's own cells | about 17,000 | 33,097 at synthesis, 50,029 placed | route-06 |
+| placed cells, four partitions and the top | about 105,000 | 180,341 (see below) | route-04, route-06 |
 | partition utilization | 46% | 46.4% routed (sign-off) | route-04 |
-| channels between partitions | at most 12 um | 10.0 um | own check `partitions`, route-03 |
-| SLVT share per level | at most 25% | partition 0.0%, top 0.3% | own check `slvt`, route-02, route-03 |
-| clock insertion | at most 595 ps | 485.8 to 694.4 ps (late at the spine's registers); 460.8 to 667.2 ps on route-03 | own check `flat-timing` script, route-05 (routed top, not repaired) with route-04 |
-| skew across levels, within a partition | 100 ps, 80 ps | 208.5 ps across levels; 44.1 ps in each partition | own check `flat-timing` script, route-05 with route-04 |
-| static IR drop per rail | 3% (1.0% partition, 2.0% top) | partition 0.68% VDD, 0.63% VSS; top 9.38% VDD on the old grid; the top's new grid reads 1.74% VDD on a placed copy | sign-off `ir`, route-04, route-03; own check `ir-sum` not yet run on both new grids |
-| power, workload activity | | partition 42.1 mW (typical), top 228.7 mW with its four partitions | sign-off `power`, route-04, route-03 |
-| DRC, routing | clean | partition 0 router violations, 0 DRC; top 0 router violations, 0 DRC | route-04, route-03 |
+| channels between partitions | at most 12 um | 10.0 um | own check `partitions`, route-06 |
+| SLVT share per level | at most 25% | partition 0.0%, top 0.2% | own check `slvt`, route-04, route-06 |
+| clock insertion | at most 595 ps | 482.0 to 612.5 ps, late at the write-back registers | own check `flat-timing`, route-06 with route-04 |
+| skew across levels, within a partition | 100 ps, 80 ps | 130.6 ps across levels; 44.1 ps in each partition | own check `flat-timing`, route-06 with route-04 |
+| port registers, clock-pin slew | within 50 ps of their mean; 60 ps at TT | 58.0 ps at SS; 136.7 ps on 22 of 8,208 pins | sign-off `clocks`, route-06 |
+| static IR drop per rail | 3% (1.0% partition, 2.0% top) | partition 0.68% VDD, 0.63% VSS; top 1.53% VDD, 1.24% VSS; sum 2.21% and 1.88% | sign-off `ir`, route-04, route-06; own check `ir-sum` |
+| power, workload activity | | partition 42.1 mW (typical), top 229.8 mW with its four partitions | sign-off `power`, route-04, route-06 |
+| DRC, routing | clean | partition 0 router violations, 0 DRC; top 0 router violations, 0 DRC on 230 of the die's 1,150 windows that the deck drew | route-04, route-06 (sign-off) |
 
-Figures of paths that touch an SRAM are estimates: the kit's SRAM and register-file views are typical only, and sign-off derates them by 10%.
+Figures of paths that touch an SRAM are estimates: the kit's SRAM and register-file views are typical only, and sign-off derates them by 10%. The IR drop and power of the register files rest on the power figures of the specification, so they are estimates too.
+
+The plan's 105,000 cells were estimates before synthesis. Synthesis in ASAP7 gave 26,665 cells per partition, 19,137 of them in the per-slot reference counts (`u_refcount`), and 33,097 at the top, where the ordered queue's ready map (`u_order`, 9,853 cells placed) and the write-back registers of the 256-bit buses (`u_wb`, 7,562) are the largest. The layout then added repair and hold buffers and the clock trees: 5,913 cells per partition and 16,932 at the top. Sign-off counts 128,151 cells over all levels (`all_levels_cells`), which takes each partition at its synthesized size.
 
 ## Layout
 
@@ -35,6 +39,8 @@ Figures of paths that touch an SRAM are estimates: the kit's SRAM and register-f
 |---|---|---|---|
 | `vrc_bank` | 102.276 x 163.08 um | 4 `fakeram7_64x28` tag ways, 2 `fakeram_256x128` data halves | 4, 945 or 946 flops |
 | `batna_vrc` | 459.104 x 243.08 um | 4 partitions, 4 `fakeregfile_64x64` miss queues, 1 `fakeregfile_128x64` ordered queue | 16, a top segment followed by a partition chain |
+
+![Routed partition of route-04, cells coloured by unit](runs/route-04-vrc_bank-units.png)
 
 The specification (`doc/specification.rst`) derives the outlines, the spine, the clock trunks and the power grid; `doc/interface.rst` gives every port and rule that verification works from. The runs that decided the layout are recorded in `runs/`.
 
@@ -49,11 +55,16 @@ make gds abstract      # clock trees, routing, repair, final views, GDS and the 
 make checks            # the project's own checks, each with a -fault target
 make signoff           # both levels to GDS, signoff at each, then the own checks
 make ci                # what CI runs: .ci/run calls it with an empty HOME
+make eco1-bench        # ECO 1's patches applied to a copy under build/eco1, and its bench
+make eco2-bench        # ECO 1's and ECO 2's patches on a copy under build/eco2, and its bench
+make eco2              # ECO 2's patch put into the top's routed database (see eco/eco2)
 ```
+
+The ECOs keep the frozen design's sources as they are. Each one's RTL, document, model and bench changes are patches in `eco/`, which these targets apply to a copy; the layout side is a script on the routed database with a sign-off configuration of its own (`signoff/batna_vrc_eco2.toml`). Neither ECO has been signed off yet.
 
 The test command is `make ci`. It runs the hash unit test, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement with its floorplan and scan check, and `signoff run --early` at both levels.
 
-`make signoff` takes a few hours. It writes each verdict to `build/signoff/verdicts.txt`. It has run once from a clean checkout, at commit 1425f24 (record signoff-01): the partition came out OPEN, the top FAIL, with the top's port skew and its recorded hold outside the pending list. The later figures above come from stage-by-stage runs with `signoff run` started by hand on their databases.
+`make signoff` takes a few hours. It writes each verdict to `build/signoff/verdicts.txt`. It has run once from a clean checkout, at commit 1425f24 (record signoff-01): the partition came out OPEN, the top FAIL. The figures above come from stage-by-stage runs of the flow's make targets, with `signoff run` and the own checks started by hand on their databases (route-04 for the partition, route-06 for the top). No clean `make signoff` has run on the current commit.
 
 ## Tools
 
@@ -61,6 +72,9 @@ The test command is `make ci`. It runs the hash unit test, `signoff run --only l
 
 ## Open
 
-- The top's sign-off on its new clock tree, grid and repair stage: setup, hold, slew, the static drop and the clock targets (`signoff/pending`, route-03 and route-05).
-- The top's flat insertion and skew across levels (own check `flat-timing`).
+- The top's clock across levels: insertion up to 612.5 ps against 595 and skew 130.6 ps against 100, port registers 58.0 ps from their mean against 50, and clock-pin slew at TT up to 136.7 ps against 60. The write-back gates' trees are the late and slow ones (runs/route-06.rst).
+- The top's setup (-42.9 ps), hold (-2.4 ps at FF) and slew (3 pins at 330 ps), which follow the clock.
+- The top's database carries the placed partition's abstract, so sign-off's macros check fails and ten of its wires are too close to the partitions' edges against the routed abstract. The flow now reads the routed abstract from the top's clock tree stage on, but the top has not been routed with it yet.
+- The scan-shift check on the top of route-06, and 24 registers that sign-off's rtl check proves only by random runs.
+- The two ECOs' layout, sign-off and hand-off views, and release 1.0.
 - A whole `make signoff` from a clean checkout of the current commit.
