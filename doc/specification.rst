@@ -690,25 +690,41 @@ The spine trunk runs down the west margin to the spine's trunk line (the mean
 height of the spine's registers), with a repeater every 100 um, and east along
 it to the middle of the die. There a binary tree splits it three times into
 eight taps, one at the middle of each 57 um column of the spine, so every tap
-is the same wire length and the same number of buffers from the port. The tree
-builder then builds each column's own tree from its tap, and each clock gate's
-tree from the gate. Placement leaves a clock gate near its enable logic, up to
-120 um from the registers that it clocks, so each gate is first moved to the
-middle of its registers.
+is the same wire length and the same number of buffers from the port. Every
+split point holds a buffer for each of its two branches, in both trunks, so
+that no trunk net carries more than one branch. The tree builder then builds
+each column's own tree from its tap, and each clock gate's tree from the gate,
+with leaf clusters of at most 16 registers and 20 um. Leaf nets are routed on
+the signal layers, at two to four times the resistance of the M6 that the
+tree's estimate assumes, so their clusters are kept small. Placement leaves a
+clock gate near its enable logic, up to 120 um from the registers that it
+clocks, so each gate is first moved to the middle of its registers.
 
-A gate and its tree put its registers a few stages below the tap. The flow
-compares each gate's registers with the free registers of its column, moves a
-gate that is more than 10 ps late one level up the column's tree, and once the
-gate hangs on the tap itself, starts the column's free tree one buffer later.
-Finally it compares the partitions' mean register arrival (pin arrival plus
-the partition's own latency, from its slow timing view) with the spine's, and
-puts BUFx12f stages ahead of whichever trunk is early until the two agree
-within half a stage.
+The columns' trees are built one by one, so their registers come at different
+times. The flow puts BUFx12f stages below the tap of each early column until
+its free registers are within half a stage of the latest column's. A gate and
+its tree put its registers a few stages below the tap. The flow compares each
+gate's registers with the free registers of its column, and moves a gate that
+is more than 10 ps late up the tree, from the tap up the trunk if need be, and
+a gate more than 10 ps early back down. No free tree is delayed for a gate.
+Then it compares the partitions' mean register arrival (pin arrival plus the
+partition's own latency, from its slow timing view) with the spine's, and puts
+BUFx12f stages ahead of whichever trunk is early until the two agree within
+half a stage.
+
+The estimates miss the extracted clock by 30 to 120 ps at the top, so the
+repair stage strikes the balance between the spine and the partitions again.
+It reads both levels flat on its own extraction, with the flat-timing check's
+script, and puts stages ahead of the early trunk until the middles of the two
+windows agree within half a stage.
 
 On the first build (route-03) the spine's tree was the tree builder's own from
 the clock port. On the routed layout its registers came at 528 to 667 ps, and
 the gated ones were the latest: the write-back gates stood up to 120 um from
-their registers, and their trees spanned the spine.
+their registers, and their trees spanned the spine. On route-06, with the
+structure above, the spine's registers came at 482 to 613 ps and the
+partitions' at 504 to 575 ps. The write-back gates are still the latest,
+because their registers spread over 100 to 200 um of the spine.
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ Batna-VRC is the vertex reuse cache between the tessellator and the domain shade
 
 ![Routed top of route-06, cells coloured by unit](runs/route-06-batna_vrc.png)
 
-**Status: not signed off.** The partition is signed off: `signoff run signoff/vrc_bank.toml` gives SIGNOFF PASS on its route-04 database, both modes at every corner, run again at this commit with the outline's die-area goal. The top is not. Its sign-off on route-06 (RTL 82eab1c, flow of commit 97c53e9) gives SIGNOFF FAIL. 25 checks pass, among them the static drop, DRC, the LVS trace, rtl, equiv and levels. Setup, hold, slew and the clock items stay open, and the macros check fails because the top's database carries the placed partition's abstract, not the routed one (see Open). The project's own checks fourstate, slvt, partitions and ir-sum pass, and flat-timing fails on the clock's insertion and skew across levels. Every miss stands in `signoff/pending`.
+**Status: not signed off.** The partition is signed off: `signoff run signoff/vrc_bank.toml` gives SIGNOFF PASS on its route-04 database, both modes at every corner, run again after commit 7212ac5 added the outline's die-area goal to the limits. The top is not. Its sign-off on route-06 (RTL 82eab1c, flow of commit 97c53e9) gives SIGNOFF FAIL. 25 checks pass, among them the static drop, DRC, the LVS trace, rtl, equiv and levels. Setup, hold, slew and the clock items stay open, and the macros check fails because the top's database carries the placed partition's abstract, not the routed one (see Open). The project's own checks fourstate, slvt, partitions and ir-sum pass, and flat-timing fails on the clock's insertion and skew across levels. Every miss stands in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 0adaafe. Two later changes each have a reason from a failing check: d75a0e5 delays the RTL's own assertions until the reset has acted, because sign-off's netlist simulations start from random register contents, and 82eab1c wires the constant bank bit of each fetch lane's index instead of storing it, because sign-off's rtl check found the stored bit unreset. Further RTL changes need a reason from a report, a review or a failing test. The two late changes are ECOs on the frozen design (`eco/`).
 
