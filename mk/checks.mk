@@ -56,47 +56,88 @@ fourstate-fault:
 	! grep -qx "FOURSTATE PASS" $(FOURSTATE_FAULT)/run.log
 	@echo "fourstate-fault: the ingress without its count reset fails"
 
-# Scan shift through every chain of each level's latest database (the stitched one or later).
-# The kit's Verilog models are RVT only, and the LVT and SLVT twins have the same function.
+# Scan shift through every chain of each level's final layout, with its delays at the slow and the
+# fast corner. A zero-delay netlist would order same-time events by clock tree depth instead.
 SCAN_BUILD := $(CHECKS_BUILD)/scan
-SCAN_RVT := sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /'
-SCAN_MODELS := $(foreach file,$(wildcard $(CHECKS_CELLS)/asap7sc7p5t_*.v) $(CHECKS_CELLS)/empty.v,-l $(file))
+SCAN_KIT_MODELS := $(wildcard $(CHECKS_CELLS)/asap7sc7p5t_*.v) $(CHECKS_CELLS)/empty.v
+SCAN_MODELS = $(foreach name,$(basename $(notdir $(SCAN_KIT_MODELS))),-l $(1)/$(name).v -l $(1)/$(name)_untimed.v)
 
-# $(1) database, $(2) netlist
+# The final database and its parasitics
+scan_odb = $(CHECKS_INPUT)/$(1)/6_final.odb
+scan_spef = $(CHECKS_INPUT)/$(1)/6_final.spef
+
+# $(1) database, $(2) netlist as the database writes it
 define scan_netlist
 	@mkdir -p $(dir $(2))
-	printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2).raw > $(2).tcl
+	printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) > $(2).tcl
 	$(CHECKS_OPENROAD) $(2).tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
-	$(SCAN_RVT) $(2).raw > $(2)
 endef
 
-# $(1) design, $(2) chains, $(3) netlists, $(4) chain lists, $(5) output folder
+# Delays of a level at one corner: $(1) level, $(2) corner, $(3) folder of the netlists and delays
+define scan_sdf
+	LEVEL=$(1) CORNER=$(2) NETLIST=$(3)/$(1).raw.v SPEF=$(call scan_spef,$(1)) BANK_NETLIST=$(3)/vrc_bank.raw.v \
+	  BANK_SPEF=$(call scan_spef,vrc_bank) OUTPUT=$(3)/$(1)-$(2).sdf $(CHECKS_STA) tests/scan/scan_sdf.tcl \
+	  > $(3)/$(1)-$(2).sdf.log 2>&1; status=$$?; grep -e "^PASS" -e "^FAIL" -e "^Error" $(3)/$(1)-$(2).sdf.log; exit $$status
+endef
+
+# $(1) design, $(2) chains, $(3) netlists, $(4) chain lists, $(5) output folder, $(6) folder of the delays.
+# Each corner's run must pass, with every delay annotated.
 define scan_run
-	iverilog -g2012 -DDESIGN=$(1) -Pscan_shift_tb.CHAINS=$(2) -s scan_shift_tb -o $(5)/$(1).vvp \
-	  tests/scan/scan_shift_tb.sv $(3) sim/macros/*.sv $(SCAN_MODELS) > $(5)/$(1).build.log 2>&1 \
-	  || { grep -i error $(5)/$(1).build.log; exit 1; }
-	vvp -n $(5)/$(1).vvp $(4) > $(5)/$(1).log 2>&1; grep -e "^chain" -e "^SCAN" $(5)/$(1).log
+	tclsh tests/scan/scan_models.tcl $(5)/models $(SCAN_KIT_MODELS)
+	for corner in SS FF; do \
+	  iverilog -g2012 -gspecify -DDESIGN=$(1) -Pscan_shift_tb.CHAINS=$(2) -s scan_shift_tb -s scan_wires \
+	    -o $(5)/$(1)-$$corner.vvp tests/scan/scan_shift_tb.sv $(6)/$(1)-$$corner.sdf.v $(3) sim/macros/*.sv \
+	    $(call SCAN_MODELS,$(5)/models) > $(5)/$(1)-$$corner.build.log 2>&1 \
+	    || { grep -i error $(5)/$(1)-$$corner.build.log; exit 1; }; \
+	done
+	@for corner in SS FF; do \
+	  vvp -n $(5)/$(1)-$$corner.vvp +sdf=$(6)/$(1)-$$corner.sdf $(4) > $(5)/$(1)-$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	for corner in SS FF; do \
+	  grep -e "^chain" -e "^scan_out" -e "^SCAN" -e "^SDF" $(5)/$(1)-$$corner.log | sed "s/^/$$corner: /"; \
+	done
+endef
+
+# $(1) design, $(2) output folder, $(3) verdict line
+define scan_verdict
+	@for corner in SS FF; do \
+	  grep -qx "$(3)" $(2)/$(1)-$$corner.log || { echo "scan-shift failed: $(1) at $$corner"; exit 1; }; \
+	  ! grep -q "^SDF" $(2)/$(1)-$$corner.log || { echo "scan-shift failed: delays of $(1) at $$corner"; exit 1; }; \
+	done
 endef
 
 scan-shift:
-	$(call scan_netlist,$(call latest_odb,vrc_bank),$(SCAN_BUILD)/vrc_bank.v)
-	$(call scan_netlist,$(call latest_odb,batna_vrc),$(SCAN_BUILD)/batna_vrc.v)
-	$(call scan_run,vrc_bank,4,$(SCAN_BUILD)/vrc_bank.v,+chains=$(CHECKS_INPUT)/vrc_bank/scan_chains.txt,$(SCAN_BUILD))
-	grep -qx "SCAN PASS 4 chains" $(SCAN_BUILD)/vrc_bank.log
-	$(call scan_run,batna_vrc,16,$(SCAN_BUILD)/batna_vrc.v $(SCAN_BUILD)/vrc_bank.v,+chains=$(CHECKS_INPUT)/batna_vrc/scan_chains.txt +bank_chains=$(CHECKS_INPUT)/vrc_bank/scan_chains.txt,$(SCAN_BUILD))
-	grep -qx "SCAN PASS 16 chains" $(SCAN_BUILD)/batna_vrc.log
+	$(call scan_netlist,$(call scan_odb,vrc_bank),$(SCAN_BUILD)/vrc_bank.raw.v)
+	$(call scan_netlist,$(call scan_odb,batna_vrc),$(SCAN_BUILD)/batna_vrc.raw.v)
+	$(call scan_sdf,vrc_bank,SS,$(SCAN_BUILD))
+	$(call scan_sdf,vrc_bank,FF,$(SCAN_BUILD))
+	$(call scan_sdf,batna_vrc,SS,$(SCAN_BUILD))
+	$(call scan_sdf,batna_vrc,FF,$(SCAN_BUILD))
+	tclsh tests/scan/scan_netlist.tcl $(SCAN_BUILD)/vrc_bank.raw.v $(SCAN_BUILD)/vrc_bank-SS.sdf.timed $(SCAN_BUILD)/vrc_bank.v
+	tclsh tests/scan/scan_netlist.tcl $(SCAN_BUILD)/batna_vrc.raw.v $(SCAN_BUILD)/batna_vrc-SS.sdf.timed $(SCAN_BUILD)/batna_vrc.v
+	$(call scan_run,vrc_bank,4,$(SCAN_BUILD)/vrc_bank.v,+chains=$(CHECKS_INPUT)/vrc_bank/scan_chains.txt,$(SCAN_BUILD),$(SCAN_BUILD))
+	$(call scan_verdict,vrc_bank,$(SCAN_BUILD),SCAN PASS 4 chains)
+	$(call scan_run,batna_vrc,16,$(SCAN_BUILD)/batna_vrc.v $(SCAN_BUILD)/vrc_bank.v,+chains=$(CHECKS_INPUT)/batna_vrc/scan_chains.txt +bank_chains=$(CHECKS_INPUT)/vrc_bank/scan_chains.txt,$(SCAN_BUILD),$(SCAN_BUILD))
+	$(call scan_verdict,batna_vrc,$(SCAN_BUILD),SCAN PASS 16 chains)
 
-# Fault case: the partition with chain 1 cut must fail on that chain alone
+# Fault case: the partition with chain 1 cut must fail on that chain alone, at both corners, with
+# the delays of the whole partition
 SCAN_FAULT := $(CHECKS_BUILD)/scan-fault
 scan-shift-fault:
-	@mkdir -p $(SCAN_FAULT)
-	CUT_INPUT=$(call latest_odb,vrc_bank) CUT_CHAINS=$(CHECKS_INPUT)/vrc_bank/scan_chains.txt CUT_OUTPUT=$(SCAN_FAULT)/vrc_bank.v.raw \
+	$(call scan_netlist,$(call scan_odb,vrc_bank),$(SCAN_FAULT)/whole/vrc_bank.raw.v)
+	$(call scan_sdf,vrc_bank,SS,$(SCAN_FAULT)/whole)
+	$(call scan_sdf,vrc_bank,FF,$(SCAN_FAULT)/whole)
+	CUT_INPUT=$(call scan_odb,vrc_bank) CUT_CHAINS=$(CHECKS_INPUT)/vrc_bank/scan_chains.txt CUT_OUTPUT=$(SCAN_FAULT)/vrc_bank.raw.v \
 	  $(CHECKS_OPENROAD) tests/cases/scan_cut_chain.tcl > $(SCAN_FAULT)/cut.log 2>&1 || { tail -5 $(SCAN_FAULT)/cut.log; exit 1; }
-	$(SCAN_RVT) $(SCAN_FAULT)/vrc_bank.v.raw > $(SCAN_FAULT)/vrc_bank.v
-	$(call scan_run,vrc_bank,4,$(SCAN_FAULT)/vrc_bank.v,+chains=$(CHECKS_INPUT)/vrc_bank/scan_chains.txt,$(SCAN_FAULT))
-	grep -q "^SCAN FAIL chain 1 " $(SCAN_FAULT)/vrc_bank.log
-	test $$(grep -c "^SCAN FAIL" $(SCAN_FAULT)/vrc_bank.log) -eq 1
-	@echo "scan-shift-fault: the cut chain fails, and only that one"
+	tclsh tests/scan/scan_netlist.tcl $(SCAN_FAULT)/vrc_bank.raw.v $(SCAN_FAULT)/whole/vrc_bank-SS.sdf.timed $(SCAN_FAULT)/vrc_bank.v
+	$(call scan_run,vrc_bank,4,$(SCAN_FAULT)/vrc_bank.v,+chains=$(CHECKS_INPUT)/vrc_bank/scan_chains.txt,$(SCAN_FAULT),$(SCAN_FAULT)/whole)
+	@for corner in SS FF; do \
+	  grep -q "^SCAN FAIL chain 1 " $(SCAN_FAULT)/vrc_bank-$$corner.log && \
+	  test $$(grep -c "^SCAN FAIL" $(SCAN_FAULT)/vrc_bank-$$corner.log) -eq 1 && \
+	  ! grep -q "^SDF" $(SCAN_FAULT)/vrc_bank-$$corner.log || { echo "scan-shift-fault: not caught at $$corner"; exit 1; }; \
+	done
+	@echo "scan-shift-fault: the cut chain fails, and only that one, at both corners"
 
 # SLVT share of each level's cells
 slvt:

@@ -143,7 +143,14 @@ the partition's run of this commit (SIGNOFF PASS)::
 
 The own checks on the same databases: fourstate, slvt (0.2% at the top),
 partitions and ir-sum (2.21% on VDD, 1.88% on VSS, of 3%) pass, and
-flat-timing fails as above.
+flat-timing fails as above. The scan-shift check now simulates each chain with
+the layout's delays at SS and FF (SDF from the final databases); all 16 top
+chains and the partition's 4 shift 64 bits through at both corners. On
+signoff-01's top the same check showed chain 13's zero-delay failure to be a
+race between a gated and a free clock path, and found real shift-hold misses
+at FF on chains 6 and 7, where the chains step between write-back gates' trees;
+route-06's repair stage, which repairs hold with scan_en free, leaves one such
+input at -2.4 ps with sign-off's margins and none without.
 
 The macros failure is new since signoff-01. Since commit c25fee8 the top is
 placed on the placed partition's abstract, so that routing the partition no

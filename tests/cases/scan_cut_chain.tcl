@@ -1,5 +1,5 @@
 # Fault case for the scan shift: chain 1 is cut at its hundredth flop, whose scan input is left open
-#   CUT_INPUT=build/vrc_bank/3_2_stitch.odb CUT_CHAINS=build/vrc_bank/scan_chains.txt CUT_OUTPUT=cut.v openroad -exit scan_cut_chain.tcl
+#   CUT_INPUT=build/vrc_bank/6_final.odb CUT_CHAINS=build/vrc_bank/scan_chains.txt CUT_OUTPUT=cut.v openroad -exit scan_cut_chain.tcl
 read_db $::env(CUT_INPUT)
 set channel [open $::env(CUT_CHAINS)]
 set flop ""

@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Scan shift through every chain of a level's netlist, at 100 MHz
+// Scan shift through every chain of a level's netlist, at 100 MHz with the layout's delays
 module scan_shift_tb;
 
   parameter int CHAINS = 4;
@@ -27,6 +27,20 @@ module scan_shift_tb;
   logic [MAXIMUM_LENGTH+PATTERN-1:0] sent [CHAINS];
   logic [31:0] random_state [CHAINS];
   int unparsed = 0;
+
+  // Earliest scan_out change after a rising clock edge, which shows that delays are annotated
+  realtime last_edge = -1.0;
+  realtime earliest_output = 1.0e9;
+
+  always @(posedge clk) begin
+    last_edge = $realtime;
+  end
+
+  always @(scan_out) begin
+    if (last_edge >= 0.0 && $realtime - last_edge < earliest_output) begin
+      earliest_output = $realtime - last_edge;
+    end
+  end
 
   // Chain lengths from the stitcher's lists: "chain position flop" after one comment line
   task automatic read_chains(string file_name, int chains, output int status);
@@ -76,6 +90,7 @@ module scan_shift_tb;
 
   initial begin
     string file_name;
+    int file;
     int status;
     int longest;
     int shortest;
@@ -86,6 +101,22 @@ module scan_shift_tb;
       errors[i] = 0;
       random_state[i] = 32'h9e3779b9 + 32'(i) * 32'h01000193;
     end
+
+    // Layout delays
+    // A zero-delay netlist orders same-time events by the depth of the clock tree, so a chain
+    // can race where one flop's clock path has more cells than the next one's.
+    if (!$value$plusargs("sdf=%s", file_name)) begin
+      $display("SCAN FAIL no +sdf= delay file");
+      $finish;
+    end
+    file = $fopen(file_name, "r");
+    if (file == 0) begin
+      $display("SCAN FAIL cannot read %s", file_name);
+      $finish;
+    end
+    $fclose(file);
+    $sdf_annotate(file_name, dut);
+
     if (!$value$plusargs("chains=%s", file_name)) begin
       $display("SCAN FAIL no +chains= list");
       $finish;
@@ -127,6 +158,13 @@ module scan_shift_tb;
     end
 
     failed = 0;
+    if (earliest_output < 0.05) begin
+      $display("SCAN FAIL scan_out changed %0.3f ns after a clock edge, so the delays are not annotated",
+               earliest_output);
+      failed = failed + 1;
+    end else begin
+      $display("scan_out changes at least %0.3f ns after the clock edge", earliest_output);
+    end
     for (int i = 0; i < CHAINS; i++) begin
       if (errors[i] > 0) begin
         $display("SCAN FAIL chain %0d of %0d flops: %0d of %0d bits wrong, first at bit %0d", i, length[i], errors[i],

@@ -4,7 +4,7 @@ Batna-VRC is the vertex reuse cache between the tessellator and the domain shade
 
 ![Routed top of route-06, cells coloured by unit](runs/route-06-batna_vrc.png)
 
-**Status: not signed off.** The partition is signed off: `signoff run signoff/vrc_bank.toml` gives SIGNOFF PASS on its route-04 database, both modes at every corner, run again after commit 7212ac5 added the outline's die-area goal to the limits. The top is not. Its sign-off on route-06 (RTL 82eab1c, flow of commit 97c53e9) gives SIGNOFF FAIL. 25 checks pass, among them the static drop, DRC, the LVS trace, rtl, equiv and levels. Setup, hold, slew and the clock items stay open, and the macros check fails because the top's database carries the placed partition's abstract, not the routed one (see Open). The project's own checks fourstate, slvt, partitions and ir-sum pass, and flat-timing fails on the clock's insertion and skew across levels. Every miss stands in `signoff/pending`.
+**Status: not signed off.** The partition is signed off: `signoff run signoff/vrc_bank.toml` gives SIGNOFF PASS on its route-04 database, both modes at every corner, run again after commit 7212ac5 added the outline's die-area goal to the limits. The top is not. Its sign-off on route-06 (RTL 82eab1c, flow of commit 97c53e9) gives SIGNOFF FAIL. 25 checks pass, among them the static drop, DRC, the LVS trace, rtl, equiv and levels. Setup, hold, slew and the clock items stay open, and the macros check fails because the top's database carries the placed partition's abstract, not the routed one (see Open). The project's own checks fourstate, scan-shift, slvt, partitions and ir-sum pass, and flat-timing fails on the clock's insertion and skew across levels. Every miss stands in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 0adaafe. Two later changes each have a reason from a failing check: d75a0e5 delays the RTL's own assertions until the reset has acted, because sign-off's netlist simulations start from random register contents, and 82eab1c wires the constant bank bit of each fetch lane's index instead of storing it, because sign-off's rtl check found the stored bit unreset. Further RTL changes need a reason from a report, a review or a failing test. The two late changes are ECOs on the frozen design (`eco/`).
 
@@ -27,6 +27,7 @@ Batna-VRC is the vertex reuse cache between the tessellator and the domain shade
 | port registers, clock-pin slew | within 50 ps of their mean; 60 ps at TT | 58.0 ps at SS; 136.7 ps on 22 of 8,208 pins | sign-off `clocks`, route-06 |
 | static IR drop per rail | 3% (1.0% partition, 2.0% top) | partition 0.68% VDD, 0.63% VSS; top 1.53% VDD, 1.24% VSS; sum 2.21% and 1.88% | sign-off `ir`, route-04, route-06; own check `ir-sum` |
 | power, workload activity | | partition 42.1 mW (typical), top 229.8 mW with its four partitions | sign-off `power`, route-04, route-06 |
+| scan shift through every chain, layout delays | shifts at SS and FF | 16 chains at the top and 4 in the partition, 64 bits through each at both corners | own check `scan-shift`, route-06 with route-04 |
 | DRC, routing | clean | partition 0 router violations, 0 DRC; top 0 router violations, 0 DRC on 230 of the die's 1,150 windows that the deck drew | route-04, route-06 (sign-off) |
 
 Figures of paths that touch an SRAM are estimates: the kit's SRAM and register-file views are typical only, and sign-off derates them by 10%. The IR drop and power of the register files rest on the power figures of the specification, so they are estimates too.
@@ -75,6 +76,7 @@ The test command is `make ci`. It runs the hash unit test, `signoff run --only l
 - The top's clock across levels: insertion up to 612.5 ps against 595 and skew 130.6 ps against 100, port registers 58.0 ps from their mean against 50, and clock-pin slew at TT up to 136.7 ps against 60. The write-back gates' trees are the late and slow ones (runs/route-06.rst).
 - The top's setup (-42.9 ps), hold (-2.4 ps at FF) and slew (3 pins at 330 ps), which follow the clock.
 - The top's database carries the placed partition's abstract, so sign-off's macros check fails and ten of its wires are too close to the partitions' edges against the routed abstract. The flow now reads the routed abstract from the top's clock tree stage on, but the top has not been routed with it yet.
-- The scan-shift check on the top of route-06, and 24 registers that sign-off's rtl check proves only by random runs.
+- 24 registers that sign-off's rtl check proves only by random runs: constant bits that the ingress stores and synthesis removes, while the units after it keep their copies.
+- The scan chains step between clock trees 2,433 times at the top, since they are stitched by place alone. The repair stage now holds those steps at FF (route-06 passes scan-shift), but stitching each gate's registers in one run would leave fewer.
 - The two ECOs' layout, sign-off and hand-off views, and release 1.0.
 - A whole `make signoff` from a clean checkout of the current commit.
