@@ -45,6 +45,78 @@ eco1-base-read-age:
 	grep -q "^BENCH FAIL cycle [0-9]*: fetch of index .* took .* bound" $$log || exit 1; \
 	echo "read_age misses the read-latency bound on the base RTL, as expected"
 
+# Layout of ECO 1: a script on the base's routed partition. Its stages read the base's files and
+# write only under build/eco1, so the base's own stages build as before.
+ECO1_SYNTH := $(ECO1_DIR)/synth
+ECO1_NETLIST := $(ECO1_SYNTH)/build/vrc_bank/1_synth.v
+ECO1_LAYOUT := $(ECO1_DIR)/layout
+ECO1_BASE := build/vrc_bank/1_synth.v build/vrc_bank/6_final.odb build/vrc_bank/6_final.spef \
+  build/vrc_bank/scan_chains.txt
+ECO1_STAGE_INPUTS := flow/common.tcl constraints/vrc_bank.sdc
+ECO1_VIEW_CORNERS := slow fast typical
+
+.PHONY: eco1 eco1-design eco1-signoff
+
+eco1: $(ECO1_LAYOUT)/6_final.gds $(ECO1_LAYOUT)/views.sha256
+
+# One OpenROAD stage of the ECO, logged; a failed stage leaves no output behind
+define eco1_stage
+@mkdir -p $(ECO1_LAYOUT)/logs
+@echo "eco1 $(1)"
+@DESIGN=vrc_bank $(OPENROAD) eco/eco1/$(1).tcl > $(ECO1_LAYOUT)/logs/$(1).log 2>&1 \
+  || { rm -f $@; tail -30 $(ECO1_LAYOUT)/logs/$(1).log; exit 1; }
+endef
+
+# The changed RTL, synthesized as the base is, on a copy of rtl/ with the ECO's RTL patch
+$(ECO1_NETLIST): eco/eco1/rtl.patch flow/synth.tcl $(sort $(wildcard rtl/*.sv))
+	rm -rf $(ECO1_SYNTH)
+	mkdir -p $(ECO1_SYNTH)
+	cp -r rtl $(ECO1_SYNTH)/
+	patch -s -p1 -d $(ECO1_SYNTH) < eco/eco1/rtl.patch
+	cd $(ECO1_SYNTH) && DESIGN=vrc_bank CORNER=slow yosys -c $(CURDIR)/flow/synth.tcl > synth.log 2>&1 \
+	  || { rm -f $(CURDIR)/$@; tail -30 synth.log; exit 1; }
+
+# The patch: changed points proved against the base's netlist, and their logic
+$(ECO1_LAYOUT)/patch.txt: build/vrc_bank/1_synth.v $(ECO1_NETLIST) eco/eco1/patch.tcl
+	@mkdir -p $(ECO1_LAYOUT)/logs
+	@echo "eco1 patch"
+	@BASE_NETLIST=build/vrc_bank/1_synth.v ECO_NETLIST=$(ECO1_NETLIST) PATCH_FILE=$@ \
+	  yosys -c eco/eco1/patch.tcl > $(ECO1_LAYOUT)/logs/patch.log 2>&1 \
+	  || { rm -f $@; tail -30 $(ECO1_LAYOUT)/logs/patch.log; exit 1; }
+	@grep "points proved equal\|cells to copy" $(ECO1_LAYOUT)/logs/patch.log
+
+# Patch, scan, clock, placement, repair and global route; then the detailed route of the changed
+# nets; then the final database, DEF, netlist and parasitics
+$(ECO1_LAYOUT)/eco1_placed.odb: $(ECO1_LAYOUT)/patch.txt $(ECO1_BASE) eco/eco1/layout.tcl $(ECO1_STAGE_INPUTS)
+	$(call eco1_stage,layout)
+$(ECO1_LAYOUT)/eco1_route.odb: $(ECO1_LAYOUT)/eco1_placed.odb eco/eco1/route.tcl $(ECO1_STAGE_INPUTS)
+	$(call eco1_stage,route)
+$(ECO1_LAYOUT)/6_final.odb: $(ECO1_LAYOUT)/eco1_route.odb eco/eco1/finish.tcl $(ECO1_STAGE_INPUTS)
+	$(call eco1_stage,finish)
+
+$(ECO1_LAYOUT)/6_final.gds: $(ECO1_LAYOUT)/6_final.odb flow/stream.py
+	@echo "eco1 gds"
+	@$(PYTHON_EXE) flow/stream.py $(KLAYOUT_TECH) $(ECO1_LAYOUT)/6_final.def $@ vrc_bank $(call gds_lefs,vrc_bank) \
+	  -- $(call gds_libraries,vrc_bank) > $(ECO1_LAYOUT)/logs/gds.log 2>&1 \
+	  || { rm -f $@; tail -30 $(ECO1_LAYOUT)/logs/gds.log; exit 1; }
+
+# The ECO partition's abstract and timing views, one OpenROAD run a corner
+$(ECO1_LAYOUT)/views.sha256: $(ECO1_LAYOUT)/6_final.odb eco/eco1/views.tcl $(ECO1_STAGE_INPUTS)
+	@for corner in $(ECO1_VIEW_CORNERS); do \
+	  echo "eco1 views $$corner"; \
+	  CORNER=$$corner DESIGN=vrc_bank $(OPENROAD) eco/eco1/views.tcl > $(ECO1_LAYOUT)/logs/views_$$corner.log 2>&1 \
+	    || { rm -f $@; tail -30 $(ECO1_LAYOUT)/logs/views_$$corner.log; exit 1; }; \
+	done
+	@sha256sum $(ECO1_LAYOUT)/vrc_bank.lef $(foreach corner,$(ECO1_VIEW_CORNERS),$(ECO1_LAYOUT)/vrc_bank_$(corner).lib) > $@
+
+# Sign-off reads the bench, RTL, model and documents from the patched copy
+eco1-design: eco1-source
+	sed -E 's#"(rtl|tb|model|doc|mk|constraints|sim|tests)/#"$(ECO1_SOURCE)/\1/#' \
+	  $(ECO1_SOURCE)/designs/vrc_bank.json > $(ECO1_DIR)/vrc_bank.json
+
+eco1-signoff: eco1 eco1-design
+	signoff run signoff/vrc_bank_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO1_DIR)/signoff
+
 
 # ECO 2: round bit in vrc_ingress
 

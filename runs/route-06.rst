@@ -149,8 +149,9 @@ chains and the partition's 4 shift 64 bits through at both corners. On
 signoff-01's top the same check showed chain 13's zero-delay failure to be a
 race between a gated and a free clock path, and found real shift-hold misses
 at FF on chains 6 and 7, where the chains step between write-back gates' trees;
-route-06's repair stage, which repairs hold with scan_en free, leaves one such
-input at -2.4 ps with sign-off's margins and none without.
+on route-06, whose repair stage repairs hold with scan_en free, sign-off's
+hold at FF leaves one scan input at -2.4 ps, and the simulation, which has no
+derate or uncertainty, passes.
 
 The macros failure is new since signoff-01. Since commit c25fee8 the top is
 placed on the placed partition's abstract, so that routing the partition no
