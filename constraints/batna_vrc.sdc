@@ -85,12 +85,15 @@ set_output_delay {*}$outside -max $budget $ports
 set_output_delay {*}$outside -min 0 $ports
 
 # Scan
-# Scan ports get 30% of the cycle outside, which is shift's 3 ns. In the flow they get none, since
-# it times the shift paths against the 1 ns clock only to repair their hold and slew.
+# Scan ports get 30% of the cycle outside, which is shift's 3 ns. In the flow the inputs get none,
+# since it times the shift paths against the 1 ns clock only to repair their hold and slew. The
+# outputs keep func's budget in the flow: a partition's last chain flop drives scan_out straight
+# across the spine, and with no budget route-06 left scan_out[4] 8.5 ps short in func.
 set budget [dict get {flow 0 func 300 shift 3000} $mode]
 set ports [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max $budget $ports
 set_input_delay {*}$outside -min 0 $ports
+set budget [dict get {flow 300 func 300 shift 3000} $mode]
 set ports [get_ports scan_out*]
 set_output_delay {*}$outside -max $budget $ports
 set_output_delay {*}$outside -min 0 $ports

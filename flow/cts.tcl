@@ -56,25 +56,89 @@ set cts_options [list -root_buf $clock_buffer -buf_list $clock_buffer -sink_clus
 if {$design eq "vrc_bank"} {
   clock_tree_synthesis {*}$cts_options
 } else {
-  # Clock gates beside their registers
-  # Placement leaves a gate near its enable logic, up to 120 um from the registers it clocks, and
-  # the gated tree then starts late and spans the spine.
-  set gates {}
+  # Clock gates by column
+  # The spine is cut into eight columns, each with a tap of the trunk below. A gate's registers
+  # can spread over 200 um of the spine: bank 0's write registers lie between the write-back
+  # entries in the middle and bank 0's pins. On route-06 such gated trees took 140 to 230 ps
+  # against about 120 ps for a column's free tree, and no place on the tree suited the whole
+  # gate. So each gate is cloned into one gate per column of its registers, with the same enable
+  # and test enable, and each gate stands in the middle of its registers. A column with fewer
+  # than 16 of a gate's registers joins the nearest column that has more.
+  set columns 8
+  set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+  set column_width [expr {$die_width / $columns}]
+  proc column_of {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [expr {min($::columns - 1, int([ord::dbu_to_microns $x] / $::column_width))}]
+  }
+  set originals {}
   foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set sum_x 0
-    set sum_y 0
-    set sinks 0
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr sinks
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend originals $inst
     }
-    if {$sinks == 0} continue
-    $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
-    lappend gates $inst
+  }
+  set gates {}
+  foreach gate $originals {
+    set output [[$gate findITerm GCLK] getNet]
+    set groups [dict create]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict lappend groups [column_of $iterm] $iterm
+      }
+    }
+    if {[dict size $groups] == 0} continue
+
+    # Small groups to the nearest large one
+    set sizes [lsort -integer -decreasing -stride 2 -index 1 \
+      [concat {*}[dict map {column sinks} $groups {llength $sinks}]]]
+    set large {}
+    foreach {column size} $sizes {
+      if {$size >= 16 || [llength $large] == 0} {
+        lappend large $column
+      }
+    }
+    foreach {column size} $sizes {
+      if {$column in $large} continue
+      set nearest [lindex $large 0]
+      foreach candidate $large {
+        if {abs($candidate - $column) < abs($nearest - $column)} {
+          set nearest $candidate
+        }
+      }
+      dict set groups $nearest [concat [dict get $groups $nearest] [dict get $groups $column]]
+      dict unset groups $column
+    }
+
+    # The largest group keeps the gate
+    foreach column $large {
+      set sinks [dict get $groups $column]
+      if {$column eq [lindex $large 0]} {
+        set target $gate
+      } else {
+        set target [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_column_$column"]
+        foreach pin {CLK ENA SE} {
+          [$target findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$output getName]_column_$column"]
+        $net setSigType CLOCK
+        [$target findITerm GCLK] connect $net
+        foreach iterm $sinks {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $target setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+      $target setPlacementStatus PLACED
+      lappend gates $target
+      puts [format "%s: %d registers in column %d" [$target getName] [llength $sinks] $column]
+    }
   }
 
   # Spine trunk
@@ -85,10 +149,7 @@ if {$design eq "vrc_bank"} {
   # both 115 um branches and that stage took 120 ps. Every tap is the same wire length and the
   # same number of buffers from the port. Each tap's own tree is built below, on its column's
   # registers and gates.
-  set columns 8
   set repeater_distance 100.0
-  set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
-  set column_width [expr {$die_width / $columns}]
   set sinks_y 0.0
   set sinks [$clock_net getITerms]
   foreach iterm $sinks {
@@ -135,8 +196,7 @@ if {$design eq "vrc_bank"} {
   # Registers and gates to their column's tap
   set tap_nets [lmap item $level_nets {lindex $item 0}]
   foreach iterm $sinks {
-    lassign [$iterm getAvgXY] found x y
-    set column [expr {min($columns - 1, int([ord::dbu_to_microns $x] / $column_width))}]
+    set column [column_of $iterm]
     $iterm disconnect
     $iterm connect [lindex $tap_nets $column]
   }
@@ -297,7 +357,7 @@ if {$design eq "batna_vrc"} {
   # different times: 451 to 530 ps on average at this stage, before this step. An early column
   # gets BUFx12f stages between its tap buffer and its tree until its free registers are within
   # half a stage of the latest column's. The step runs again after the gates have moved, since a
-  # gate on a trunk net slows the taps below that net.
+  # moved gate loads the net that it moved to.
   proc balance_columns {} {
     set means [dict create]
     foreach tap $::tap_nets {
@@ -328,74 +388,91 @@ if {$design eq "batna_vrc"} {
   set column_delays 0
 
   # Gated registers against free ones
-  # A gate's registers sit one gate and a few buffers below the tap, the free registers only
-  # below the buffers. Each gate whose registers come more than 10 ps after its column's free
-  # registers moves one level up in a round: up the tap's own tree, and from the tap up the
-  # trunk. A gate more than 10 ps early moves back down the way it came. A move that leaves the
-  # gate further from the free registers than before is taken back, because a trunk stage is up
-  # to 85 ps. The free trees are never delayed for a gate, since that made the whole column late
-  # on route-05.
+  # The tree builder hangs each gate's clock pin on its column's tree like a register, so the
+  # gated registers come the gate and the gated tree later than the free ones. Each gate moves to
+  # the net of the tree above it, from its leaf up to the tap's own net, whose arrival brings its
+  # registers nearest to the column's free registers. A net's arrival is read at its loads. The
+  # gate never leaves its column's tree: on route-06 six write-back gates hung on a trunk net
+  # 50 um past its end came 60 to 70 ps late, and delayed the taps below that net. The free trees
+  # are never delayed for a gate, since that made the whole column late on route-05.
   set column_gates [dict create]
+  set gate_leaves [dict create]
   foreach tap $tap_nets {
     dict set column_gates $tap {}
     foreach pin [tree_sinks $tap] {
       set index [lsearch -exact $gate_pins $pin]
       if {$index >= 0} {
-        dict lappend column_gates $tap [lindex $gates $index]
+        set gate [lindex $gates $index]
+        dict lappend column_gates $tap $gate
+        dict set gate_leaves $gate [[$gate findITerm CLK] getNet]
       }
     }
   }
-  set gate_paths [dict create]
+  proc tree_chain {leaf tap} {
+    set chain {}
+    set net $leaf
+    while 1 {
+      lappend chain $net
+      if {$net eq $tap} break
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+    }
+    return $chain
+  }
+  proc net_arrival {net skip} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && $iterm ne $skip} {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {[llength $pins] == 0} {
+      set driver [$net getFirstOutput]
+      return [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    }
+    return [mean_arrival $pins]
+  }
   proc balance_gates {} {
-    for {set round 0} {$round < 6} {incr round} {
-      set changed 0
-      foreach tap $::tap_nets {
-        set free_mean [mean_arrival [free_sinks $tap]]
-        foreach gate [dict get $::column_gates $tap] {
-          set gated [tree_sinks [[$gate findITerm GCLK] getNet]]
-          set late [expr {[mean_arrival $gated] - $free_mean}]
-          puts [format "%s: gated registers %.1f ps after the free ones" [$gate getName] $late]
-          set clock [$gate findITerm CLK]
-          set from [$clock getNet]
-          set path {}
-          if {[dict exists $::gate_paths $gate]} {
-            set path [dict get $::gate_paths $gate]
-          }
-          if {$late > 10.0} {
-            set driver [[$from getFirstOutput] getInst]
-            if {[string match clock_spine_feed_* [$driver getName]]} continue
-            set to [[$driver findITerm A] getNet]
-            set moved_path [concat $path [list $from]]
-          } elseif {$late < -10.0 && [llength $path]} {
-            set to [lindex $path end]
-            set moved_path [lrange $path 0 end-1]
-          } else {
-            continue
-          }
-          $clock disconnect
-          $clock connect $to
-          estimate_parasitics -placement
-          set moved [expr {[mean_arrival $gated] - $free_mean}]
-          if {abs($moved) < abs($late)} {
-            puts [format "%s: to %s, %.1f ps" [$gate getName] [$to getName] $moved]
-            dict set ::gate_paths $gate $moved_path
-            set changed 1
-          } else {
-            $clock disconnect
-            $clock connect $from
-            estimate_parasitics -placement
+    foreach tap $::tap_nets {
+      set free_mean [mean_arrival [free_sinks $tap]]
+      foreach gate [dict get $::column_gates $tap] {
+        set clock [$gate findITerm CLK]
+        set from [$clock getNet]
+        set late [expr {[mean_arrival [tree_sinks [[$gate findITerm GCLK] getNet]]] - $free_mean}]
+        set now [clock_arrival "[$gate getName]/CLK"]
+        set best $from
+        set best_late $late
+        foreach net [tree_chain [dict get $::gate_leaves $gate] $tap] {
+          set predicted [expr {$late - $now + [net_arrival $net $clock]}]
+          if {abs($predicted) + 3.0 < abs($best_late)} {
+            set best $net
+            set best_late $predicted
           }
         }
+        if {$best ne $from} {
+          $clock disconnect
+          $clock connect $best
+        }
+        puts [format "%s: gated registers %.1f ps after the free ones, %.1f ps expected on %s" \
+          [$gate getName] $late $best_late [$best getName]]
       }
-      if {!$changed} break
     }
+    estimate_parasitics -placement
   }
 
-  # Columns and gates twice, since moved gates load the trunk and delayed columns move the
-  # gates' target
+  # Columns and gates twice, since delayed columns move the gates' target
   foreach pass {1 2} {
     balance_columns
     balance_gates
+  }
+  foreach tap $tap_nets {
+    set free_mean [mean_arrival [free_sinks $tap]]
+    foreach gate [dict get $column_gates $tap] {
+      set late [expr {[mean_arrival [tree_sinks [[$gate findITerm GCLK] getNet]]] - $free_mean}]
+      puts [format "%s: gated registers %.1f ps after the free ones on %s" [$gate getName] $late \
+        [[[$gate findITerm CLK] getNet] getName]]
+    }
   }
 
   # Spine against the banks
