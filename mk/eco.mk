@@ -50,12 +50,14 @@ eco1-base-read-age:
 ECO1_SYNTH := $(ECO1_DIR)/synth
 ECO1_NETLIST := $(ECO1_SYNTH)/build/vrc_bank/1_synth.v
 ECO1_LAYOUT := $(ECO1_DIR)/layout
-ECO1_BASE := build/vrc_bank/1_synth.v build/vrc_bank/6_final.odb build/vrc_bank/6_final.spef \
+# The base's files that the layout reads. The name differs from ECO1_BASE, the base RTL's copy,
+# which eco1-base-read-age removes and refills.
+ECO1_BASE_FILES := build/vrc_bank/1_synth.v build/vrc_bank/6_final.odb build/vrc_bank/6_final.spef \
   build/vrc_bank/scan_chains.txt
 ECO1_STAGE_INPUTS := flow/common.tcl constraints/vrc_bank.sdc
 ECO1_VIEW_CORNERS := slow fast typical
 
-.PHONY: eco1 eco1-design eco1-signoff
+.PHONY: eco1 eco1-design eco1-signoff eco1-patch-fault
 
 eco1: $(ECO1_LAYOUT)/6_final.gds $(ECO1_LAYOUT)/views.sha256
 
@@ -80,18 +82,54 @@ $(ECO1_NETLIST): eco/eco1/rtl.patch flow/synth.tcl $(sort $(wildcard rtl/*.sv))
 $(ECO1_LAYOUT)/patch.txt: build/vrc_bank/1_synth.v $(ECO1_NETLIST) eco/eco1/patch.tcl
 	@mkdir -p $(ECO1_LAYOUT)/logs
 	@echo "eco1 patch"
-	@BASE_NETLIST=build/vrc_bank/1_synth.v ECO_NETLIST=$(ECO1_NETLIST) PATCH_FILE=$@ \
+	@BASE_NETLIST=build/vrc_bank/1_synth.v ECO_NETLIST=$(ECO1_NETLIST) ECO_UNITS=u_data PATCH_FILE=$@ \
 	  yosys -c eco/eco1/patch.tcl > $(ECO1_LAYOUT)/logs/patch.log 2>&1 \
 	  || { rm -f $@; tail -30 $(ECO1_LAYOUT)/logs/patch.log; exit 1; }
 	@grep "points proved equal\|cells to copy" $(ECO1_LAYOUT)/logs/patch.log
 
+# A changed netlist with one wrong gate in another unit must stop the patch
+ECO1_FAULT := $(ECO1_DIR)/patch_fault
+eco1-patch-fault: $(ECO1_NETLIST)
+	@mkdir -p $(ECO1_FAULT)
+	sed -f tests/cases/eco1_patch_wrong_gate.sed $(ECO1_NETLIST) > $(ECO1_FAULT)/1_synth.v
+	@if cmp -s $(ECO1_NETLIST) $(ECO1_FAULT)/1_synth.v; then \
+	  echo "eco1-patch-fault: the fault case changed nothing"; exit 1; fi
+	@if BASE_NETLIST=build/vrc_bank/1_synth.v ECO_NETLIST=$(ECO1_FAULT)/1_synth.v ECO_UNITS=u_data \
+	  PATCH_FILE=$(ECO1_FAULT)/patch.txt yosys -c eco/eco1/patch.tcl > $(ECO1_FAULT)/patch.log 2>&1; then \
+	  echo "eco1-patch-fault: the wrong gate passed"; exit 1; fi
+	@grep -q "u_lookup changed (.*), outside the ECO's units" $(ECO1_FAULT)/patch.log \
+	  || { echo "eco1-patch-fault: the patch failed for another reason"; tail -5 $(ECO1_FAULT)/patch.log; exit 1; }
+	@echo "eco1-patch-fault: $$(grep -o 'u_lookup changed (.*' $(ECO1_FAULT)/patch.log | head -1)"
+
 # Patch, scan, clock, placement, repair and global route; then the detailed route of the changed
 # nets; then the final database, DEF, netlist and parasitics
-$(ECO1_LAYOUT)/eco1_placed.odb: $(ECO1_LAYOUT)/patch.txt $(ECO1_BASE) eco/eco1/layout.tcl $(ECO1_STAGE_INPUTS)
+$(ECO1_LAYOUT)/eco1_placed.odb: $(ECO1_LAYOUT)/patch.txt $(ECO1_BASE_FILES) eco/eco1/layout.tcl $(ECO1_STAGE_INPUTS)
 	$(call eco1_stage,layout)
-$(ECO1_LAYOUT)/eco1_route.odb: $(ECO1_LAYOUT)/eco1_placed.odb eco/eco1/route.tcl $(ECO1_STAGE_INPUTS)
-	$(call eco1_stage,route)
-$(ECO1_LAYOUT)/6_final.odb: $(ECO1_LAYOUT)/eco1_route.odb eco/eco1/finish.tcl $(ECO1_STAGE_INPUTS)
+
+# A route that ends against held nets, in its own violations or in the router's check that
+# follows, runs again with them released, up to three times. The virtual memory limit stops a run
+# that grows past the machine's share before the kernel must.
+$(ECO1_LAYOUT)/eco1_wires.txt: $(ECO1_LAYOUT)/eco1_placed.odb eco/eco1/route.tcl eco/eco1/route_check.tcl \
+  $(ECO1_STAGE_INPUTS)
+	@mkdir -p $(ECO1_LAYOUT)/logs
+	@rm -f $(ECO1_LAYOUT)/eco1_release.txt
+	@for run in 1 2 3; do \
+	  echo "eco1 route $$run"; \
+	  (ulimit -v 9500000; DESIGN=vrc_bank $(OPENROAD) eco/eco1/route.tcl) > $(ECO1_LAYOUT)/logs/route_$$run.log 2>&1 \
+	    || { rm -f $@; tail -30 $(ECO1_LAYOUT)/logs/route_$$run.log; exit 1; }; \
+	  cat $(ECO1_LAYOUT)/reports/eco1_route.rpt; \
+	  (ulimit -v 9500000; DESIGN=vrc_bank $(OPENROAD) eco/eco1/route_check.tcl) > $(ECO1_LAYOUT)/logs/route_check_$$run.log 2>&1 \
+	    || { rm -f $@; tail -30 $(ECO1_LAYOUT)/logs/route_check_$$run.log; exit 1; }; \
+	  head -2 $(ECO1_LAYOUT)/reports/eco1_check.rpt | tail -1; \
+	  grep -q "^detailed route: .*, 0 against held nets" $(ECO1_LAYOUT)/reports/eco1_route.rpt \
+	    && grep -q "^router's check: .*, 0 held nets" $(ECO1_LAYOUT)/reports/eco1_check.rpt && break; \
+	done
+	@grep -q "^detailed route: 0 violations" $(ECO1_LAYOUT)/reports/eco1_route.rpt \
+	  || { rm -f $@; echo "eco1 route: violations left"; exit 1; }
+	@grep -q "^router's check: 0 violations" $(ECO1_LAYOUT)/reports/eco1_check.rpt \
+	  || { rm -f $@; echo "eco1 route: the router's check found violations"; exit 1; }
+
+$(ECO1_LAYOUT)/6_final.odb: $(ECO1_LAYOUT)/eco1_wires.txt eco/eco1/finish.tcl $(ECO1_STAGE_INPUTS)
 	$(call eco1_stage,finish)
 
 $(ECO1_LAYOUT)/6_final.gds: $(ECO1_LAYOUT)/6_final.odb flow/stream.py
@@ -115,7 +153,7 @@ eco1-design: eco1-source
 	  $(ECO1_SOURCE)/designs/vrc_bank.json > $(ECO1_DIR)/vrc_bank.json
 
 eco1-signoff: eco1 eco1-design
-	signoff run signoff/vrc_bank_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO1_DIR)/signoff
+	signoff run signoff/vrc_bank_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO1_DIR)/signoff/vrc_bank_eco1
 
 
 # ECO 2: round bit in vrc_ingress

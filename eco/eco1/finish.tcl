@@ -4,8 +4,46 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 source flow/common.tcl
 set build build/eco1/layout
-load_design $build/eco1_route.odb
+load_design $build/eco1_placed.odb
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# The detailed route's wires of the changed nets
+set file [open $build/eco1_wires.txt]
+set encoder ""
+foreach line [split [read $file] "\n"] {
+  if {$line eq ""} continue
+  set values [lassign $line kind]
+  switch $kind {
+    net {
+      if {$encoder ne ""} {
+        $encoder end
+      }
+      set net [$block findNet [lindex $values 0]]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set encoder [odb::dbWireEncoder]
+      $encoder begin [odb::dbWire_create $net]
+    }
+    path {
+      $encoder newPath [$tech findLayer [lindex $values 0]] [lindex $values 1]
+    }
+    point {
+      $encoder addPoint {*}$values
+    }
+    via {
+      $encoder addTechVia [$tech findVia [lindex $values 0]]
+    }
+    rect {
+      $encoder addRect {*}$values
+    }
+  }
+}
+if {$encoder ne ""} {
+  $encoder end
+}
+close $file
 
 global_connect
 

@@ -1,5 +1,5 @@
 # Functional patch of ECO 1, found between the base's netlist and the changed RTL's
-# yosys -c eco/eco1/patch.tcl, with BASE_NETLIST, ECO_NETLIST and PATCH_FILE set
+# yosys -c eco/eco1/patch.tcl, with BASE_NETLIST, ECO_NETLIST, ECO_UNITS and PATCH_FILE set
 yosys -import
 
 set base_netlist $::env(BASE_NETLIST)
@@ -182,9 +182,13 @@ proc prove {units} {
 }
 
 # Changed points
+# Only the units that ECO_UNITS names may change; any other is a fault of the netlists.
 set changed [prove [dict keys $instances]]
 dict for {unit points} $changed {
   puts "$unit changed: $points"
+  if {$unit ni $::env(ECO_UNITS)} {
+    error "$unit changed ([llength $points] points), outside the ECO's units $::env(ECO_UNITS)"
+  }
 }
 
 # Changed points, given the changed unit outputs
