@@ -127,6 +127,13 @@ if {$design eq "batna_vrc"} {
     incr count
   }
   lappend balance_lines [format "left: %.1f ps between the windows' middles" $remaining]
+
+  # Gates against their columns
+  # The tree stage balances each gate on placement estimates, and at global route route-07 already
+  # had fetch data registers under a gate 67 ps before the free register that launches into them.
+  # So each gate moves again on the extraction, along its column's tree within 40 um of it.
+  source flow/clock_gates.tcl
+  set balance_lines [concat $balance_lines [balance_gates 40.0]]
   foreach line $balance_lines {
     puts $line
   }
@@ -134,8 +141,10 @@ if {$design eq "batna_vrc"} {
 
 # Slew, capacitance and fanout
 # With no margin, 120 of the top's 372 slew misses remained after repair, so nets are repaired to
-# 20% under the limit.
-repair_design -slew_margin 20
+# 20% under the limit. At the top, route-06 still left three repeater inputs at 330 ps after the
+# second route, whose long nets detour more than the estimate of a new net allows, so the top's
+# nets are repaired to 30% under.
+repair_design -slew_margin [dict get {vrc_bank 20 batna_vrc 30} $design]
 lappend figures [figures "design repair"]
 
 # Setup and hold
@@ -147,9 +156,10 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 # Hold repair keeps every path that it buffers at or above the worst setup slack of the routed
 # database, so that setup gets no worse. The 10 ps hold margin covers the top's flat timing,
 # which reads hold inside a partition 4 to 6 ps worse than the partition alone, and the change of
-# the new nets from estimate to extraction.
+# the new nets from estimate to extraction. That change took 10 ps from one scan input of the top
+# on route-06, so the top keeps 15 ps.
 set setup_floor [expr {max(0.0, $setup_before)}]
-repair_timing -hold -hold_margin 10 -setup_margin $setup_floor
+repair_timing -hold -hold_margin [dict get {vrc_bank 10 batna_vrc 15} $design] -setup_margin $setup_floor
 set_dont_use $slvt_cells
 set_dont_use $dont_use_cells
 lappend figures [figures "timing repair"]
@@ -233,6 +243,9 @@ tee -file $report -append -quiet [list puts "detailed route: $violations violati
 if {$design eq "batna_vrc"} {
   foreach line $balance_lines {
     tee -file $report -append -quiet [list puts "clock balance: $line"]
+  }
+  foreach line [balance_gates 0] {
+    tee -file $report -append -quiet [list puts "routed: $line"]
   }
 }
 tee -file $report -append -quiet {report_design_area}

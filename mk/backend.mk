@@ -54,7 +54,7 @@ build/%/5_route.odb: build/%/inputs/5_route
 # that it changed, and detailed routing again
 # The top strikes its clock balance on the flat-timing check's reading of both levels.
 build/%/inputs/5_2_repair: build/%/5_route.odb flow/repair.tcl $$(call backend_inputs,$$*) \
-  $$(if $$(filter batna_vrc,$$*),tests/timing/flat_timing.tcl) FORCE
+  $$(if $$(filter batna_vrc,$$*),tests/timing/flat_timing.tcl flow/clock_gates.tcl) FORCE
 	$(record_inputs)
 build/%/5_2_repair.odb: build/%/inputs/5_2_repair
 	$(call run_stage,repair)
