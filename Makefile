@@ -15,6 +15,7 @@ include mk/signoff.mk
 -include mk/backend.mk
 -include mk/checks.mk
 -include mk/eco.mk
+-include mk/handoff.mk
 
 clean:
 	rm -rf build/*
