@@ -314,9 +314,14 @@ run that found it.
        each write-back gate spread over 100 to 200 um of the spine, and
        their trees took 30 to 40 ps more than estimated (route-06).
      - serious
-     - Open: a gate moved up gets a buffer of its own at the trunk, and each
-       bank's write-back registers are kept below that bank.
-     - Not yet run
+     - Each gate is cloned, one copy for every spine column that holds at
+       least 16 of its registers, and each copy stands in the middle of its
+       registers. A gate moves only within its column's tree, to the net whose
+       arrival suits it best, at the tree stage and again on the extraction in
+       the repair stage.
+     - Flat timing on route-07: spine registers 462.4 to 542.5 ps, partitions
+       469.3 to 540.2 ps, insertion and skew across levels (80.1 ps) pass.
+       Sign-off's port skew and clock-pin slew pass
    * - L5
      - The top was placed on the placed partition's abstract, and its
        database kept it to the end. The routed abstract obstructs more of
@@ -326,4 +331,25 @@ run that found it.
      - The top's clock tree stage starts from the placed top's DEF, read with
        the routed partition's abstract, so that every later stage and the
        final database use it.
-     - Not yet run: the top has not been routed again
+     - Sign-off of route-07: macros and routing pass
+   * - L6
+     - The flow's constraints gave the scan outputs no budget, since they
+       time shift paths against the 1 ns clock only for hold and slew. In
+       func, sign-off gives them 300 ps, and a partition's last chain flop
+       drives ``scan_out`` across the whole spine: ``scan_out[4]`` was 8.5 ps
+       short (route-06).
+     - minor
+     - The flow's constraints give ``scan_out`` func's budget.
+     - Sign-off of route-07: output setup passes in func
+   * - L7
+     - With the clock balanced, three kinds of setup path still miss on
+       route-07. Flat timing finds a 727 ps unbuffered release net from the
+       spine's east end to bank 0 (-162.9 ps), which the top's own timing with
+       the partition's timing view does not show. A fetch data register two
+       stages below its gate comes about 60 ps before the gate's mean, so the
+       free register that launches into it wins by 72 ps (-96.9 ps). The
+       cloned gates' test-enable pins see up to 538 ps of slew on the shared
+       ``scan_en`` net.
+     - serious
+     - Open.
+     - Not yet run

@@ -288,7 +288,7 @@ every clock gate.
      - route-07 sign-off
    * - Shift through every chain, layout delays at SS and FF
      - 64 bits through each of the 16 chains
-     - own check scan-shift, route-06 with route-04
+     - own check scan-shift, route-07 with route-04
 
 The chains are stitched by placement, and each ECO adds its new flops to an
 existing chain, so the order differs between the revisions. Each revision's

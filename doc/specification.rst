@@ -696,17 +696,24 @@ that no trunk net carries more than one branch. The tree builder then builds
 each column's own tree from its tap, and each clock gate's tree from the gate,
 with leaf clusters of at most 16 registers and 20 um. Leaf nets are routed on
 the signal layers, at two to four times the resistance of the M6 that the
-tree's estimate assumes, so their clusters are kept small. Placement leaves a
-clock gate near its enable logic, up to 120 um from the registers that it
-clocks, so each gate is first moved to the middle of its registers.
+tree's estimate assumes, so their clusters are kept small.
+
+A clock gate's registers can spread over 200 um of the spine. Bank 0's write
+registers, for example, lie between the write-back entries in the middle and
+bank 0's pins. One gate cannot suit all of them, so the flow clones each gate,
+one copy for every column that holds at least 16 of its registers, with the
+same enable and test enable. A column with fewer joins the nearest column that
+has more. Each copy stands in the middle of its registers.
 
 The columns' trees are built one by one, so their registers come at different
 times. The flow puts BUFx12f stages below the tap of each early column until
-its free registers are within half a stage of the latest column's. A gate and
-its tree put its registers a few stages below the tap. The flow compares each
-gate's registers with the free registers of its column, and moves a gate that
-is more than 10 ps late up the tree, from the tap up the trunk if need be, and
-a gate more than 10 ps early back down. No free tree is delayed for a gate.
+its free registers are within half a stage of the latest column's. The tree
+builder hangs each gate's clock pin on its column's tree like a register, so
+the gate and its own tree put its registers after the free ones. The flow reads
+the arrival at every net of the column's tree above the gate, up to the tap's
+own net, and moves the gate to the net that brings its registers nearest to
+the column's free registers. A gate never leaves its column's tree, since a
+trunk net ends far from it, and no free tree is delayed for a gate.
 Then it compares the partitions' mean register arrival (pin arrival plus the
 partition's own latency, from its slow timing view) with the spine's, and puts
 BUFx12f stages ahead of whichever trunk is early until the two agree within
@@ -716,15 +723,17 @@ The estimates miss the extracted clock by 30 to 120 ps at the top, so the
 repair stage strikes the balance between the spine and the partitions again.
 It reads both levels flat on its own extraction, with the flat-timing check's
 script, and puts stages ahead of the early trunk until the middles of the two
-windows agree within half a stage.
+windows agree within half a stage. Then it moves each gate again on the
+extraction, along its column's tree within 40 um of the gate.
 
 On the first build (route-03) the spine's tree was the tree builder's own from
 the clock port. On the routed layout its registers came at 528 to 667 ps, and
 the gated ones were the latest: the write-back gates stood up to 120 um from
-their registers, and their trees spanned the spine. On route-06, with the
-structure above, the spine's registers came at 482 to 613 ps and the
-partitions' at 504 to 575 ps. The write-back gates are still the latest,
-because their registers spread over 100 to 200 um of the spine.
+their registers, and their trees spanned the spine. On route-06, with one
+gate each and gates moved onto the trunk, the spine's registers came at 482 to
+613 ps. On route-07, with the gates cloned by column, they came at 462 to
+543 ps and the partitions' at 469 to 540 ps, both levels read flat on the
+extraction.
 
 .. list-table::
    :header-rows: 1

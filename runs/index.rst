@@ -279,3 +279,33 @@ standard-cell area that OpenROAD reports, macros included.
      - 0
      - 0 (router)
      - 75,288
+   * - route-07
+     - batna_vrc
+     - 82eab1c
+     - clock tree
+     - +6.9
+     - 0
+     - +18.5 (FF)
+     - not run
+     - not run
+     - 74,900
+   * - route-07
+     - batna_vrc
+     - 82eab1c
+     - global route
+     - -45.7
+     - -0.32
+     - -23.1 (FF)
+     - 0
+     - not run
+     - 74,956
+   * - route-07
+     - batna_vrc
+     - 82eab1c
+     - repaired and routed, flat with route-04 (flow's extraction)
+     - -162.9
+     - -1.59
+     - -0.2 (FF)
+     - 0
+     - 0 (router)
+     - 75,054
