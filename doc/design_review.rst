@@ -353,3 +353,14 @@ run that found it.
      - serious
      - Open.
      - Not yet run
+   * - L8
+     - The fix of L5 reads the placed top from its DEF. That database has no
+       module hierarchy, and OpenROAD's ``read_spef`` then finds no cell or
+       net whose name holds a ``/``: 30,958 of the top's drivers had no
+       parasitics in the repair stage of route-07, which repaired slew and
+       hold without their wires (a test-enable pin read 21 ps against
+       sign-off's 538 ps).
+     - serious
+     - Open: the top is to be placed on the routed partition's abstract from
+       the floorplan on, so that its database keeps its modules.
+     - Not yet run

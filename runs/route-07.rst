@@ -157,8 +157,25 @@ pins are outputs of write-back, fetch and crossbar logic at 321 to 401 ps,
 where the flow's final report counts one pin over the limit. The flow's report
 also reads hold at FF 39 ps worse than sign-off does. Sign-off's parasitics
 are the same extraction as the flow's (the SPEF files differ only in their
-headers), so the difference lies in how the two sessions time them. We have
-not found it yet.
+headers), so the difference lies in how the two sessions read them.
+
+The cause is in the flow. Since route-06 the top's tree stage reads the
+placed top from its DEF, so that the routed partition's abstract comes in
+(L5 of the design review). A database read from DEF has no module hierarchy,
+and OpenROAD's ``read_spef`` then finds no instance or net whose name holds a
+``/``, which is every cell of the spine's units. In the repair stage and the
+final report of route-07::
+
+   [WARNING STA-1648] build/batna_vrc/5_2_repair.spef line 264145, instance u_fetch/_4629_:Y not found.
+   Found 30958 unannotated drivers.
+   Found 10145 partially unannotated drivers.
+
+So the repair stage repaired slew, setup and hold with no wire on most of the
+spine's nets (one gate's test enable read 21 ps of slew against sign-off's
+538 ps), and its hold and slew figures above are not those of the layout. The
+partition's database, read from Verilog, keeps its nine modules and reads its
+SPEF with no warning, as did the top's until route-06. Sign-off and the flat
+timing read the written netlist and annotate every driver.
 
 The build that made this run lost ``build/batna_vrc/5_2_repair.odb`` after the
 final database was written: the repair stage's input list in
@@ -177,6 +194,9 @@ Next
   983 ps data path has room.
 - Buffer the release nets to the banks and read cross-level paths flat in the
   repair stage, as the clock balance already does.
-- Find why the flow's timing and sign-off's disagree on slew and hold with the
-  same parasitics, and repair against sign-off's reading.
+- Give the top's later stages a database with its module hierarchy again, for
+  example by placing the top on the routed partition's abstract from the
+  floorplan on, so that the repair stage reads every net's parasitics. Then
+  repair slew and hold against the layout, and check that the flow's final
+  report agrees with sign-off.
 

@@ -93,8 +93,9 @@ The SDC comes per corner because the budgets count from the mean clock arrival a
 
 - The top's setup at SS: -96.9 ps on 20 endpoints at sign-off, the fetch data registers first. One of the fetch gate's copies hangs some of its registers about 60 ps before its own mean, so the free register that launches into them wins by 72 ps (runs/route-07.rst).
 - Cross-level paths that only flat timing sees: the release net from the spine's east end to bank 0 (-162.9 ps, 727 ps of unbuffered wire) and a write-data bit into bank 3 (-94.3 ps).
-- Slew at SS on 119 pins: the cloned gates' test-enable pins on the shared `scan_en` net (up to 538 ps) and logic outputs in the write-back, fetch and crossbar units (321 to 401 ps), where the flow's final report, on the same parasitics, counts one.
-- Hold at FF: -0.2 ps on one register-file address pin. The flow's final report reads -39.3 ps on 195 endpoints on the same parasitics; the cause of that difference is not found.
+- Slew at SS on 119 pins: the cloned gates' test-enable pins on the shared `scan_en` net (up to 538 ps) and logic outputs in the write-back, fetch and crossbar units (321 to 401 ps), which the repair stage did not see (next item).
+- Hold at FF: -0.2 ps on one register-file address pin.
+- The flow's parasitics at the top: since the tree stage reads the placed top from its DEF (to bring in the routed partition's abstract), the database has no module hierarchy, and OpenROAD's `read_spef` finds none of the spine's cells. The repair stage of route-07 therefore repaired slew and hold with no wire on 30,958 of the top's drivers, and the flow's final report disagrees with sign-off (runs/route-07.rst).
 - 24 registers that sign-off's rtl check proves only by random runs: constant bits that the ingress stores and synthesis removes, while the units after it keep their copies.
 - The scan chains step between clock trees at the top, since they are stitched by place alone; the repair stage holds those steps at FF.
 - ECO 1's layout: its route held the base's wires and missed corner spacing against them (runs/eco-1.rst). ECO 2's layout, both ECOs' sign-off, the hand-off views of the final revision, and release 1.0.
