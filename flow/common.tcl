@@ -3,9 +3,11 @@ set design $::env(DESIGN)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # The partition's views
-# The top's floorplan and placement take the placed partition's abstract and trial timing views,
-# and its later stages the routed partition's, which keep the same outline and pins. Routing the
-# partition again then leaves the top's placement as it is.
+# Every stage of the top reads the routed partition's abstract. The top's database then keeps its
+# module hierarchy from the netlist to the end, which OpenROAD's read_spef needs to find the
+# spine's cells; read from DEF to bring a newer abstract in, route-07's top had no hierarchy and
+# 30,958 drivers without parasitics in its repair stage. The placed partition's abstract and trial
+# views serve the early checks, which run before the partition is routed.
 set bank_lef build/vrc_bank/vrc_bank.lef
 set trial_lef build/vrc_bank/trial/vrc_bank.lef
 set bank_lib_pattern build/vrc_bank/vrc_bank_%s.lib
@@ -68,11 +70,10 @@ proc supply_connections {} {
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 }
 
-# The design from a netlist, a DEF or a database, with its cell choices, parasitics and
-# constraints. A DEF is read with the routed partition's abstract, a netlist with the placed one's.
+# The design from a netlist or a database, with its cell choices, parasitics and constraints
 proc load_design {input} {
   set extension [file extension $input]
-  if {$extension in {.v .def}} {
+  if {$extension eq ".v"} {
     read_lef $::platform/lef/asap7_tech_1x_201209.lef
     foreach vt {L R SL} {
       read_lef $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -81,15 +82,10 @@ proc load_design {input} {
       read_lef $::platform/lef/$macro.lef
     }
     if {$::design eq "batna_vrc"} {
-      read_lef [expr {$extension eq ".v" ? $::trial_lef : $::bank_lef}]
+      read_lef $::bank_lef
     }
-    if {$extension eq ".v"} {
-      read_verilog $input
-      link_design $::design
-    } else {
-      read_def $input
-      supply_connections
-    }
+    read_verilog $input
+    link_design $::design
   } else {
     read_db $input
   }

@@ -4,11 +4,7 @@ set ::env(CORNER) {slow fast}
 set build build/$::env(DESIGN)
 source flow/common.tcl
 
-# The top is placed on the placed partition's abstract, whose obstructions cover less than the
-# routed partition's. Routed against it, route-06 left ten wires too close to the partitions'
-# edges, and sign-off's macros check found an abstract in the database other than the one it
-# reads. So the top's tree starts from its placed DEF, read with the routed partition's abstract.
-load_design [expr {$design eq "batna_vrc" ? "$build/3_3_place.def" : "$build/3_3_place.odb"}]
+load_design $build/3_3_place.odb
 set block [ord::get_db_block]
 estimate_parasitics -placement
 

@@ -26,8 +26,7 @@ flow-ci: build/vrc_bank/3_1_gplace.odb
 
 # Stage inputs; the top reads the partition's abstract
 .SECONDEXPANSION:
-level_inputs = flow/common.tcl constraints/$(1).sdc $(if $(filter batna_vrc,$(1)),$(bank_trial_views))
-bank_trial_views := build/vrc_bank/trial/vrc_bank.lef build/vrc_bank/trial/vrc_bank_$(CORNER).lib
+level_inputs = flow/common.tcl constraints/$(1).sdc $(if $(filter batna_vrc,$(1)),build/vrc_bank/abstract.sha256)
 synth_inputs = flow/synth.tcl $(sort $(wildcard rtl/*.sv))
 floorplan_inputs = build/$(1)/1_synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(call level_inputs,$(1))
 
@@ -85,14 +84,12 @@ build/%/inputs/3_3_place: build/%/3_2_stitch.odb flow/place_detail.tcl $$(call l
 build/%/3_3_place.odb: build/%/inputs/3_3_place
 	$(call run_stage,place_detail)
 
-# The top is placed on the placed partition's abstract and trial timing views, so that it can
-# start before the partition is routed
+# The placed partition's abstract and trial timing views, for the early checks that run before
+# the partition is routed. The top's own stages read the routed partition's views.
 build/vrc_bank/trial/vrc_bank.lef: build/vrc_bank/3_3_place.odb
 	@test -f $@ || { echo "$@ missing after placement"; exit 1; }
 build/vrc_bank/trial/vrc_bank_$(CORNER).lib: build/vrc_bank/trial/views.done
 	@test -f $@ || { echo "$@ missing after the trial views"; exit 1; }
-top_placement := $(foreach stage,2_1_floorplan 2_2_scan 2_3_pdn 3_1_gplace 3_2_stitch 3_3_place,build/batna_vrc/$(stage).odb)
-$(top_placement): STAGE_ENV = BANK_VIEWS=build/vrc_bank/trial
 
 # Picture of the placed level, 480 pixels wide: cells coloured by unit, macros grey
 build/%/reports/3_3_place.png: build/%/3_3_place.odb flow/boxes.tcl flow/picture.py
