@@ -361,6 +361,8 @@ run that found it.
        hold without their wires (a test-enable pin read 21 ps against
        sign-off's 538 ps).
      - serious
-     - Open: the top is to be placed on the routed partition's abstract from
-       the floorplan on, so that its database keeps its modules.
-     - Not yet run
+     - Every stage of the top reads the routed partition's abstract, from
+       the floorplan on, and the tree stage loads the placed database, which
+       keeps its modules.
+     - Tried through the tree stage on a copy: 15 modules kept, and route-07's
+       SPEF finds the spine's cells. Not yet routed

@@ -194,9 +194,12 @@ Next
   983 ps data path has room.
 - Buffer the release nets to the banks and read cross-level paths flat in the
   repair stage, as the clock balance already does.
-- Give the top's later stages a database with its module hierarchy again, for
-  example by placing the top on the routed partition's abstract from the
-  floorplan on, so that the repair stage reads every net's parasitics. Then
-  repair slew and hold against the layout, and check that the flow's final
-  report agrees with sign-off.
+- Give the top's later stages a database with its module hierarchy again, so
+  that the repair stage reads every net's parasitics. Commit cf4ec41 places
+  the top on the routed partition's abstract from the floorplan on and loads
+  the placed database in the tree stage. On a copy through the tree stage the
+  database kept its 15 modules, and route-07's SPEF, read into it, found the
+  spine's cells (the warnings left name only nets that the copy does not
+  have). Then repair slew and hold against the layout, and check that the
+  flow's final report agrees with sign-off.
 

@@ -51,7 +51,7 @@ The specification (`doc/specification.rst`) derives the outlines, the spine, the
 make bench             # the self-checking testbench, all runs (Verilator)
 make hash-test         # the hash's grid rules on vrc_hash
 make model             # the Murphi protocol models (rumur; outside CI)
-make place             # synthesis to placement, partition first, then the top
+make place             # synthesis to placement; the top places on the routed partition
 make gds abstract      # clock trees, routing, repair, final views, GDS and the partition's abstract
 make checks            # the project's own checks, each with a -fault target
 make signoff           # both levels to GDS, signoff at each, then the own checks
@@ -95,7 +95,7 @@ The SDC comes per corner because the budgets count from the mean clock arrival a
 - Cross-level paths that only flat timing sees: the release net from the spine's east end to bank 0 (-162.9 ps, 727 ps of unbuffered wire) and a write-data bit into bank 3 (-94.3 ps).
 - Slew at SS on 119 pins: the cloned gates' test-enable pins on the shared `scan_en` net (up to 538 ps) and logic outputs in the write-back, fetch and crossbar units (321 to 401 ps), which the repair stage did not see (next item).
 - Hold at FF: -0.2 ps on one register-file address pin.
-- The flow's parasitics at the top: since the tree stage reads the placed top from its DEF (to bring in the routed partition's abstract), the database has no module hierarchy, and OpenROAD's `read_spef` finds none of the spine's cells. The repair stage of route-07 therefore repaired slew and hold with no wire on 30,958 of the top's drivers, and the flow's final report disagrees with sign-off (runs/route-07.rst).
+- The flow's parasitics at the top: since the tree stage reads the placed top from its DEF (to bring in the routed partition's abstract), the database has no module hierarchy, and OpenROAD's `read_spef` finds none of the spine's cells. The repair stage of route-07 therefore repaired slew and hold with no wire on 30,958 of the top's drivers, and the flow's final report disagrees with sign-off (runs/route-07.rst). Since commit cf4ec41 the top is placed on the routed partition's abstract and keeps its modules; that flow has run through the tree stage on a copy, not yet routed.
 - 24 registers that sign-off's rtl check proves only by random runs: constant bits that the ingress stores and synthesis removes, while the units after it keep their copies.
 - The scan chains step between clock trees at the top, since they are stitched by place alone; the repair stage holds those steps at FF.
 - ECO 1's layout: its route held the base's wires and missed corner spacing against them (runs/eco-1.rst). ECO 2's layout, both ECOs' sign-off, the hand-off views of the final revision, and release 1.0.
