@@ -363,7 +363,7 @@ existing clock leaves and scan chains. Neither changes a port.
      - route-07, not signed off
      - None. Write-back has strict priority over fetch reads in each bank.
    * - final
-     - ECO 1 on route-04
+     - ECO 1 on route-04, signed off (eco-1c)
      - ECO 2 on the base top, with the ECO 1 partition
      - ECO 1 and ECO 2 below
 

@@ -101,33 +101,21 @@ eco1-patch-fault: $(ECO1_NETLIST)
 	  || { echo "eco1-patch-fault: the patch failed for another reason"; tail -5 $(ECO1_FAULT)/patch.log; exit 1; }
 	@echo "eco1-patch-fault: $$(grep -o 'u_lookup changed (.*' $(ECO1_FAULT)/patch.log | head -1)"
 
-# Patch, scan, clock, placement, repair and global route; then the detailed route of the changed
-# nets; then the final database, DEF, netlist and parasitics
+# Patch, scan, clock, placement, repair and global route; then the detailed route of the whole
+# partition; then the final database, DEF, netlist and parasitics
 $(ECO1_LAYOUT)/eco1_placed.odb: $(ECO1_LAYOUT)/patch.txt $(ECO1_BASE_FILES) eco/eco1/layout.tcl $(ECO1_STAGE_INPUTS)
 	$(call eco1_stage,layout)
 
-# A route that ends against held nets, in its own violations or in the router's check that
-# follows, runs again with them released, up to three times. The virtual memory limit stops a run
-# that grows past the machine's share before the kernel must.
-$(ECO1_LAYOUT)/eco1_wires.txt: $(ECO1_LAYOUT)/eco1_placed.odb eco/eco1/route.tcl eco/eco1/route_check.tcl \
-  $(ECO1_STAGE_INPUTS)
+# Every signal net of the partition is routed again. The virtual memory limit stops a run that
+# grows past the machine's share before the kernel must.
+$(ECO1_LAYOUT)/eco1_wires.txt: $(ECO1_LAYOUT)/eco1_placed.odb eco/eco1/route.tcl $(ECO1_STAGE_INPUTS)
 	@mkdir -p $(ECO1_LAYOUT)/logs
-	@rm -f $(ECO1_LAYOUT)/eco1_release.txt
-	@for run in 1 2 3; do \
-	  echo "eco1 route $$run"; \
-	  (ulimit -v 9500000; DESIGN=vrc_bank $(OPENROAD) eco/eco1/route.tcl) > $(ECO1_LAYOUT)/logs/route_$$run.log 2>&1 \
-	    || { rm -f $@; tail -30 $(ECO1_LAYOUT)/logs/route_$$run.log; exit 1; }; \
-	  cat $(ECO1_LAYOUT)/reports/eco1_route.rpt; \
-	  (ulimit -v 9500000; DESIGN=vrc_bank $(OPENROAD) eco/eco1/route_check.tcl) > $(ECO1_LAYOUT)/logs/route_check_$$run.log 2>&1 \
-	    || { rm -f $@; tail -30 $(ECO1_LAYOUT)/logs/route_check_$$run.log; exit 1; }; \
-	  head -2 $(ECO1_LAYOUT)/reports/eco1_check.rpt | tail -1; \
-	  grep -q "^detailed route: .*, 0 against held nets" $(ECO1_LAYOUT)/reports/eco1_route.rpt \
-	    && grep -q "^router's check: .*, 0 held nets" $(ECO1_LAYOUT)/reports/eco1_check.rpt && break; \
-	done
+	@echo "eco1 route"
+	@(ulimit -v 20000000; DESIGN=vrc_bank $(OPENROAD) eco/eco1/route.tcl) > $(ECO1_LAYOUT)/logs/route.log 2>&1 \
+	  || { rm -f $@; tail -30 $(ECO1_LAYOUT)/logs/route.log; exit 1; }
+	@cat $(ECO1_LAYOUT)/reports/eco1_route.rpt
 	@grep -q "^detailed route: 0 violations" $(ECO1_LAYOUT)/reports/eco1_route.rpt \
 	  || { rm -f $@; echo "eco1 route: violations left"; exit 1; }
-	@grep -q "^router's check: 0 violations" $(ECO1_LAYOUT)/reports/eco1_check.rpt \
-	  || { rm -f $@; echo "eco1 route: the router's check found violations"; exit 1; }
 
 $(ECO1_LAYOUT)/6_final.odb: $(ECO1_LAYOUT)/eco1_wires.txt eco/eco1/finish.tcl $(ECO1_STAGE_INPUTS)
 	$(call eco1_stage,finish)
@@ -152,8 +140,10 @@ eco1-design: eco1-source
 	sed -E 's#"(rtl|tb|model|doc|mk|constraints|sim|tests)/#"$(ECO1_SOURCE)/\1/#' \
 	  $(ECO1_SOURCE)/designs/vrc_bank.json > $(ECO1_DIR)/vrc_bank.json
 
+# ECO1_SIGNOFF_FLAGS=--record on the run that renews the ECO's row in runs/signoff.csv
+ECO1_SIGNOFF_FLAGS ?=
 eco1-signoff: eco1 eco1-design
-	signoff run signoff/vrc_bank_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO1_DIR)/signoff/vrc_bank_eco1
+	signoff run signoff/vrc_bank_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO1_DIR)/signoff/vrc_bank_eco1 $(ECO1_SIGNOFF_FLAGS)
 
 
 # ECO 2: round bit in vrc_ingress

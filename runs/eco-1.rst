@@ -51,103 +51,96 @@ nearest register, and its free-running clock leaf
 (``clknet_leaf_124_clk_regs``). Each new cell takes the free span nearest the
 middle of the cells it connects to; only the fill and decap cells on that span
 are removed, and every other cell is locked while the new ones are legalized.
-Repair of slew and hold, with the base's worst setup slack as the floor, found
-nothing to do on the patch's nets. The layout's cell report
-(``reports/eco1_cells.rpt``)::
 
-   added: 89
+Repair then works on the patch alone. Every net that the patch leaves as it was
+is held, and so is every cell of the base, except the 149 combinational gates
+that sit on one of the patch's 220 nets, which may change size or Vt in place.
+Slew and hold found nothing to do. Setup is new in this stage (below). The
+layout's cell report (``reports/eco1_cells.rpt``) of eco-1c::
+
+   added: 105
    removed: 63
-   resized: 0
+   resized: 1
    moved: 0
-   fill and decap cells: 85 removed, 189 added
-   nets routed again: 158
+   fill and decap cells: 96 removed, 200 added
+   nets routed again: 175
 
-The 89 added cells are the 86 copied gates and the three ``read_age``
-registers. The 63 removed cells are gates of ``vrc_bank_data`` that the patch
-left without loads. No cell of the base moved or changed size, and no clock
-buffer was added.
+The 105 added cells are the 86 copied gates, the three ``read_age`` registers
+and 16 buffers of setup repair. The 63 removed cells are gates of
+``vrc_bank_data`` that the patch left without loads. The resized cell is the
+base's ``u_data/_3306_`` (OAI21x1, LVT to SLVT in place). No cell of the base
+moved and no clock buffer was added. Counting the resized cell, the ECO touches
+106 cells against the 250 of the specification's limit.
 
-Detailed routing of the whole partition after the patch grew to 12 GB of
-memory within a fifth of its first pass and stopped on pins of nets that the
-ECO had not touched (DRT-1231). ``eco/eco1/route.tcl`` therefore routes only
-the changed nets, from the DEF and the incremental global route. Every other
-net keeps its wires, copied as special wires that the router keeps clear of,
-and a held net in a violation is released and routed in the next run.
+Setup on the patch's paths
+--------------------------
 
-Short at a new register
------------------------
+eco-1b missed setup by 1.3 ps at SS on the write buffer's valid flag.
+``buffer_valid[0]`` reaches the tracker through the base's AND2 ``_1982_``, its
+buffers ``_1983_`` to ``_1985_`` and the array slot mux ``_3306_``, and the
+patch loads those nets with the new select and the macro address logic. The
+path had 43.3 ps in the base, 3.6 ps in eco-1a and -1.3 ps in eco-1b. The
+layout stage repaired only slew and hold, and its estimate gave the path
+41.1 ps, because it reads the wires of the patch's nets about a third short.
+Against the routed eco-1b, the flop's output net was 5.5 fF in the estimate
+and 8.0 fF routed, and ``data_slot[0]`` 6.8 fF and 8.7 fF, which cost 14 ps
+and 16 ps in the two stages that drive them.
 
-The first sign-off of the routed ECO failed LVS on one short, and an LVS run
-on the route of the current scripts (before the fix below) still had it::
+The stage now runs ``repair_timing -setup`` after slew repair and ahead of hold
+repair, on the held design above, with SLVT freed and pin swaps, cloning, down
+sizing and buffer removal left out. A first try with a 30 ps margin changed
+nothing, since the estimate already passed it. With a 60 ps margin it split
+the new loads off the base's nets with 16 buffers and took ``_3306_`` to SLVT.
+Hold repair then runs as before, with the base's worst setup slack as its
+floor. Figures in ps from the layout's report, flow mode, with the base's
+extraction for every held net::
+
+   stage              slew    cap  fast hold  hold ends slow setup patch setup
+   base                  0      0        8.4          0       18.1           -
+   patched               0      0        3.0          0       18.1        41.1
+   design repair         0      0        8.4          0       18.1        41.1
+   setup repair          0      0        8.4          0       18.1        67.9
+   hold repair           0      0        8.4          0       18.1        67.9
+
+"patch setup" is the worst slack of a path through one of the patch's nets.
+The worst slack overall (18.1 ps, ``lk_sweep``) is a base path that the stage
+holds.
+
+First route: base wires held (eco-1a, eco-1b)
+---------------------------------------------
+
+Detailed routing of the whole partition with the base's wires left in place
+grew to 12 GB of memory within a fifth of its first pass and stopped on pins of
+nets that the ECO had not touched (DRT-1231). The first route therefore routed
+only the changed nets, from the DEF and the incremental global route. Every
+other net kept its wires, copied as special wires that the router keeps clear
+of, and a held net in a violation was released and routed in the next run.
+
+That route first left one short for LVS::
 
    fail shorts: 1 shorts: u_data/eco1_net_0864 to u_refcount/_14697_
 
-``eco1_net_0864`` drives the D pin of ``u_data/read_age[0]_reg``. SDFHx1's D
-pin has an M2 shape inside the cell (0.284 to 0.436 um by 0.108 to 0.126 um),
-and the register was placed, flipped, where that shape lies on the M2 track at
-y = 11.763 um. The base's wire of ``u_refcount/_14697_`` runs along that track
-from 44.17 to 52.07 um, straight over the pin. The route held that wire as a
-fixed special wire, and the router does not report a conflict between two
-fixed shapes, so it finished with 0 violations and routed the net to the pin
-from M3. The copy of the wire was right. What the route missed is that a new
-cell can bring its own metal under a held wire.
+SDFHx1's D pin has an M2 shape inside the cell, and ``read_age[0]_reg`` was
+placed, flipped, where that shape lies under the held M2 wire of
+``u_refcount/_14697_``. The router does not report a conflict between two fixed
+shapes. The route then released held nets that came within spacing of a
+routed net's cells, and the short went.
 
-The route now looks, before routing, for held wires that overlap or come
-within the layer's minimum spacing of the pins and obstructions of the
-standard cells on the routed nets, and routes those nets again instead of
-holding them. It found two, ``u_refcount/_14697_`` and ``u_refcount/_17490_``.
-A held net's wire, not only its pins, now also decides whether it is copied
-near the routed nets, since a wire can leave its pins' box.
-
-Corner spacing at new pins
---------------------------
-
-With the short gone, sign-off of the route that followed (eco-1a below: two
-route runs, 162 nets, 0 router violations) failed only routing, DRC and the
-record::
+Sign-off of that route (eco-1a, two route runs, 162 nets, 0 router violations)
+still failed routing and DRC on 30 corner-spacing pairs::
 
    fail rules/Corner_Spacing/M2: 8 ...
    fail rules/Corner_Spacing/M3: 21 ...
    fail rules/Corner_Spacing/M4: 1 ...
    fail rule/M3.S.6: 5 of 'Min. corner-to-corner spacing between two M3 : 20nm'
 
-Every one of the 30 pairs is a routed net against a held one, mostly the via
-enclosures at a new or changed pin beside a held via (for example
-``u_data/eco1_net_1702`` and ``u_refcount/_14849_``, M3 corners 18 nm apart
-across and 8 nm along). The router's own check (``check_drc``) finds all of
-them once the wires are ordinary nets again: 31 violations at routed nets, 26
-held nets in them. It finds them with the held nets special too, so the shapes
-reach the router, but its route keeps no corner spacing to them.
-
-``eco/eco1/route_check.tcl`` now runs that check after each route run, on 10
-um tiles around the routed wires, and releases the held nets in its
-violations for the next run, as the route does with its own. Make stops
-looping once a run leaves no held net in either. The check takes four minutes
-and 2 GB, where the same check over the whole data area in one box took 20 GB.
-
-The check did not settle the misses. A third run (eco-1b) routed the 26 held
-nets with the two of the second run's own violations, 188 nets in all, and
-ended again with 0 router violations. The check then found 26 new misses, now
-between the released nets and their held neighbours, so the router misses
-corner spacing against any held wire, not only at new pins. Make runs the
-route three times and then stops with "the router's check found violations",
-so the flow no longer hands such a route to sign-off.
-
-The released nets first got one guide box over all their pins. With nets such
-as ``u_refcount/_14665_`` (28.6 by 69.3 um) among them, the third run stopped
-twice with "out of memory" at the 9.5 GB limit, with one thread and with two.
-Their guide is now a corridor a micron wide around their old wire, and the run
-peaked at 7.5 GB with two threads and took 12 minutes.
-
-Sign-off
---------
-
-Both sign-off runs were ``make eco1-signoff THREADS=4 SIGNOFF_JOBS=4``, which
-runs ``signoff run signoff/vrc_bank_eco1.toml -j 4 --out
-build/eco1/signoff/vrc_bank_eco1``. Make was given ``-o`` for the base's files
-and for ``patch.txt``, which was made again with the current ``patch.tcl`` and
-compared equal to the one that the layout used. The layout stage was not run
-again. eco-1b's verdict::
+Every pair was a routed net against a held one. The router's own check
+(``check_drc``) found them once the wires were ordinary nets again, so a check
+on 10 um tiles around the routed wires released the held nets in them for the
+next run. A third run (eco-1b) routed 188 nets and again ended with 0 router
+violations, and the check found 26 new misses, now between the released nets
+and their held neighbours. The router keeps no corner spacing to a held wire at
+all, so releasing nets only moved the misses. eco-1b's sign-off::
 
    FAIL  slack     fail setup/func/SS: -0.001285 ns (at least 0),
                    u_data/buffer_valid[0]_reg/QN to u_tracker/entry_data_written[1]_reg/D;
@@ -157,16 +150,109 @@ again. eco-1b's verdict::
    ERROR record    runs/signoff.csv has no row for vrc_bank_eco1
    SIGNOFF FAIL vrc_bank_eco1 (not signed off): 26 passed; failed: routing, drc, slack, record
 
-frozen passed with 0 changes outside the 66 names of ``except``, and none of
-those names was unused. The goals gave ``eco_cells`` 89 against 250 and
-``eco_cells_resized`` 0. equiv, rtl, lvs, bench, gatesim, mutants, coverage,
-crossings, electrical, clocks, power and ir passed in both runs.
+We replaced the held-wire route with the base's own way of routing after
+repair, which leaves no held wire for the router to miss.
 
-The setup miss is on the write buffer's valid flag. ``buffer_valid[0]`` reaches
-the tracker through the base's AND2 ``_1982_`` and its buffers, and the patch
-reuses those nets for the new select, so their load grew. The path had 43.3 ps
-in the base, 3.6 ps in eco-1a and -1.3 ps in eco-1b, whose released nets were
-routed again near it. The layout stage repairs only slew and hold.
+Route of the whole partition (eco-1c)
+-------------------------------------
+
+``eco/eco1/route.tcl`` reads the placed DEF and the guides of the incremental
+global route, destroys the wire of every signal net, clock nets included, and
+runs ``detailed_route`` over the whole partition at a pinned four threads, as
+the base's repair stage does. Power and ground stay, and no cell moves. Every
+wire is then an ordinary neighbour of every other. A net whose guides miss one
+of its pins would get a corridor around its old wire, and none did. The final
+stage writes the routed wires into the placed database.
+
+It routed 33,121 nets in 45 minutes at six threads, with 10,302 violations
+after the first pass, 1,685 after the second, 86 after the fourth and 0 after
+the twenty-first::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 04:06:58, elapsed time = 00:45:13, memory = 13888.06 (MB), peak = 15494.23 (MB)
+   routed nets: 33121, 0 of them with a corridor for a guide
+   detailed route: 0 violations
+
+The route needs more memory than we aimed at. A first run at four threads
+peaked at 13.1 GB in its first pass and stopped with "out of memory" at make's
+15 GB virtual limit in the stubborn-tiles pass (iteration 6), with 50
+violations left. The run above, at six threads and a 20 GB limit, peaked at
+15.9 GB resident, about what the base's own route took (15.0 GB at eight
+threads). Memory here follows the partition, not the thread count.
+
+The final stage writes every routed wire into the placed database. We checked
+the copy on the placed database's own wires: written out and read back, the
+DEF's NETS section came out identical, clock nets' non-default rules included.
+
+Read-age check at the partitions' ports
+---------------------------------------
+
+One mutant of the read-age logic survived eco-1b's mutants check::
+
+   note: survivor 107 (control): vrc_bank_data.sv:96: u_data.queue_ready stuck at 1 in '!queue_ready',
+         in the logic of u_data.read_age
+
+With it the age counts while the queue is empty, so a read that arrives after a
+quiet spell can take the array ahead of a waiting write in its first turn. The
+top bench checks only the upper bound of a fetch's latency, which an early read
+never breaks. The data array's own bench catches it (``eco1_age_while_empty``),
+but sign-off's mutants run only the top bench.
+
+We tried a check in the top bench at each partition's ports. For every read
+return it found the read's arrival and its select cycle (two cycles before
+``rr_valid``), and if a write that had arrived by then was still unreported,
+the read must have waited at least five cycles. On the ECO's RTL every run
+passed, and the soonest such read came exactly five cycles after arrival (55
+reads in the every_slot, slot_wrap, flush, miss_storm and read_age runs). With
+the fault case, ten of the twelve runs failed, for example::
+
+   eco1_age_while_empty caught by read_age: BENCH FAIL cycle 266: bank 1 read went ahead
+   of a waiting write 2 cycles after it arrived
+
+and sign-off's mutants check on that bench (``--only mutants``) caught mutant
+107 in the read_age run, with 30 of 30 mutants caught over all modules and 18 of
+20 in control logic. The full sign-off then failed the design check, because
+the bench named the partitions' ports through the hierarchy::
+
+   FAIL  design  fail bench/inside: 16 places where the bench reaches inside the design:
+                 tb/batna_vrc_tb.sv:485 dut.u_bank0, ...
+
+So the check is not in the bench patch, and mutant 107 survives again. The
+patch with the check is kept beside the run (``build/eco1/scratch``), not in the
+project. The rule has to be checked from the top's own ports (``wb_``,
+``fr_`` and ``fd_``, with the spine's fixed register delays), or in a bench of
+its own around ``vrc_bank`` listed as ``[[extra_bench]]``. Neither was written
+in this run.
+
+Sign-off
+--------
+
+eco-1c's sign-off ran as ``make eco1-signoff SIGNOFF_JOBS=6 THREADS=4
+ECO1_SIGNOFF_FLAGS=--record``, which runs ``signoff run
+signoff/vrc_bank_eco1.toml -j 6 --out build/eco1/signoff/vrc_bank_eco1
+--record``. Make was given ``-o`` for the base's files and for
+``flow/common.tcl``, whose change during the run touched only the loading of a
+netlist or DEF and the top's abstract, which no ECO stage uses; without it make
+would have laid out and routed the ECO again. The layout stage ran from a
+scratch folder with the same script, and its outputs were copied into
+``build/eco1/layout``. The verdict::
+
+   PASS  slack        36 of 36 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  goals        2 of 2 items passed
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vrc_bank_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+A run just before it, with the port check in the bench, passed every check it
+reached but ``design`` (above), and was stopped before mutants.
+
+The worst setup path at SS is now ``reset_n_reg`` to
+``u_tracker/entry_tag_written[7]_reg`` at 34.2 ps, so the write buffer's path
+that missed in eco-1b has at least that. The base's worst was 32.0 ps. With every
+net routed again, no worst slack in the table below moved by more than 6 ps from
+the base's.
 
 .. list-table::
    :header-rows: 1
@@ -175,27 +261,34 @@ routed again near it. The layout stage repairs only slew and hold.
      - base, route-04 sign-off
      - eco-1a, two route runs
      - eco-1b, three route runs
+     - eco-1c, whole partition routed
    * - setup WNS func SS / TT / FF (ps)
      - 32.0 / 140.4 / 197.2
      - 3.6 / 140.9 / 197.1
      - -1.3 / 140.9 / 196.3
+     - 34.2 / 146.3 / 197.8
    * - setup TNS func SS (ps)
      - 0
      - 0
      - -1.3 (1 endpoint)
+     - 0
    * - hold func SS / TT / FF (ps)
      - 31.9 / 18.1 / 8.4
      - 31.4 / 17.7 / 8.2
      - 31.0 / 17.5 / 8.1
+     - 31.9 / 18.3 / 8.6
    * - setup WNS shift SS / TT / FF (ns)
      - 5.295 / 5.652 / 5.861
      - 5.295 / 5.652 / 5.861
      - 5.295 / 5.652 / 5.860
+     - 5.272 / 5.638 / 5.851
    * - hold shift SS / TT / FF (ps)
      - 31.9 / 18.1 / 8.4
      - 31.4 / 17.7 / 8.2
      - 31.0 / 17.5 / 8.1
+     - 31.9 / 18.3 / 8.6
    * - static IR drop VDD / VSS
+     - 0.68% / 0.63%
      - 0.68% / 0.63%
      - 0.68% / 0.63%
      - 0.68% / 0.63%
@@ -203,58 +296,57 @@ routed again near it. The layout stage repairs only slew and hold.
      - 42.09 mW
      - 42.10 mW
      - 42.10 mW
+     - 42.10 mW
    * - routing rules (corner spacing)
      - 0
      - 30
      - 26
+     - 0
    * - DRC, 38 of 187 windows
      - 0
      - 5 (M3.S.6)
      - 7 (M2.S.6, M3.S.6)
-   * - scan chains 0 to 3 (flops)
-     - 946, 946, 946, 945
-     - 946, 949, 946, 945
-     - 946, 949, 946, 945
+     - 0
    * - cells added, removed, resized, moved
      -
      - 89, 63, 0, 0
      - 89, 63, 0, 0
+     - 105, 63, 1, 0
    * - nets routed again (sign-off)
      -
      - 224
      - 249
+     - 19,855
    * - placed cells, utilization
      - 32,578, 46.36%
      - 32,604, 46.38%
      - 32,604, 46.38%
+     - 32,620, 46.39%
 
-The base's shift-mode setup is taken from ``scan_en``, which the ECO does not
-touch. Figures of paths that touch an SRAM are estimates, since the macros'
-timing views are typical only, and the power and drop rest on the
-specification's macro power.
+Sign-off counts a net as routed again only where its wires differ, so 19,855 of
+the 33,121 routed nets came out with other wires. The goals gave ``eco_cells``
+105 against 250 and ``eco_cells_resized`` 1. The base's shift-mode setup is
+taken from ``scan_en``. Figures of paths that touch an SRAM are estimates,
+since the macros' timing views are typical only, and the power and drop rest on
+the specification's macro power.
 
-The bench of the patched copy (``make eco1-bench``) passed every run, with the
-workload at 2.687 points per cycle and the read-age run's longest fetch 32
-cycles, 0 cycles inside the bound. The same bench on the base RTL (``make
-eco1-base-read-age``) misses the bound, as it must::
-
-   longest fetch 48 cycles with 7 fetches ahead, least margin to the bound -26 cycles
-   BENCH FAIL cycle 676: 6 fetches took longer than the bound
-   read_age misses the read-latency bound on the base RTL, as expected
+The bench of the patched copy passed every run in sign-off, with the workload
+at 2.687 points per cycle and the read-age run's longest fetch 32 cycles, 0
+cycles inside the bound. Mutants passed with survivors 104, 106 and 107.
 
 Open and not run
 ----------------
 
-ECO 1 is not signed off. The corner-spacing misses against held wires are the
-main open item; they need a route in which the router sees a held wire as an
-ordinary neighbour, or a placement of the ECO's wires that the check accepts.
-The setup miss needs the patch's load taken off the base's nets on that path.
-The record needs a row for ``vrc_bank_eco1`` in ``runs/signoff.csv``, written
-by ``--record`` once the run passes.
+Mutant 107 survives, since the bench may not reach the partitions' ports
+through the hierarchy. A check from the top's ports, or a bench of
+``vrc_bank`` of its own, is the next step.
 
-Not run: a whole ``make eco1`` from its first route run with the check in the
-loop (eco-1b's third run was started by hand, on the second run's release list
-and check), the DRC deck on the other 149 windows, the project's own checks on
-the ECO's database (scan shift through the lengthened chain 1, four-state
+The route needs about 16 GB, more than the machine's share for one job. The
+layout's scan chains hold 946, 949, 946 and 945 flops, as in eco-1b.
+
+Not run: the DRC deck on the other 149 windows, the project's own checks on the
+ECO's database (scan shift through the lengthened chain 1, four-state
 simulation, flat timing with the top, SLVT share), the top with the ECO
-partition's views, and ``make eco1-bench-fault``.
+partition's views, and ``make eco1-bench`` apart from sign-off's bench.
+``make eco1-bench-fault`` ran on the bench with the port check, where every
+case was caught.

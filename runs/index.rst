@@ -309,3 +309,13 @@ standard-cell area that OpenROAD reports, macros included.
      - 0
      - 0 (router)
      - 75,054
+   * - eco-1c
+     - vrc_bank (ECO 1)
+     - 82eab1c with ECO 1's patch
+     - ECO on route-04, whole partition routed again, sign-off
+     - +34.2
+     - 0
+     - +8.6 (FF)
+     - not run
+     - 0
+     - 7,605

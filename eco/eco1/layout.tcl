@@ -506,7 +506,8 @@ legalize
 # As in the base's repair stage: slew and capacitance with a 20% margin, then hold with 10 ps,
 # keeping every path that hold repair buffers at or above the base's worst setup slack. SLVT is
 # freed for timing repair only.
-# Every other net and cell of the base is held, so that repair works on the patch alone.
+# Every other net and cell of the base is held, so that repair works on the patch alone. The
+# base's gates on the patch's nets stay free to change size or Vt in place.
 set free [dict create]
 foreach name $touched {
   dict set free $name 1
@@ -518,6 +519,25 @@ foreach inst $added {
     }
   }
 }
+proc sizable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [physical $inst] || [$master isSequential] || [regexp {^(SDFH|DFF|ICG)} [$master getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $::free [$net getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set held {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $free [$net getName]]} {
@@ -525,19 +545,52 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
+set sizable 0
 foreach inst [$block getInsts] {
   if {[dict exists $cells_before [$inst getName]] && ![$inst isDoNotTouch]} {
+    if {[sizable $inst]} {
+      incr sizable
+      continue
+    }
     $inst setDoNotTouch 1
     lappend held $inst
   }
 }
+puts "Repair: [dict size $free] nets and $sizable cells of the base free"
+
+# Worst setup slack through the patch's nets
+set patch_nets [get_nets -quiet [lmap name [dict keys $free] {expr {[$block findNet $name] eq "NULL" ? [continue] : [db_name $name]}}]]
+proc patch_setup {} {
+  set paths [find_timing_paths -path_delay max -through $::patch_nets -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return 0.0
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+proc figures {stage} {
+  return [format "%-16s %6d %6d %10.1f %10d %10.1f %11.1f" $stage [misses max_slew] [misses max_capacitance] \
+    [sta::worst_slack -min -scene fast] [sta::endpoint_violation_count min] [sta::worst_slack -max -scene slow] \
+    [patch_setup]]
+}
+lset figures 0 "[lindex $figures 0] [format %11s {patch setup}]"
+lset figures 1 "[lindex $figures 1] [format %11s -]"
 lappend figures [figures patched]
 repair_design -slew_margin 20
+lappend figures [figures "design repair"]
+
+# Setup of the patch's paths
+# The patch adds loads to nets of the base, and eco-1b missed setup by 1.3 ps once routed, from
+# buffer_valid[0] through the base's AND2 and its buffers to the tracker. The estimate gave that
+# path 41.1 ps, since it reads the wires of the patch's nets about a third short, so its paths are
+# repaired to a 60 ps margin. Base cells are only resized, and new load can go behind a new buffer.
 unset_dont_use $slvt_cells
+repair_timing -setup -setup_margin 60 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_size_down \
+  -skip_buffer_removal
+lappend figures [figures "setup repair"]
 repair_timing -hold -hold_margin 10 -setup_margin [expr {max(0.0, $setup_before)}]
 set_dont_use $slvt_cells
 set_dont_use $dont_use_cells
-lappend figures [figures repaired]
+lappend figures [figures "hold repair"]
 foreach object $held {
   $object setDoNotTouch 0
 }

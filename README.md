@@ -62,7 +62,7 @@ make eco2              # ECO 2's patch put into the top's routed database (see e
 make handoff           # the hand-off views of the base and the final revision (below)
 ```
 
-The ECOs keep the frozen design's sources as they are. Each one's RTL, document, model and bench changes are patches in `eco/`, which these targets apply to a copy; the layout side is a script on the routed database with a sign-off configuration of its own (`signoff/vrc_bank_eco1.toml`, `signoff/batna_vrc_eco2.toml`). Neither ECO has been signed off yet (runs/eco-1.rst).
+The ECOs keep the frozen design's sources as they are. Each one's RTL, document, model and bench changes are patches in `eco/`, which these targets apply to a copy; the layout side is a script on the routed database with a sign-off configuration of its own (`signoff/vrc_bank_eco1.toml`, `signoff/batna_vrc_eco2.toml`). ECO 1 is signed off on the partition: `signoff run signoff/vrc_bank_eco1.toml` gives SIGNOFF PASS on eco-1c (105 cells added, 63 removed, 1 resized, against 250; setup +34.2 ps at SS, hold +8.6 ps at FF; runs/eco-1.rst). The top has not yet been timed with ECO 1's partition, and ECO 2 is not signed off.
 
 The test command is `make ci`. It runs the hash unit test, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement with its floorplan and scan check, and `signoff run --early` at both levels.
 
@@ -98,5 +98,6 @@ The SDC comes per corner because the budgets count from the mean clock arrival a
 - The flow's parasitics at the top: since the tree stage reads the placed top from its DEF (to bring in the routed partition's abstract), the database has no module hierarchy, and OpenROAD's `read_spef` finds none of the spine's cells. The repair stage of route-07 therefore repaired slew and hold with no wire on 30,958 of the top's drivers, and the flow's final report disagrees with sign-off (runs/route-07.rst). Since commit cf4ec41 the top is placed on the routed partition's abstract and keeps its modules; that flow has run through the tree stage on a copy, not yet routed.
 - 24 registers that sign-off's rtl check proves only by random runs: constant bits that the ingress stores and synthesis removes, while the units after it keep their copies.
 - The scan chains step between clock trees at the top, since they are stitched by place alone; the repair stage holds those steps at FF.
-- ECO 1's layout: its route held the base's wires and missed corner spacing against them (runs/eco-1.rst). ECO 2's layout, both ECOs' sign-off, the hand-off views of the final revision, and release 1.0.
+- ECO 1: one mutant of its read-age logic (107, the age counting while the read queue is empty) survives the ECO's bench. A check at the partitions' ports killed it but reached inside the design, which sign-off's design check refuses, so it is not in the bench (runs/eco-1.rst). The top with ECO 1's partition has not been timed or signed off.
+- ECO 2's layout and sign-off, the hand-off views of the final revision, and release 1.0.
 - A whole `make signoff` from a clean checkout of the current commit. In the build that made route-07, `build/batna_vrc/5_2_repair.odb` was removed after the final database had been written, so `make` there will run the top's repair stage again.
