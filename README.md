@@ -95,9 +95,9 @@ The SDC comes per corner because the budgets count from the mean clock arrival a
 - Cross-level paths that only flat timing sees: the release net from the spine's east end to bank 0 (-162.9 ps, 727 ps of unbuffered wire) and a write-data bit into bank 3 (-94.3 ps).
 - Slew at SS on 119 pins: the cloned gates' test-enable pins on the shared `scan_en` net (up to 538 ps) and logic outputs in the write-back, fetch and crossbar units (321 to 401 ps), which the repair stage did not see (next item).
 - Hold at FF: -0.2 ps on one register-file address pin.
-- The flow's parasitics at the top: since the tree stage reads the placed top from its DEF (to bring in the routed partition's abstract), the database has no module hierarchy, and OpenROAD's `read_spef` finds none of the spine's cells. The repair stage of route-07 therefore repaired slew and hold with no wire on 30,958 of the top's drivers, and the flow's final report disagrees with sign-off (runs/route-07.rst). Since commit cf4ec41 the top is placed on the routed partition's abstract and keeps its modules; that flow has run through the tree stage on a copy, not yet routed.
+- The flow's parasitics at the top: on route-07 the tree stage read the placed top from its DEF (to bring in the routed partition's abstract), so the database had no module hierarchy, and OpenROAD's `read_spef` found none of the spine's cells. The repair stage of route-07 therefore repaired slew and hold with no wire on 30,958 of the top's drivers, and the flow's final report disagrees with sign-off (runs/route-07.rst). Since commit cf4ec41 the top is placed on the routed partition's abstract and keeps its modules; that flow has run through the tree stage on a copy, not yet routed.
 - 24 registers that sign-off's rtl check proves only by random runs: constant bits that the ingress stores and synthesis removes, while the units after it keep their copies.
 - The scan chains step between clock trees at the top, since they are stitched by place alone; the repair stage holds those steps at FF.
 - ECO 1: one mutant of its read-age logic (107, the age counting while the read queue is empty) survives the ECO's bench. A check at the partitions' ports killed it but reached inside the design, which sign-off's design check refuses, so it is not in the bench (runs/eco-1.rst). The top with ECO 1's partition has not been timed or signed off.
 - ECO 2's layout and sign-off, the hand-off views of the final revision, and release 1.0.
-- A whole `make signoff` from a clean checkout of the current commit. In the build that made route-07, `build/batna_vrc/5_2_repair.odb` was removed after the final database had been written, so `make` there will run the top's repair stage again.
+- A whole `make signoff` from a clean checkout of the current commit. The current flow places the top again from its floorplan (commit cf4ec41), so route-07's databases are not what `make` builds now.
