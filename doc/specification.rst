@@ -997,7 +997,9 @@ against the reference model in ``model/``. It has twelve runs:
    * - ``flush``
      - Flush and hash change in mid-traffic with aliasing keys
    * - ``miss_storm``
-     - Distinct misses into one bank; also checks two dispatches a cycle
+     - Distinct misses into one bank; also checks two dispatches a cycle,
+       and that cached keys of a set still hit while a miss of that set holds
+       each tracker entry in turn
    * - ``retry``, ``retry_order``
      - Sets whose ways are all referenced, and a retried key with a later
        duplicate in flight
@@ -1009,7 +1011,8 @@ against the reference model in ``model/``. It has twelve runs:
      - Patch slots reused after a flush, with new vertex data
    * - ``every_slot``
      - All 1,024 slots held at once, one count at its limit, releases with
-       several lanes on one index, then every slot refilled with keys whose tags
+       several lanes on one index (neighbouring and alternate lanes), then
+       every slot refilled with keys whose tags
        differ from the residents' in one bit each
 
 Every run also checks that no points are accepted from a flushing

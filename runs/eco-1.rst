@@ -217,12 +217,68 @@ the bench named the partitions' ports through the hierarchy::
    FAIL  design  fail bench/inside: 16 places where the bench reaches inside the design:
                  tb/batna_vrc_tb.sv:485 dut.u_bank0, ...
 
-So the check is not in the bench patch, and mutant 107 survives again. The
-patch with the check is kept beside the run (``build/eco1/scratch``), not in the
-project. The rule has to be checked from the top's own ports (``wb_``,
-``fr_`` and ``fd_``, with the spine's fixed register delays), or in a bench of
-its own around ``vrc_bank`` listed as ``[[extra_bench]]``. Neither was written
-in this run.
+So that check did not go into the bench patch, and the rule had to be checked
+either from the top's own ports (``wb_``, ``fr_`` and ``fd_``) or in a bench of
+``vrc_bank`` of its own, listed as ``[[extra_bench]]``.
+
+We chose the second. From the top's ports the bank's timing is not fixed.
+``vrc_wb`` and ``vrc_fetch`` hold write-backs and fetches in queues against
+credits, and the write credits return on ``vd_valid``, which no top port
+shows. A check there would have to rebuild both units and the bank's select
+from the ports, or hold only while every queue is empty. Sign-off runs an
+extra bench in its coverage and mutants checks, with the mutant in place, and
+a run of it that fails catches the mutant. The design and bench checks take
+only the design's own bench, and at a release only that bench counts.
+
+The new bench (``tests/bank_vertex/bank_vertex_test.sv`` in the bench patch,
+``make bank-vertex-test``) instantiates ``vrc_bank`` and drives only its ports,
+under the rules of the interface document. Lookups of new tags miss, each
+missed slot is written, written slots are read and then released, and the
+writes are timed onto the read turns or at random while reads come sparsely
+in some phases and as fast as the credits allow in others. From the partition
+cycle timing it works out the cycle in which each read must take the array.
+That is the first cycle of its turn, counted from the one in which the read
+heads the queue, with no write pending or with four cycles of age. Every ``rr_valid``
+must come two cycles after that cycle. It also checks the lookup results, the
+order and timing of ``vd_valid``, the data read and the read-latency bound,
+and it fails if no read waited behind a write on arrival or went ahead of one.
+Each seed runs about 6,400 cycles in under 0.1 s::
+
+   bank_vertex seed=1 pass
+       bank_vertex: 2634 lookups, 2634 misses, 2634 retired, 2634 writes
+       bank_vertex: 1334 reads, longest 23 cycles, 81 waited behind a write on arrival, 183 went ahead
+   bank_vertex seed=2 pass
+       bank_vertex: 2361 lookups, 2361 misses, 2361 retired, 2361 writes
+       bank_vertex: 1381 reads, longest 22 cycles, 185 waited behind a write on arrival, 183 went ahead
+
+``make eco1-bench-fault`` now runs ``bank-vertex-fault`` after
+``bank-data-fault``. Of the data array's fault cases, the three that the ports
+show fail the new bench::
+
+   eco1_age_while_empty caught: BENCH FAIL cycle 114: read of slot 90 went ahead of a waiting write 2 cycles after it was sent
+   eco1_age_ignored caught: BENCH FAIL cycle 150: read of slot b4 took the array in cycle 148, its turn was cycle 146
+   eco1_input_first caught: BENCH FAIL cycle 394: vd_slot b3, but the oldest open write is to slot 41
+
+``signoff/vrc_bank_eco1.toml`` lists the bench with seeds 1 and 2. We ran
+design, bench and mutants on a patched copy of commit 51c0d2a made as
+``eco1-design`` makes it, under a copy of the configuration whose two paths
+point there (``signoff run ... --only design,bench,mutants -j 4``)::
+
+   PASS  design       14 of 14 items passed, 17 s
+   PASS  bench        15 of 15 items passed, 76 s
+   PASS  mutants      2 of 2 items passed, 172 s
+           pass all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+           pass control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent, 1 set aside)
+           note: control: 85.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 104 (control): ...vrc_bank_refcount.sv:76: 'request_slot[k] == request_slot[j]' stuck at 0
+           note: survivor 106 (control): ...vrc_bank_refcount.sv:77: bit 0 of a constant inverted in 'request_first[j] = 1'b0;'
+
+The design check passes with no place where the bench reaches inside the
+design, and the new bench is connected only to the ports of ``vrc_bank``.
+Mutant 107 is caught by the new bench's second seed::
+
+   107,control,caught,bank_vertex_test.seed=2
+   BENCH FAIL cycle 110: read of slot 3c went ahead of a waiting write 3 cycles after it was sent
 
 Sign-off
 --------
@@ -332,14 +388,17 @@ the specification's macro power.
 
 The bench of the patched copy passed every run in sign-off, with the workload
 at 2.687 points per cycle and the read-age run's longest fetch 32 cycles, 0
-cycles inside the bound. Mutants passed with survivors 104, 106 and 107.
+cycles inside the bound. Mutants passed with survivors 104, 106 and 107, before
+the partition's bench above was added.
 
 Open and not run
 ----------------
 
-Mutant 107 survives, since the bench may not reach the partitions' ports
-through the hierarchy. A check from the top's ports, or a bench of
-``vrc_bank`` of its own, is the next step.
+Mutant 107 is caught only by the partition's own bench, which counts in the
+mutants check but not at a release. The bars hold there without it (85% of the
+control mutants by the top's bench alone). A check from the top's ports was
+not written. Coverage was not run with the new bench, and neither was the whole
+sign-off of the ECO.
 
 The route needs about 16 GB, more than the machine's share for one job. The
 layout's scan chains hold 946, 949, 946 and 945 flops, as in eco-1b.
@@ -349,4 +408,4 @@ ECO's database (scan shift through the lengthened chain 1, four-state
 simulation, flat timing with the top, SLVT share), the top with the ECO
 partition's views, and ``make eco1-bench`` apart from sign-off's bench.
 ``make eco1-bench-fault`` ran on the bench with the port check, where every
-case was caught.
+case was caught, and again with the partition's bench (above).

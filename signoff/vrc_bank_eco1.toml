@@ -34,6 +34,14 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# The partition's own bench, from the patched copy. The read-age rule shows at the partition's
+# ports, which the top's bench may not reach.
+[[extra_bench]]
+top = "bank_vertex_test"
+files = ["build/eco1/src/tests/bank_vertex/bank_vertex_test.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+timescale = "1ns/1ps"
+
 [[macro]]
 name = "fakeram7_64x28"
 model = ["sim/macros/fakeram7_64x28.sv"]

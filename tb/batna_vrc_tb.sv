@@ -1230,6 +1230,62 @@ module batna_vrc_tb;
              bank_peak[0], bank_peak[1], bank_peak[2], bank_peak[3]);
     if (bank_peak[1] < TRACKER_ENTRIES / 2)
       fail($sformatf("storm reached only %0d misses in flight in bank 1", bank_peak[1]));
+
+    resident_beside_miss();
+  endtask
+
+  // A cached key must hit while a miss of another key of its set waits at the
+  // shader, whichever tracker entry that miss holds. Misses in other sets take
+  // the entries below it, and one entry stays free for the lookups of the
+  // residents. The residents are released beforehand, so that a resident
+  // wrongly taken for a miss is shaded again rather than only retried.
+  task automatic resident_beside_miss();
+    logic [31:0] resident [3];
+    logic [31:0] newcomer;
+    longint      dispatch_goal;
+    longint      accepted_goal;
+    friendly_knobs();
+    shader_latency_min = 8;
+    shader_latency_max = 8;
+    release_min = 4;
+    release_max = 4;
+
+    // every way empty
+    push_config(32'h0000_0002);
+    drain();
+
+    for (int entry = 0; entry < TRACKER_ENTRIES - 1; entry++) begin
+      for (int way = 0; way < 3; way++)
+        resident[way] = key_at(1'b0, 2'd0, 6'(entry), 24'h4e0000 + 24'(way));
+      newcomer = key_at(1'b0, 2'd0, 6'(entry), 24'h4e0003);
+      push_points(4'b0111, resident[0], resident[1], resident[2], 0);
+      drain();
+
+      // misses held at the shader, the newcomer's last
+      shader_hold = 1'b1;
+      dispatch_goal = dispatches_total + entry + 1;
+      for (int filler = 0; filler < entry; filler++) begin
+        logic [31:0] other;
+        other = key_at(1'b0, 2'd0, 6'(48 + filler % 8), 24'h4f0000 + 24'(16 * entry + filler));
+        push_points(4'b0001, other, 0, 0, 0);
+      end
+      push_points(4'b0001, newcomer, 0, 0, 0);
+      while (dispatches_total < dispatch_goal)
+        @(negedge clk);
+
+      accepted_goal = beats_accepted + 1;
+      push_points(4'b0111, resident[2], resident[1], resident[0], 0);
+      while (beats_accepted < accepted_goal)
+        @(negedge clk);
+      wait_cycles(RETRY_SETTLE);
+      for (int way = 0; way < 3; way++) begin
+        if (key_dispatches[resident[way]] != 1)
+          fail($sformatf("cached key %s was shaded again beside a miss in tracker entry %0d",
+                         key_text(resident[way]), entry));
+      end
+      shader_hold = 1'b0;
+      drain();
+    end
   endtask
 
   // Fill one set with referenced ways, then ask for more keys of it
@@ -1433,9 +1489,11 @@ module batna_vrc_tb;
   // Five of the six references of every index, by the four ways of a set at a
   // time. Two cycles release two ways each, on two lanes per way, and three
   // cycles release one copy of each way on its own lane, moving the ways from
-  // lane to lane. A counter takes a release apart from the merge only as the
-  // first lane naming its slot, so the last copy goes alone on the one lane
-  // that the three cycles left out (last_lane).
+  // lane to lane. The two lanes of a way are neighbours, except in the second
+  // cycle of odd sets, where one way takes lanes 0 and 2 and the other lanes 1
+  // and 3. A counter takes a release apart from the merge only as the first
+  // lane naming its slot, so the last copy goes alone on the one lane that the
+  // three cycles left out (last_lane).
   task automatic release_down_to_one();
     logic [9:0] way_index [4];
     int         turn;
@@ -1446,8 +1504,12 @@ module batna_vrc_tb;
         turn = (set + bank) % 4;
         for (int pair = 0; pair < 2; pair++) begin
           logic [39:0] index;
-          for (int lane = 0; lane < 4; lane++)
-            index[10 * ((lane + turn) % 4) +: 10] = way_index[2 * pair + lane / 2];
+          for (int lane = 0; lane < 4; lane++) begin
+            if (pair == 1 && set % 2 == 1)
+              index[10 * lane +: 10] = way_index[2 + (lane + set / 2) % 2];
+            else
+              index[10 * ((lane + turn) % 4) +: 10] = way_index[2 * pair + lane / 2];
+          end
           release_lanes(4'b1111, index);
         end
         for (int step = 0; step < 3; step++) begin

@@ -1,4 +1,4 @@
-ECO 1, testbench: the read-latency bound checked on every fetch, the read_age run in place of retry_order (whose sequence now runs in retry), and the data array's own bench. Apply with patch -p1 to a copy of the sources.
+ECO 1, testbench: the read-latency bound checked on every fetch, the read_age run in place of retry_order (whose sequence now runs in retry), the data array's own bench, and a bench of the partition's vertex ports for sign-off. Apply with patch -p1 to a copy of the sources.
 --- a/tb/batna_vrc_tb.sv
 +++ b/tb/batna_vrc_tb.sv
 @@ -331,6 +331,8 @@
@@ -527,6 +527,535 @@ ECO 1, testbench: the read-latency bound checked on every fetch, the read_age ru
 +  end
 +
 +endmodule
+--- /dev/null
++++ b/tests/bank_vertex/bank_vertex_test.sv
+@@ -0,0 +1,526 @@
++// Vertex ports of one bank partition against the partition's cycle timing and the read-age rule
++module bank_vertex_test;
++
++  import vrc_pkg::*;
++
++  localparam int CYCLES = 6000;
++  localparam int RESET_CYCLES = 16;
++  localparam int MODE_CYCLES = 300;
++  localparam int DRAIN_CYCLES = 300;
++  localparam int WATCHDOG_CYCLES = 20000;
++
++  // Partition timing, in cycles after the one in which an input is driven
++  localparam int LOOKUP_RESULT = 3;
++  localparam int WRITE_DONE_FIRST = 2;
++  localparam int WRITE_DONE_LAST = 3;
++  localparam int READ_QUEUED = 2;
++  localparam int READ_RETURN = 2;
++  localparam int READ_BOUND_ALONE = 9;
++  localparam int READ_BOUND_STEP = 6;
++  localparam int READ_AGE_LIMIT = 4;
++
++  // A release must reach the counters after the lookup's own reference
++  localparam int RELEASE_AFTER_RESULT = 8;
++  localparam int RELEASE_SETTLE = 6;
++
++  real          period_ns;
++  logic         clk;
++  logic         rst_n;
++
++  logic         lk_valid;
++  logic [1:0]   lk_lane;
++  logic [5:0]   lk_set;
++  logic [23:0]  lk_tag;
++  logic [2:0]   lk_refs;
++  logic         lk_reissue;
++  logic         lk_flush;
++  logic         lk_retire;
++  logic         lk_sweep;
++  logic         lr_valid;
++  logic [1:0]   lr_lane;
++  logic [1:0]   lr_kind;
++  logic [7:0]   lr_slot;
++  logic         vw_valid;
++  logic [7:0]   vw_slot;
++  logic [255:0] vw_data;
++  logic         vd_valid;
++  logic [7:0]   vd_slot;
++  logic         vr_valid;
++  logic [7:0]   vr_slot;
++  logic         vr_turn;
++  logic         rr_valid;
++  logic [7:0]   rr_slot;
++  logic [255:0] rr_data;
++  logic [3:0]   rl_valid;
++  logic [31:0]  rl_slot;
++  logic [3:0]   scan_out;
++
++  vrc_bank dut (
++    .clk(clk),
++    .rst_n(rst_n),
++    .lk_valid(lk_valid),
++    .lk_lane(lk_lane),
++    .lk_set(lk_set),
++    .lk_tag(lk_tag),
++    .lk_refs(lk_refs),
++    .lk_reissue(lk_reissue),
++    .lk_flush(lk_flush),
++    .lk_retire(lk_retire),
++    .lk_sweep(lk_sweep),
++    .lr_valid(lr_valid),
++    .lr_lane(lr_lane),
++    .lr_kind(lr_kind),
++    .lr_slot(lr_slot),
++    .vw_valid(vw_valid),
++    .vw_slot(vw_slot),
++    .vw_data(vw_data),
++    .vd_valid(vd_valid),
++    .vd_slot(vd_slot),
++    .vr_valid(vr_valid),
++    .vr_slot(vr_slot),
++    .vr_turn(vr_turn),
++    .rr_valid(rr_valid),
++    .rr_slot(rr_slot),
++    .rr_data(rr_data),
++    .rl_valid(rl_valid),
++    .rl_slot(rl_slot),
++    .scan_en(1'b0),
++    .scan_in(4'd0),
++    .scan_out(scan_out)
++  );
++
++  typedef struct {
++    logic [7:0]   slot;
++    logic [5:0]   set;
++    logic [1:0]   lane;
++    logic [255:0] data;
++    longint       cycle;
++    longint       reported;
++    int           ahead;
++  } request_t;
++
++  // Write and read timing against the read turn
++  typedef enum int {
++    MODE_RANDOM,
++    MODE_ON_TURN,
++    MODE_FAST,
++    MODE_SPARSE_READS
++  } mode_t;
++
++  request_t     lookups_open [$];
++  request_t     writes_wanted [$];
++  request_t     writes_open [$];
++  request_t     writes_seen [$];
++  request_t     reads_open [$];
++  logic [255:0] slot_data [256];
++  logic         slot_readable [256];
++  int           slot_reads [256];
++  longint       slot_since [256];
++  int           set_busy [64];
++  longint       set_released [64];
++  longint       write_credit [$];
++  longint       read_credit [$];
++  int           lookup_credits;
++  logic [23:0]  next_tag;
++
++  mode_t        mode;
++  longint       cycle;
++  longint       last_select;
++  int           errors;
++  int           seed;
++  bit           traffic;
++  longint       lookups;
++  longint       misses;
++  longint       retires;
++  longint       write_count;
++  longint       read_count;
++  longint       reads_waited;
++  longint       reads_aged;
++  int           read_latency_max;
++
++  initial begin
++    period_ns = 1.0;
++    void'($value$plusargs("period_ns=%f", period_ns));
++    clk = 1'b0;
++    forever begin
++      #(period_ns / 2.0);
++      clk = ~clk;
++    end
++  end
++
++  task automatic fail(input string message);
++    errors++;
++    $display("BENCH FAIL cycle %0d: %s", cycle, message);
++    if (errors >= 8) begin
++      $display("BENCH FAIL bank_vertex: stopped after %0d errors", errors);
++      $finish;
++    end
++  endtask
++
++  function automatic logic [255:0] random_vertex();
++    logic [255:0] data;
++    for (int word = 0; word < 8; word++)
++      data[32 * word +: 32] = $urandom();
++    return data;
++  endfunction
++
++  function automatic bit credit_ready(ref longint credits [$]);
++    return credits.size() > 0 && credits[0] <= cycle;
++  endfunction
++
++  // The bank captures vr_turn at the end of the cycle that drives it
++  function automatic bit turn_in(longint at);
++    return ((at - 1) % 2) == 1;
++  endfunction
++
++  // Writes in the bank's input register or buffer during a cycle, each until the cycle before its vd_valid
++  function automatic int writes_pending(longint at);
++    int count;
++    count = 0;
++    foreach (writes_seen[i])
++      if (writes_seen[i].cycle + 1 <= at && (writes_seen[i].reported < 0 || writes_seen[i].reported > at))
++        count++;
++    return count;
++  endfunction
++
++  // First cycle from head in which the read may take the array. The age counts from the cycle in which the
++  // read reaches the head of the queue.
++  function automatic longint read_expected(longint head, output bit waited);
++    waited = 1'b0;
++    for (longint at = head; at < head + 64; at++) begin
++      if (turn_in(at)) begin
++        if (writes_pending(at) == 0 || at - head >= READ_AGE_LIMIT)
++          return at;
++        waited = 1'b1;
++      end
++    end
++    return -1;
++  endfunction
++
++  // A set with a way free of tracker entries and references
++  function automatic int lookup_target();
++    int set;
++    for (int attempt = 0; attempt < 16; attempt++) begin
++      set = $urandom_range(63);
++      if (set_busy[set] < 3 && cycle - set_released[set] > RELEASE_SETTLE)
++        return set;
++    end
++    return -1;
++  endfunction
++
++  // A written slot, not yet released
++  function automatic int read_target();
++    int slot;
++    for (int attempt = 0; attempt < 16; attempt++) begin
++      slot = $urandom_range(255);
++      if (slot_readable[slot])
++        return slot;
++    end
++    return -1;
++  endfunction
++
++  task automatic check_lookup();
++    if (lr_valid) begin
++      if (lookups_open.size() == 0) begin
++        fail("lr_valid with no lookup open");
++      end else begin
++        request_t lookup;
++        lookup = lookups_open.pop_front();
++        if (cycle != lookup.cycle + LOOKUP_RESULT)
++          fail($sformatf("lookup of set %0d answered %0d cycles after it was sent", lookup.set,
++                         cycle - lookup.cycle));
++        if (lr_lane != lookup.lane)
++          fail($sformatf("lr_lane %0d for a lookup on lane %0d", lr_lane, lookup.lane));
++        if (lr_kind != KIND_MISS) begin
++          fail($sformatf("lookup of a new tag in set %0d with a free way got kind %0d", lookup.set, lr_kind));
++          lookup_credits++;
++          set_busy[lookup.set]--;
++        end else if (lr_slot[7:2] != lookup.set) begin
++          fail($sformatf("miss in set %0d got slot %02x", lookup.set, lr_slot));
++        end else begin
++          request_t write;
++          misses++;
++          write.slot = lr_slot;
++          write.set = lookup.set;
++          write.data = random_vertex();
++          writes_wanted.push_back(write);
++          slot_since[lr_slot] = cycle;
++        end
++      end
++    end
++    if (lk_retire) begin
++      retires++;
++      lookup_credits++;
++      if (retires > misses)
++        fail("lk_retire with no tracker entry allocated");
++    end
++  endtask
++
++  task automatic check_write();
++    if (vd_valid) begin
++      if (writes_open.size() == 0) begin
++        fail($sformatf("vd_valid for slot %02x with no write open", vd_slot));
++      end else begin
++        request_t oldest;
++        oldest = writes_open.pop_front();
++        if (vd_slot != oldest.slot)
++          fail($sformatf("vd_slot %02x, but the oldest open write is to slot %02x", vd_slot, oldest.slot));
++        if (cycle < oldest.cycle + WRITE_DONE_FIRST || cycle > oldest.cycle + WRITE_DONE_LAST)
++          fail($sformatf("write to slot %02x reported %0d cycles after it was sent", oldest.slot,
++                         cycle - oldest.cycle));
++        foreach (writes_seen[i])
++          if (writes_seen[i].reported < 0) begin
++            writes_seen[i].reported = cycle;
++            break;
++          end
++        slot_data[oldest.slot] = oldest.data;
++        slot_readable[oldest.slot] = 1'b1;
++        write_credit.push_back(cycle + $urandom_range(3, 1));
++      end
++    end
++    while (writes_seen.size() > 0 && writes_seen[0].reported >= 0 && writes_seen[0].reported < cycle - 100)
++      void'(writes_seen.pop_front());
++  endtask
++
++  // A read's select is two cycles ahead of its rr_valid. It must be the first cycle of its turn, from the
++  // cycle in which it heads the queue, in which no write is pending or it has waited four cycles.
++  task automatic check_read();
++    if (rr_valid) begin
++      if (reads_open.size() == 0) begin
++        fail($sformatf("rr_valid for slot %02x with no read open", rr_slot));
++      end else begin
++        request_t oldest;
++        longint   select;
++        longint   head;
++        longint   expected;
++        bit       waited;
++        int       latency;
++        int       bound;
++        oldest = reads_open.pop_front();
++        select = cycle - READ_RETURN;
++        head = oldest.cycle + READ_QUEUED;
++        if (last_select + 1 > head)
++          head = last_select + 1;
++        expected = read_expected(head, waited);
++        if (select < expected && writes_pending(select) > 0)
++          fail($sformatf("read of slot %02x went ahead of a waiting write %0d cycles after it was sent", oldest.slot,
++                         select - oldest.cycle));
++        else if (select != expected)
++          fail($sformatf("read of slot %02x took the array in cycle %0d, its turn was cycle %0d", oldest.slot,
++                         select, expected));
++        if (waited && head == oldest.cycle + READ_QUEUED)
++          reads_waited++;
++        if (writes_pending(select) > 0)
++          reads_aged++;
++        last_select = select;
++
++        latency = int'(cycle - oldest.cycle);
++        bound = READ_BOUND_ALONE + READ_BOUND_STEP * oldest.ahead;
++        if (latency > read_latency_max)
++          read_latency_max = latency;
++        if (latency > bound)
++          fail($sformatf("read of slot %02x took %0d cycles with %0d reads ahead, bound %0d", oldest.slot, latency,
++                         oldest.ahead, bound));
++        if (rr_slot != oldest.slot)
++          fail($sformatf("rr_slot %02x, but the oldest open read is of slot %02x", rr_slot, oldest.slot));
++        else if (rr_data !== slot_data[oldest.slot])
++          fail($sformatf("read of slot %02x returned data other than its last write", oldest.slot));
++        slot_reads[oldest.slot]--;
++        read_credit.push_back(cycle + $urandom_range(4, 1));
++      end
++    end
++  endtask
++
++  task automatic drive_inputs();
++    int  set;
++    int  slot;
++    int  lookup_percent;
++    int  read_percent;
++    bit  write_wanted;
++
++    vr_turn <= cycle % 2 == 1;
++    lk_valid <= 1'b0;
++    vw_valid <= 1'b0;
++    vr_valid <= 1'b0;
++    rl_valid <= 4'd0;
++
++    case (mode)
++      MODE_RANDOM: begin
++        write_wanted = $urandom_range(1) == 0;
++        read_percent = 50;
++      end
++      MODE_ON_TURN: begin
++        write_wanted = turn_in(cycle + 1);
++        read_percent = 30;
++      end
++      MODE_FAST: begin
++        write_wanted = 1'b1;
++        read_percent = 100;
++      end
++      default: begin
++        write_wanted = turn_in(cycle + 1) || $urandom_range(3) == 0;
++        read_percent = 8;
++      end
++    endcase
++    lookup_percent = writes_wanted.size() < 4 ? 90 : 30;
++
++    if (traffic && !lk_sweep && lookup_credits > 0 && $urandom_range(99) < lookup_percent) begin
++      set = lookup_target();
++      if (set >= 0) begin
++        request_t lookup;
++        lookup.set = 6'(set);
++        lookup.lane = 2'($urandom_range(3));
++        lookup.cycle = cycle;
++        lookups_open.push_back(lookup);
++        lookup_credits--;
++        set_busy[set]++;
++        lk_valid <= 1'b1;
++        lk_lane <= lookup.lane;
++        lk_set <= lookup.set;
++        lk_tag <= next_tag;
++        lk_refs <= 3'd1;
++        next_tag++;
++        lookups++;
++      end
++    end
++
++    if (write_wanted && writes_wanted.size() > 0 && credit_ready(write_credit)) begin
++      request_t write;
++      void'(write_credit.pop_front());
++      write = writes_wanted.pop_front();
++      write.cycle = cycle;
++      write.reported = -1;
++      writes_open.push_back(write);
++      writes_seen.push_back(write);
++      vw_valid <= 1'b1;
++      vw_slot <= write.slot;
++      vw_data <= write.data;
++      write_count++;
++    end
++
++    if (traffic && credit_ready(read_credit) && $urandom_range(99) < read_percent) begin
++      slot = read_target();
++      if (slot >= 0) begin
++        request_t read;
++        void'(read_credit.pop_front());
++        read.slot = 8'(slot);
++        read.cycle = cycle;
++        read.ahead = reads_open.size();
++        reads_open.push_back(read);
++        slot_reads[slot]++;
++        vr_valid <= 1'b1;
++        vr_slot <= read.slot;
++        read_count++;
++      end
++    end
++
++    // Releases of written slots with no read open
++    for (int lane = 0; lane < 4; lane++) begin
++      slot = $urandom_range(255);
++      if (slot_readable[slot] && slot_reads[slot] == 0 && cycle - slot_since[slot] > RELEASE_AFTER_RESULT) begin
++        slot_readable[slot] = 1'b0;
++        set_busy[slot / 4]--;
++        set_released[slot / 4] = cycle;
++        rl_valid[lane] <= 1'b1;
++        rl_slot[8 * lane +: 8] <= 8'(slot);
++      end
++    end
++  endtask
++
++  always @(negedge clk) begin
++    cycle++;
++    if (rst_n) begin
++      check_lookup();
++      check_write();
++      check_read();
++      if (cycle % MODE_CYCLES == 0)
++        mode = mode_t'($urandom_range(3));
++      drive_inputs();
++    end else begin
++      vr_turn <= cycle % 2 == 1;
++    end
++    if (cycle > WATCHDOG_CYCLES) begin
++      $display("BENCH FAIL bank_vertex: timed out");
++      $finish;
++    end
++  end
++
++  initial begin
++    if (!$value$plusargs("seed=%d", seed))
++      seed = 1;
++    void'($urandom(seed));
++    cycle = 0;
++    last_select = -1000;
++    errors = 0;
++    traffic = 1'b0;
++    mode = MODE_SPARSE_READS;
++    lookups = 0;
++    misses = 0;
++    retires = 0;
++    write_count = 0;
++    read_count = 0;
++    reads_waited = 0;
++    reads_aged = 0;
++    read_latency_max = 0;
++    lookup_credits = TRACKER_ENTRIES;
++    next_tag = 24'h000100;
++    for (int slot = 0; slot < 256; slot++) begin
++      slot_readable[slot] = 1'b0;
++      slot_reads[slot] = 0;
++      slot_since[slot] = 0;
++    end
++    for (int set = 0; set < 64; set++) begin
++      set_busy[set] = 0;
++      set_released[set] = -1000;
++    end
++    write_credit = '{0, 0};
++    read_credit = '{0, 0, 0, 0};
++    rst_n = 1'b0;
++    lk_valid = 1'b0;
++    lk_lane = '0;
++    lk_set = '0;
++    lk_tag = '0;
++    lk_refs = '0;
++    lk_reissue = 1'b0;
++    lk_flush = 1'b0;
++    vw_valid = 1'b0;
++    vw_slot = '0;
++    vw_data = '0;
++    vr_valid = 1'b0;
++    vr_slot = '0;
++    vr_turn = 1'b0;
++    rl_valid = '0;
++    rl_slot = '0;
++
++    repeat (RESET_CYCLES) @(negedge clk);
++    rst_n <= 1'b1;
++    @(negedge clk);
++    while (lk_sweep)
++      @(negedge clk);
++    traffic = 1'b1;
++    repeat (CYCLES) @(negedge clk);
++    traffic = 1'b0;
++    repeat (DRAIN_CYCLES) @(negedge clk);
++
++    if (lookups_open.size() != 0 || writes_wanted.size() != 0 || writes_open.size() != 0)
++      fail($sformatf("%0d lookups, %0d writes to send and %0d writes open at the end", lookups_open.size(),
++                     writes_wanted.size(), writes_open.size()));
++    if (reads_open.size() != 0)
++      fail($sformatf("%0d reads never answered", reads_open.size()));
++    if (lookup_credits != TRACKER_ENTRIES)
++      fail($sformatf("%0d of %0d tracker credits home at the end", lookup_credits, TRACKER_ENTRIES));
++    if (reads_waited == 0 || reads_aged == 0)
++      fail($sformatf("%0d reads waited behind a write and %0d went ahead of one, the read age went untested",
++                     reads_waited, reads_aged));
++    $display("bank_vertex: %0d lookups, %0d misses, %0d retired, %0d writes", lookups, misses, retires,
++             write_count);
++    $display("bank_vertex: %0d reads, longest %0d cycles, %0d waited behind a write on arrival, %0d went ahead",
++             read_count, read_latency_max, reads_waited, reads_aged);
++    if (errors == 0)
++      $display("BENCH PASS");
++    else
++      $display("BENCH FAIL bank_vertex: %0d errors", errors);
++    $finish;
++  end
++
++endmodule
 --- a/mk/bench.mk
 +++ b/mk/bench.mk
 @@ -8,7 +8,7 @@
@@ -538,7 +1067,7 @@ ECO 1, testbench: the read-latency bound checked on every fetch, the read_age ru
  RUN ?= $(BENCH_RUNS)
  
  BENCH_BINARY := $(BENCH_DIR)/obj/Vbatna_vrc_tb
-@@ -74,3 +74,69 @@
+@@ -74,3 +74,132 @@
  	    exit 1; \
  	  fi; \
  	done
@@ -597,6 +1126,69 @@ ECO 1, testbench: the read-latency bound checked on every fetch, the read_age ru
 +	    BANK_DATA_RTL="$(patsubst rtl/%,$$dir/rtl/%,$(BANK_DATA_RTL))" \
 +	    BANK_DATA_BENCH=$$dir/$(BANK_DATA_BENCH) || exit 1; \
 +	  $$dir/obj/Vbank_data_test +seed=1 > $$dir/run.log 2>&1; \
++	  if grep -v '^- ' $$dir/run.log | tail -n 1 | grep -q "^BENCH PASS"; then \
++	    echo "$$case not caught"; \
++	    exit 1; \
++	  elif grep -q "$$message" $$dir/run.log; then \
++	    echo "$$case caught: $$(grep -m 1 "$$message" $$dir/run.log)"; \
++	  else \
++	    echo "$$case failed, but not with '$$message'"; \
++	    grep -m 4 "BENCH FAIL\|Error" $$dir/run.log | sed 's/^/    /'; \
++	    exit 1; \
++	  fi; \
++	done
++
++# Vertex ports of one bank partition, with the read-age rule: 'make bank-vertex-test'
++BANK_VERTEX_DIR ?= build/bank_vertex
++BANK_VERTEX_SEEDS := 1 2
++BANK_VERTEX_RTL ?= rtl/vrc_pkg.sv rtl/vrc_clock_gate.sv rtl/vrc_tag_ram.sv rtl/vrc_data_ram.sv \
++  rtl/vrc_bank_sweep.sv rtl/vrc_bank_refcount.sv rtl/vrc_bank_tracker.sv rtl/vrc_bank_lookup.sv \
++  rtl/vrc_bank_data.sv rtl/vrc_bank.sv sim/macros/fakeram7_64x28.sv sim/macros/fakeram_256x128.sv
++BANK_VERTEX_BENCH := tests/bank_vertex/bank_vertex_test.sv
++
++.PHONY: bank-vertex-test bank-vertex-fault
++
++$(BANK_VERTEX_DIR)/obj/Vbank_vertex_test: $(BANK_VERTEX_RTL) $(BANK_VERTEX_BENCH) mk/bench.mk
++	@mkdir -p $(BANK_VERTEX_DIR)
++	verilator --binary --timing -j $(BENCH_JOBS) --top-module bank_vertex_test \
++	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
++	  -Mdir $(BANK_VERTEX_DIR)/obj -o Vbank_vertex_test \
++	  $(BANK_VERTEX_RTL) -v $(BENCH_CELLS) $(BANK_VERTEX_BENCH) > $(BANK_VERTEX_DIR)/build.log 2>&1 \
++	  || { tail -40 $(BANK_VERTEX_DIR)/build.log; exit 1; }
++
++bank-vertex-test: $(BANK_VERTEX_DIR)/obj/Vbank_vertex_test
++	@for seed in $(BANK_VERTEX_SEEDS); do \
++	  log=$(BANK_VERTEX_DIR)/seed=$$seed.log; \
++	  $< +seed=$$seed > $$log 2>&1; \
++	  last=$$(grep -v '^- ' $$log | tail -n 1); \
++	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $$log; then \
++	    echo "bank_vertex seed=$$seed pass"; \
++	    grep '^bank_vertex:' $$log | sed 's/^/    /'; \
++	  else \
++	    echo "bank_vertex seed=$$seed FAIL"; \
++	    grep -m 8 "BENCH FAIL\|Error\|Assertion" $$log | sed 's/^/    /'; \
++	    exit 1; \
++	  fi; \
++	done
++
++# Fault cases of the data array that the partition's ports must show, each with the message after the colon
++BANK_VERTEX_FAULT_DIR := $(BANK_VERTEX_DIR)/fault
++BANK_VERTEX_FAULTS := eco1_age_while_empty:went+ahead+of+a+waiting+write \
++  eco1_age_ignored:its+turn+was \
++  eco1_input_first:but+the+oldest+open+write
++
++bank-vertex-fault:
++	@for fault in $(BANK_VERTEX_FAULTS); do \
++	  case=$${fault%%:*}; \
++	  message=$$(echo $${fault#*:} | tr '+' ' '); \
++	  dir=$(BANK_VERTEX_FAULT_DIR)/$$case; \
++	  rm -rf $$dir; \
++	  mkdir -p $$dir/rtl; \
++	  cp rtl/*.sv $$dir/rtl/; \
++	  patch -s -d $$dir -p0 < tests/cases/$$case.patch || exit 1; \
++	  $(MAKE) -s -f mk/bench.mk $$dir/obj/Vbank_vertex_test BANK_VERTEX_DIR=$$dir \
++	    BANK_VERTEX_RTL="$(patsubst rtl/%,$$dir/rtl/%,$(BANK_VERTEX_RTL))" || exit 1; \
++	  $$dir/obj/Vbank_vertex_test +seed=1 > $$dir/run.log 2>&1; \
 +	  if grep -v '^- ' $$dir/run.log | tail -n 1 | grep -q "^BENCH PASS"; then \
 +	    echo "$$case not caught"; \
 +	    exit 1; \

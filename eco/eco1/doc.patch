@@ -56,7 +56,7 @@ ECO 1, documents: the data array's select, the read-latency bound and the testbe
  
  Top operation
  =============
-@@ -952,7 +977,8 @@
+@@ -977,7 +1002,8 @@
  
  The top-level testbench (``tb/``, ``make bench``) is written from this
  specification and the interface document, and checks the block at its ports
@@ -66,10 +66,10 @@ ECO 1, documents: the data array's select, the read-latency bound and the testbe
  
  .. list-table::
     :header-rows: 1
-@@ -973,8 +999,8 @@
-      - Flush and hash change in mid-traffic with aliasing keys
-    * - ``miss_storm``
-      - Distinct misses into one bank; also checks two dispatches a cycle
+@@ -1000,8 +1026,8 @@
+      - Distinct misses into one bank; also checks two dispatches a cycle,
+        and that cached keys of a set still hit while a miss of that set holds
+        each tracker entry in turn
 -   * - ``retry``, ``retry_order``
 -     - Sets whose ways are all referenced, and a retried key with a later
 +   * - ``retry``
@@ -77,7 +77,7 @@ ECO 1, documents: the data array's select, the read-latency bound and the testbe
         duplicate in flight
     * - ``reuse``
       - Eviction of freshly released slots
-@@ -982,6 +1008,11 @@
+@@ -1009,6 +1035,11 @@
       - Two write-backs a cycle over four banks
     * - ``slot_wrap``
       - Patch slots reused after a flush, with new vertex data
@@ -88,8 +88,8 @@ ECO 1, documents: the data array's select, the read-latency bound and the testbe
 +       leave.
     * - ``every_slot``
       - All 1,024 slots held at once, one count at its limit, releases with
-        several lanes on one index, then every slot refilled with keys whose tags
-@@ -989,7 +1020,28 @@
+        several lanes on one index (neighbouring and alternate lanes), then
+@@ -1017,7 +1048,44 @@
  
  Every run also checks that no points are accepted from a flushing
  configuration word until the sweep has ended, and that they are accepted again
@@ -116,10 +116,26 @@ ECO 1, documents: the data array's select, the read-latency bound and the testbe
 +the bank's part of the bound (eight cycles into an empty queue, six more for
 +each read open). ``make bank-data-fault`` shows each of these checks failing
 +on a broken copy or a bad input (``tests/cases/eco1_*.patch``).
++
++The partition has a bench of its own as well (``tests/bank_vertex``, ``make
++bank-vertex-test``), which the partition's sign-off runs beside the top's
++bench, because a check in the top's bench may not reach into the bank. It
++drives ``vrc_bank`` at its ports under the rules of the interface document.
++Lookups of new tags miss, each missed slot is written, written slots are read
++and then released, and the writes are timed onto the read turns or at random
++while the reads come sparsely in some phases and as fast as the credits allow
++in others. From the partition cycle timing the bench works out the cycle in
++which each read must take the array. That is the first cycle of its turn,
++counted from the one in which it heads the queue, with no write pending or
++with four cycles of age, and ``rr_valid`` must follow it by two cycles. The
++bench also checks each lookup result, the order and timing of ``vd_valid``, the
++data read and the read-latency bound. ``make bank-vertex-fault`` shows it
++failing on an age that counts while the queue is empty, on an age that the
++select ignores and on writes taken out of order.
  
  The RTL carries its own assertions beside the logic they guard (the credit
  count, the tracker, the ordered queue and others). They judge nothing until
-@@ -1014,8 +1066,8 @@
+@@ -1042,8 +1110,8 @@
  * Primitive assembly must not release an index while a fetch of that index is
    outstanding. Otherwise the slot can be given to another key and rewritten,
    and the late response carries the old key's vertex under an index that
@@ -130,7 +146,7 @@ ECO 1, documents: the data array's select, the read-latency bound and the testbe
  * Retried lookups are reissued one at a time per bank. The top sends the next
    reissue only after the result of the last has returned. Two reissues in
    flight let a younger retried row take references that an older one then
-@@ -1055,9 +1107,13 @@
+@@ -1083,9 +1151,13 @@
  lands first and ECO 2 on top of it, each proved equivalent to its changed RTL.
  
  ECO 1 is in ``vrc_bank_data``. A 3-bit age counter per bank lets a read that
