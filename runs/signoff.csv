@@ -23,18 +23,18 @@ vrc_bank,bench_peak_tracker_use,13
 vrc_bank,bench_points_per_cycle,2.687
 vrc_bank,bench_workload_end_ns,9234.5
 vrc_bank,bench_workload_start_ns,89.5
-vrc_bank,cell_area_um2,4343.56
+vrc_bank,cell_area_um2,4377.51
 vrc_bank,core_area_um2,16393.8
 vrc_bank,die_area_um2,16679.2
 vrc_bank,excepted_endpoints,0
 vrc_bank,exceptions,1
-vrc_bank,hold_slack_ns,0.00579
+vrc_bank,hold_slack_ns,0.008447
 vrc_bank,period_ns,1
-vrc_bank,power_mw,42.029
-vrc_bank,setup_slack_ns,0.025881
-vrc_bank,synth_cells,26831
+vrc_bank,power_mw,42.0913
+vrc_bank,setup_slack_ns,0.031995
+vrc_bank,synth_cells,26665
 vrc_bank,timed_endpoints,20374
-vrc_bank,wire_length_um,232126
+vrc_bank,wire_length_um,232180
 vrc_bank_eco1,bench_cycles,9146
 vrc_bank_eco1,bench_fetch_latency_max,32
 vrc_bank_eco1,bench_fetch_margin_min,0
