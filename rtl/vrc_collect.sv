@@ -105,7 +105,7 @@ module vrc_collect (
   end
 
   always_ff @(posedge clk) begin
-    delay[0] <= {context_row, context_first, context_reissue, context_leader, context_lanes, context_key};
+    delay[0] <= {context_row, context_first, context_reissue, context_leader[3:2], 1'b0, context_leader[1][0], 2'd0, context_lanes, context_key};
     for (int s = 1; s < DELAY; s++) begin
       delay[s] <= delay[s-1];
     end

@@ -56,7 +56,10 @@ module vrc_merge (
   logic            beat_clk;
 
   // leaders from the ingress compare
-  assign leader = head_leader;
+  // Lane 0 leads itself and lane 1 is led by lane 0 or 1. Those three leader bits are constant,
+  // and are written so here and at the crossbar and collect registers, so that the RTL holds them
+  // in no register, as the netlist holds them in none.
+  assign leader = {head_leader[3:2], 1'b0, head_leader[1][0], 2'd0};
 
   // merged lanes and their counts
   always_comb begin
@@ -88,7 +91,8 @@ module vrc_merge (
     beat_set <= hash_set;
     beat_tag <= hash_tag;
     beat_key <= head_key;
-    beat_refs <= refs;
+    // Only lane 0 can lead all four lanes
+    beat_refs <= {1'b0, refs[3][1:0], 1'b0, refs[2][1:0], 1'b0, refs[1][1:0], refs[0]};
     beat_leader <= leader;
     beat_lanes <= head_lanes;
     beat_row <= head_row;

@@ -129,7 +129,7 @@ module vrc_xbar #(
     context_row <= beat_row;
     context_first <= beat_first;
     context_reissue <= beat_reissue;
-    context_leader <= beat_leader;
+    context_leader <= {beat_leader[3:2], 1'b0, beat_leader[1][0], 2'd0};
     context_lanes <= beat_lanes;
   end
 
