@@ -37,6 +37,12 @@ if {$mode eq "func"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Slew limit
+# The partitions' timing views carry no slew limit, so the slew at a partition's pin went
+# unchecked: route-07 had 1,475 ps at u_bank0/rl_valid[0], which flat timing read as a 163 ps
+# setup miss. The cells' own 320 ps limit now holds at every pin.
+set_max_transition 320 [current_design]
+
 # Port budgets, counted from the mean clock arrival at the registers
 # Shift gives every port 3 ns of its 10 ns cycle.
 source /opt/signoff/sdc.tcl
