@@ -18,6 +18,46 @@ foreach net [$block getNets] {
   }
 }
 
+# Setup and slew of the top on its routed wires
+# The repair stage routes every signal net again after its repair, and route-08 came out of that
+# route 103 ps short on fetch data paths that the repair had met on its estimates. Here cells
+# only change flavour (to SLVT), which keeps their footprints and pins, so no wire moves.
+# repair_timing removed the wires of every net of the cells that it swapped, so it chooses the
+# swaps in a session of its own (flow/flavours.tcl) and they are made here with swapMaster.
+if {$design eq "batna_vrc"} {
+  set flavours $build/reports/6_final_flavours.txt
+  exec env DESIGN=$design FLAVOURS=$flavours openroad -no_init -exit -threads 4 flow/flavours.tcl \
+    > $build/logs/flavours.log 2>@1
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr routed
+    }
+  }
+  global_route -start_incremental
+  set file [open $flavours]
+  set swaps 0
+  foreach line [split [string trim [read $file]] "\n"] {
+    lassign [split $line " "] name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "flavour swap: no instance $name"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr swaps
+  }
+  close $file
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr routed -1
+    }
+  }
+  if {$routed != 0} {
+    error "flavour swaps left $routed nets without their wires"
+  }
+  puts "$swaps cells changed flavour"
+}
+
 write_db $build/6_final.odb
 write_def $build/6_final.def
 
