@@ -3,6 +3,16 @@
 CHECKS_BUILD := build/checks
 CHECKS_INPUT ?= build
 SIGNOFF_BUILD ?= build/signoff
+
+# Each level's final layout and its sign-off run. A revision can point them elsewhere, for
+# example ECO 1's partition under the base top.
+CHECKS_BANK_LAYOUT ?= $(CHECKS_INPUT)/vrc_bank
+CHECKS_TOP_LAYOUT ?= $(CHECKS_INPUT)/batna_vrc
+CHECKS_BANK_SIGNOFF ?= $(SIGNOFF_BUILD)/vrc_bank
+CHECKS_TOP_SIGNOFF ?= $(SIGNOFF_BUILD)/batna_vrc
+level_layout = $(if $(filter vrc_bank,$(1)),$(CHECKS_BANK_LAYOUT),$(CHECKS_TOP_LAYOUT))
+level_signoff = $(if $(filter vrc_bank,$(1)),$(CHECKS_BANK_SIGNOFF),$(CHECKS_TOP_SIGNOFF))
+
 CHECKS_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECKS_OPENROAD := openroad -no_init -exit -threads $(THREADS)
 CHECKS_STA := sta -no_init -no_splash -exit -threads $(THREADS)
@@ -63,8 +73,8 @@ SCAN_KIT_MODELS := $(wildcard $(CHECKS_CELLS)/asap7sc7p5t_*.v) $(CHECKS_CELLS)/e
 SCAN_MODELS = $(foreach name,$(basename $(notdir $(SCAN_KIT_MODELS))),-l $(1)/$(name).v -l $(1)/$(name)_untimed.v)
 
 # The final database and its parasitics
-scan_odb = $(CHECKS_INPUT)/$(1)/6_final.odb
-scan_spef = $(CHECKS_INPUT)/$(1)/6_final.spef
+scan_odb = $(call level_layout,$(1))/6_final.odb
+scan_spef = $(call level_layout,$(1))/6_final.spef
 
 # $(1) database, $(2) netlist as the database writes it
 define scan_netlist
@@ -116,9 +126,9 @@ scan-shift:
 	$(call scan_sdf,batna_vrc,FF,$(SCAN_BUILD))
 	tclsh tests/scan/scan_netlist.tcl $(SCAN_BUILD)/vrc_bank.raw.v $(SCAN_BUILD)/vrc_bank-SS.sdf.timed $(SCAN_BUILD)/vrc_bank.v
 	tclsh tests/scan/scan_netlist.tcl $(SCAN_BUILD)/batna_vrc.raw.v $(SCAN_BUILD)/batna_vrc-SS.sdf.timed $(SCAN_BUILD)/batna_vrc.v
-	$(call scan_run,vrc_bank,4,$(SCAN_BUILD)/vrc_bank.v,+chains=$(CHECKS_INPUT)/vrc_bank/scan_chains.txt,$(SCAN_BUILD),$(SCAN_BUILD))
+	$(call scan_run,vrc_bank,4,$(SCAN_BUILD)/vrc_bank.v,+chains=$(CHECKS_BANK_LAYOUT)/scan_chains.txt,$(SCAN_BUILD),$(SCAN_BUILD))
 	$(call scan_verdict,vrc_bank,$(SCAN_BUILD),SCAN PASS 4 chains)
-	$(call scan_run,batna_vrc,16,$(SCAN_BUILD)/batna_vrc.v $(SCAN_BUILD)/vrc_bank.v,+chains=$(CHECKS_INPUT)/batna_vrc/scan_chains.txt +bank_chains=$(CHECKS_INPUT)/vrc_bank/scan_chains.txt,$(SCAN_BUILD),$(SCAN_BUILD))
+	$(call scan_run,batna_vrc,16,$(SCAN_BUILD)/batna_vrc.v $(SCAN_BUILD)/vrc_bank.v,+chains=$(CHECKS_TOP_LAYOUT)/scan_chains.txt +bank_chains=$(CHECKS_BANK_LAYOUT)/scan_chains.txt,$(SCAN_BUILD),$(SCAN_BUILD))
 	$(call scan_verdict,batna_vrc,$(SCAN_BUILD),SCAN PASS 16 chains)
 
 # Fault case: the partition with chain 1 cut must fail on that chain alone, at both corners, with
@@ -128,10 +138,10 @@ scan-shift-fault:
 	$(call scan_netlist,$(call scan_odb,vrc_bank),$(SCAN_FAULT)/whole/vrc_bank.raw.v)
 	$(call scan_sdf,vrc_bank,SS,$(SCAN_FAULT)/whole)
 	$(call scan_sdf,vrc_bank,FF,$(SCAN_FAULT)/whole)
-	CUT_INPUT=$(call scan_odb,vrc_bank) CUT_CHAINS=$(CHECKS_INPUT)/vrc_bank/scan_chains.txt CUT_OUTPUT=$(SCAN_FAULT)/vrc_bank.raw.v \
+	CUT_INPUT=$(call scan_odb,vrc_bank) CUT_CHAINS=$(CHECKS_BANK_LAYOUT)/scan_chains.txt CUT_OUTPUT=$(SCAN_FAULT)/vrc_bank.raw.v \
 	  $(CHECKS_OPENROAD) tests/cases/scan_cut_chain.tcl > $(SCAN_FAULT)/cut.log 2>&1 || { tail -5 $(SCAN_FAULT)/cut.log; exit 1; }
 	tclsh tests/scan/scan_netlist.tcl $(SCAN_FAULT)/vrc_bank.raw.v $(SCAN_FAULT)/whole/vrc_bank-SS.sdf.timed $(SCAN_FAULT)/vrc_bank.v
-	$(call scan_run,vrc_bank,4,$(SCAN_FAULT)/vrc_bank.v,+chains=$(CHECKS_INPUT)/vrc_bank/scan_chains.txt,$(SCAN_FAULT),$(SCAN_FAULT)/whole)
+	$(call scan_run,vrc_bank,4,$(SCAN_FAULT)/vrc_bank.v,+chains=$(CHECKS_BANK_LAYOUT)/scan_chains.txt,$(SCAN_FAULT),$(SCAN_FAULT)/whole)
 	@for corner in SS FF; do \
 	  grep -q "^SCAN FAIL chain 1 " $(SCAN_FAULT)/vrc_bank-$$corner.log && \
 	  test $$(grep -c "^SCAN FAIL" $(SCAN_FAULT)/vrc_bank-$$corner.log) -eq 1 && \
@@ -172,7 +182,7 @@ partitions-fault:
 
 # Static IR drop of both levels added per rail, from sign-off's reports
 ir-sum:
-	tclsh tests/power/ir_drop_sum.tcl $(SIGNOFF_BUILD)/vrc_bank/report.json $(SIGNOFF_BUILD)/batna_vrc/report.json
+	tclsh tests/power/ir_drop_sum.tcl $(CHECKS_BANK_SIGNOFF)/report.json $(CHECKS_TOP_SIGNOFF)/report.json
 
 # Fault case: reports whose drops add to 3.2% on VDD
 ir-sum-fault:
@@ -189,20 +199,18 @@ FLAT_CORNERS := SS TT FF
 
 # A level's netlist and parasitics: sign-off's own once its run has made them, else the flow's
 # final views, whose one extraction serves every corner (ASAP7 has one set of RC rules)
-flat_views = $(if $(wildcard $(SIGNOFF_BUILD)/$(1)/layout/final.v), \
-  $(SIGNOFF_BUILD)/$(1)/layout/final.v $(SIGNOFF_BUILD)/$(1)/parasitics/CORNER.spef, \
-  $(CHECKS_INPUT)/$(1)/6_final.v $(CHECKS_INPUT)/$(1)/6_final.spef)
+flat_views = $(if $(wildcard $(call level_signoff,$(1))/layout/final.v), \
+  $(call level_signoff,$(1))/layout/final.v $(call level_signoff,$(1))/parasitics/CORNER.spef, \
+  $(call level_layout,$(1))/6_final.v $(call level_layout,$(1))/6_final.spef)
 FLAT_TOP_NETLIST ?= $(word 1,$(call flat_views,batna_vrc))
 FLAT_TOP_SPEF ?= $(word 2,$(call flat_views,batna_vrc))
 FLAT_BANK_NETLIST ?= $(word 1,$(call flat_views,vrc_bank))
 FLAT_BANK_SPEF ?= $(word 2,$(call flat_views,vrc_bank))
 
-# Sign-off extracts a slow and a fast SPEF only, from one set of RC rules; typical reads the slow one
-spef_corner = $(if $(filter FF,$(1)),FF,SS)
-
-# $(1) mode, $(2) corner, $(3) log, $(4) extra settings
+# $(1) mode, $(2) corner, $(3) log, $(4) extra settings, $(5) the SPEF's corner. Sign-off extracts a
+# slow and a fast SPEF only, from one set of RC rules, so typical reads the slow one.
 define flat_run
-MODE=$(1) CORNER=$(2) $(4) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(subst CORNER,$(call spef_corner,$(2)),$(FLAT_TOP_SPEF)) BANK_NETLIST=$(FLAT_BANK_NETLIST) BANK_SPEF=$(subst CORNER,$(call spef_corner,$(2)),$(FLAT_BANK_SPEF)) $(CHECKS_STA) tests/timing/flat_timing.tcl > $(3) 2>&1
+MODE=$(1) CORNER=$(2) $(4) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(subst CORNER,$(5),$(FLAT_TOP_SPEF)) BANK_NETLIST=$(FLAT_BANK_NETLIST) BANK_SPEF=$(subst CORNER,$(5),$(FLAT_BANK_SPEF)) $(CHECKS_STA) tests/timing/flat_timing.tcl > $(3) 2>&1
 endef
 
 flat-timing:
@@ -211,7 +219,8 @@ flat-timing:
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    log=$(FLAT_BUILD)/$$mode-$$corner.log; \
-	    $(call flat_run,$$mode,$$corner,$$log) || failed="$$failed $$mode/$$corner"; \
+	    spef=SS; if [ $$corner = FF ]; then spef=FF; fi; \
+	    $(call flat_run,$$mode,$$corner,$$log,,$$spef) || failed="$$failed $$mode/$$corner"; \
 	    grep -e "^PASS" -e "^FAIL" -e "^Error" -e "clock pins" $$log; \
 	  done; \
 	done; \
@@ -220,7 +229,7 @@ flat-timing:
 # Fault case: bank 3's clock delayed by six extra cells must fail skew and slack
 flat-timing-fault:
 	@mkdir -p $(FLAT_BUILD)
-	-$(call flat_run,func,SS,$(FLAT_BUILD)/fault.log,CHECK_FAULT=tests/cases/flat_timing_late_bank.tcl)
+	-$(call flat_run,func,SS,$(FLAT_BUILD)/fault.log,CHECK_FAULT=tests/cases/flat_timing_late_bank.tcl,SS)
 	grep -e "^PASS" -e "^FAIL" -e "^Error" -e "clock pins" $(FLAT_BUILD)/fault.log
 	grep -q "^FAIL skew: " $(FLAT_BUILD)/fault.log
 	grep -q -e "^FAIL setup/func/SS" -e "^FAIL hold/func/SS" $(FLAT_BUILD)/fault.log

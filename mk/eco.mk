@@ -20,11 +20,12 @@ eco1-source:
 	done
 
 eco1-bench: eco1-source
-	$(MAKE) -C $(ECO1_SOURCE) bench bank-data-test BENCH_DIR=$(CURDIR)/$(ECO1_DIR)/bench \
-	  BANK_DATA_DIR=$(CURDIR)/$(ECO1_DIR)/bank_data
+	$(MAKE) -C $(ECO1_SOURCE) bench bank-data-test bank-vertex-test BENCH_DIR=$(CURDIR)/$(ECO1_DIR)/bench \
+	  BANK_DATA_DIR=$(CURDIR)/$(ECO1_DIR)/bank_data BANK_VERTEX_DIR=$(CURDIR)/$(ECO1_DIR)/bank_vertex
 
 eco1-bench-fault: eco1-source
-	$(MAKE) -C $(ECO1_SOURCE) bank-data-fault BANK_DATA_DIR=$(CURDIR)/$(ECO1_DIR)/bank_data
+	$(MAKE) -C $(ECO1_SOURCE) bank-data-fault bank-vertex-fault BANK_DATA_DIR=$(CURDIR)/$(ECO1_DIR)/bank_data \
+	  BANK_VERTEX_DIR=$(CURDIR)/$(ECO1_DIR)/bank_vertex
 
 # The base RTL under the ECO's bench and model: its read_age run must fail on the read-latency bound
 eco1-base-read-age:
@@ -144,6 +145,62 @@ eco1-design: eco1-source
 ECO1_SIGNOFF_FLAGS ?=
 eco1-signoff: eco1 eco1-design
 	signoff run signoff/vrc_bank_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO1_DIR)/signoff/vrc_bank_eco1 $(ECO1_SIGNOFF_FLAGS)
+
+# ECO 1 at the top: the base top's routed database as it is, with ECO 1's partition in place of the
+# base's. ECO1_TOP_BASE names the folder of the base top's final files.
+ECO1_TOP_DIR := build/eco1-top
+ECO1_TOP_BASE ?= build/batna_vrc
+ECO1_TOP_SIGNOFF := $(ECO1_TOP_DIR)/signoff/batna_vrc-eco1
+ECO1_TOP_CHECKS := flat-timing scan-shift ir-sum
+
+.PHONY: eco1-top eco1-top-design
+
+# The base top's routed database with ECO 1's partition abstract, read from the base's DEF
+$(ECO1_TOP_DIR)/6_final.odb: $(ECO1_TOP_BASE)/6_final.def $(ECO1_LAYOUT)/views.sha256 eco/eco1/top.tcl
+	@mkdir -p $(ECO1_TOP_DIR)/logs
+	@echo "eco1-top database"
+	@BASE_DEF=$(ECO1_TOP_BASE)/6_final.def BANK_LEF=$(ECO1_LAYOUT)/vrc_bank.lef OUTPUT=$@ \
+	  $(OPENROAD) eco/eco1/top.tcl > $(ECO1_TOP_DIR)/logs/database.log 2>&1 \
+	  || { rm -f $@; tail -30 $(ECO1_TOP_DIR)/logs/database.log; exit 1; }
+
+# The base top's DEF, with ECO 1's partition read by its abstract and filled in from its GDS
+$(ECO1_TOP_DIR)/6_final.gds: $(ECO1_TOP_BASE)/6_final.def $(ECO1_LAYOUT)/views.sha256 $(ECO1_LAYOUT)/6_final.gds \
+  flow/stream.py
+	@mkdir -p $(ECO1_TOP_DIR)/logs
+	@echo "eco1-top gds"
+	@$(PYTHON_EXE) flow/stream.py $(KLAYOUT_TECH) $(ECO1_TOP_BASE)/6_final.def $@ batna_vrc \
+	  $(filter-out %/vrc_bank.lef,$(call gds_lefs,batna_vrc)) $(abspath $(ECO1_LAYOUT)/vrc_bank.lef) \
+	  -- $(call gds_libraries,vrc_bank) $(ECO1_LAYOUT)/6_final.gds > $(ECO1_TOP_DIR)/logs/gds.log 2>&1 \
+	  || { rm -f $@; tail -30 $(ECO1_TOP_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(ECO1_TOP_DIR)/logs/gds.log
+
+# The top's bench, RTL, model and documents from ECO 1's patched copy
+eco1-top-design: eco1-source
+	@mkdir -p $(ECO1_TOP_DIR)
+	sed -E 's#"(rtl|tb|model|doc|mk|constraints|sim|tests)/#"$(ECO1_SOURCE)/\1/#' \
+	  $(ECO1_SOURCE)/designs/batna_vrc.json > $(ECO1_TOP_DIR)/batna_vrc.json
+
+# The own checks read ECO 1's partition and its sign-off run beside the top's, and write under
+# the revision's folder
+ECO1_TOP_CHECK_SETTINGS = CHECKS_BUILD=$(ECO1_TOP_DIR)/checks CHECKS_BANK_LAYOUT=$(ECO1_LAYOUT) \
+  CHECKS_TOP_LAYOUT=$(ECO1_TOP_BASE) CHECKS_BANK_SIGNOFF=$(ECO1_DIR)/signoff/vrc_bank_eco1 \
+  CHECKS_TOP_SIGNOFF=$(ECO1_TOP_SIGNOFF)
+
+# Sign-off, then the own checks. Every step runs even when an earlier one failed, and the
+# verdicts go to $(ECO1_TOP_DIR)/verdicts.txt.
+# ECO1_TOP_SIGNOFF_FLAGS=--record on the run that renews the revision's row in runs/signoff.csv
+ECO1_TOP_SIGNOFF_FLAGS ?=
+eco1-top: $(ECO1_TOP_DIR)/6_final.odb $(ECO1_TOP_DIR)/6_final.gds eco1-top-design
+	@rm -f $(ECO1_TOP_DIR)/verdicts.txt; status=0; \
+	signoff run signoff/batna_vrc_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO1_TOP_SIGNOFF) \
+	  -D top_layout=$(ECO1_TOP_BASE) $(ECO1_TOP_SIGNOFF_FLAGS) > $(ECO1_TOP_DIR)/signoff.log 2>&1 || status=1; \
+	echo "batna_vrc-eco1: $$(tail -1 $(ECO1_TOP_DIR)/signoff.log)" | tee -a $(ECO1_TOP_DIR)/verdicts.txt; \
+	for check in $(ECO1_TOP_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check $(ECO1_TOP_CHECK_SETTINGS) > $(ECO1_TOP_DIR)/$$check.log 2>&1; \
+	  then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  echo "$$check: $$verdict" | tee -a $(ECO1_TOP_DIR)/verdicts.txt; \
+	done; \
+	exit $$status
 
 
 # ECO 2: round bit in vrc_ingress

@@ -25,8 +25,9 @@ signoff-early: build/vrc_bank/3_3_place.odb build/vrc_bank/trial/views.done buil
 	  -D bank_lef=build/vrc_bank/trial/vrc_bank.lef
 
 # Sign-off from a clean checkout: both levels to GDS with the partition's views, the command at
-# each level, then the own checks. Every step runs even when an earlier one failed, the verdicts
-# go to build/signoff/verdicts.txt, and the target fails if any step did.
+# each level, then the own checks, then ECO 1's partition and the base top with its views. Every
+# step runs even when an earlier one failed, the verdicts go to build/signoff/verdicts.txt, and the
+# target fails if any step did.
 signoff: $(foreach level,$(LEVELS),build/$(level)/6_final.gds) build/vrc_bank/abstract.sha256
 	@mkdir -p build/signoff
 	@rm -f build/signoff/verdicts.txt; status=0; \
@@ -40,4 +41,11 @@ signoff: $(foreach level,$(LEVELS),build/$(level)/6_final.gds) build/vrc_bank/ab
 	  else verdict=FAIL; status=1; fi; \
 	  echo "$$check: $$verdict" | tee -a build/signoff/verdicts.txt; \
 	done; \
+	$(MAKE) --no-print-directory eco1-signoff > build/signoff/vrc_bank_eco1.log 2>&1 || status=1; \
+	verdict=$$(grep "^SIGNOFF" build/signoff/vrc_bank_eco1.log | tail -1); \
+	echo "vrc_bank_eco1: $${verdict:-no verdict, see build/signoff/vrc_bank_eco1.log}" | tee -a build/signoff/verdicts.txt; \
+	rm -f $(ECO1_TOP_DIR)/verdicts.txt; \
+	$(MAKE) --no-print-directory eco1-top > build/signoff/eco1-top.log 2>&1 || status=1; \
+	if [ -f $(ECO1_TOP_DIR)/verdicts.txt ]; then sed "s/^/eco1 /" $(ECO1_TOP_DIR)/verdicts.txt; \
+	else echo "eco1: no verdict, see build/signoff/eco1-top.log"; fi | tee -a build/signoff/verdicts.txt; \
 	exit $$status
