@@ -262,8 +262,8 @@ Findings of the layout
 ======================
 
 Layout runs found these faults in the physical design. Each changed the
-floorplan, the grid or the clock structure, and runs/ holds the record of the
-run that found it.
+floorplan, the grid, the clock structure, the constraints or a stage of the
+flow, and runs/ holds the record of the run that found it.
 
 .. list-table::
    :header-rows: 1
@@ -351,8 +351,12 @@ run that found it.
        cloned gates' test-enable pins see up to 538 ps of slew on the shared
        ``scan_en`` net.
      - serious
-     - Open.
-     - Not yet run
+     - The release net came from L9. The others came from L8, since the
+       repair stage had no wires for those nets, and the repair stage of
+       route-08, with every net's parasitics, buffered the test enables
+       and the logic outputs.
+     - Sign-off of route-08: no slew miss, and no fetch data path short
+       after L10's swaps
    * - L8
      - The fix of L5 reads the placed top from its DEF. That database has no
        module hierarchy, and OpenROAD's ``read_spef`` then finds no cell or
@@ -365,4 +369,55 @@ run that found it.
        the floorplan on, and the tree stage loads the placed database, which
        keeps its modules.
      - Tried through the tree stage on a copy: 15 modules kept, and route-07's
-       SPEF finds the spine's cells. Not yet routed
+       SPEF finds the spine's cells. route-08: no parasitics warning in the
+       repair stage, which then met hold and slew on the routed top
+   * - L9
+     - The partition's timing view has no slew limit, and its setup and hold
+       at each pin are single values, whatever the slew. The top's own timing
+       therefore passed a release net that reached bank 0's pin with 1,475 ps
+       of slew (+70.6 ps), while flat timing, which times the slew into the
+       partition's cells, found it 162.9 ps short (route-07).
+     - serious
+     - The top's constraints set the cells' 320 ps slew limit on the whole
+       design, so that it holds at the partitions' pins as well. Placement
+       then repaired 1,638 slew misses (route-08).
+     - Flat timing of route-08: the release path passes, and no partition
+       pin is over the slew limit at sign-off
+   * - L10
+     - The repair stage routes every signal net again after its repair. On
+       route-08 the repair met setup on its estimates (-0.3 ps), and the
+       route took 103 ps back on the fetch data paths, whose select fans out
+       200 um west and whose multiplexers' outputs cross 300 um back east.
+     - serious
+     - The final stage swaps cells to SLVT where setup needs it, keeping
+       every cell with under 25 ps of hold slack, and the drivers of pins over
+       the slew limit. A swap keeps the cell's footprint and pins, so no wire
+       moves (38 cells on route-08).
+     - Sign-off of route-08: setup -103.4 ps before the swaps, -2.6 ps on one
+       input path after them, and hold still passes
+
+Findings of the logic checks
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Lane 0 always leads itself and lane 1 is led by lane 0 or 1, so three
+       leader bits and three reference-count bits are constant. The ingress
+       register that holds them was removed by synthesis, but the merge,
+       crossbar and collect units kept their copies, and sign-off's rtl check
+       could prove none of those 24 registers equal to the netlist's
+       (route-07).
+     - minor
+     - The merge, crossbar and collect units write the constant bits as
+       constants, so that the RTL holds them in no register.
+     - Sign-off's rtl check on route-08 proves every register, and the bench
+       passes every run
+

@@ -309,6 +309,36 @@ standard-cell area that OpenROAD reports, macros included.
      - 0
      - 0 (router)
      - 75,054
+   * - route-08
+     - batna_vrc
+     - 4c92345
+     - global route
+     - -20.6
+     - -0.07
+     - -7.9 (FF)
+     - 0
+     - not run
+     - 75,096
+   * - route-08
+     - batna_vrc
+     - 4c92345
+     - repaired and routed, flat with route-04 (flow's extraction)
+     - -103.4
+     - -0.52
+     - +5.8 (FF)
+     - 0
+     - 0 (router)
+     - 75,228
+   * - route-08
+     - batna_vrc
+     - 4c92345
+     - final stage with flavour swaps, sign-off
+     - -2.6
+     - -0.003
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 75,228
    * - eco-1c
      - vrc_bank (ECO 1)
      - 82eab1c with ECO 1's patch

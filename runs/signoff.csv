@@ -5,18 +5,18 @@ batna_vrc,bench_peak_tracker_use,13
 batna_vrc,bench_points_per_cycle,2.687
 batna_vrc,bench_workload_end_ns,9234.5
 batna_vrc,bench_workload_start_ns,89.5
-batna_vrc,cell_area_um2,6825.23
+batna_vrc,cell_area_um2,6999.61
 batna_vrc,core_area_um2,110793
 batna_vrc,die_area_um2,111599
 batna_vrc,excepted_endpoints,0
 batna_vrc,exceptions,1
-batna_vrc,hold_slack_ns,-0.000225
+batna_vrc,hold_slack_ns,0.005583
 batna_vrc,period_ns,1
-batna_vrc,power_mw,229.57
-batna_vrc,setup_slack_ns,-0.096921
-batna_vrc,synth_cells,33097
-batna_vrc,timed_endpoints,46023
-batna_vrc,wire_length_um,809547
+batna_vrc,power_mw,229.756
+batna_vrc,setup_slack_ns,-0.002571
+batna_vrc,synth_cells,33038
+batna_vrc,timed_endpoints,45921
+batna_vrc,wire_length_um,813890
 vrc_bank,bench_cycles,9146
 vrc_bank,bench_peak_tracker_bank,0
 vrc_bank,bench_peak_tracker_use,13

@@ -2,37 +2,37 @@
 
 Batna-VRC is the vertex reuse cache between the tessellator and the domain shaders of one geometry engine in a desktop GPU. It takes up to four domain points a cycle, looks each one up among 1,024 shaded vertices, sends misses to the domain shaders two a cycle and hands primitive assembly one index per point in arrival order. It is built in ASAP7 at 1.0 GHz as four bank partitions (`vrc_bank`) in a row along the north edge and a shared top (`batna_vrc`) whose logic and queues form a spine along the south edge, with 29 SRAM macros in all. The chip carries eight copies.
 
-![Routed top of route-07, cells coloured by unit](runs/route-07-batna_vrc.png)
+![Routed top of route-08, cells coloured by unit](runs/route-08-batna_vrc.png)
 
-**Status: not signed off.** The partition is signed off: `signoff run signoff/vrc_bank.toml` gives SIGNOFF PASS on its route-04 database, both modes at every corner, run again after commit 7212ac5 added the outline's die-area goal to the limits. The top is not. Its sign-off on route-07 (RTL 82eab1c, flow of commit 075d279) gives SIGNOFF FAIL. Its clocks and macros checks now pass and failed only on their pending rows, which are gone since. The clock now meets its targets across both levels (insertion, skew, port skew and clock-pin slew), and macros, routing, the static drop, DRC, the LVS trace, rtl, equiv and levels pass. Setup (-96.9 ps on 20 endpoints), hold (-0.2 ps on one at FF) and slew (119 pins at SS) stay open. The project's own checks fourstate, slvt, partitions and ir-sum pass, scan-shift passes through all 20 chains at SS and FF, and flat-timing passes insertion and skew but fails setup (see Open). Every miss stands in `signoff/pending`.
+**Status: not signed off.** The partition is signed off: `signoff run signoff/vrc_bank.toml` gives SIGNOFF PASS on its route-04 database, both modes at every corner, recorded again with the current bench after commit 71780e7. The top is not. Its sign-off on route-08 (RTL 4c92345, flow of commit 8d3fd7a) gives SIGNOFF OPEN: one setup path at SS misses by 2.6 ps, an input port into a write-back gate's enable, and stands in `signoff/pending`. Hold, slew, capacitance, the clock's port skew and clock-pin slew, macros, routing, the static drop, DRC, the LVS trace, rtl (every register proved), equiv and levels pass. The project's own checks fourstate, slvt, partitions, scan-shift and ir-sum pass; flat-timing passes insertion, skew and hold and misses setup by 11.9 ps at `scan_out[3]` (see Open).
 
-**RTL freeze.** The RTL is frozen at commit 0adaafe. Two later changes each have a reason from a failing check: d75a0e5 delays the RTL's own assertions until the reset has acted, because sign-off's netlist simulations start from random register contents, and 82eab1c wires the constant bank bit of each fetch lane's index instead of storing it, because sign-off's rtl check found the stored bit unreset. Further RTL changes need a reason from a report, a review or a failing test. The two late changes are ECOs on the frozen design (`eco/`).
+**RTL freeze.** The RTL is frozen at commit 0adaafe. Three later changes each have a reason from a check: d75a0e5 delays the RTL's own assertions until the reset has acted, because sign-off's netlist simulations start from random register contents; 82eab1c wires the constant bank bit of each fetch lane's index instead of storing it, because sign-off's rtl check found the stored bit unreset; and 4c92345 writes the constant leader bits of the merge, crossbar and collect units as constants, because sign-off's rtl check could prove 24 of their registers only by random runs. Further RTL changes need a reason from a report, a review or a failing test. The two late changes are ECOs on the frozen design (`eco/`).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, func mode, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | partition: setup +32.0 ps, hold +8.4 ps (FF); top: setup -96.9 ps on 20 endpoints, hold -0.2 ps (FF) on one | partition route-04 sign-off; top route-07 sign-off, RTL 82eab1c |
-| scan shift, shift mode | 100 MHz | partition: setup +5.29 ns, hold +8.4 ps (FF); top: setup +1.94 ns, hold -0.2 ps (FF) | route-04, route-07 (sign-off) |
+| clock, func mode, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | partition: setup +32.0 ps, hold +8.4 ps (FF); top: setup -2.6 ps on one endpoint, hold +5.6 ps (FF) | partition route-04 sign-off; top route-08 sign-off, RTL 4c92345 |
+| scan shift, shift mode | 100 MHz | partition: setup +5.29 ns, hold +8.4 ps (FF); top: setup +1.89 ns, hold +5.6 ps (FF) | route-04, route-08 (sign-off) |
 | sustained rate, factor-16 workload | at least 2.5 points a cycle | 2.687 | bench `+test=workload`, 0adaafe; sign-off bench, 82eab1c |
 | hit latency to the ordered queue | within 10 cycles | row written 9 cycles after acceptance; on `pa_` after 13 | bench, 0adaafe |
 | cells per partition | about 22,000 | 26,665 at synthesis, 32,578 placed | route-04 |
-| top's own cells | about 17,000 | 33,097 at synthesis, 46,143 placed | route-07 |
-| placed cells, four partitions and the top | about 105,000 | 176,455 (see below) | route-04, route-07 |
+| top's own cells | about 17,000 | 33,038 at synthesis, 46,752 placed | route-08 |
+| placed cells, four partitions and the top | about 105,000 | 177,064 (see below) | route-04, route-08 |
 | partition utilization | 46% | 46.4% routed (sign-off) | route-04 |
-| channels between partitions | at most 12 um | 10.0 um | own check `partitions`, route-07 |
-| SLVT share per level | at most 25% | partition 0.0%, top 0.3% | own check `slvt`, route-04, route-07 |
-| clock insertion | at most 595 ps | 462.4 to 542.5 ps | own check `flat-timing`, route-07 with route-04 |
-| skew across levels, within a partition | 100 ps, 80 ps | 80.1 ps across levels; 44.1 ps in each partition | own check `flat-timing`, route-07 with route-04 |
-| port registers, clock-pin slew | within 50 ps of their mean; 60 ps at TT | 23.0 ps at SS, 15.9 at TT, 14.8 at FF; 43.3 ps at most, 0 of 8,208 pins over | sign-off `clocks`, route-07 |
-| static IR drop per rail | 3% (1.0% partition, 2.0% top) | partition 0.68% VDD, 0.63% VSS; top 1.37% VDD, 1.10% VSS; sum 2.04% and 1.73% | sign-off `ir`, route-04, route-07; own check `ir-sum` |
-| power, workload activity | | partition 42.1 mW (typical), top 229.6 mW with its four partitions | sign-off `power`, route-04, route-07 |
-| scan shift through every chain, layout delays | shifts at SS and FF | 16 chains at the top and 4 in the partition, 64 bits through each at both corners | own check `scan-shift`, route-07 with route-04 |
-| DRC, routing | clean | partition 0 router violations, 0 DRC; top 0 router violations, 0 DRC on 230 of the die's 1,150 windows that the deck drew | route-04, route-07 (sign-off) |
+| channels between partitions | at most 12 um | 10.0 um | own check `partitions`, route-08 |
+| SLVT share per level | at most 25% | partition 0.0%, top 0.2% | own check `slvt`, route-04, route-08 |
+| clock insertion | at most 595 ps | 451.3 to 520.6 ps | own check `flat-timing`, route-08 with route-04 |
+| skew across levels, within a partition | 100 ps, 80 ps | 69.5 ps across levels; 44.1 ps in each partition | own check `flat-timing`, route-08 with route-04 |
+| port registers, clock-pin slew | within 50 ps of their mean; 60 ps at TT | 16.3 ps at SS, 13.6 at TT, 13.2 at FF; 51.4 ps at most, 0 of 8,184 pins over | sign-off `clocks`, route-08 |
+| static IR drop per rail | 3% (1.0% partition, 2.0% top) | partition 0.68% VDD, 0.63% VSS; top 1.39% VDD, 1.23% VSS; sum 2.07% and 1.87% | sign-off `ir`, route-04, route-08; own check `ir-sum` |
+| power, workload activity | | partition 42.1 mW (typical), top 229.8 mW with its four partitions | sign-off `power`, route-04, route-08 |
+| scan shift through every chain, layout delays | shifts at SS and FF | 16 chains at the top and 4 in the partition, 64 bits through each at both corners | own check `scan-shift`, route-08 with route-04 |
+| DRC, routing | clean | partition 0 router violations, 0 DRC; top 0 router violations, 0 DRC on 230 of the die's 1,150 windows that the deck drew | route-04, route-08 (sign-off) |
 
 Figures of paths that touch an SRAM are estimates: the kit's SRAM and register-file views are typical only, and sign-off derates them by 10%. The IR drop and power of the register files rest on the power figures of the specification, so they are estimates too.
 
-The plan's 105,000 cells were estimates before synthesis. Synthesis in ASAP7 gave 26,665 cells per partition, 19,137 of them in the per-slot reference counts (`u_refcount`), and 33,097 at the top, where the ordered queue's ready map (`u_order`, 9,853 cells placed on route-06) and the write-back registers of the 256-bit buses (`u_wb`, 7,562) are the largest. The layout then added repair and hold buffers and the clock trees: 5,913 cells per partition and 13,046 at the top (route-07). Sign-off counts 128,151 cells over all levels (`all_levels_cells`), which takes each partition at its synthesized size.
+The plan's 105,000 cells were estimates before synthesis. Synthesis in ASAP7 gave 26,665 cells per partition, 19,137 of them in the per-slot reference counts (`u_refcount`), and 33,038 at the top, where the ordered queue's ready map (`u_order`, 9,853 cells placed on route-06) and the write-back registers of the 256-bit buses (`u_wb`, 7,562) are the largest. The layout then added repair, slew and hold buffers and the clock trees: 5,913 cells per partition and 13,714 at the top (route-08, where placement alone inserted 4,080 slew buffers on long nets to the partitions' pins and the tree stage 5,153 hold buffers). Sign-off counts 128,079 cells over all levels (`all_levels_cells`), which takes each partition at its synthesized size.
 
 ## Layout
 
@@ -57,16 +57,17 @@ make checks            # the project's own checks, each with a -fault target
 make signoff           # both levels to GDS, signoff at each, then the own checks
 make ci                # what CI runs: .ci/run calls it with an empty HOME
 make eco1-bench        # ECO 1's patches applied to a copy under build/eco1, and its bench
+make eco1-top          # the base top with ECO 1's partition: sign-off and the own checks
 make eco2-bench        # ECO 1's and ECO 2's patches on a copy under build/eco2, and its bench
 make eco2              # ECO 2's patch put into the top's routed database (see eco/eco2)
 make handoff           # the hand-off views of the base and the final revision (below)
 ```
 
-The ECOs keep the frozen design's sources as they are. Each one's RTL, document, model and bench changes are patches in `eco/`, which these targets apply to a copy; the layout side is a script on the routed database with a sign-off configuration of its own (`signoff/vrc_bank_eco1.toml`, `signoff/batna_vrc_eco2.toml`). ECO 1 is signed off on the partition: `signoff run signoff/vrc_bank_eco1.toml` gives SIGNOFF PASS on eco-1c (105 cells added, 63 removed, 1 resized, against 250; setup +34.2 ps at SS, hold +8.6 ps at FF; runs/eco-1.rst). The top has not yet been timed with ECO 1's partition, and ECO 2 is not signed off.
+The ECOs keep the frozen design's sources as they are. Each one's RTL, document, model and bench changes are patches in `eco/`, which these targets apply to a copy; the layout side is a script on the routed database with a sign-off configuration of its own (`signoff/vrc_bank_eco1.toml`, `signoff/batna_vrc_eco2.toml`). ECO 1 is signed off on the partition: `signoff run signoff/vrc_bank_eco1.toml` gives SIGNOFF PASS on eco-1c (105 cells added, 63 removed, 1 resized, against 250; setup +34.2 ps at SS, hold +8.6 ps at FF; runs/eco-1.rst), recorded again with the partition's own bench, which catches mutant 107. The base top of route-08 with ECO 1's partition (`make eco1-top`, `signoff/batna_vrc_eco1.toml`) is open: its frozen check holds the top's cells and wires to the base, and slack is open on the base's path, but its routing check finds 9 spacing and short markers where ECO 1's abstract, whose obstructions reach 42 nm further east than the base's, meets the top's wires at the partitions' south-east pins (runs/route-08.rst). ECO 2 is not signed off.
 
 The test command is `make ci`. It runs the hash unit test, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement with its floorplan and scan check, and `signoff run --early` at both levels.
 
-`make signoff` takes a few hours. It writes each verdict to `build/signoff/verdicts.txt`. It has run once from a clean checkout, at commit 1425f24 (record signoff-01): the partition came out OPEN, the top FAIL. The figures above come from stage-by-stage runs of the flow's make targets, with `signoff run` and the own checks started by hand on their databases (route-04 for the partition, route-06 for the top). No clean `make signoff` has run on the current commit.
+`make signoff` takes a few hours. It writes each verdict to `build/signoff/verdicts.txt`, and after the base it signs off ECO 1's partition and the base top with it. It has run once from a clean checkout, at commit 1425f24 (record signoff-01): the partition came out OPEN, the top FAIL. The figures above come from stage-by-stage runs of the flow's make targets, with `signoff run` and the own checks started by hand on their databases (route-04 for the partition, route-08 for the top). No clean `make signoff` has run on the current commit.
 
 ## Hand-off views
 
@@ -91,13 +92,11 @@ The SDC comes per corner because the budgets count from the mean clock arrival a
 
 ## Open
 
-- The top's setup at SS: -96.9 ps on 20 endpoints at sign-off, the fetch data registers first. One of the fetch gate's copies hangs some of its registers about 60 ps before its own mean, so the free register that launches into them wins by 72 ps (runs/route-07.rst).
-- Cross-level paths that only flat timing sees: the release net from the spine's east end to bank 0 (-162.9 ps, 727 ps of unbuffered wire) and a write-data bit into bank 3 (-94.3 ps).
-- Slew at SS on 119 pins: the cloned gates' test-enable pins on the shared `scan_en` net (up to 538 ps) and logic outputs in the write-back, fetch and crossbar units (321 to 401 ps), which the repair stage did not see (next item).
-- Hold at FF: -0.2 ps on one register-file address pin.
-- The flow's parasitics at the top: on route-07 the tree stage read the placed top from its DEF (to bring in the routed partition's abstract), so the database had no module hierarchy, and OpenROAD's `read_spef` found none of the spine's cells. The repair stage of route-07 therefore repaired slew and hold with no wire on 30,958 of the top's drivers, and the flow's final report disagrees with sign-off (runs/route-07.rst). Since commit cf4ec41 the top is placed on the routed partition's abstract and keeps its modules; that flow has run through the tree stage on a copy, not yet routed.
-- 24 registers that sign-off's rtl check proves only by random runs: constant bits that the ingress stores and synthesis removes, while the units after it keep their copies.
+- The top's setup at SS: -2.6 ps on one endpoint at sign-off, `wb_valid[0]` into the enable of a write-back gate's copy. Its input buffer and AND3 are already SLVT, so a larger cell or a buffer needs a routed ECO, which has not been written (runs/route-08.rst).
+- Flat timing's setup at SS in func: -11.9 ps at `scan_out[3]`, the partition's last chain flop through its own wire and the spine to the port, which the top's own timing with the partition's view passes; and -0.2 ps at the gate enable above.
+- The flavour swaps of the final stage fix setup on the routed wires without moving one. They do not shorten the fetch data paths, whose multiplexers stand 300 um west of their registers; the repair stage's last route took 103 ps from them on route-08.
+- Global route of the top takes 45 minutes, most of it in overflow rounds that end by taking the double-spacing rule off three clock nets.
 - The scan chains step between clock trees at the top, since they are stitched by place alone; the repair stage holds those steps at FF.
-- ECO 1: one mutant of its read-age logic (107, the age counting while the read queue is empty) survives the ECO's bench. A check at the partitions' ports killed it but reached inside the design, which sign-off's design check refuses, so it is not in the bench (runs/eco-1.rst). The top with ECO 1's partition has not been timed or signed off.
+- The top with ECO 1's partition fails sign-off's routing check at 9 markers next to the partitions' south-east pins, since ECO 1's abstract reaches 42 nm further east than the base's (runs/route-08.rst).
 - ECO 2's layout and sign-off, the hand-off views of the final revision, and release 1.0.
-- A whole `make signoff` from a clean checkout of the current commit. The current flow places the top again from its floorplan (commit cf4ec41), so route-07's databases are not what `make` builds now.
+- A whole `make signoff` from a clean checkout of the current commit.
