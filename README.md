@@ -4,7 +4,7 @@ Batna-VRC is the vertex reuse cache between the tessellator and the domain shade
 
 ![Routed top of route-08, cells coloured by unit](runs/route-08-batna_vrc.png)
 
-**Status: not signed off.** The partition is signed off: `signoff run signoff/vrc_bank.toml` gives SIGNOFF PASS on its route-04 database, both modes at every corner, recorded again with the current bench after commit 71780e7. The top is not. Its sign-off on route-08 (RTL 4c92345, flow of commit 8d3fd7a) gives SIGNOFF OPEN: one setup path at SS misses by 2.6 ps, an input port into a write-back gate's enable, and stands in `signoff/pending`. Hold, slew, capacitance, the clock's port skew and clock-pin slew, macros, routing, the static drop, DRC, the LVS trace, rtl (every register proved), equiv and levels pass. The project's own checks fourstate, slvt, partitions, scan-shift and ir-sum pass; flat-timing passes insertion, skew and hold and misses setup by 11.9 ps at `scan_out[3]` (see Open).
+**Status: not signed off.** The partition is signed off: `signoff run signoff/vrc_bank.toml` gives SIGNOFF PASS on its route-04 database, both modes at every corner, recorded again with the current bench after commit 71780e7. The top is not. Its sign-off on route-08 (RTL 4c92345, flow of commit 8d3fd7a) is open: the recorded run failed only on the electrical pending row, under which nothing failed any more, and with that row removed electrical passes and one setup path at SS misses by 2.6 ps, an input port into a write-back gate's enable, which stands in `signoff/pending`. Hold, slew, capacitance, the clock's port skew and clock-pin slew, macros, routing, the static drop, DRC, the LVS trace, rtl (every register proved), equiv and levels pass. The project's own checks fourstate, slvt, partitions, scan-shift and ir-sum pass; flat-timing passes insertion, skew and hold and misses setup by 11.9 ps at `scan_out[3]` (see Open).
 
 **RTL freeze.** The RTL is frozen at commit 0adaafe. Three later changes each have a reason from a check: d75a0e5 delays the RTL's own assertions until the reset has acted, because sign-off's netlist simulations start from random register contents; 82eab1c wires the constant bank bit of each fetch lane's index instead of storing it, because sign-off's rtl check found the stored bit unreset; and 4c92345 writes the constant leader bits of the merge, crossbar and collect units as constants, because sign-off's rtl check could prove 24 of their registers only by random runs. Further RTL changes need a reason from a report, a review or a failing test. The two late changes are ECOs on the frozen design (`eco/`).
 
@@ -63,7 +63,7 @@ make eco2              # ECO 2's patch put into the top's routed database (see e
 make handoff           # the hand-off views of the base and the final revision (below)
 ```
 
-The ECOs keep the frozen design's sources as they are. Each one's RTL, document, model and bench changes are patches in `eco/`, which these targets apply to a copy; the layout side is a script on the routed database with a sign-off configuration of its own (`signoff/vrc_bank_eco1.toml`, `signoff/batna_vrc_eco2.toml`). ECO 1 is signed off on the partition: `signoff run signoff/vrc_bank_eco1.toml` gives SIGNOFF PASS on eco-1c (105 cells added, 63 removed, 1 resized, against 250; setup +34.2 ps at SS, hold +8.6 ps at FF; runs/eco-1.rst), recorded again with the partition's own bench, which catches mutant 107. The base top of route-08 with ECO 1's partition (`make eco1-top`, `signoff/batna_vrc_eco1.toml`) is open: its frozen check holds the top's cells and wires to the base, and slack is open on the base's path, but its routing check finds 9 spacing and short markers where ECO 1's abstract, whose obstructions reach 42 nm further east than the base's, meets the top's wires at the partitions' south-east pins (runs/route-08.rst). ECO 2 is not signed off.
+The ECOs keep the frozen design's sources as they are. Each one's RTL, document, model and bench changes are patches in `eco/`, which these targets apply to a copy; the layout side is a script on the routed database with a sign-off configuration of its own (`signoff/vrc_bank_eco1.toml`, `signoff/batna_vrc_eco2.toml`). ECO 1 is signed off on the partition: `signoff run signoff/vrc_bank_eco1.toml` gives SIGNOFF PASS on eco-1c (105 cells added, 63 removed, 1 resized, against 250; setup +34.2 ps at SS, hold +8.6 ps at FF; runs/eco-1.rst), recorded again with the partition's own bench, which catches mutant 107. The base top of route-08 with ECO 1's partition (`make eco1-top`, `signoff/batna_vrc_eco1.toml`) is not signed off: its frozen check holds the top's cells and wires to the base, and slack is open on the base's path, but its routing check finds 9 spacing and short markers where ECO 1's abstract, whose obstructions reach 42 nm further east than the base's, meets the top's wires at the partitions' south-east pins (runs/route-08.rst). ECO 2 is not signed off.
 
 The test command is `make ci`. It runs the hash unit test, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement with its floorplan and scan check, and `signoff run --early` at both levels.
 
