@@ -229,8 +229,16 @@ partition 102.276 um wide). The top's wires to the pins at the partitions'
 south-east corners, routed against the base's abstract, now come too close to
 them. Either the ECO keeps its wiring out of that strip, so that the abstract
 keeps the base's obstructions, or the top's wires there are routed again as a
-top-level step of ECO 1. Neither is done yet. The drc and mutants checks of this
-run had not ended when this record was written.
+top-level step of ECO 1. Neither is done yet. The run's verdict, recorded::
+
+   PASS  drc          the deck ran on 230 of the die's 1150 windows
+   PASS  mutants      survivors 14 and 107, both in u_bank2.u_data's write buffer and read age
+   SIGNOFF FAIL batna_vrc-eco1 (not signed off): 28 passed; failed: routing; open: slack
+
+The routing row was added to the pending list after this run started. The two
+surviving mutants lie in ECO 1's data-array logic, which the top's bench cannot
+reach. The partition's own bench catches 107 in ECO 1's partition sign-off, but
+this configuration does not list that bench, so both survive here.
 
 Next
 ----
