@@ -98,5 +98,6 @@ The SDC comes per corner because the budgets count from the mean clock arrival a
 - Global route of the top takes 45 minutes, most of it in overflow rounds that end by taking the double-spacing rule off three clock nets.
 - The scan chains step between clock trees at the top, since they are stitched by place alone; the repair stage holds those steps at FF.
 - The top with ECO 1's partition fails sign-off's routing check at 9 markers next to the partitions' south-east pins, since ECO 1's abstract reaches 42 nm further east than the base's (runs/route-08.rst).
+- In the sign-off of the top with ECO 1's partition, mutants 14 and 107 of ECO 1's data-array logic survive, since that configuration runs only the top's bench. The partition's bench that catches 107 is not listed there yet.
 - ECO 2's layout and sign-off, the hand-off views of the final revision, and release 1.0.
 - A whole `make signoff` from a clean checkout of the current commit.
