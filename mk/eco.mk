@@ -109,7 +109,7 @@ $(ECO1_LAYOUT)/eco1_placed.odb: $(ECO1_LAYOUT)/patch.txt $(ECO1_BASE_FILES) eco/
 
 # Every signal net of the partition is routed again. The virtual memory limit stops a run that
 # grows past the machine's share before the kernel must.
-$(ECO1_LAYOUT)/eco1_wires.txt: $(ECO1_LAYOUT)/eco1_placed.odb eco/eco1/route.tcl $(ECO1_STAGE_INPUTS)
+$(ECO1_LAYOUT)/eco1_wires.txt: $(ECO1_LAYOUT)/eco1_placed.odb eco/eco1/route.tcl build/vrc_bank/vrc_bank.lef $(ECO1_STAGE_INPUTS)
 	@mkdir -p $(ECO1_LAYOUT)/logs
 	@echo "eco1 route"
 	@(ulimit -v 20000000; DESIGN=vrc_bank $(OPENROAD) eco/eco1/route.tcl) > $(ECO1_LAYOUT)/logs/route.log 2>&1 \

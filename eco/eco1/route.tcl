@@ -101,6 +101,43 @@ foreach net [$block getNets] {
 }
 puts "Routing $signal_nets nets"
 
+# The base's footprint
+# The top was routed against the base's abstract, whose obstruction stops 0.229 um short of the
+# partition's east edge, and its wires use that strip beside the south-east pins. eco-1's route
+# went one M3 track further east, and the top with it failed routing at 9 markers there. So the
+# strips outside the base's obstruction are blocked on every routing layer, one M2 spacing clear
+# of it.
+set file [open build/vrc_bank/vrc_bank.lef]
+set obstruction {}
+set in_obs 0
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obs 1
+  } elseif {$in_obs && [regexp {RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x0 y0 x1 y1]} {
+    lappend obstruction [list $x0 $y0 $x1 $y1]
+  }
+}
+close $file
+if {![llength $obstruction]} {
+  error "no obstruction in the base's abstract"
+}
+set left [tcl::mathfunc::min {*}[lmap box $obstruction {lindex $box 0}]]
+set right [tcl::mathfunc::max {*}[lmap box $obstruction {lindex $box 2}]]
+set die [$block getDieArea]
+set clearance [ord::microns_to_dbu 0.018]
+set strips [list [list [$die xMin] [expr {[ord::microns_to_dbu $left] - $clearance}]] \
+  [list [expr {[ord::microns_to_dbu $right] + $clearance}] [$die xMax]]]
+foreach name {M1 M2 M3 M4 M5 M6} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  foreach strip $strips {
+    lassign $strip x0 x1
+    if {$x1 > $x0} {
+      odb::dbObstruction_create $block $layer $x0 [$die yMin] $x1 [$die yMax]
+    }
+  }
+}
+puts [format "Blocked outside x %.3f to %.3f um" $left $right]
+
 # The thread count is pinned, so that a run routes as the last one did. With four, the first
 # pass peaked at 13.1 GB, and the stubborn-tiles pass ran out of memory at make's 15 GB limit
 # (eco-1c).

@@ -572,7 +572,8 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set_thread_count [dict get {vrc_bank 8 batna_vrc 12} $design]
+# Eight threads, pinned, so that the route runs beside the sign-off of the other revisions.
+set_thread_count 8
 detailed_route -output_drc $output/reports/eco2_drc.rpt -droute_end_iter 64 -verbose 1
 set_thread_count 4
 
