@@ -395,6 +395,40 @@ flow, and runs/ holds the record of the run that found it.
        moves (38 cells on route-08).
      - Sign-off of route-08: setup -103.4 ps before the swaps, -2.6 ps on one
        input path after them, and hold still passes
+   * - L11
+     - The top is timed against the partition's timing view, which reads a
+       partition's outputs earlier than flat timing does. On route-08 the top
+       passed ``scan_out[3]`` by 3.3 ps, while flat timing, through the
+       partition's last chain flop and its own wire to the pin, found it
+       11.9 ps short.
+     - minor
+     - The final stage swaps the top's cells on paths from a partition's
+       outputs to SLVT until those paths hold 20 ps against the view (6 cells
+       on route-09).
+     - Flat timing of route-09 with route-04
+   * - L12
+     - Clock gates are RVT and outside every repair move. On route-08 one
+       write-back gate's enable missed setup by 2.6 ps behind an input buffer
+       and an AND3 that were already SLVT, and its 194 ps slew at the enable
+       made the gate's setup time 92 ps.
+     - minor
+     - The final stage gives a gate whose enable still misses setup the LVT
+       flavour, whose enable setup is about 20 ps shorter. The gate's own hold
+       check has 127 ps.
+     - Sign-off of route-09: setup +5.3 ps, hold +5.2 ps at FF
+   * - L13
+     - ECO 1 routes every signal net of the partition again, and its route
+       put a wire one M3 track east of the base's last. Its abstract's
+       obstruction then reached x 102.089 um against the base's 102.047, over
+       a strip in which the top had routed wires beside the south-east pins,
+       and the top with ECO 1's partition failed sign-off's routing check at
+       9 markers (route-08).
+     - serious
+     - ECO 1's route blocks the strips outside the base abstract's
+       obstruction on every routing layer, so that its abstract keeps the
+       base's footprint.
+     - ECO 1's abstract ends at 102.047 um; sign-off of the top with ECO 1's
+       partition on route-09
 
 Findings of the logic checks
 ============================

@@ -391,6 +391,29 @@ at 2.687 points per cycle and the read-age run's longest fetch 32 cycles, 0
 cycles inside the bound. Mutants passed with survivors 104, 106 and 107, before
 the partition's bench above was added.
 
+eco-1d: the base's footprint
+----------------------------
+
+The top with eco-1c's partition failed sign-off's routing check at 9 markers
+beside the south-east pins of banks 0, 1 and 2 (runs/route-08.rst). The route
+had put one net on the M3 track at x 102.069 um, one track east of the base's
+last wire, and the abstract's obstruction grew from x 102.047 to 102.089 um,
+over a strip in which the top had routed against the base's abstract.
+
+The route (``eco/eco1/route.tcl``) now blocks, on M1 to M6, the strips of the
+partition outside the base abstract's obstruction, one M2 spacing clear of it.
+The whole ECO ran again from the patch (``make eco1``, RTL of commit 4c92345,
+whose partition is that of 82eab1c)::
+
+   routed nets: 33121, 0 of them with a corridor for a guide
+   detailed route: 0 violations
+        RECT  0.54 0 102.047 163.08 ;    (the abstract's obstruction, every layer)
+
+``make eco1-signoff ECO1_SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS (29
+passed), with setup +34.1 ps at SS, hold +8.6 ps at FF, 42.1 mW and
+``eco_cells`` 105 against 250, as on eco-1c. The top with this partition is
+in runs/route-09.rst.
+
 Open and not run
 ----------------
 

@@ -339,11 +339,31 @@ standard-cell area that OpenROAD reports, macros included.
      - 0
      - 0
      - 75,228
+   * - route-09
+     - batna_vrc
+     - 4c92345
+     - route-08's repair stage, final stage of a422b3a, sign-off
+     - +5.3
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 75,228
    * - eco-1c
      - vrc_bank (ECO 1)
      - 82eab1c with ECO 1's patch
      - ECO on route-04, whole partition routed again, sign-off
      - +34.2
+     - 0
+     - +8.6 (FF)
+     - not run
+     - 0
+     - 7,605
+   * - eco-1d
+     - vrc_bank (ECO 1)
+     - 4c92345 with ECO 1's patch
+     - as eco-1c, route kept to the base abstract's footprint, sign-off
+     - +34.1
      - 0
      - +8.6 (FF)
      - not run

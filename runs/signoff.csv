@@ -10,10 +10,10 @@ batna_vrc,core_area_um2,110793
 batna_vrc,die_area_um2,111599
 batna_vrc,excepted_endpoints,0
 batna_vrc,exceptions,1
-batna_vrc,hold_slack_ns,0.005583
+batna_vrc,hold_slack_ns,0.005204
 batna_vrc,period_ns,1
-batna_vrc,power_mw,229.756
-batna_vrc,setup_slack_ns,-0.002571
+batna_vrc,power_mw,229.757
+batna_vrc,setup_slack_ns,0.005274
 batna_vrc,synth_cells,33038
 batna_vrc,timed_endpoints,45921
 batna_vrc,wire_length_um,813890
@@ -70,10 +70,10 @@ vrc_bank_eco1,eco_cells,105
 vrc_bank_eco1,eco_cells_resized,1
 vrc_bank_eco1,excepted_endpoints,0
 vrc_bank_eco1,exceptions,1
-vrc_bank_eco1,hold_slack_ns,0.008614
+vrc_bank_eco1,hold_slack_ns,0.008618
 vrc_bank_eco1,period_ns,1
-vrc_bank_eco1,power_mw,42.104
-vrc_bank_eco1,setup_slack_ns,0.034233
+vrc_bank_eco1,power_mw,42.1041
+vrc_bank_eco1,setup_slack_ns,0.034081
 vrc_bank_eco1,synth_cells,26660
 vrc_bank_eco1,timed_endpoints,20389
-vrc_bank_eco1,wire_length_um,232349
+vrc_bank_eco1,wire_length_um,232362
