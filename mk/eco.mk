@@ -295,7 +295,28 @@ eco2-global-route: eco2-patch
 # Sign-off runs in a fresh copy, whose RTL, bench and design file carry both ECOs, with the
 # checkout's build folder linked in for the views. Outside the checkout there is no lock to
 # compare, so the lock check runs from the checkout.
+# ECO2_SIGNOFF_FLAGS=--record renews the revision's rows in the copy's runs/signoff.csv
+ECO2_SIGNOFF_FLAGS ?=
 eco2-signoff: eco2-source
 	signoff run signoff/batna_vrc_eco2.toml --only lock --out build/signoff/batna_vrc-eco2.lock
 	ln -s $(CURDIR)/build $(ECO2_SOURCE)/build
-	cd $(ECO2_SOURCE) && signoff run signoff/batna_vrc_eco2.toml -j $(SIGNOFF_JOBS) --out build/signoff/batna_vrc-eco2
+	cd $(ECO2_SOURCE) && signoff run signoff/batna_vrc_eco2.toml -j $(SIGNOFF_JOBS) --out build/signoff/batna_vrc-eco2 \
+	  $(ECO2_SIGNOFF_FLAGS)
+
+# The own checks on the final revision, ECO 1's partition under ECO 2's top, each level with its
+# sign-off run. Every check runs even when an earlier one failed, and the verdicts go to
+# $(ECO2_DIR)/verdicts.txt.
+ECO2_CHECKS := flat-timing scan-shift ir-sum
+ECO2_CHECK_SETTINGS = CHECKS_BUILD=$(ECO2_DIR)/checks CHECKS_BANK_LAYOUT=$(ECO1_LAYOUT) \
+  CHECKS_TOP_LAYOUT=$(ECO2_LAYOUT) CHECKS_BANK_SIGNOFF=$(ECO1_DIR)/signoff/vrc_bank_eco1 \
+  CHECKS_TOP_SIGNOFF=build/signoff/batna_vrc-eco2
+
+.PHONY: eco2-checks
+eco2-checks:
+	@rm -f $(ECO2_DIR)/verdicts.txt; status=0; \
+	for check in $(ECO2_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check $(ECO2_CHECK_SETTINGS) > $(ECO2_DIR)/$$check.log 2>&1; \
+	  then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  echo "$$check: $$verdict" | tee -a $(ECO2_DIR)/verdicts.txt; \
+	done; \
+	exit $$status

@@ -25,7 +25,8 @@ signoff-early: build/vrc_bank/3_3_place.odb build/vrc_bank/trial/views.done buil
 	  -D bank_lef=build/vrc_bank/trial/vrc_bank.lef
 
 # Sign-off from a clean checkout: both levels to GDS with the partition's views, the command at
-# each level, then the own checks, then ECO 1's partition and the base top with its views. Every
+# each level, then the own checks, then ECO 1's partition and the base top with its views, then
+# ECO 2's top on ECO 1's partition with its own checks. Every
 # step runs even when an earlier one failed, the verdicts go to build/signoff/verdicts.txt, and the
 # target fails if any step did.
 signoff: $(foreach level,$(LEVELS),build/$(level)/6_final.gds) build/vrc_bank/abstract.sha256
@@ -48,4 +49,12 @@ signoff: $(foreach level,$(LEVELS),build/$(level)/6_final.gds) build/vrc_bank/ab
 	$(MAKE) --no-print-directory eco1-top > build/signoff/eco1-top.log 2>&1 || status=1; \
 	if [ -f $(ECO1_TOP_DIR)/verdicts.txt ]; then sed "s/^/eco1 /" $(ECO1_TOP_DIR)/verdicts.txt; \
 	else echo "eco1: no verdict, see build/signoff/eco1-top.log"; fi | tee -a build/signoff/verdicts.txt; \
+	$(MAKE) --no-print-directory eco2 > build/signoff/eco2.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff > build/signoff/batna_vrc-eco2.log 2>&1 || status=1; \
+	verdict=$$(grep "^SIGNOFF" build/signoff/batna_vrc-eco2.log | tail -1); \
+	echo "batna_vrc-eco2: $${verdict:-no verdict, see build/signoff/batna_vrc-eco2.log}" | tee -a build/signoff/verdicts.txt; \
+	rm -f $(ECO2_DIR)/verdicts.txt; \
+	$(MAKE) --no-print-directory eco2-checks > build/signoff/eco2-checks.log 2>&1 || status=1; \
+	if [ -f $(ECO2_DIR)/verdicts.txt ]; then sed "s/^/eco2 /" $(ECO2_DIR)/verdicts.txt; \
+	else echo "eco2: no verdict, see build/signoff/eco2-checks.log"; fi | tee -a build/signoff/verdicts.txt; \
 	exit $$status

@@ -256,9 +256,11 @@ spread $new_cells
 
 # Clock
 # The round register is clocked ungated, so it joins a leaf of the unit's tree that feeds registers
-# without a clock gate above them. It reads the pins, whose budgets count from the mean clock
-# arrival, so the leaf's registers must lie within 20 ps of that mean, and the nearest such leaf
-# is taken. The register then moves to within 5 um of the leaf's buffer, and the rest of the
+# without a clock gate above them. It captures a point port, and sign-off holds every port
+# register within 50 ps of their mean, so the leaf's registers must lie within the span of the
+# unit's registers that capture pt_key, and the nearest such leaf is taken. (The mean of every
+# register was the first reference, but on route-08 the unit's ungated leaves come 30 to 41 ps
+# after it.) The register then moves to within 5 um of the leaf's buffer, and the rest of the
 # patch spreads again around it.
 proc gated {net} {
   while {1} {
@@ -289,7 +291,41 @@ proc driver_of {net} {
   }
   return ""
 }
-set mean [mean_clock_arrival clk slow]
+proc port_of {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [lindex $inputs 0]
+  }
+}
+set window {}
+foreach inst [$block getInsts] {
+  if {![string match $patch_unit/* [$inst getName]] || [lsearch -exact $new_cells $inst] >= 0} continue
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm D] getNet]
+  if {$net ne "NULL" && [string match {pt_key*} [port_of $net]]} {
+    lappend window [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  }
+}
+if {![llength $window]} {
+  error "no register of $patch_unit captures pt_key"
+}
+set early [tcl::mathfunc::min {*}$window]
+set late [tcl::mathfunc::max {*}$window]
 set leaves [dict create]
 foreach inst [$block getInsts] {
   if {![string match $patch_unit/* [$inst getName]] || [lsearch -exact $new_cells $inst] >= 0} continue
@@ -303,7 +339,7 @@ foreach register $registers {
   lassign [place_of $register] x y
   set best ""
   dict for {net arrival} $leaves {
-    if {abs($arrival - $mean) > 20.0} continue
+    if {$arrival < $early || $arrival > $late} continue
     lassign [center [driver_of $net]] leaf_x leaf_y
     set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $length < $best_length} {
@@ -312,7 +348,8 @@ foreach register $registers {
     }
   }
   if {$best eq ""} {
-    error "no ungated leaf of $patch_unit within 20 ps of the mean clock arrival"
+    error [format "no ungated leaf of %s within %.1f to %.1f ps, where its pt_key registers are" \
+      $patch_unit $early $late]
   }
   [$register findITerm CLK] connect $best
   lappend changed_nets [$best getName]
@@ -322,8 +359,8 @@ foreach register $registers {
   set scale [expr {$best_length > $reach ? double($reach) / $best_length : 1.0}]
   dict set places $register [list [expr {int($leaf_x + ($x - $leaf_x) * $scale)}] \
     [expr {int($leaf_y + ($y - $leaf_y) * $scale)}]]
-  lappend clock_lines [format "%s on %s (registers at %.1f ps, mean %.1f ps), %.1f um from the patch" \
-    [$register getName] [$best getName] [dict get $leaves $best] $mean [ord::dbu_to_microns $best_length]]
+  lappend clock_lines [format "%s on %s (registers at %.1f ps, pt_key registers %.1f to %.1f ps), %.1f um from the patch" \
+    [$register getName] [$best getName] [dict get $leaves $best] $early $late [ord::dbu_to_microns $best_length]]
 }
 set others {}
 foreach inst $new_cells {
@@ -424,6 +461,9 @@ close $chain_file
 # until then. Setup repair sizes and buffers the patch, slew repair follows again, since larger
 # cells load the nets that the patch taps, and hold repair may then take setup slack down to zero
 # on the patch's paths, no further.
+# Setup repair gets no margin, and neither pin swaps nor gate clones. The base of route-08 ends
+# 5.3 ps above zero, so a 10 ps margin made 17 of its own endpoints misses, and a pin swap on a
+# patch gate then tried to disconnect a held net (ODB-0372).
 set changed_names [lsort -unique $changed_nets]
 set changed_nets {}
 foreach name $changed_names {
@@ -455,7 +495,7 @@ foreach inst [$block getInsts] {
 }
 repair_design -slew_margin 20
 unset_dont_use $slvt_cells
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 repair_design -slew_margin 20
 repair_timing -hold -hold_margin 10 -setup_margin 0
 set_dont_use $slvt_cells
@@ -572,8 +612,7 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-# Eight threads, pinned, so that the route runs beside the sign-off of the other revisions.
-set_thread_count 8
+set_thread_count [dict get {vrc_bank 8 batna_vrc 12} $design]
 detailed_route -output_drc $output/reports/eco2_drc.rpt -droute_end_iter 64 -verbose 1
 set_thread_count 4
 
