@@ -5,10 +5,15 @@ set ::env(SIGNOFF_MODE) func
 set build build/$::env(DESIGN)
 set ::clock_tree_built 1
 source flow/common.tcl
-load_design $build/5_2_repair.odb
+# FLAVOURS_INPUT names another routed database and its SPEF, without the extension (ECO 2's)
+set input $build/5_2_repair
+if {[info exists ::env(FLAVOURS_INPUT)]} {
+  set input $::env(FLAVOURS_INPUT)
+}
+load_design $input.odb
 set block [ord::get_db_block]
 foreach corner $corners {
-  read_spef -corner $corner $build/5_2_repair.spef
+  read_spef -corner $corner $input.spef
 }
 
 # The resizer's moves need incremental routing open

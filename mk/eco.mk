@@ -274,10 +274,12 @@ eco2-patch-fault: eco2-patch
 	  || { echo "eco2-patch-fault: the proof failed for another reason"; tail -5 $(ECO2_PATCH)/fault/prove.log; exit 1; }
 	@echo "eco2-patch-fault: $$(grep '^PROOF $(ECO2_UNIT)' $(ECO2_PATCH)/fault/prove.log)"
 
-# The ECO database, its final views and GDS, with the partition of ECO 1
+# The ECO database, its flavour swaps, final views and GDS, with the partition of ECO 1
 eco2: eco2-patch
 	@mkdir -p $(ECO2_LAYOUT)
 	$(ECO2_RUN) > $(ECO2_LAYOUT)/eco2.log 2>&1 || { tail -30 $(ECO2_LAYOUT)/eco2.log; exit 1; }
+	DESIGN=batna_vrc BANK_VIEWS=$(ECO2_BANK_VIEWS) ECO_OUTPUT=$(ECO2_LAYOUT) $(OPENROAD) eco/eco2/finish.tcl \
+	  > $(ECO2_LAYOUT)/finish.log 2>&1 || { tail -30 $(ECO2_LAYOUT)/finish.log; exit 1; }
 	$(PYTHON_EXE) flow/stream.py $(KLAYOUT_TECH) $(ECO2_LAYOUT)/6_final.def $(ECO2_LAYOUT)/6_final.gds batna_vrc \
 	  $(filter-out %/vrc_bank.lef,$(call gds_lefs,batna_vrc)) $(abspath $(ECO2_BANK_VIEWS)/vrc_bank.lef) \
 	  -- $(call gds_libraries,vrc_bank) $(ECO2_BANK_VIEWS)/6_final.gds > $(ECO2_LAYOUT)/gds.log 2>&1 \

@@ -616,15 +616,15 @@ set_thread_count [dict get {vrc_bank 8 batna_vrc 12} $design]
 detailed_route -output_drc $output/reports/eco2_drc.rpt -droute_end_iter 64 -verbose 1
 set_thread_count 4
 
-# Final views, as in the flow's finish
+# Routed views, as in the flow's finish; eco/eco2/finish.tcl makes the final ones
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
     $net rename [$net getName]_net
   }
 }
 global_connect
-write_db $output/6_final.odb
-write_def $output/6_final.def
+write_db $output/eco2_routed.odb
+write_def $output/eco2_routed.def
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -633,13 +633,13 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical $output/6_final.v
+write_verilog -remove_cells $physical $output/eco2_routed.v
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $output/6_final.spef
+write_spef $output/eco2_routed.spef
 foreach corner $corners {
-  read_spef -corner $corner $output/6_final.spef
+  read_spef -corner $corner $output/eco2_routed.spef
 }
 lappend figures [figures final]
 
@@ -649,7 +649,7 @@ if {[file exists $output/reports/eco2_drc.rpt]} {
   set violations [regexp -all {violation type:} [read $file]]
   close $file
 }
-set report $output/reports/6_final.rpt
+set report $output/reports/eco2_routed.rpt
 write_report $report
 tee -file $report -append -quiet [list puts "detailed route: $violations violations"]
 tee -file $report -append -quiet {report_design_area}

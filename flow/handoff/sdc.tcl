@@ -65,7 +65,7 @@ proc emit {command arguments} {
 foreach command {get_ports get_clocks get_pins get_cells get_lib_cells} {
   proc $command {args} "return \"\\\[$command \[list {*}\$args\]\\]\""
 }
-foreach command {all_inputs all_outputs all_clocks} {
+foreach command {all_inputs all_outputs all_clocks current_design} {
   proc $command {} "return {\[$command\]}"
 }
 
@@ -137,7 +137,7 @@ proc at_mean_arrival {clock} {
 }
 
 foreach command {create_clock set_clock_uncertainty set_propagated_clock set_timing_derate set_case_analysis
-    set_driving_cell set_load} {
+    set_driving_cell set_load set_max_transition} {
   proc $command {args} "emit $command \$args"
 }
 

@@ -1,0 +1,72 @@
+# ECO 2's final database: flavour swaps on its routed wires, as in the flow's final stage
+set ::env(CORNER) {slow fast}
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+source flow/common.tcl
+set output $::env(ECO_OUTPUT)
+load_design $output/eco2_routed.odb
+set block [ord::get_db_block]
+
+# Swaps
+# The ECO routes every signal net again, and eco-2 came out of that route 21.2 ps short on the
+# patch's paths into the entry_leader registers, which its repair had met on estimates. The swaps
+# are chosen as the flow's final stage chooses them, and swapMaster keeps every wire.
+set flavours $output/reports/6_final_flavours.txt
+exec env DESIGN=$design FLAVOURS=$flavours FLAVOURS_INPUT=$output/eco2_routed \
+  openroad -no_init -exit -threads 4 flow/flavours.tcl > $output/flavours.log 2>@1
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr routed
+  }
+}
+global_route -start_incremental
+set file [open $flavours]
+set swaps 0
+foreach line [split [string trim [read $file]] "\n"] {
+  lassign [split $line " "] name master
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "flavour swap: no instance $name"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  incr swaps
+}
+close $file
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr routed -1
+  }
+}
+if {$routed != 0} {
+  error "flavour swaps left $routed nets without their wires"
+}
+
+write_db $output/6_final.odb
+write_def $output/6_final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $output/6_final.v
+
+# The wires are the routed database's, so its parasitics stand
+file copy -force $output/eco2_routed.spef $output/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $output/6_final.spef
+}
+set report $output/reports/6_final.rpt
+tee -file $report -quiet [list puts "$swaps cells changed flavour"]
+foreach corner $corners {
+  foreach {check side} {setup max hold min} {
+    set line [format "%s %s: worst slack %.1f ps, total negative slack %.1f ps" $corner $check \
+      [sta::worst_slack -$side -scene $corner] [sta::total_negative_slack -$side -scene $corner]]
+    tee -file $report -append -quiet [list puts $line]
+  }
+}
+tee -file $report -append -quiet {report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1}
+tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
