@@ -9,7 +9,7 @@ SIGNOFF_JOBS ?= 6
 # unit tests, and the flow of the partition to placement with its checks
 ci: ci-function ci-flow
 
-ci-function: hash-test hash-fault signoff-quick
+ci-function: hash-test hash-fault signoff-quick ci-eco
 
 ci-flow: flow-ci floorplan-check signoff-early
 
@@ -17,6 +17,14 @@ signoff-quick: $(addprefix signoff-quick-,$(LEVELS))
 
 $(addprefix signoff-quick-,$(LEVELS)): signoff-quick-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/$*.quick
+
+# The ECO revisions' patched copies: lock, design and bench of ECO 1's partition, of the top with
+# it, and of ECO 2's top, which runs in its copy
+ci-eco: eco1-design eco1-top-design eco2-source
+	signoff run signoff/vrc_bank_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(ECO1_DIR)/ci
+	signoff run signoff/batna_vrc_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(ECO1_TOP_DIR)/ci
+	cd $(ECO2_SOURCE) && signoff run signoff/batna_vrc_eco2.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out $(CURDIR)/$(ECO2_DIR)/ci
 
 signoff-early: build/vrc_bank/3_3_place.odb build/vrc_bank/trial/views.done build/batna_vrc/1_synth.v
 	signoff run signoff/vrc_bank.toml --early build/vrc_bank/3_3_place.odb --out build/signoff/vrc_bank.early
