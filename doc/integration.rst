@@ -16,10 +16,8 @@ design in the specification. We hand over two revisions, the base and the final
 one, and ``make handoff`` builds the views of both (README, section Hand-off
 views).
 
-Each figure names the run that made it. Top figures come from route-07, the
-top's seventh routing run, except where a table names route-06, whose clock
-structure route-07 changed. Partition figures come from route-04, which is the
-signed-off partition.
+Each figure names the run that made it. Top figures come from route-09, the
+signed-off top, and partition figures from route-04, the signed-off partition.
 
 Ports and budgets
 =================
@@ -139,16 +137,17 @@ The hand-off SDC gives every budget as a number from the clock port, written
 for each mode and corner from the final database. An input's maximum delay is
 its budget plus the clock's late arrival at the register nearest the mean, and
 its minimum delay is that register's early arrival. An output's delays are the
-budget less those arrivals. For example, route-06 put the register nearest the
-mean at ``u_order/gen_map[1].ready_q[157]_reg`` with a late arrival of
-534.294 ps at SS, so ``pt_key`` gets a maximum input delay of 984.294 ps
-there.
+budget less those arrivals. For example, route-09 puts the register nearest the
+mean at ``u_wb/entry_data[665]_reg`` with a late arrival of 494.648 ps at SS,
+so ``pt_key`` gets a maximum input delay of 944.648 ps there.
 
 The hand-off SDC is checked by timing the final database with it and with the
-project's own SDC. On route-06 with route-04, every port's worst setup and
-hold slack agreed within 0.001 ps in both modes at all three corners. OpenSTA
-reading only the hand-off's files and the kit's cell libraries gave route-06's
-sign-off setup slack at SS (-42.94 ps).
+project's own SDC. On route-09 with route-04, and on ECO 2's top with ECO 1's
+partition, every port's worst setup and hold slack agreed within 0.001 ps in
+both modes at all three corners (``make handoff``, 12 checks for each
+revision). Earlier, OpenSTA reading only the hand-off's files and the kit's
+cell libraries gave route-06's sign-off setup slack at SS (-42.94 ps); that
+reading was not repeated on route-09.
 
 Clock
 =====
@@ -161,7 +160,7 @@ eight taps. Both trunks are hand-placed ``BUFx12f`` buffers on M6 and M7, and
 the partition's own tree hangs from its pin. The block has no clock divider
 and no second clock, and ``shift`` uses the same tree.
 
-.. list-table:: Clock arrival, route-06 top with the route-04 partition
+.. list-table:: Clock arrival, route-09 top with the route-04 partition
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -170,24 +169,24 @@ and no second clock, and ``shift`` uses the same tree.
      - TT
      - FF
    * - Partition clock pins (late)
-     - 251.5 to 275.5 ps
-     - 197.0 to 219.6 ps
-     - 166.7 to 188.4 ps
+     - 198.2 to 220.9 ps
+     - 160.6 to 181.9 ps
+     - 139.8 to 160.3 ps
    * - Mean at the partition's own registers, from its pin (route-04)
      - 280.3 ps
      - 207.2 ps
      - 167.0 ps
    * - Mean at the top's registers
-     - 498.0 ps
-     - 388.6 ps
-     - 327.6 ps
+     - 457.9 ps
+     - 354.9 ps
+     - 297.5 ps
 
-The pin figures come from the hand-off's clock arrival step on route-06's
-database, and the means from the sign-off runs of route-06 and route-04. The
+The pin figures come from the hand-off's clock arrival step on route-09's
+database, and the means from the sign-off runs of route-09 and route-04. The
 insertion and skew below come from the flat timing of both levels, which reads
 each partition's own netlist and parasitics.
 
-.. list-table:: Insertion and skew at SS, route-07 with route-04
+.. list-table:: Insertion and skew at SS, route-09 with route-04
    :header-rows: 1
    :widths: 40 30 30
 
@@ -195,19 +194,19 @@ each partition's own netlist and parasitics.
      - Measured
      - Limit
    * - Insertion to any flop or SRAM
-     - 462.4 to 542.5 ps
+     - 451.3 to 520.6 ps
      - 595 ps
    * - Skew across both levels
-     - 80.1 ps
+     - 69.5 ps
      - 100 ps
    * - Skew within each partition
      - 44.1 ps
      - 80 ps
    * - Port registers from their mean
-     - within 50 ps at every corner (sign-off ``clocks``)
+     - 16.2 ps at SS, 13.5 ps at TT, 13.1 ps at FF (sign-off ``clocks``)
      - 50 ps
 
-The clock's targets are met on route-07. The chip's clock at the ``clk`` pin is
+The clock's targets are met on route-09. The chip's clock at the ``clk`` pin is
 taken as ideal. Its own latency and uncertainty come on top of these figures.
 
 Reset
@@ -267,28 +266,28 @@ every clock gate.
      - Run
    * - Chains at the top
      - 16
-     - route-07
+     - route-09
    * - Top segment of each chain
-     - 513 flops
-     - route-07
+     - 512 flops on even chains, 511 on odd ones
+     - route-09
    * - Partition chains
      - 946, 946, 946 and 945 flops
      - route-04
    * - Full chain
-     - 1,459 flops (1,458 through a bank's chain 3)
-     - route-07 with route-04
+     - at most 1,458 flops
+     - route-09 with route-04
    * - Shift rate
      - 100 MHz (10 ns, ``scan_en`` timed as an input)
      -
    * - Full load or unload
-     - 1,459 cycles, 14.6 us
+     - 1,458 cycles, 14.6 us
      -
    * - Setup and hold in ``shift``
-     - setup +1.94 ns, hold -0.2 ps at FF on one register-file address pin
-     - route-07 sign-off
+     - setup +1.88 ns at SS, hold +5.2 ps at FF
+     - route-09 sign-off
    * - Shift through every chain, layout delays at SS and FF
      - 64 bits through each of the 16 chains
-     - own check scan-shift, route-07 with route-04
+     - own check scan-shift, route-09 with route-04
 
 The chains are stitched by placement, and each ECO adds its new flops to an
 existing chain, so the order differs between the revisions. Each revision's
@@ -326,15 +325,15 @@ pattern, so a chip bump map that differs needs the drop measured again.
      - 60 mA
      - 0.68% / 0.63%
      - 1.0%
-   * - ``batna_vrc`` with its four partitions (route-07 sign-off)
-     - 229.6 mW
+   * - ``batna_vrc`` with its four partitions (route-09 sign-off)
+     - 229.8 mW
      - 328 mA
-     - 1.37% / 1.10%
+     - 1.39% / 1.23%
      - 2.0%
    * - Both levels added
      -
      -
-     - 2.04% / 1.73%
+     - 2.07% / 1.87%
      - 3.0%
 
 The specification's limit of 3% per rail is shared out as 1.0% inside a partition
@@ -360,11 +359,11 @@ existing clock leaves and scan chains. Neither changes a port.
      - Change seen at the ports
    * - base
      - route-04, signed off
-     - route-07, not signed off
+     - route-09, signed off
      - None. Write-back has strict priority over fetch reads in each bank.
    * - final
-     - ECO 1 on route-04, signed off (eco-1c)
-     - ECO 2 on the base top, with the ECO 1 partition
+     - ECO 1 on route-04, signed off (eco-1d)
+     - ECO 2 on route-09, with the ECO 1 partition (eco-2), open on one slew pin
      - ECO 1 and ECO 2 below
 
 ECO 1 changes the data-array select in each bank. A fetch read that has waited
@@ -384,9 +383,11 @@ compare, so points one code apart share one index and one dispatch, and
 ``ds_key`` carries the rounded key. A change of the bit needs no flush. In the
 base, the bit is stored and ignored.
 
-Neither ECO revision has been signed off yet, and their layout figures will be
-added once their runs are recorded. Until then every figure in these notes is
-the base revision's.
+ECO 1's partition is signed off (eco-1d), and so is the base top with it, with
+the base's figures at the top unchanged but shift-mode setup (+1.86 ns at SS).
+ECO 2's top is signed off but for one slew pin (eco-2). Every other figure in
+these notes is the base revision's; runs/eco-1.rst and runs/eco-2.rst give each
+ECO's figures before and after.
 
 Estimates
 =========
@@ -408,30 +409,22 @@ power, the currents and the static drop above are estimates for that reason.
 Open items
 ==========
 
-The partition is signed off. The top is not, and these items stay open on
-route-07.
+Both levels of the base revision are signed off, and so are ECO 1's partition
+and the base top with it. These items stay open.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 45 25
 
    * - Item
-     - Figure on route-07
+     - Figure
      - Limit
-   * - Setup at SS, ``func``
-     - -96.9 ps on 20 endpoints, worst into ``u_fetch/fd_data[13]``
-     - 0
-   * - Setup across levels (flat timing)
-     - -162.9 ps into bank 0's ``rl_valid`` register
-     - 0
-   * - Hold at FF, ``func`` and ``shift``
-     - -0.2 ps on one register-file address pin
-     - 0
-   * - Slew at SS
-     - 119 pins over, up to 538.3 ps at the clock gates' test-enable pins
+   * - Slew in ECO 2's top, every corner
+     - one pin at 326.3 ps at SS, a clock gate's test enable on a
+       ``scan_en`` net that the ECO's route made longer (eco-2)
      - 320 ps
+   * - One ``make signoff`` from a clean checkout of one commit
+     - not run on the current commit
+     -
 
-The fetch data registers miss because some of them come about 60 ps before
-their clock gate's mean, and their data path takes 983 ps. The release net to
-bank 0 is 727 ps of unbuffered wire, which only the flat reading shows. Both
-ECO revisions, their sign-off and release 1.0 are also open.
+Release 1.0 is not named while these are open.

@@ -420,15 +420,21 @@ Open and not run
 Mutant 107 is caught only by the partition's own bench, which counts in the
 mutants check but not at a release. The bars hold there without it (85% of the
 control mutants by the top's bench alone). A check from the top's ports was
-not written. Coverage was not run with the new bench, and neither was the whole
-sign-off of the ECO.
+not written.
+
+In the sign-off of the top with eco-1d's partition, which lists the partition's
+bench as well, mutant 14 survives: ``buffer_head`` of bank 2's write buffer
+stuck at 1 (96.7% of all mutants, above the bar). The read-age run of the top's
+bench drives write-backs into bank 1 only, and no other run fills bank 2's
+buffer in an order that shows the fault. A read-age run for each bank is the better test and
+has not been written.
 
 The route needs about 16 GB, more than the machine's share for one job. The
 layout's scan chains hold 946, 949, 946 and 945 flops, as in eco-1b.
 
-Not run: the DRC deck on the other 149 windows, the project's own checks on the
-ECO's database (scan shift through the lengthened chain 1, four-state
-simulation, flat timing with the top, SLVT share), the top with the ECO
-partition's views, and ``make eco1-bench`` apart from sign-off's bench.
+The top with eco-1d's partition passed its sign-off and the own checks
+flat-timing, scan-shift and ir-sum (runs/route-09.rst). Not run on the ECO's
+database: the DRC deck on the partition's other 149 windows, the four-state
+simulation and the SLVT count.
 ``make eco1-bench-fault`` ran on the bench with the port check, where every
 case was caught, and again with the partition's bench (above).

@@ -369,3 +369,33 @@ standard-cell area that OpenROAD reports, macros included.
      - not run
      - 0
      - 7,605
+   * - eco-1d top
+     - batna_vrc with ECO 1's partition
+     - 4c92345 with ECO 1's patches
+     - route-09's database with eco-1d's abstract, sign-off
+     - +5.3
+     - 0
+     - +5.2 (FF)
+     - not run
+     - 0
+     - 75,228
+   * - eco-2
+     - batna_vrc (ECO 2) on eco-1d
+     - 4c92345 with both ECOs' patches
+     - ECO on route-09, every signal net routed again, before the swaps (flow's extraction)
+     - -21.2
+     - -0.08
+     - +9.2 (FF)
+     - 0
+     - 0 (router)
+     - not read
+   * - eco-2
+     - batna_vrc (ECO 2) on eco-1d
+     - 4c92345 with both ECOs' patches
+     - final swaps, sign-off
+     - +8.4
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - not read

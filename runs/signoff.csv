@@ -30,13 +30,42 @@ batna_vrc-eco1,core_area_um2,110793
 batna_vrc-eco1,die_area_um2,111599
 batna_vrc-eco1,excepted_endpoints,0
 batna_vrc-eco1,exceptions,1
-batna_vrc-eco1,hold_slack_ns,0.005583
+batna_vrc-eco1,hold_slack_ns,0.005204
 batna_vrc-eco1,period_ns,1
-batna_vrc-eco1,power_mw,229.807
-batna_vrc-eco1,setup_slack_ns,-0.002571
+batna_vrc-eco1,power_mw,229.808
+batna_vrc-eco1,setup_slack_ns,0.005274
 batna_vrc-eco1,synth_cells,33038
 batna_vrc-eco1,timed_endpoints,45921
 batna_vrc-eco1,wire_length_um,813890
+batna_vrc-eco2,bench_cycles,9147
+batna_vrc-eco2,bench_fetch_latency_max,32
+batna_vrc-eco2,bench_fetch_margin_min,0
+batna_vrc-eco2,bench_peak_tracker_bank,0
+batna_vrc-eco2,bench_peak_tracker_use,13
+batna_vrc-eco2,bench_points_per_cycle,2.687
+batna_vrc-eco2,bench_round_again_dispatches,3
+batna_vrc-eco2,bench_round_again_indices,4
+batna_vrc-eco2,bench_round_change_span,4
+batna_vrc-eco2,bench_round_change_words,55
+batna_vrc-eco2,bench_round_clear_dispatches,16
+batna_vrc-eco2,bench_round_clear_indices,16
+batna_vrc-eco2,bench_round_set_dispatches,4
+batna_vrc-eco2,bench_round_set_indices,4
+batna_vrc-eco2,bench_workload_end_ns,9235.5
+batna_vrc-eco2,bench_workload_start_ns,89.5
+batna_vrc-eco2,cell_area_um2,7002.7
+batna_vrc-eco2,core_area_um2,110793
+batna_vrc-eco2,die_area_um2,111599
+batna_vrc-eco2,eco_cells,122
+batna_vrc-eco2,excepted_endpoints,0
+batna_vrc-eco2,exceptions,1
+batna_vrc-eco2,hold_slack_ns,0.009163
+batna_vrc-eco2,period_ns,1
+batna_vrc-eco2,power_mw,229.823
+batna_vrc-eco2,setup_slack_ns,0.008393
+batna_vrc-eco2,synth_cells,32763
+batna_vrc-eco2,timed_endpoints,45926
+batna_vrc-eco2,wire_length_um,816465
 vrc_bank,bench_cycles,9146
 vrc_bank,bench_peak_tracker_bank,0
 vrc_bank,bench_peak_tracker_use,13
