@@ -2,9 +2,9 @@
 
 Batna-VRC is the vertex reuse cache between the tessellator and the domain shaders of one geometry engine in a desktop GPU. It takes up to four domain points a cycle, looks each one up among 1,024 shaded vertices, sends misses to the domain shaders two a cycle and hands primitive assembly one index per point in arrival order. It is built in ASAP7 at 1.0 GHz as four bank partitions (`vrc_bank`) in a row along the north edge and a shared top (`batna_vrc`) whose logic and queues form a spine along the south edge, with 29 SRAM macros in all. The chip carries eight copies.
 
-![Routed top of route-08, cells coloured by unit](runs/route-08-batna_vrc.png)
+![Routed top of route-08, cells coloured by unit; route-09 differs only in cell flavours](runs/route-08-batna_vrc.png)
 
-**Status: not signed off.** The partition is signed off: `signoff run signoff/vrc_bank.toml` gives SIGNOFF PASS on its route-04 database, both modes at every corner, recorded again with the current bench after commit 71780e7. The top is not. Its sign-off on route-08 (RTL 4c92345, flow of commit 8d3fd7a) is open: the recorded run failed only on the electrical pending row, under which nothing failed any more, and with that row removed electrical passes and one setup path at SS misses by 2.6 ps, an input port into a write-back gate's enable, which stands in `signoff/pending`. Hold, slew, capacitance, the clock's port skew and clock-pin slew, macros, routing, the static drop, DRC, the LVS trace, rtl (every register proved), equiv and levels pass. The project's own checks fourstate, slvt, partitions, scan-shift and ir-sum pass; flat-timing passes insertion, skew and hold and misses setup by 11.9 ps at `scan_out[3]` (see Open).
+**Status.** The base revision is signed off at both levels. `signoff run signoff/vrc_bank.toml` gives SIGNOFF PASS on the partition's route-04 database, and `signoff run signoff/batna_vrc.toml` gives SIGNOFF PASS on the top's route-09 database (RTL 4c92345, final stage of commit a422b3a, recorded with `--record`): setup +5.3 ps at SS, hold +5.2 ps at FF, and every other check passes, DRC and the LVS trace included. The project's own checks on route-09 are listed under the targets below. ECO 1 is signed off on its partition (eco-1d) and with the base top (route-09). ECO 2's top gives SIGNOFF OPEN, with one pin 6.3 ps over the slew limit standing in `signoff/pending` (eco-2). These figures come from stage-by-stage runs of the flow's make targets with `signoff run` and the own checks started by hand on their databases, not from one clean `make signoff`.
 
 **RTL freeze.** The RTL is frozen at commit 0adaafe. Three later changes each have a reason from a check: d75a0e5 delays the RTL's own assertions until the reset has acted, because sign-off's netlist simulations start from random register contents; 82eab1c wires the constant bank bit of each fetch lane's index instead of storing it, because sign-off's rtl check found the stored bit unreset; and 4c92345 writes the constant leader bits of the merge, crossbar and collect units as constants, because sign-off's rtl check could prove 24 of their registers only by random runs. Further RTL changes need a reason from a report, a review or a failing test. The two late changes are ECOs on the frozen design (`eco/`).
 
@@ -12,23 +12,24 @@ Batna-VRC is the vertex reuse cache between the tessellator and the domain shade
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, func mode, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | partition: setup +32.0 ps, hold +8.4 ps (FF); top: setup -2.6 ps on one endpoint, hold +5.6 ps (FF) | partition route-04 sign-off; top route-08 sign-off, RTL 4c92345 |
-| scan shift, shift mode | 100 MHz | partition: setup +5.29 ns, hold +8.4 ps (FF); top: setup +1.89 ns, hold +5.6 ps (FF) | route-04, route-08 (sign-off) |
+| clock, func mode, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | partition: setup +32.0 ps, hold +8.4 ps (FF); top: setup +5.3 ps, hold +5.2 ps (FF) | partition route-04 sign-off; top route-09 sign-off, RTL 4c92345 |
+| scan shift, shift mode | 100 MHz | partition: setup +5.29 ns, hold +8.4 ps (FF); top: setup +1.88 ns, hold +5.2 ps (FF) | route-04, route-09 (sign-off) |
 | sustained rate, factor-16 workload | at least 2.5 points a cycle | 2.687 | bench `+test=workload`, 0adaafe; sign-off bench, 82eab1c |
 | hit latency to the ordered queue | within 10 cycles | row written 9 cycles after acceptance; on `pa_` after 13 | bench, 0adaafe |
 | cells per partition | about 22,000 | 26,665 at synthesis, 32,578 placed | route-04 |
 | top's own cells | about 17,000 | 33,038 at synthesis, 46,752 placed | route-08 |
 | placed cells, four partitions and the top | about 105,000 | 177,064 (see below) | route-04, route-08 |
 | partition utilization | 46% | 46.4% routed (sign-off) | route-04 |
-| channels between partitions | at most 12 um | 10.0 um | own check `partitions`, route-08 |
-| SLVT share per level | at most 25% | partition 0.0%, top 0.2% | own check `slvt`, route-04, route-08 |
-| clock insertion | at most 595 ps | 451.3 to 520.6 ps | own check `flat-timing`, route-08 with route-04 |
-| skew across levels, within a partition | 100 ps, 80 ps | 69.5 ps across levels; 44.1 ps in each partition | own check `flat-timing`, route-08 with route-04 |
-| port registers, clock-pin slew | within 50 ps of their mean; 60 ps at TT | 16.3 ps at SS, 13.6 at TT, 13.2 at FF; 51.4 ps at most, 0 of 8,184 pins over | sign-off `clocks`, route-08 |
-| static IR drop per rail | 3% (1.0% partition, 2.0% top) | partition 0.68% VDD, 0.63% VSS; top 1.39% VDD, 1.23% VSS; sum 2.07% and 1.87% | sign-off `ir`, route-04, route-08; own check `ir-sum` |
-| power, workload activity | | partition 42.1 mW (typical), top 229.8 mW with its four partitions | sign-off `power`, route-04, route-08 |
-| scan shift through every chain, layout delays | shifts at SS and FF | 16 chains at the top and 4 in the partition, 64 bits through each at both corners | own check `scan-shift`, route-08 with route-04 |
-| DRC, routing | clean | partition 0 router violations, 0 DRC; top 0 router violations, 0 DRC on 230 of the die's 1,150 windows that the deck drew | route-04, route-08 (sign-off) |
+| channels between partitions | at most 12 um | 10.0 um | own check `partitions`, route-09 |
+| SLVT share per level | at most 25% | partition 0.0%, top 0.2% | own check `slvt`, route-04, route-09 |
+| clock insertion | at most 595 ps | 451.3 to 520.6 ps | own check `flat-timing`, route-09 with route-04 |
+| skew across levels, within a partition | 100 ps, 80 ps | 69.5 ps across levels; 44.1 ps in each partition | own check `flat-timing`, route-09 with route-04 |
+| port registers, clock-pin slew | within 50 ps of their mean; 60 ps at TT | 16.2 ps at SS, 13.5 at TT, 13.1 at FF; 51.4 ps at most, 0 of 8,184 pins over | sign-off `clocks`, route-09 |
+| static IR drop per rail | 3% (1.0% partition, 2.0% top) | partition 0.68% VDD, 0.63% VSS; top 1.39% VDD, 1.23% VSS; sum 2.07% and 1.87% | sign-off `ir`, route-04, route-09; own check `ir-sum` |
+| power, workload activity | | partition 42.1 mW (typical), top 229.8 mW with its four partitions | sign-off `power`, route-04, route-09 |
+| flat timing across both levels | setup and hold in both modes at SS, TT and FF | setup +1.5 ps at SS, hold +5.8 ps at FF (func) | own check `flat-timing`, route-09 with route-04 |
+| scan shift through every chain, layout delays | shifts at SS and FF | 16 chains at the top and 4 in the partition, 64 bits through each at both corners | own check `scan-shift`, route-09 with route-04 |
+| DRC, routing | clean | partition 0 router violations, 0 DRC; top 0 router violations, 0 DRC on 230 of the die's 1,150 windows that the deck drew | route-04, route-09 (sign-off) |
 
 Figures of paths that touch an SRAM are estimates: the kit's SRAM and register-file views are typical only, and sign-off derates them by 10%. The IR drop and power of the register files rest on the power figures of the specification, so they are estimates too.
 
@@ -63,11 +64,19 @@ make eco2              # ECO 2's patch put into the top's routed database (see e
 make handoff           # the hand-off views of the base and the final revision (below)
 ```
 
-The ECOs keep the frozen design's sources as they are. Each one's RTL, document, model and bench changes are patches in `eco/`, which these targets apply to a copy; the layout side is a script on the routed database with a sign-off configuration of its own (`signoff/vrc_bank_eco1.toml`, `signoff/batna_vrc_eco2.toml`). ECO 1 is signed off on the partition: `signoff run signoff/vrc_bank_eco1.toml` gives SIGNOFF PASS on eco-1c (105 cells added, 63 removed, 1 resized, against 250; setup +34.2 ps at SS, hold +8.6 ps at FF; runs/eco-1.rst), recorded again with the partition's own bench, which catches mutant 107. The base top of route-08 with ECO 1's partition (`make eco1-top`, `signoff/batna_vrc_eco1.toml`) is not signed off: its frozen check holds the top's cells and wires to the base, and slack is open on the base's path, but its routing check finds 9 spacing and short markers where ECO 1's abstract, whose obstructions reach 42 nm further east than the base's, meets the top's wires at the partitions' south-east pins (runs/route-08.rst). ECO 2 is not signed off.
+The ECOs keep the frozen design's sources as they are. Each one's RTL, document, model and bench changes are patches in `eco/`, which these targets apply to a copy; the layout side is a script on the routed database with a sign-off configuration of its own (`signoff/vrc_bank_eco1.toml`, `signoff/batna_vrc_eco1.toml`, `signoff/batna_vrc_eco2.toml`).
 
-The test command is `make ci`. It runs the hash unit test, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement with its floorplan and scan check, and `signoff run --early` at both levels.
+| revision | level | verdict | cells added + moved (limit 250) | setup SS, hold FF | record |
+|---|---|---|---|---|---|
+| ECO 1 | `vrc_bank` | SIGNOFF PASS (recorded) | 105 + 0, 63 removed, 1 resized | +34.1 ps, +8.6 ps | runs/eco-1.rst, eco-1d |
+| ECO 1 | `batna_vrc` with ECO 1's partition | SIGNOFF PASS (recorded); flat-timing, scan-shift and ir-sum pass | 0 (the base top's database) | +5.3 ps, +5.2 ps | runs/route-09.rst |
+| ECO 2 | `batna_vrc` on ECO 1's partition | SIGNOFF OPEN (recorded): one pin 6.3 ps over the slew limit; flat-timing, scan-shift and ir-sum pass | 122 + 0, 77 removed, 2 resized and 19 swapped in flavour | +8.4 ps, +9.2 ps | runs/eco-2.rst |
 
-`make signoff` takes a few hours. It writes each verdict to `build/signoff/verdicts.txt`, and after the base it signs off ECO 1's partition and the base top with it. It has run once from a clean checkout, at commit 1425f24 (record signoff-01): the partition came out OPEN, the top FAIL. The figures above come from stage-by-stage runs of the flow's make targets, with `signoff run` and the own checks started by hand on their databases (route-04 for the partition, route-08 for the top). No clean `make signoff` has run on the current commit.
+In the mutants check of the top with ECO 1's partition, mutant 14 survives, a stuck write-buffer head in bank 2 that neither the top's bench nor the partition's kills (96.7%, above the bar; runs/eco-1.rst).
+
+The test command is `make ci`. It runs the hash unit test, `signoff run --only lock,design,bench,mutants,coverage` at both levels, `--only lock,design,bench` on the ECO revisions' patched copies (ECO 1's partition, the top with it, and ECO 2's top), the partition's flow through placement with its floorplan and scan check, and `signoff run --early` at both levels.
+
+`make signoff` takes a few hours. It writes each verdict to `build/signoff/verdicts.txt`, and after the base it signs off ECO 1's partition, the base top with it, and ECO 2's top with its own checks. It has run once from a clean checkout, at commit 1425f24 (record signoff-01): the partition came out OPEN, the top FAIL. The figures above come from stage-by-stage runs of the flow's make targets, with `signoff run` and the own checks started by hand on their databases (route-04 for the partition, route-09 for the top). No clean `make signoff` has run on the current commit.
 
 ## Hand-off views
 
@@ -84,7 +93,7 @@ The test command is `make ci`. It runs the hash unit test, `signoff run --only l
 | scan | `LEVEL_scan_chains.txt`, the chain order of the layout |
 | list | `views.sha256` |
 
-The SDC comes per corner because the budgets count from the mean clock arrival at the registers, which differs between corners. Each one is checked by timing the final database with it and with the project's SDC: every port's worst setup and hold slack, and the worst and total slack, must agree within 0.05 ps. `make handoff-fault` shows that check failing on an SDC whose port delays leave out the clock arrival. The hand-off has been built from route-06's databases only (both revisions from the same base files, to try the rules); no ECO database has been through it yet.
+The SDC comes per corner because the budgets count from the mean clock arrival at the registers, which differs between corners. Each one is checked by timing the final database with it and with the project's SDC: every port's worst setup and hold slack, and the worst and total slack, must agree within 0.05 ps. `make handoff-fault` shows that check failing on an SDC whose port delays leave out the clock arrival. `make handoff` has built both revisions: the base from route-04 and route-09, and the final revision from eco-1d and eco-2, 34 views each, with all 12 SDC checks of each revision passing.
 
 ## Tools
 
@@ -92,12 +101,11 @@ The SDC comes per corner because the budgets count from the mean clock arrival a
 
 ## Open
 
-- The top's setup at SS: -2.6 ps on one endpoint at sign-off, `wb_valid[0]` into the enable of a write-back gate's copy. Its input buffer and AND3 are already SLVT, so a larger cell or a buffer needs a routed ECO, which has not been written (runs/route-08.rst).
-- Flat timing's setup at SS in func: -11.9 ps at `scan_out[3]`, the partition's last chain flop through its own wire and the spine to the port, which the top's own timing with the partition's view passes; and -0.2 ps at the gate enable above.
+- No clean `make signoff` has run on the current commit. The figures above come from the flow's stages and `signoff run` started by hand on their databases.
 - The flavour swaps of the final stage fix setup on the routed wires without moving one. They do not shorten the fetch data paths, whose multiplexers stand 300 um west of their registers; the repair stage's last route took 103 ps from them on route-08.
 - Global route of the top takes 45 minutes, most of it in overflow rounds that end by taking the double-spacing rule off three clock nets.
 - The scan chains step between clock trees at the top, since they are stitched by place alone; the repair stage holds those steps at FF.
-- The top with ECO 1's partition fails sign-off's routing check at 9 markers next to the partitions' south-east pins, since ECO 1's abstract reaches 42 nm further east than the base's (runs/route-08.rst).
-- In the sign-off of the top with ECO 1's partition, mutants 14 and 107 of ECO 1's data-array logic survive, since that configuration runs only the top's bench. The partition's bench that catches 107 is not listed there yet.
-- ECO 2's layout and sign-off, the hand-off views of the final revision, and release 1.0.
-- A whole `make signoff` from a clean checkout of the current commit.
+- ECO 2's top has one pin over the 320 ps slew limit at every corner (326.3 ps at SS), a clock gate's test enable on a `scan_en` net whose driver is already BUFx16f SLVT. ECO 2 routes every signal net of the top again, which lengthened that net; a buffer and a route of that net are the fix, and it stands in `signoff/pending` (runs/eco-2.rst).
+- ECO 2's layout routes every signal net of the top again, since old wires read back from the database gave the router over a million violations in the flow's repair stage. A route of the changed nets alone would keep the base's wires and figures.
+- Mutant 14 of the top with ECO 1's partition survives (above).
+- Release 1.0 is not named while these items are open. `signoff run --release` gives SIGNOFF PASS on the partition (route-04) and on the top (route-09), so the base revision meets the release bars at both levels.
