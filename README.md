@@ -60,7 +60,9 @@ make ci                # what CI runs: .ci/run calls it with an empty HOME
 make eco1-bench        # ECO 1's patches applied to a copy under build/eco1, and its bench
 make eco1-top          # the base top with ECO 1's partition: sign-off and the own checks
 make eco2-bench        # ECO 1's and ECO 2's patches on a copy under build/eco2, and its bench
-make eco2              # ECO 2's patch put into the top's routed database (see eco/eco2)
+make eco2              # ECO 2's patch put into the top's routed database, with its final swaps (eco/eco2)
+make eco2-signoff      # ECO 2's sign-off in its patched copy
+make eco2-checks       # flat-timing, scan-shift and ir-sum on ECO 1's partition under ECO 2's top
 make handoff           # the hand-off views of the base and the final revision (below)
 ```
 
