@@ -429,6 +429,14 @@ flow, and runs/ holds the record of the run that found it.
        base's footprint.
      - ECO 1's abstract ends at 102.047 um; sign-off of the top with ECO 1's
        partition on route-09
+   * - L14
+     - ECO 2 routes every signal net of the top again. A scan-enable net to
+       the write-back unit's clock gates, which the base left 0.3 ps under the
+       320 ps slew limit, came out 6.3 ps over it (eco-2).
+     - minor
+     - Before its route, ECO 2 puts a buffer halfway between a net's driver
+       and the loads that the base had above 90% of the limit (two nets).
+     - Sign-off of ECO 2 (eco-2b)
 
 Findings of the logic checks
 ============================
@@ -454,4 +462,13 @@ Findings of the logic checks
        constants, so that the RTL holds them in no register.
      - Sign-off's rtl check on route-08 proves every register, and the bench
        passes every run
-
+   * - C2
+     - With ECO 1, a write waits in its bank's two-entry buffer only for the
+       cycle after a read takes the array, and the two write credits keep a
+       third write out, so the second entry never fills. In the base no entry
+       fills. Mutants 14 and 107 of the top's draw, which hold the buffer's head
+       at 1 and at 0, then change no output (eco-1).
+     - minor
+     - None. The specification asks for two entries, and the base is frozen.
+     - A probe over the 12 bench runs and the partition's bench, which never
+       saw both entries valid

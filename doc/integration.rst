@@ -363,7 +363,7 @@ existing clock leaves and scan chains. Neither changes a port.
      - None. Write-back has strict priority over fetch reads in each bank.
    * - final
      - ECO 1 on route-04, signed off (eco-1d)
-     - ECO 2 on route-09, with the ECO 1 partition (eco-2), open on one slew pin
+     - ECO 2 on route-09, with the ECO 1 partition, signed off (eco-2b)
      - ECO 1 and ECO 2 below
 
 ECO 1 changes the data-array select in each bank. A fetch read that has waited
@@ -385,7 +385,8 @@ base, the bit is stored and ignored.
 
 ECO 1's partition is signed off (eco-1d), and so is the base top with it, with
 the base's figures at the top unchanged but shift-mode setup (+1.86 ns at SS).
-ECO 2's top is signed off but for one slew pin (eco-2). Every other figure in
+ECO 2's top is signed off (eco-2b), with setup +5.4 ps and hold +0.1 ps at SS
+and hold +10.4 ps at FF. Every other figure in
 these notes is the base revision's; runs/eco-1.rst and runs/eco-2.rst give each
 ECO's figures before and after.
 
@@ -409,8 +410,8 @@ power, the currents and the static drop above are estimates for that reason.
 Open items
 ==========
 
-Both levels of the base revision are signed off, and so are ECO 1's partition
-and the base top with it. These items stay open.
+Both levels of the base revision are signed off, and so are ECO 1's partition,
+the base top with it, and ECO 2's top. This item stays open.
 
 .. list-table::
    :header-rows: 1
@@ -419,12 +420,8 @@ and the base top with it. These items stay open.
    * - Item
      - Figure
      - Limit
-   * - Slew in ECO 2's top, every corner
-     - one pin at 326.3 ps at SS, a clock gate's test enable on a
-       ``scan_en`` net that the ECO's route made longer (eco-2)
-     - 320 ps
    * - One ``make signoff`` from a clean checkout of one commit
-     - not run on the current commit
+     - started from an empty build folder, not yet run to its end
      -
 
-Release 1.0 is not named while these are open.
+Release 1.0 is not named while it is open.

@@ -112,51 +112,67 @@ it set. The factor-16 workload, which sets the bit before its patches, ran at
    * - figure
      - base, route-09
      - eco-2
+     - eco-2b
    * - setup WNS SS / TT / FF
      - +5.3 / +113.6 / +164.1 ps
      - +8.4 / +110.4 / +162.9 ps
+     - +5.4 / +112.1 / +163.9 ps
    * - setup TNS SS
+     - 0
      - 0
      - 0
    * - hold WNS SS / TT / FF
      - +9.9 / +10.0 / +5.2 ps
      - +18.6 / +18.6 / +9.2 ps
+     - +0.1 / +15.4 / +10.4 ps
    * - setup WNS shift SS / TT / FF
      - +1.885 / +2.903 / +3.506 ns
      - +1.888 / +2.909 / +3.517 ns
+     - +1.827 / +2.851 / +3.460 ns
    * - hold WNS shift FF
      - +5.2 ps
      - +9.2 ps
+     - +10.4 ps
    * - insertion, flat timing at SS
      - 451.3 to 520.6 ps (route-04 partition)
      - 451.0 to 521.3 ps (eco-1d partition)
+     - 450.6 to 521.3 ps (eco-1d partition)
    * - skew across levels / in each partition
      - 69.5 / 44.1 ps
      - 70.3 / 43.4 ps
+     - 70.7 / 43.4 ps
    * - port skew SS / TT / FF
      - 16.2 / 13.5 / 13.1 ps
      - 15.8 / 13.8 / 13.3 ps
+     - 15.7 / 12.7 / 13.2 ps
    * - clock-pin slew at TT
      - 51.4 ps
      - 51.9 ps
+     - 53.7 ps
    * - worst slew
      - 319.7 ps
      - 326.3 ps (1 pin over)
+     - 278.7 ps
    * - static drop VDD / VSS
+     - 1.39 / 1.23%
      - 1.39 / 1.23%
      - 1.39 / 1.23%
    * - power
      - 229.8 mW
      - 229.8 mW
+     - 229.8 mW
    * - router violations / DRC
+     - 0 / 0
      - 0 / 0
      - 0 / 0
    * - top cells placed
      - 46,752
      - 46,797
+     - 46,799
    * - scan chains at the top
      - 16, top segments of 511 and 512 flops
      - 16, chain 2's top segment one flop longer
+     - as eco-2
 
 The hold figures differ from the base's because every signal net of the top
 was routed again. Flat timing on the ECO's databases (``make
@@ -171,12 +187,91 @@ eco2-checks``)::
 with the round register in chain 2) and ir-sum (2.07% and 1.87% with ECO 1's
 partition).
 
+eco-2b: slew guards
+-------------------
+
+The slew miss of eco-2 came from the route, not from the patch. The base left
+the scan-enable net ``net24106`` 0.3 ps under the limit: a BUFx16f SLVT at
+(221, 25) um drives six clock-gate test pins of ``u_wb`` along y = 56 um, from
+x = 99 to 211 um, over 36.9 fF of wire. ECO 2 destroys every signal wire and
+routes it again. The new route of that net had less capacitance (35.8 fF), and
+still its far pin went from 319.7 to 326.3 ps, so the difference lies in the
+resistance of the wire to the west end. Slew repair in the ECO script saw nothing to do, because it judges
+the net on placement estimates, which put it inside the limit.
+
+The layout script now reads the base's slews before any edit. Each net with
+loads above 90% of the SDC's limit (288 ps) gets a BUFx4 LVT for those loads,
+placed halfway between the driver and their centre, which cuts the wire that
+each drive sees to about half. Two nets qualify on route-09::
+
+   slew guard 0: 1 loads of net16890 (worst 294.0 ps in the base, limit 320 ps) behind a buffer at (194.3, 70.2) um
+   slew guard 1: 2 loads of net24106 (worst 319.7 ps in the base, limit 320 ps) behind a buffer at (171.2, 41.1) um
+
+A first run with the two nets only marked as changed, for slew repair to
+buffer, added nothing (``Nets repaired 2``, no buffer) and was stopped in
+detailed routing. The run with the buffers (``make eco2``, RTL of commit
+4c92345 with both ECOs' patches) gave::
+
+   stage              slew    cap fanout  fast hold  hold ends slow setup
+   base                  0      0      0        7.0          0        5.3
+   repaired              0      0      0        9.7          0        0.3
+   final                 0      0      0       10.4          0      -21.2
+   cells: 124 added, 0 moved, 2 resized, 77 removed
+   detailed route: 0 violations
+
+The route took 84 minutes on 12 threads beside the clean run's partition route
+(27.2 GB at the peak), and its violations sat at 31 and then 5 for several
+rounds before they cleared. The final swaps took setup from -21.2 to +7.8 ps
+with 22 cells and one clock gate.
+
+That clock gate stopped the first sign-off, whose frozen check failed on
+``u_wb/gen_lane[1].gen_entry[0].u_gate.u_icg``, changed from RVT to LVT. The
+flavours step gives LVT to a gate whose enable is within its 5 ps margin, and
+this one had +3.1 ps. A gate is part of the frozen clock tree, so
+``eco/eco2/finish.tcl`` now leaves such a swap out and reports the gate's
+enable path. Without it the flow's extraction reads +3.1 ps at SS on that
+enable, with the other 22 swaps made. The same run also failed power, ir and
+levels, because ECO 1's partition sign-off, which they read, was being run
+again at the time. The finish and GDS steps of ``make eco2`` then ran again by
+hand with the target's settings, and sign-off after them.
+
+``make eco2-signoff SIGNOFF_JOBS=5 ECO2_SIGNOFF_FLAGS=--record``, with the
+pending list empty, gave SIGNOFF PASS. Its figures went to the copy's
+``runs/signoff.csv`` and were copied into the checkout's::
+
+   PASS  electrical   13 of 13 items passed
+         slew/func/SS 0 pins over; worst wire17545/A 0.2787 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed
+         setup/func/SS 0.005428 ns, wb_valid[1] to u_wb/gen_lane[1].gen_entry[0].u_gate.u_icg/ENA
+         hold/func/SS 0.000137 ns, pt_key[117] to u_ingress/entry_key[373]_reg/D
+   PASS  frozen       10 of 10 items passed
+   PASS  goals        3 of 3 items passed        (eco_cells 124 against 250)
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS batna_vrc-eco2: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The clock gate kept as RVT is now the worst setup endpoint, at +5.4 ps. Hold
+at SS is +0.1 ps, on a ``pt_key`` input through ``input13109``, which the
+final swaps made SLVT for setup. The flavours step keeps a cell's flavour when
+its hold slack is under 25 ps, so in that session, on the flow's SDC and
+extraction, this path read at least 25 ps.
+Mutants 14 and 107, on bank 2's write-buffer head, survive here too
+(runs/eco-1.rst).
+
+Flat timing on the ECO's databases (``make eco2-checks``)::
+
+   PASS setup/func/SS: WNS 3.8 ps, TNS 0.0 ps
+   PASS hold/func/SS: WNS 0.6 ps, TNS 0.0 ps
+   PASS hold/func/FF: WNS 7.3 ps, TNS 0.0 ps
+   PASS insertion: 521.3 ps, limit 595 ps
+   PASS skew: 70.7 ps across both levels, limit 100 ps
+
+Scan-shift and ir-sum of the same run had not ended when this record was
+written.
+
 Not run
 -------
 
-The slew miss stays open in ``signoff/pending``. Its fix is a buffer on the
-scan-enable net and a route of that net. A route of the changed nets alone,
-keeping the base's wires, would also have kept the base's 319.7 ps there; the
-script does not do that yet. No clean ``make signoff`` has run through ECO 2,
-and ``make eco2`` has run only in the parts above: the layout run by hand with
-the make target's settings, the final swaps and the GDS.
+No clean ``make signoff`` has run through ECO 2. Of ``make eco2``, the last
+layout ran through the make target, and its finish and GDS steps ran again by
+hand, as above.

@@ -399,3 +399,23 @@ standard-cell area that OpenROAD reports, macros included.
      - 0
      - 0
      - not read
+   * - eco-2b
+     - batna_vrc (ECO 2) on eco-1d
+     - 4c92345 with both ECOs' patches
+     - as eco-2 with two slew guards, before the swaps (flow's extraction)
+     - -21.2
+     - -0.07
+     - +10.4 (FF)
+     - 0
+     - 0 (router)
+     - not read
+   * - eco-2b
+     - batna_vrc (ECO 2) on eco-1d
+     - 4c92345 with both ECOs' patches
+     - final swaps without the clock gate's, sign-off
+     - +5.4
+     - 0
+     - +0.1 (SS)
+     - 0
+     - 0
+     - not read

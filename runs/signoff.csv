@@ -53,19 +53,19 @@ batna_vrc-eco2,bench_round_set_dispatches,4
 batna_vrc-eco2,bench_round_set_indices,4
 batna_vrc-eco2,bench_workload_end_ns,9235.5
 batna_vrc-eco2,bench_workload_start_ns,89.5
-batna_vrc-eco2,cell_area_um2,7002.7
+batna_vrc-eco2,cell_area_um2,7002.91
 batna_vrc-eco2,core_area_um2,110793
 batna_vrc-eco2,die_area_um2,111599
-batna_vrc-eco2,eco_cells,122
+batna_vrc-eco2,eco_cells,124
 batna_vrc-eco2,excepted_endpoints,0
 batna_vrc-eco2,exceptions,1
-batna_vrc-eco2,hold_slack_ns,0.009163
+batna_vrc-eco2,hold_slack_ns,0.000137
 batna_vrc-eco2,period_ns,1
-batna_vrc-eco2,power_mw,229.823
-batna_vrc-eco2,setup_slack_ns,0.008393
+batna_vrc-eco2,power_mw,229.817
+batna_vrc-eco2,setup_slack_ns,0.005428
 batna_vrc-eco2,synth_cells,32763
 batna_vrc-eco2,timed_endpoints,45926
-batna_vrc-eco2,wire_length_um,816465
+batna_vrc-eco2,wire_length_um,816234
 vrc_bank,bench_cycles,9146
 vrc_bank,bench_peak_tracker_bank,0
 vrc_bank,bench_peak_tracker_use,13

@@ -21,13 +21,21 @@ foreach net [$block getNets] {
   }
 }
 global_route -start_incremental
+# A clock gate belongs to the frozen clock tree, so a swap chosen for one is left out. On eco-2b
+# the flavours step gave a write-back gate LVT for an enable at +3.1 ps, inside its 5 ps margin,
+# and sign-off's frozen check failed on the gate's new master.
 set file [open $flavours]
 set swaps 0
+set kept {}
 foreach line [split [string trim [read $file]] "\n"] {
   lassign [split $line " "] name master
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "flavour swap: no instance $name"
+  }
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend kept $name
+    continue
   }
   $inst swapMaster [[ord::get_db] findMaster $master]
   incr swaps
@@ -61,6 +69,9 @@ foreach corner $corners {
 }
 set report $output/reports/6_final.rpt
 tee -file $report -quiet [list puts "$swaps cells changed flavour"]
+foreach name $kept {
+  tee -file $report -append -quiet [list puts "clock gate $name kept as in the base"]
+}
 foreach corner $corners {
   foreach {check side} {setup max hold min} {
     set line [format "%s %s: worst slack %.1f ps, total negative slack %.1f ps" $corner $check \
@@ -69,4 +80,7 @@ foreach corner $corners {
   }
 }
 tee -file $report -append -quiet {report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1}
+foreach name $kept {
+  tee -file $report -append -quiet [list report_checks -path_delay max -scenes slow -to [sta::find_pin $name/ENA] -digits 1]
+}
 tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}

@@ -43,6 +43,35 @@ set figures [list [format "%-16s %6s %6s %6s %10s %10s %10s" stage slew cap fano
 lappend figures [figures base]
 set setup_before [sta::worst_slack -max -scene slow]
 
+# Nets near the slew limit
+# The route at the end destroys every signal wire and routes it again, which can take a net that
+# the base left just under the limit over it: on eco-2, the scan enable of u_wb's bank 0 clock
+# gates went from 319.7 to 326.3 ps. A net with loads above 90% of the SDC's limit on the base's
+# parasitics gets a buffer for those loads, placed halfway between its driver and them. Slew repair
+# does not add it, because it judges the net on placement estimates, which put it inside the limit.
+set sdc [open $sdc_file]
+if {![regexp {set_max_transition\s+(\S+)\s+\[current_design\]} [read $sdc] -> slew_limit]} {
+  error "no set_max_transition on the design in $sdc_file"
+}
+close $sdc
+set guards {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set slew [get_property [sta::find_pin $pin] slew_max]
+    if {$slew > 0.9 * $slew_limit} {
+      set box [$iterm getBBox]
+      lappend far [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $slew]
+    }
+  }
+  if {[llength $far]} {
+    lappend guards [list [$net getName] $far]
+  }
+}
+
 # Cells and places before the ECO
 # The fill is taken out for legalization, and its names and places kept for later.
 set fills {}
@@ -455,6 +484,46 @@ foreach line $chain_entries {
 }
 close $chain_file
 
+# Slew guards
+set guard_lines {}
+set guard_index 0
+foreach guard $guards {
+  lassign $guard net_name far
+  set net [$block findNet $net_name]
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [$iterm getBBox]
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  set worst 0.0
+  foreach entry $far {
+    lassign $entry pin x y slew
+    lappend pins [sta::find_pin $pin]
+    incr sum_x $x
+    incr sum_y $y
+    set worst [expr {max($worst, $slew)}]
+  }
+  set x [expr {($driver_x + $sum_x / [llength $far]) / 2}]
+  set y [expr {($driver_y + $sum_y / [llength $far]) / 2}]
+  insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name slew_guard_$guard_index -net_name slew_guard_net_$guard_index
+  lappend changed_nets $net_name slew_guard_net_$guard_index
+  lappend guard_lines [format "slew guard %d: %d loads of %s (worst %.1f ps in the base, limit %s ps) behind a buffer at (%.1f, %.1f) um" \
+    $guard_index [llength $far] $net_name $worst $slew_limit [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  incr guard_index
+}
+
 # Repair of the changed nets
 # Every other net and cell is held, so that repair touches only what the ECO changed: its nets and
 # the cells on them. The first slew repair also estimates the changed nets, which timing misses
@@ -553,7 +622,7 @@ proc write_report {file} {
   foreach line [concat $::figures [endpoint_lines]] {
     tee -file $file -append -quiet [list puts $line]
   }
-  foreach line [concat [list $::count_line $::fill_line] $::clock_lines $::scan_lines $::load_lines] {
+  foreach line [concat [list $::count_line $::fill_line] $::clock_lines $::scan_lines $::load_lines $::guard_lines] {
     tee -file $file -append -quiet [list puts $line]
   }
   tee -file $file -append -quiet [list puts "removed: $::removed_cells"]

@@ -4,7 +4,7 @@ Batna-VRC is the vertex reuse cache between the tessellator and the domain shade
 
 ![Routed top of route-08, cells coloured by unit; route-09 differs only in cell flavours](runs/route-08-batna_vrc.png)
 
-**Status.** The base revision is signed off at both levels. `signoff run signoff/vrc_bank.toml` gives SIGNOFF PASS on the partition's route-04 database, and `signoff run signoff/batna_vrc.toml` gives SIGNOFF PASS on the top's route-09 database (RTL 4c92345, final stage of commit a422b3a, recorded with `--record`): setup +5.3 ps at SS, hold +5.2 ps at FF, and every other check passes, DRC and the LVS trace included. The project's own checks on route-09 are listed under the targets below. ECO 1 is signed off on its partition (eco-1d) and with the base top (route-09). ECO 2's top gives SIGNOFF OPEN, with one pin 6.3 ps over the slew limit standing in `signoff/pending` (eco-2). These figures come from stage-by-stage runs of the flow's make targets with `signoff run` and the own checks started by hand on their databases, not from one clean `make signoff`.
+**Status.** The base revision is signed off at both levels. `signoff run signoff/vrc_bank.toml` gives SIGNOFF PASS on the partition's route-04 database, and `signoff run signoff/batna_vrc.toml` gives SIGNOFF PASS on the top's route-09 database (RTL 4c92345, final stage of commit a422b3a, recorded with `--record`): setup +5.3 ps at SS, hold +5.2 ps at FF, and every other check passes, DRC and the LVS trace included. The project's own checks on route-09 are listed under the targets below. ECO 1 is signed off on its partition (eco-1d) and with the base top (route-09). ECO 2's top gives SIGNOFF PASS (eco-2b, recorded), with setup +5.4 ps and hold +0.1 ps at SS, so both ECO revisions are signed off at both levels. These figures come from stage-by-stage runs of the flow's make targets with `signoff run` and the own checks started by hand on their databases, not from one clean `make signoff`.
 
 **RTL freeze.** The RTL is frozen at commit 0adaafe. Three later changes each have a reason from a check: d75a0e5 delays the RTL's own assertions until the reset has acted, because sign-off's netlist simulations start from random register contents; 82eab1c wires the constant bank bit of each fetch lane's index instead of storing it, because sign-off's rtl check found the stored bit unreset; and 4c92345 writes the constant leader bits of the merge, crossbar and collect units as constants, because sign-off's rtl check could prove 24 of their registers only by random runs. Further RTL changes need a reason from a report, a review or a failing test. The two late changes are ECOs on the frozen design (`eco/`).
 
@@ -55,7 +55,7 @@ make model             # the Murphi protocol models (rumur; outside CI)
 make place             # synthesis to placement; the top places on the routed partition
 make gds abstract      # clock trees, routing, repair, final views, GDS and the partition's abstract
 make checks            # the project's own checks, each with a -fault target
-make signoff           # both levels to GDS, signoff at each, then the own checks
+make signoff           # both levels to GDS, then signoff and the own checks on every revision (below)
 make ci                # what CI runs: .ci/run calls it with an empty HOME
 make eco1-bench        # ECO 1's patches applied to a copy under build/eco1, and its bench
 make eco1-top          # the base top with ECO 1's partition: sign-off and the own checks
@@ -72,13 +72,13 @@ The ECOs keep the frozen design's sources as they are. Each one's RTL, document,
 |---|---|---|---|---|---|
 | ECO 1 | `vrc_bank` | SIGNOFF PASS (recorded) | 105 + 0, 63 removed, 1 resized | +34.1 ps, +8.6 ps | runs/eco-1.rst, eco-1d |
 | ECO 1 | `batna_vrc` with ECO 1's partition | SIGNOFF PASS (recorded); flat-timing, scan-shift and ir-sum pass | 0 (the base top's database) | +5.3 ps, +5.2 ps | runs/route-09.rst |
-| ECO 2 | `batna_vrc` on ECO 1's partition | SIGNOFF OPEN (recorded): one pin 6.3 ps over the slew limit; flat-timing, scan-shift and ir-sum pass | 122 + 0, 77 removed, 2 resized and 19 swapped in flavour | +8.4 ps, +9.2 ps | runs/eco-2.rst |
+| ECO 2 | `batna_vrc` on ECO 1's partition | SIGNOFF PASS (recorded); flat-timing passes | 124 + 0, 77 removed, 2 resized and 22 swapped in flavour | +5.4 ps, +0.1 ps (SS) | runs/eco-2.rst, eco-2b |
 
-In the mutants check of the top with ECO 1's partition, mutant 14 survives, a stuck write-buffer head in bank 2 that neither the top's bench nor the partition's kills (96.7%, above the bar; runs/eco-1.rst).
+In the mutants check of the top with ECO 1's partition, and of ECO 2's top, mutants 14 and 107 survive (96.7% and 95%, above the bars). Both hold bank 2's write-buffer head, and neither can change an output, because under the two write credits and the read turns the buffer never holds two writes (runs/eco-1.rst, review finding C2).
 
 The test command is `make ci`. It runs the hash unit test, `signoff run --only lock,design,bench,mutants,coverage` at both levels, `--only lock,design,bench` on the ECO revisions' patched copies (ECO 1's partition, the top with it, and ECO 2's top), the partition's flow through placement with its floorplan and scan check, and `signoff run --early` at both levels.
 
-`make signoff` takes a few hours. It writes each verdict to `build/signoff/verdicts.txt`, and after the base it signs off ECO 1's partition, the base top with it, and ECO 2's top with its own checks. It has run once from a clean checkout, at commit 1425f24 (record signoff-01): the partition came out OPEN, the top FAIL. The figures above come from stage-by-stage runs of the flow's make targets, with `signoff run` and the own checks started by hand on their databases (route-04 for the partition, route-09 for the top). No clean `make signoff` has run on the current commit.
+`make signoff` builds both levels, then runs three lanes side by side: the base's sign-off at both levels with the own checks, ECO 1's partition and the base top with it, and ECO 2's top once ECO 1's partition is signed off. It writes each verdict to `build/signoff/verdicts.txt` and fails if any step did. A whole run takes longer than a working day on this machine: the top's flow alone takes about five hours, two of them in detailed routing. It has run once to its end from a clean checkout, at commit 1425f24 (record signoff-01), when the partition came out OPEN and the top FAIL. A run from a clean checkout of 32ea8ab, with an empty build folder, started on the current work and had built the partition to its abstract and the top through its first detailed route, and was in the top's repair stage, when this commit was made. It goes on from there. The figures above come from stage-by-stage runs of the flow's make targets, with `signoff run` and the own checks started by hand on their databases (route-04 for the partition, route-09 for the top, eco-1d and eco-2b for the ECOs).
 
 ## Hand-off views
 
@@ -95,7 +95,7 @@ The test command is `make ci`. It runs the hash unit test, `signoff run --only l
 | scan | `LEVEL_scan_chains.txt`, the chain order of the layout |
 | list | `views.sha256` |
 
-The SDC comes per corner because the budgets count from the mean clock arrival at the registers, which differs between corners. Each one is checked by timing the final database with it and with the project's SDC: every port's worst setup and hold slack, and the worst and total slack, must agree within 0.05 ps. `make handoff-fault` shows that check failing on an SDC whose port delays leave out the clock arrival. `make handoff` has built both revisions: the base from route-04 and route-09, and the final revision from eco-1d and eco-2, 34 views each, with all 12 SDC checks of each revision passing.
+The SDC comes per corner because the budgets count from the mean clock arrival at the registers, which differs between corners. Each one is checked by timing the final database with it and with the project's SDC: every port's worst setup and hold slack, and the worst and total slack, must agree within 0.05 ps. `make handoff-fault` shows that check failing on an SDC whose port delays leave out the clock arrival. `make handoff` has built both revisions: the base from route-04 and route-09, and the final revision from eco-1d and eco-2b, 34 views each, with all 12 SDC checks of each revision passing.
 
 ## Tools
 
@@ -103,11 +103,11 @@ The SDC comes per corner because the budgets count from the mean clock arrival a
 
 ## Open
 
-- No clean `make signoff` has run on the current commit. The figures above come from the flow's stages and `signoff run` started by hand on their databases.
+- No clean `make signoff` has run to its end on the current commit (above). The figures above come from the flow's stages and `signoff run` started by hand on their databases.
 - The flavour swaps of the final stage fix setup on the routed wires without moving one. They do not shorten the fetch data paths, whose multiplexers stand 300 um west of their registers; the repair stage's last route took 103 ps from them on route-08.
 - Global route of the top takes 45 minutes, most of it in overflow rounds that end by taking the double-spacing rule off three clock nets.
 - The scan chains step between clock trees at the top, since they are stitched by place alone; the repair stage holds those steps at FF.
-- ECO 2's top has one pin over the 320 ps slew limit at every corner (326.3 ps at SS), a clock gate's test enable on a `scan_en` net whose driver is already BUFx16f SLVT. ECO 2 routes every signal net of the top again, which lengthened that net; a buffer and a route of that net are the fix, and it stands in `signoff/pending` (runs/eco-2.rst).
+- ECO 2's top holds setup by +5.4 ps and hold by +0.1 ps at SS. The hold path runs from a `pt_key` port through an input buffer that the final swaps made SLVT.
 - ECO 2's layout routes every signal net of the top again, since old wires read back from the database gave the router over a million violations in the flow's repair stage. A route of the changed nets alone would keep the base's wires and figures.
-- Mutant 14 of the top with ECO 1's partition survives (above).
+- Mutants 14 and 107 of the tops' draw survive, since the second entry of each bank's write buffer is never used (above). The read-age run drives bank 1 only; a run that drives every bank passed on ECO 1's RTL but is not in the bench (runs/eco-1.rst).
 - Release 1.0 is not named while these items are open. `signoff run --release` gives SIGNOFF PASS on the partition (route-04) and on the top (route-09), so the base revision meets the release bars at both levels.
