@@ -266,8 +266,11 @@ Flat timing on the ECO's databases (``make eco2-checks``)::
    PASS insertion: 521.3 ps, limit 595 ps
    PASS skew: 70.7 ps across both levels, limit 100 ps
 
-Scan-shift and ir-sum of the same run had not ended when this record was
-written.
+The same run passed scan-shift (16 chains at the top and 4 in the partition,
+64 bits through each at SS and FF, with the round register in chain 2) and
+ir-sum (2.07% on VDD and 1.87% on VSS with ECO 1's partition).
+``make handoff-final`` then wrote the final revision's 34 views from eco-2b,
+and all 12 SDC checks passed.
 
 Not run
 -------
