@@ -191,13 +191,13 @@ eco-2b: slew guards
 -------------------
 
 The slew miss of eco-2 came from the route, not from the patch. The base left
-the scan-enable net ``net24106`` 0.3 ps under the limit: a BUFx16f SLVT at
-(221, 25) um drives six clock-gate test pins of ``u_wb`` along y = 56 um, from
-x = 99 to 211 um, over 36.9 fF of wire. ECO 2 destroys every signal wire and
-routes it again. The new route of that net had less capacitance (35.8 fF), and
-still its far pin went from 319.7 to 326.3 ps, so the difference lies in the
-resistance of the wire to the west end. Slew repair in the ECO script saw nothing to do, because it judges
-the net on placement estimates, which put it inside the limit.
+the scan-enable net ``net24106`` 0.3 ps under the limit: a BUFx16f SLVT at (221,
+25) um drives six clock-gate test pins of ``u_wb`` along y = 56 um, from x = 99
+to 211 um, over 36.9 fF of wire. ECO 2 destroys every signal wire and routes it
+again. The new route of that net had less capacitance (35.8 fF), and still its
+far pin went from 319.7 to 326.3 ps, so the difference lies in the resistance of
+the wire to the west end. Slew repair in the ECO script saw nothing to do,
+because it judges the net on placement estimates, which put it inside the limit.
 
 The layout script now reads the base's slews before any edit. Each net with
 loads above 90% of the SDC's limit (288 ps) gets a BUFx4 LVT for those loads,
@@ -250,13 +250,12 @@ pending list empty, gave SIGNOFF PASS. Its figures went to the copy's
    PASS  drc          3 of 3 items passed
    SIGNOFF PASS batna_vrc-eco2: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
 
-The clock gate kept as RVT is now the worst setup endpoint, at +5.4 ps. Hold
-at SS is +0.1 ps, on a ``pt_key`` input through ``input13109``, which the
-final swaps made SLVT for setup. The flavours step keeps a cell's flavour when
-its hold slack is under 25 ps, so in that session, on the flow's SDC and
-extraction, this path read at least 25 ps.
-Mutants 14 and 107, on bank 2's write-buffer head, survive here too
-(runs/eco-1.rst).
+The clock gate kept as RVT is now the worst setup endpoint, at +5.4 ps. Hold at
+SS is +0.1 ps, on a ``pt_key`` input through ``input13109``, which the final
+swaps made SLVT for setup. The flavours step keeps a cell's flavour when its
+hold slack is under 25 ps, so in that session, on the flow's SDC and extraction,
+this path read at least 25 ps. Mutants 14 and 107, on bank 2's write-buffer
+head, survive here too (runs/eco-1.rst).
 
 Flat timing on the ECO's databases (``make eco2-checks``)::
 
