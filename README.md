@@ -78,7 +78,7 @@ In the mutants check of the top with ECO 1's partition, and of ECO 2's top, muta
 
 The test command is `make ci`. It runs the hash unit test, `signoff run --only lock,design,bench,mutants,coverage` at both levels, `--only lock,design,bench` on the ECO revisions' patched copies (ECO 1's partition, the top with it, and ECO 2's top), the partition's flow through placement with its floorplan and scan check, and `signoff run --early` at both levels.
 
-`make signoff` builds both levels, then runs three lanes side by side: the base's sign-off at both levels with the own checks, ECO 1's partition and the base top with it, and ECO 2's top once ECO 1's partition is signed off. It writes each verdict to `build/signoff/verdicts.txt` and fails if any step did. A whole run takes longer than one working session on this machine. The clean run below took 5.3 hours to build both levels, two of them in the top's detailed routes, beside other runs and with one pause of about half an hour, and the lanes take about four and a half hours more. It has run once to its end from a clean checkout, at commit 1425f24 (record signoff-01), when the partition came out OPEN and the top FAIL. A run from a clean checkout of 32ea8ab, with an empty build folder, started on the current work and had built both levels to GDS, and was in the partition's sign-off, when this commit was made. Its files equal the signed-off build's, byte for byte: the partition's final DEF, abstract and timing views, and the top's netlist, placed and routed DEFs, repaired and final databases, final DEF and netlist. The top's final SPEF differs only in its date line, and the GDS files, whose checksums differ, were not compared further. The run goes on from there. The figures above come from stage-by-stage runs of the flow's make targets, with `signoff run` and the own checks started by hand on their databases (route-04 for the partition, route-09 for the top, eco-1d and eco-2b for the ECOs).
+`make signoff` builds both levels, then runs three lanes side by side: the base's sign-off at both levels with the own checks, ECO 1's partition and the base top with it, and ECO 2's top once ECO 1's partition is signed off. It writes each verdict to `build/signoff/verdicts.txt` and fails if any step did. A whole run takes longer than one working session on this machine. The clean run below took 5.3 hours to build both levels, two of them in the top's detailed routes, beside other runs and with one pause of about half an hour, and the lanes should take about four and a half hours more, going by the times of the sign-off runs that they repeat. It has run once to its end from a clean checkout, at commit 1425f24 (record signoff-01), when the partition came out OPEN and the top FAIL. A run from a clean checkout of 32ea8ab, with an empty build folder, started on the current work and had built both levels to GDS, and was in the partition's sign-off, when this commit was made. Its files equal the signed-off build's, byte for byte: the partition's final DEF, abstract and timing views, and the top's netlist, placed and routed DEFs, repaired and final databases, final DEF and netlist. The top's final SPEF differs only in its date line, and the GDS files, whose checksums differ, were not compared further. The run goes on from there. The figures above come from stage-by-stage runs of the flow's make targets, with `signoff run` and the own checks started by hand on their databases (route-04 for the partition, route-09 for the top, eco-1d and eco-2b for the ECOs).
 
 ## Hand-off views
 
