@@ -153,7 +153,7 @@ ECO1_TOP_BASE ?= build/batna_vrc
 ECO1_TOP_SIGNOFF := $(ECO1_TOP_DIR)/signoff/batna_vrc-eco1
 ECO1_TOP_CHECKS := flat-timing scan-shift ir-sum
 
-.PHONY: eco1-top eco1-top-design
+.PHONY: eco1-top eco1-top-signoff eco1-top-design
 
 # The base top's routed database with ECO 1's partition abstract, read from the base's DEF
 $(ECO1_TOP_DIR)/6_final.odb: $(ECO1_TOP_BASE)/6_final.def $(ECO1_LAYOUT)/views.sha256 eco/eco1/top.tcl
@@ -190,11 +190,9 @@ ECO1_TOP_CHECK_SETTINGS = CHECKS_BUILD=$(ECO1_TOP_DIR)/checks CHECKS_BANK_LAYOUT
 # verdicts go to $(ECO1_TOP_DIR)/verdicts.txt.
 # ECO1_TOP_SIGNOFF_FLAGS=--record on the run that renews the revision's row in runs/signoff.csv
 ECO1_TOP_SIGNOFF_FLAGS ?=
-eco1-top: $(ECO1_TOP_DIR)/6_final.odb $(ECO1_TOP_DIR)/6_final.gds eco1-top-design
-	@rm -f $(ECO1_TOP_DIR)/verdicts.txt; status=0; \
-	signoff run signoff/batna_vrc_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO1_TOP_SIGNOFF) \
-	  -D top_layout=$(ECO1_TOP_BASE) $(ECO1_TOP_SIGNOFF_FLAGS) > $(ECO1_TOP_DIR)/signoff.log 2>&1 || status=1; \
-	echo "batna_vrc-eco1: $$(tail -1 $(ECO1_TOP_DIR)/signoff.log)" | tee -a $(ECO1_TOP_DIR)/verdicts.txt; \
+eco1-top:
+	@status=0; \
+	$(MAKE) --no-print-directory eco1-top-signoff || status=1; \
 	for check in $(ECO1_TOP_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check $(ECO1_TOP_CHECK_SETTINGS) > $(ECO1_TOP_DIR)/$$check.log 2>&1; \
 	  then verdict=PASS; else verdict=FAIL; status=1; fi; \
@@ -202,6 +200,14 @@ eco1-top: $(ECO1_TOP_DIR)/6_final.odb $(ECO1_TOP_DIR)/6_final.gds eco1-top-desig
 	done; \
 	exit $$status
 
+# The sign-off run alone, which make signoff runs as one of its steps
+eco1-top-signoff: $(ECO1_TOP_DIR)/6_final.odb $(ECO1_TOP_DIR)/6_final.gds eco1-top-design
+	@rm -f $(ECO1_TOP_DIR)/verdicts.txt
+	@status=0; signoff run signoff/batna_vrc_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO1_TOP_SIGNOFF) \
+	  -D top_layout=$(ECO1_TOP_BASE) $(ECO1_TOP_SIGNOFF_FLAGS) > $(ECO1_TOP_DIR)/signoff.log 2>&1 || status=1; \
+	echo "batna_vrc-eco1: $$(tail -1 $(ECO1_TOP_DIR)/signoff.log)" >> $(ECO1_TOP_DIR)/verdicts.txt; \
+	tail -1 $(ECO1_TOP_DIR)/signoff.log; \
+	exit $$status
 
 # ECO 2: round bit in vrc_ingress
 
@@ -245,7 +251,7 @@ ECO2_RUN = DESIGN=batna_vrc BANK_VIEWS=$(ECO2_BANK_VIEWS) ECO_BASE=$(ECO2_BASE_O
   ECO_PATCH=$(ECO2_PATCH)/patch.tcl ECO_CHAINS=$(ECO2_BASE_CHAINS) ECO_OUTPUT=$(ECO2_LAYOUT) \
   $(OPENROAD) eco/eco2/layout.tcl
 
-.PHONY: eco2 eco2-global-route eco2-synth eco2-patch eco2-patch-fault eco2-signoff
+.PHONY: eco2 eco2-route eco2-global-route eco2-synth eco2-patch eco2-patch-fault eco2-signoff
 
 # The changed top RTL, synthesized in the copy as the flow synthesizes the base
 eco2-synth: eco2-source
@@ -274,16 +280,37 @@ eco2-patch-fault: eco2-patch
 	  || { echo "eco2-patch-fault: the proof failed for another reason"; tail -5 $(ECO2_PATCH)/fault/prove.log; exit 1; }
 	@echo "eco2-patch-fault: $$(grep '^PROOF $(ECO2_UNIT)' $(ECO2_PATCH)/fault/prove.log)"
 
-# The ECO database, its flavour swaps, final views and GDS, with the partition of ECO 1
-eco2: eco2-patch
+# The ECO database, its flavour swaps, final views and GDS, with the partition of ECO 1. Each stage
+# is a file that make keeps, so a stopped run goes on from the stage whose inputs changed: the
+# proof of the patch, the layout with its detailed route, the final database, and the GDS.
+ECO2_PROVED := $(ECO2_PATCH)/proved
+ECO2_ROUTED := $(ECO2_LAYOUT)/eco2_routed.odb
+ECO2_STAGE_INPUTS := flow/common.tcl constraints/batna_vrc.sdc $(ECO1_LAYOUT)/views.sha256
+
+$(ECO2_PROVED): $(ECO2_PATCHES) $(sort $(wildcard rtl/*.sv)) flow/synth.tcl eco/eco2/patch.py eco/eco2/prove.tcl \
+  $(ECO2_BASE_NETLIST) $(ECO1_LAYOUT)/views.sha256
+	rm -f $@
+	$(MAKE) --no-print-directory eco2-patch
+	touch $@
+
+$(ECO2_ROUTED): $(ECO2_PROVED) $(ECO2_BASE_ODB) $(ECO2_BASE_SPEF) $(ECO2_BASE_CHAINS) eco/eco2/layout.tcl \
+  $(ECO2_STAGE_INPUTS)
 	@mkdir -p $(ECO2_LAYOUT)
-	$(ECO2_RUN) > $(ECO2_LAYOUT)/eco2.log 2>&1 || { tail -30 $(ECO2_LAYOUT)/eco2.log; exit 1; }
+	$(ECO2_RUN) > $(ECO2_LAYOUT)/eco2.log 2>&1 || { rm -f $@; tail -30 $(ECO2_LAYOUT)/eco2.log; exit 1; }
+
+$(ECO2_LAYOUT)/6_final.odb: $(ECO2_ROUTED) eco/eco2/finish.tcl $(ECO2_STAGE_INPUTS)
 	DESIGN=batna_vrc BANK_VIEWS=$(ECO2_BANK_VIEWS) ECO_OUTPUT=$(ECO2_LAYOUT) $(OPENROAD) eco/eco2/finish.tcl \
-	  > $(ECO2_LAYOUT)/finish.log 2>&1 || { tail -30 $(ECO2_LAYOUT)/finish.log; exit 1; }
-	$(PYTHON_EXE) flow/stream.py $(KLAYOUT_TECH) $(ECO2_LAYOUT)/6_final.def $(ECO2_LAYOUT)/6_final.gds batna_vrc \
+	  > $(ECO2_LAYOUT)/finish.log 2>&1 || { rm -f $@; tail -30 $(ECO2_LAYOUT)/finish.log; exit 1; }
+
+$(ECO2_LAYOUT)/6_final.gds: $(ECO2_LAYOUT)/6_final.odb flow/stream.py $(ECO1_LAYOUT)/6_final.gds
+	$(PYTHON_EXE) flow/stream.py $(KLAYOUT_TECH) $(ECO2_LAYOUT)/6_final.def $@ batna_vrc \
 	  $(filter-out %/vrc_bank.lef,$(call gds_lefs,batna_vrc)) $(abspath $(ECO2_BANK_VIEWS)/vrc_bank.lef) \
 	  -- $(call gds_libraries,vrc_bank) $(ECO2_BANK_VIEWS)/6_final.gds > $(ECO2_LAYOUT)/gds.log 2>&1 \
-	  || { tail -30 $(ECO2_LAYOUT)/gds.log; exit 1; }
+	  || { rm -f $@; tail -30 $(ECO2_LAYOUT)/gds.log; exit 1; }
+
+eco2-route: $(ECO2_ROUTED)
+
+eco2: $(ECO2_LAYOUT)/6_final.gds
 	head -3 $(ECO2_LAYOUT)/reports/6_final.rpt
 
 # The same up to the incremental global route, for a trial on another routed database: detailed

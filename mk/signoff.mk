@@ -32,58 +32,85 @@ signoff-early: build/vrc_bank/3_3_place.odb build/vrc_bank/trial/views.done buil
 	  $(foreach corner,slow typical fast,-D bank_view_$(corner)=build/vrc_bank/trial/vrc_bank_$(corner).lib) \
 	  -D bank_lef=build/vrc_bank/trial/vrc_bank.lef
 
-# Sign-off from a clean checkout: both levels to GDS with the partition's views, then three lanes
-# side by side. The base lane runs the command at each level and then the own checks. ECO 1's lane
-# builds and signs off its partition, then signs off the base top with its views and runs the own
-# checks there. ECO 2's lane starts once ECO 1's partition is signed off, builds its top, and runs
-# the command and the own checks on it. Every step runs even when an earlier one failed, the
-# verdicts go to build/signoff/verdicts.txt, and the target fails if any step did.
-LANE_DIR := build/signoff/lanes
-SIGNOFF_LANES := base eco1 eco1-top eco2
+# Sign-off from a clean checkout: both levels to GDS with the partition's views, then every step of
+# the three revisions. Each step writes its verdict to $(STEP_DIR)/<step>.txt and leaves
+# <step>.failed when it fails; every step runs even when an earlier one failed, the verdicts go to
+# build/signoff/verdicts.txt, and the target fails if any step did. The order keeps the runs
+# within the machine's 47 GB: ECO 2's detailed route of the top (27 GB) runs beside partition work
+# only, and the top's sign-offs (about 20 GB each) start after it, the base's first.
+# SIGNOFF_RESUME=1 keeps the verdicts of a stopped run and runs only the steps that have none; the
+# ECO layouts are file targets, so they restart from the stage whose inputs changed.
+STEP_DIR := build/signoff/steps
+SIGNOFF_RESUME ?=
+SIGNOFF_STEPS := eco1-layout base-bank eco1-bank eco2-layout eco2-final base-top base-checks eco1-top \
+  eco1-checks eco2-top eco2-checks
+BASE_CHECKS := fourstate scan-shift slvt partitions ir-sum flat-timing
 
-.PHONY: $(addprefix signoff-,$(SIGNOFF_LANES))
+.PHONY: signoff-steps
 
 signoff: $(foreach level,$(LEVELS),build/$(level)/6_final.gds) build/vrc_bank/abstract.sha256
-	@rm -rf $(LANE_DIR)
-	@mkdir -p $(LANE_DIR)
-	@$(MAKE) --no-print-directory -j 3 signoff-base signoff-eco1-top signoff-eco2 SIGNOFF_JOBS=4
-	@cat $(foreach lane,$(SIGNOFF_LANES),$(LANE_DIR)/$(lane).txt) > build/signoff/verdicts.txt
+	@$(if $(SIGNOFF_RESUME),,rm -rf $(STEP_DIR))
+	@mkdir -p $(STEP_DIR)
+	@$(MAKE) --no-print-directory -j 4 signoff-steps SIGNOFF_JOBS=4
+	@cat $(foreach step,$(SIGNOFF_STEPS),$(STEP_DIR)/$(step).txt) > build/signoff/verdicts.txt
 	@cat build/signoff/verdicts.txt
-	@if ls $(LANE_DIR)/*.failed > /dev/null 2>&1; then echo "failed in: $$(cd $(LANE_DIR) && ls *.failed)"; exit 1; fi
+	@if ls $(STEP_DIR)/*.failed > /dev/null 2>&1; then echo "failed in: $$(cd $(STEP_DIR) && ls *.failed)"; exit 1; fi
 
-signoff-base:
-	@status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level \
-	    > build/signoff/$$level.log 2>&1 || status=1; \
-	  echo "$$level: $$(tail -1 build/signoff/$$level.log)" >> $(LANE_DIR)/base.txt; \
-	done; \
-	for check in fourstate scan-shift slvt partitions ir-sum flat-timing; do \
-	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then verdict=PASS; \
-	  else verdict=FAIL; status=1; fi; \
-	  echo "$$check: $$verdict" >> $(LANE_DIR)/base.txt; \
-	done; \
-	if [ $$status -ne 0 ]; then touch $(LANE_DIR)/base.failed; fi
+signoff-steps: $(foreach step,$(SIGNOFF_STEPS),$(STEP_DIR)/$(step).txt)
 
-signoff-eco1:
-	@$(MAKE) --no-print-directory eco1-signoff > build/signoff/vrc_bank_eco1.log 2>&1 || touch $(LANE_DIR)/eco1.failed; \
-	verdict=$$(grep "^SIGNOFF" build/signoff/vrc_bank_eco1.log | tail -1); \
-	echo "vrc_bank_eco1: $${verdict:-no verdict, see build/signoff/vrc_bank_eco1.log}" > $(LANE_DIR)/eco1.txt
+# $(call signoff_step,verdict label,command,log): runs the command with its output in the log, and
+# writes the label with the log's SIGNOFF line, or PASS or FAIL for a command without one
+define signoff_step
+@rm -f $(@:.txt=.failed)
+@echo "$$(date +%H:%M) start $(notdir $(@:.txt=))"
+@if $(2) > $(3) 2>&1; then status=PASS; else status=FAIL; touch $(@:.txt=.failed); fi; \
+verdict=$$(grep "^SIGNOFF" $(3) | tail -1); \
+echo "$(1): $${verdict:-$$status}" > $@
+@echo "$$(date +%H:%M) $$(cat $@)"
+endef
 
-signoff-eco1-top: signoff-eco1
-	@rm -f $(ECO1_TOP_DIR)/verdicts.txt
-	@$(MAKE) --no-print-directory eco1-top > build/signoff/eco1-top.log 2>&1 || touch $(LANE_DIR)/eco1-top.failed; \
-	if [ -f $(ECO1_TOP_DIR)/verdicts.txt ]; then sed "s/^/eco1 /" $(ECO1_TOP_DIR)/verdicts.txt; \
-	else echo "eco1: no verdict, see build/signoff/eco1-top.log"; fi > $(LANE_DIR)/eco1-top.txt
+# $(call check_steps,label,checks,settings,log folder): the own checks, one verdict line each
+define check_steps
+@rm -f $(@:.txt=.failed) $@
+@mkdir -p $(4)
+@for check in $(2); do \
+  if $(MAKE) --no-print-directory $$check $(3) > $(4)/$$check.log 2>&1; then verdict=PASS; \
+  else verdict=FAIL; touch $(@:.txt=.failed); fi; \
+  echo "$(1) $$check: $$verdict" >> $@; \
+done
+@echo "$$(date +%H:%M) $(notdir $(@:.txt=)) done"; cat $@
+endef
 
-signoff-eco2: signoff-eco1
-	@rm -f $(ECO2_DIR)/verdicts.txt
-	@status=0; \
-	$(MAKE) --no-print-directory eco2 > build/signoff/eco2.log 2>&1 || status=1; \
-	$(MAKE) --no-print-directory eco2-signoff > build/signoff/batna_vrc-eco2.log 2>&1 || status=1; \
-	verdict=$$(grep "^SIGNOFF" build/signoff/batna_vrc-eco2.log | tail -1); \
-	echo "batna_vrc-eco2: $${verdict:-no verdict, see build/signoff/batna_vrc-eco2.log}" > $(LANE_DIR)/eco2.txt; \
-	$(MAKE) --no-print-directory eco2-checks > build/signoff/eco2-checks.log 2>&1 || status=1; \
-	if [ -f $(ECO2_DIR)/verdicts.txt ]; then sed "s/^/eco2 /" $(ECO2_DIR)/verdicts.txt; \
-	else echo "eco2: no verdict, see build/signoff/eco2-checks.log"; fi >> $(LANE_DIR)/eco2.txt; \
-	if [ $$status -ne 0 ]; then touch $(LANE_DIR)/eco2.failed; fi
+$(STEP_DIR)/eco1-layout.txt:
+	$(call signoff_step,eco1 layout,$(MAKE) --no-print-directory eco1,build/signoff/eco1-layout.log)
+
+$(STEP_DIR)/base-bank.txt:
+	$(call signoff_step,vrc_bank,signoff run signoff/vrc_bank.toml -j $(SIGNOFF_JOBS) --out build/signoff/vrc_bank,build/signoff/vrc_bank.log)
+
+$(STEP_DIR)/eco1-bank.txt: $(STEP_DIR)/eco1-layout.txt
+	$(call signoff_step,vrc_bank_eco1,$(MAKE) --no-print-directory eco1-signoff,build/signoff/vrc_bank_eco1.log)
+
+$(STEP_DIR)/eco2-layout.txt: $(STEP_DIR)/eco1-layout.txt
+	$(call signoff_step,eco2 route,$(MAKE) --no-print-directory eco2-route,build/signoff/eco2-route.log)
+
+$(STEP_DIR)/eco2-final.txt: $(STEP_DIR)/eco2-layout.txt
+	$(call signoff_step,eco2 final,$(MAKE) --no-print-directory eco2,build/signoff/eco2-final.log)
+
+# The base top after ECO 2's route, for memory; its levels check reads the partition's run
+$(STEP_DIR)/base-top.txt: $(STEP_DIR)/base-bank.txt $(STEP_DIR)/eco2-layout.txt
+	$(call signoff_step,batna_vrc,signoff run signoff/batna_vrc.toml -j $(SIGNOFF_JOBS) --out build/signoff/batna_vrc,build/signoff/batna_vrc.log)
+
+$(STEP_DIR)/base-checks.txt: $(STEP_DIR)/base-top.txt
+	$(call check_steps,base,$(BASE_CHECKS),,build/signoff/base-checks)
+
+$(STEP_DIR)/eco1-top.txt: $(STEP_DIR)/eco1-bank.txt $(STEP_DIR)/base-top.txt
+	$(call signoff_step,batna_vrc-eco1,$(MAKE) --no-print-directory eco1-top-signoff,build/signoff/batna_vrc-eco1.log)
+
+$(STEP_DIR)/eco1-checks.txt: $(STEP_DIR)/eco1-top.txt
+	$(call check_steps,eco1,$(ECO1_TOP_CHECKS),$(ECO1_TOP_CHECK_SETTINGS),$(ECO1_TOP_DIR)/checks-logs)
+
+$(STEP_DIR)/eco2-top.txt: $(STEP_DIR)/eco2-final.txt $(STEP_DIR)/eco1-bank.txt $(STEP_DIR)/base-top.txt
+	$(call signoff_step,batna_vrc-eco2,$(MAKE) --no-print-directory eco2-signoff,build/signoff/batna_vrc-eco2.log)
+
+$(STEP_DIR)/eco2-checks.txt: $(STEP_DIR)/eco2-top.txt
+	$(call check_steps,eco2,$(ECO2_CHECKS),$(ECO2_CHECK_SETTINGS),$(ECO2_DIR)/checks-logs)
