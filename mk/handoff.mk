@@ -21,13 +21,6 @@ handoff: handoff-base handoff-final
 handoff-base: $(HANDOFF_DIR)/base/views.sha256
 handoff-final: $(HANDOFF_DIR)/final/views.sha256
 
-# ECO 2's make target is phony and runs again every time, so its database is made here only when
-# it is missing, after the base top and ECO 1's partition that it reads
-ifneq ($(ECO2_LAYOUT),)
-$(ECO2_LAYOUT)/6_final.odb: | $(ECO2_BASE_ODB) $(ECO1_LAYOUT)/views.sha256 $(ECO1_LAYOUT)/6_final.gds
-	$(MAKE) eco2
-endif
-
 # One OpenROAD session on a level at one corner, logged; a failed session leaves no output behind:
 # $(1) script, $(2) revision, $(3) level, $(4) corner, $(5) log name, $(6) further settings
 define handoff_session
