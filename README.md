@@ -78,7 +78,7 @@ In the mutants check of the top with ECO 1's partition, and of ECO 2's top, muta
 
 The test command is `make ci`. It runs the hash unit test, `signoff run --only lock,design,bench,mutants,coverage` at both levels, `--only lock,design,bench` on the ECO revisions' patched copies (ECO 1's partition, the top with it, and ECO 2's top), the partition's flow through placement with its floorplan and scan check, and `signoff run --early` at both levels.
 
-`make signoff` builds both levels, then runs three lanes side by side: the base's sign-off at both levels with the own checks, ECO 1's partition and the base top with it, and ECO 2's top once ECO 1's partition is signed off. It writes each verdict to `build/signoff/verdicts.txt` and fails if any step did. A whole run takes longer than one working session on this machine. The clean run below took 5.3 hours to build both levels, two of them in the top's detailed routes, beside other runs and with one pause of about half an hour, and the lanes should take about four and a half hours more, going by the times of the sign-off runs that they repeat. It has run once to its end from a clean checkout, at commit 1425f24 (record signoff-01), when the partition came out OPEN and the top FAIL. A run from a clean checkout of 32ea8ab, with an empty build folder, started on the current work and had built both levels to GDS, and was in the partition's sign-off, when this commit was made. Its files equal the signed-off build's, byte for byte: the partition's final DEF, abstract and timing views, and the top's netlist, placed and routed DEFs, repaired and final databases, final DEF and netlist. The top's final SPEF differs only in its date line, and the GDS files, whose checksums differ, were not compared further. The run goes on from there. The figures above come from stage-by-stage runs of the flow's make targets, with `signoff run` and the own checks started by hand on their databases (route-04 for the partition, route-09 for the top, eco-1d and eco-2b for the ECOs).
+`make signoff` builds both levels to GDS, then runs every sign-off step of the three revisions, up to four at a time. Each step writes its verdict to `build/signoff/steps/`, all of them go to `build/signoff/verdicts.txt`, and the target fails if any step did. The steps are ECO 1's layout and then its partition's sign-off; ECO 2's layout up to its detailed route, and then its final stage; the base partition's sign-off and then the base top's; the base top with ECO 1's partition; ECO 2's top; and the own checks of each revision once its top is signed off. The order keeps the runs within the machine's 47 GB. The top's sign-offs, about 20 GB each, wait until ECO 2's detailed route (27 GB) has ended, and that route runs beside partition work only. `SIGNOFF_RESUME=1` keeps the verdicts of a stopped run and runs only the steps that have none. The ECO layouts are file targets, so a stopped run restarts from the stage whose inputs changed. A whole run takes longer than one working session on this machine. Record signoff-01 is the one earlier run that went to its end from a clean checkout, at commit 1425f24, when the partition came out OPEN and the top FAIL.
 
 ## Hand-off views
 
