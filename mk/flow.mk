@@ -30,11 +30,14 @@ level_inputs = flow/common.tcl constraints/$(1).sdc $(if $(filter batna_vrc,$(1)
 synth_inputs = flow/synth.tcl $(sort $(wildcard rtl/*.sv))
 floorplan_inputs = build/$(1)/1_synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(call level_inputs,$(1))
 
-# A checksum list of the stage's inputs and settings, replaced only when it changes
+# A checksum list of the stage's inputs and settings, replaced only when it changes. Each make
+# writes its own temporary copy, since the steps of make signoff run makes side by side that all
+# check these lists; with one shared name, one make read another's half-written copy, took it for
+# a change and ran the partition's synthesis again.
 define record_inputs
 @mkdir -p $(@D)
-@{ echo "CORNER=$(CORNER)"; sha256sum $(filter-out FORCE,$^); } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.$$$$.new; { echo "CORNER=$(CORNER)"; sha256sum $(filter-out FORCE,$^); } > $$new; \
+if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # One OpenROAD stage, logged; a failed stage leaves no database behind

@@ -36,8 +36,11 @@ signoff-early: build/vrc_bank/3_3_place.odb build/vrc_bank/trial/views.done buil
 # the three revisions. Each step writes its verdict to $(STEP_DIR)/<step>.txt and leaves
 # <step>.failed when it fails; every step runs even when an earlier one failed, the verdicts go to
 # build/signoff/verdicts.txt, and the target fails if any step did. The order keeps the runs
-# within the machine's 47 GB: ECO 2's detailed route of the top (27 GB) runs beside partition work
-# only, and the top's sign-offs (about 20 GB each) start after it, the base's first.
+# within the machine's 47 GB. A top's sign-off takes about 20 GB in its first 20 minutes and about
+# 9 GB after that, and ECO 2's detailed route of the top takes 27 GB. The base top's sign-off runs
+# beside ECO 1's layout, so that it is past its first 20 minutes before ECO 2's layout, which
+# synthesizes, proves and places first, reaches its detailed route. The other tops' sign-offs and
+# the base's own checks wait until that route has ended.
 # SIGNOFF_RESUME=1 keeps the verdicts of a stopped run and runs only the steps that have none; the
 # ECO layouts are file targets, so they restart from the stage whose inputs changed.
 STEP_DIR := build/signoff/steps
@@ -96,14 +99,14 @@ $(STEP_DIR)/eco2-layout.txt: $(STEP_DIR)/eco1-layout.txt
 $(STEP_DIR)/eco2-final.txt: $(STEP_DIR)/eco2-layout.txt
 	$(call signoff_step,eco2 final,$(MAKE) --no-print-directory eco2,build/signoff/eco2-final.log)
 
-# The base top after ECO 2's route, for memory; its levels check reads the partition's run
-$(STEP_DIR)/base-top.txt: $(STEP_DIR)/base-bank.txt $(STEP_DIR)/eco2-layout.txt
+# The levels check of the base top reads the partition's run
+$(STEP_DIR)/base-top.txt: $(STEP_DIR)/base-bank.txt
 	$(call signoff_step,batna_vrc,signoff run signoff/batna_vrc.toml -j $(SIGNOFF_JOBS) --out build/signoff/batna_vrc,build/signoff/batna_vrc.log)
 
-$(STEP_DIR)/base-checks.txt: $(STEP_DIR)/base-top.txt
+$(STEP_DIR)/base-checks.txt: $(STEP_DIR)/base-top.txt $(STEP_DIR)/eco2-layout.txt
 	$(call check_steps,base,$(BASE_CHECKS),,build/signoff/base-checks)
 
-$(STEP_DIR)/eco1-top.txt: $(STEP_DIR)/eco1-bank.txt $(STEP_DIR)/base-top.txt
+$(STEP_DIR)/eco1-top.txt: $(STEP_DIR)/eco1-bank.txt $(STEP_DIR)/base-top.txt $(STEP_DIR)/eco2-layout.txt
 	$(call signoff_step,batna_vrc-eco1,$(MAKE) --no-print-directory eco1-top-signoff,build/signoff/batna_vrc-eco1.log)
 
 $(STEP_DIR)/eco1-checks.txt: $(STEP_DIR)/eco1-top.txt
