@@ -110,4 +110,4 @@ The SDC comes per corner because the budgets count from the mean clock arrival a
 - ECO 2's top holds setup by +5.4 ps and hold by +0.1 ps at SS. The hold path runs from a `pt_key` port through an input buffer that the final swaps made SLVT.
 - ECO 2's layout routes every signal net of the top again, since old wires read back from the database gave the router over a million violations in the flow's repair stage. A route of the changed nets alone would keep the base's wires and figures.
 - Mutants 14 and 107 of the tops' draw survive, since the second entry of each bank's write buffer is never used (above). The read-age run drives bank 1 only; a run that drives every bank passed on ECO 1's RTL but is not in the bench (runs/eco-1.rst).
-- Release 1.0 is not named while these items are open. `signoff run --release` gives SIGNOFF PASS on the partition (route-04) and on the top (route-09), so the base revision meets the release bars at both levels.
+- Release 1.0 is not named while these items are open. `signoff run --release` gives SIGNOFF PASS on the partition (route-04) and on the top (route-09), so the base revision meets the release bars at both levels. It gives SIGNOFF PASS on ECO 1's partition (eco-1d, 30 checks passed) and on ECO 2's top (eco-2b, 30 passed) as well, the final revision's two levels. The base top with ECO 1's partition has not been run with `--release`.
