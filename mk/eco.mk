@@ -323,11 +323,13 @@ eco2-global-route: eco2-patch
 
 # Sign-off runs in a fresh copy, whose RTL, bench and design file carry both ECOs, with the
 # checkout's build folder linked in for the views. Outside the checkout there is no lock to
-# compare, so the lock check runs from the checkout.
+# compare, so the lock check runs from the checkout. Where the checkout has no lock either, a run
+# of the lock alone judges nothing and fails, so that run judges the size as well, which reads only
+# the build's netlist and database, the same from either folder.
 # ECO2_SIGNOFF_FLAGS=--record renews the revision's rows in the copy's runs/signoff.csv
 ECO2_SIGNOFF_FLAGS ?=
 eco2-signoff: eco2-source
-	signoff run signoff/batna_vrc_eco2.toml --only lock --out build/signoff/batna_vrc-eco2.lock
+	signoff run signoff/batna_vrc_eco2.toml --only lock,size --out build/signoff/batna_vrc-eco2.lock
 	ln -s $(CURDIR)/build $(ECO2_SOURCE)/build
 	cd $(ECO2_SOURCE) && signoff run signoff/batna_vrc_eco2.toml -j $(SIGNOFF_JOBS) --out build/signoff/batna_vrc-eco2 \
 	  $(ECO2_SIGNOFF_FLAGS)
