@@ -410,18 +410,11 @@ power, the currents and the static drop above are estimates for that reason.
 Open items
 ==========
 
-Both levels of the base revision are signed off, and so are ECO 1's partition,
-the base top with it, and ECO 2's top. This item stays open.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 45 25
-
-   * - Item
-     - Figure
-     - Limit
-   * - One ``make signoff`` from a clean checkout of one commit
-     - started from an empty build folder, not yet run to its end
-     -
-
-Release 1.0 is not named while it is open.
+Release 1.0 is commit d89e59e (tag ``v1.0``). One ``make signoff`` from a clean
+checkout built the base and both ECO revisions and gave SIGNOFF PASS at every
+level of each, with every own check passing (record signoff-02 in
+``runs/``). No sign-off item is open. What stays open is listed in the README:
+the setup and hold margins of ECO 2's top (+5.4 ps and +0.1 ps at SS), the
+unused second entry of each bank's write buffer, and the intermediate
+revision (the base top with ECO 1's partition), which has not been run with
+``signoff run --release``.

@@ -274,6 +274,9 @@ and all 12 SDC checks passed.
 Not run
 -------
 
-No clean ``make signoff`` has run through ECO 2. Of ``make eco2``, the last
-layout ran through the make target, and its finish and GDS steps ran again by
-hand, as above.
+Of ``make eco2``, the last layout ran through the make target, and its finish
+and GDS steps ran again by hand, as above. Record signoff-02 then ran ``make
+signoff`` from a clean checkout, which built ECO 2 through the make targets
+alone: its routed and final DEF and netlist and its scan chains equal eco-2b's
+byte for byte, and its sign-off figures equal eco-2b's but the simulation
+time.

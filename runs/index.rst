@@ -419,3 +419,53 @@ standard-cell area that OpenROAD reports, macros included.
      - 0
      - 0
      - not read
+   * - signoff-02
+     - vrc_bank
+     - 4c92345
+     - make signoff at d89e59e, sign-off
+     - +32.0
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - not read
+   * - signoff-02
+     - batna_vrc
+     - 4c92345
+     - make signoff at d89e59e, sign-off
+     - +5.3
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - not read
+   * - signoff-02
+     - vrc_bank (ECO 1)
+     - 4c92345 with ECO 1's patches
+     - make signoff at d89e59e, sign-off
+     - +34.1
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - not read
+   * - signoff-02
+     - batna_vrc with ECO 1's partition
+     - 4c92345 with ECO 1's patches
+     - make signoff at d89e59e, sign-off
+     - +5.3
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - not read
+   * - signoff-02
+     - batna_vrc (ECO 2)
+     - 4c92345 with both ECOs' patches
+     - make signoff at d89e59e, sign-off
+     - +5.4
+     - 0
+     - +0.1 (SS)
+     - 0
+     - 0
+     - not read

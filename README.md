@@ -4,32 +4,36 @@ Batna-VRC is the vertex reuse cache between the tessellator and the domain shade
 
 ![Routed top of route-08, cells coloured by unit; route-09 differs only in cell flavours](runs/route-08-batna_vrc.png)
 
-**Status.** The base revision is signed off at both levels. `signoff run signoff/vrc_bank.toml` gives SIGNOFF PASS on the partition's route-04 database, and `signoff run signoff/batna_vrc.toml` gives SIGNOFF PASS on the top's route-09 database (RTL 4c92345, final stage of commit a422b3a, recorded with `--record`): setup +5.3 ps at SS, hold +5.2 ps at FF, and every other check passes, DRC and the LVS trace included. The project's own checks on route-09 are listed under the targets below. ECO 1 is signed off on its partition (eco-1d) and with the base top (route-09). ECO 2's top gives SIGNOFF PASS (eco-2b, recorded), with setup +5.4 ps and hold +0.1 ps at SS, so both ECO revisions are signed off at both levels. These figures come from stage-by-stage runs of the flow's make targets with `signoff run` and the own checks started by hand on their databases, not from one clean `make signoff`.
+**Status.** Release 1.0 is commit d89e59e, tagged `v1.0`. `make signoff` from a clean checkout built the base and both ECO revisions and signed off every level of each (record signoff-02): SIGNOFF PASS on the base's partition and top, on ECO 1's partition and the base top with it, and on ECO 2's top. The own checks fourstate, scan-shift, slvt, partitions, ir-sum and flat-timing pass on the base, and flat-timing, scan-shift and ir-sum on each ECO revision. `signoff run --release` gives SIGNOFF PASS on the base's partition and top and on the final revision's two levels (below). What is open is listed at the end.
 
 **RTL freeze.** The RTL is frozen at commit 0adaafe. Three later changes each have a reason from a check: d75a0e5 delays the RTL's own assertions until the reset has acted, because sign-off's netlist simulations start from random register contents; 82eab1c wires the constant bank bit of each fetch lane's index instead of storing it, because sign-off's rtl check found the stored bit unreset; and 4c92345 writes the constant leader bits of the merge, crossbar and collect units as constants, because sign-off's rtl check could prove 24 of their registers only by random runs. Further RTL changes need a reason from a report, a review or a failing test. The two late changes are ECOs on the frozen design (`eco/`).
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| clock, func mode, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | partition: setup +32.0 ps, hold +8.4 ps (FF); top: setup +5.3 ps, hold +5.2 ps (FF) | partition route-04 sign-off; top route-09 sign-off, RTL 4c92345 |
-| scan shift, shift mode | 100 MHz | partition: setup +5.29 ns, hold +8.4 ps (FF); top: setup +1.88 ns, hold +5.2 ps (FF) | route-04, route-09 (sign-off) |
-| sustained rate, factor-16 workload | at least 2.5 points a cycle | 2.687 | bench `+test=workload`, 0adaafe; sign-off bench, 82eab1c |
-| hit latency to the ordered queue | within 10 cycles | row written 9 cycles after acceptance; on `pa_` after 13 | bench, 0adaafe |
-| cells per partition | about 22,000 | 26,665 at synthesis, 32,578 placed | route-04 |
-| top's own cells | about 17,000 | 33,038 at synthesis, 46,752 placed | route-08 |
-| placed cells, four partitions and the top | about 105,000 | 177,064 (see below) | route-04, route-08 |
-| partition utilization | 46% | 46.4% routed (sign-off) | route-04 |
-| channels between partitions | at most 12 um | 10.0 um | own check `partitions`, route-09 |
-| SLVT share per level | at most 25% | partition 0.0%, top 0.2% | own check `slvt`, route-04, route-09 |
-| clock insertion | at most 595 ps | 451.3 to 520.6 ps | own check `flat-timing`, route-09 with route-04 |
-| skew across levels, within a partition | 100 ps, 80 ps | 69.5 ps across levels; 44.1 ps in each partition | own check `flat-timing`, route-09 with route-04 |
-| port registers, clock-pin slew | within 50 ps of their mean; 60 ps at TT | 16.2 ps at SS, 13.5 at TT, 13.1 at FF; 51.4 ps at most, 0 of 8,184 pins over | sign-off `clocks`, route-09 |
-| static IR drop per rail | 3% (1.0% partition, 2.0% top) | partition 0.68% VDD, 0.63% VSS; top 1.39% VDD, 1.23% VSS; sum 2.07% and 1.87% | sign-off `ir`, route-04, route-09; own check `ir-sum` |
-| power, workload activity | | partition 42.1 mW (typical), top 229.8 mW with its four partitions | sign-off `power`, route-04, route-09 |
-| flat timing across both levels | setup and hold in both modes at SS, TT and FF | setup +1.5 ps at SS, hold +5.8 ps at FF (func) | own check `flat-timing`, route-09 with route-04 |
-| scan shift through every chain, layout delays | shifts at SS and FF | 16 chains at the top and 4 in the partition, 64 bits through each at both corners | own check `scan-shift`, route-09 with route-04 |
-| DRC, routing | clean | partition 0 router violations, 0 DRC; top 0 router violations, 0 DRC on 230 of the die's 1,150 windows that the deck drew | route-04, route-09 (sign-off) |
+Each figure comes from record signoff-02, `make signoff` from a clean checkout at the sources of commit d89e59e, unless its row names another run. The base is the partition of route-04 under the top of route-09. ECO 1 is its changed partition under the base top, and ECO 2, the final revision, is ECO 1's partition under ECO 2's top. Where an ECO column is empty, the figure is the base's: that level is the base's database.
+
+| target | specification | base | ECO 1 | ECO 2 |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS at every level | partition and top PASS | partition PASS, top PASS | top PASS |
+| clock, func mode, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | partition: setup +32.0 ps, hold +8.4 ps (FF); top: setup +5.3 ps, hold +5.2 ps (FF) | partition: setup +34.1 ps, hold +8.6 ps (FF) | top: setup +5.4 ps, hold +0.1 ps (SS), +10.4 ps (FF) |
+| scan shift, shift mode | 100 MHz | partition: setup +5.29 ns; top: setup +1.88 ns; hold as in func | partition +5.27 ns; top +1.86 ns | top +1.83 ns |
+| sustained rate, factor-16 workload | at least 2.5 points a cycle | 2.687 (sign-off bench) | 2.687 | 2.687, with the round bit clear; the round-bit runs are in runs/eco-2.rst |
+| hit latency to the ordered queue | within 10 cycles | row written 9 cycles after acceptance; on `pa_` after 13 (bench, 0adaafe) | | |
+| cells per partition | about 22,000 | 26,665 at synthesis, 32,578 placed | 26,660 at synthesis, 32,620 placed | |
+| top's own cells | about 17,000 | 33,038 at synthesis, 46,752 placed | | 32,763 at synthesis, 46,799 placed |
+| placed cells, four partitions and the top | about 105,000 | 177,064 (see below) | 177,232 | 177,279 |
+| cells an ECO adds or moves | at most 250 per level | | 105 added, 0 moved | 124 added, 0 moved |
+| partition utilization | 46% | 46.4% routed | 46.4% | |
+| channels between partitions | at most 12 um | 10.0 um (own check `partitions`) | | |
+| SLVT share per level | at most 25% | partition 0.0%, top 0.2% (own check `slvt`) | not run | not run |
+| clock insertion | at most 595 ps | 451.3 to 520.6 ps (own check `flat-timing`) | up to 521.3 ps | up to 521.3 ps |
+| skew across levels, within a partition | 100 ps, 80 ps | 69.5 ps across levels; 44.1 ps in each partition | 69.9 ps; 43.4 ps | 70.7 ps; 43.4 ps |
+| port registers, clock-pin slew | within 50 ps of their mean; 60 ps at TT | top 16.2 ps at SS, 13.5 at TT, 13.1 at FF; 51.4 ps at most, 0 of 8,184 pins over | | top 15.7 ps at SS; 53.7 ps at most |
+| static IR drop per rail | 3% (1.0% partition, 2.0% top) | partition 0.68% VDD, 0.63% VSS; top 1.39% VDD, 1.23% VSS; sum 2.07% and 1.87% (own check `ir-sum`) | sum 2.07% and 1.87% | sum 2.07% and 1.87% |
+| power, workload activity | | partition 42.1 mW (typical), top 229.8 mW with its four partitions | partition 42.1 mW, top 229.8 mW | top 229.8 mW |
+| flat timing across both levels | setup and hold in both modes at SS, TT and FF | setup +1.5 ps at SS, hold +5.8 ps at FF (func) | setup +5.1 ps at SS, hold +8.5 ps at SS, +7.2 ps at FF | setup +3.8 ps at SS, hold +0.6 ps at SS, +7.3 ps at FF |
+| scan shift through every chain, layout delays | shifts at SS and FF | 16 chains at the top and 4 in the partition, 64 bits through each at both corners | same | same |
+| DRC, routing | clean | 0 router violations and 0 DRC at both levels; the top's deck drew 230 of the die's 1,150 windows | 0 and 0 | 0 and 0 |
 
 Figures of paths that touch an SRAM are estimates: the kit's SRAM and register-file views are typical only, and sign-off derates them by 10%. The IR drop and power of the register files rest on the power figures of the specification, so they are estimates too.
 
@@ -78,7 +82,7 @@ In the mutants check of the top with ECO 1's partition, and of ECO 2's top, muta
 
 The test command is `make ci`. It runs the hash unit test, `signoff run --only lock,design,bench,mutants,coverage` at both levels, `--only lock,design,bench` on the ECO revisions' patched copies (ECO 1's partition, the top with it, and ECO 2's top), the partition's flow through placement with its floorplan and scan check, and `signoff run --early` at both levels.
 
-`make signoff` builds both levels to GDS, then runs every sign-off step of the three revisions, up to four at a time. Each step writes its verdict to `build/signoff/steps/`, all of them go to `build/signoff/verdicts.txt`, and the target fails if any step did. The steps are ECO 1's layout and then its partition's sign-off; ECO 2's layout up to its detailed route, and then its final stage; the base partition's sign-off and then the base top's; the base top with ECO 1's partition; ECO 2's top; and the own checks of each revision once its top is signed off. The order keeps the runs within the machine's 47 GB. A top's sign-off takes about 20 GB in its first 20 minutes and about 9 GB after that, and ECO 2's detailed route of the top takes 27 GB. The base top's sign-off therefore runs beside ECO 1's layout and is past its first 20 minutes when ECO 2's layout, which synthesizes, proves and places first, reaches its detailed route; the other tops' sign-offs and the base's own checks wait until that route has ended. `SIGNOFF_RESUME=1` keeps the verdicts of a stopped run and runs only the steps that have none. The ECO layouts are file targets, so a stopped run restarts from the stage whose inputs changed. A whole run takes longer than one working session on this machine. Record signoff-01 is the one earlier run that went to its end from a clean checkout, at commit 1425f24, when the partition came out OPEN and the top FAIL.
+`make signoff` builds both levels to GDS, then runs every sign-off step of the three revisions, up to four at a time. Each step writes its verdict to `build/signoff/steps/`, all of them go to `build/signoff/verdicts.txt`, and the target fails if any step did. The steps are ECO 1's layout and then its partition's sign-off; ECO 2's layout up to its detailed route, and then its final stage; the base partition's sign-off and then the base top's; the base top with ECO 1's partition; ECO 2's top; and the own checks of each revision once its top is signed off. The order keeps the runs within the machine's 47 GB. A top's sign-off takes about 20 GB in its first 20 minutes and about 9 GB after that, and ECO 2's detailed route of the top takes 27 GB. The base top's sign-off therefore runs beside ECO 1's layout and is past its first 20 minutes when ECO 2's layout, which synthesizes, proves and places first, reaches its detailed route; the other tops' sign-offs and the base's own checks wait until that route has ended. `SIGNOFF_RESUME=1` keeps the verdicts of a stopped run and runs only the steps that have none. The ECO layouts are file targets, so a stopped run restarts from the stage whose inputs changed. A whole run takes longer than one working session on this machine. Record signoff-02 is the run from a clean checkout that signs off release 1.0. Its base stages ran at commit 32ea8ab, and the checksum records of every base stage's inputs match the release's; the sign-off steps ran at 8ce25fa and, after a fix to ECO 2's sign-off recipe, at d89e59e with `SIGNOFF_RESUME=1`. Every file that it built equals the one from which the recorded sign-offs were made, and every figure of its sign-off runs equals the recorded one but the simulation time. Record signoff-01 is the earlier run from a clean checkout, at commit 1425f24, when the partition came out OPEN and the top FAIL.
 
 ## Hand-off views
 
@@ -103,11 +107,11 @@ The SDC comes per corner because the budgets count from the mean clock arrival a
 
 ## Open
 
-- No clean `make signoff` has run to its end on the current commit (above). The figures above come from the flow's stages and `signoff run` started by hand on their databases.
 - The flavour swaps of the final stage fix setup on the routed wires without moving one. They do not shorten the fetch data paths, whose multiplexers stand 300 um west of their registers; the repair stage's last route took 103 ps from them on route-08.
 - Global route of the top takes 45 minutes, most of it in overflow rounds that end by taking the double-spacing rule off three clock nets.
 - The scan chains step between clock trees at the top, since they are stitched by place alone; the repair stage holds those steps at FF.
 - ECO 2's top holds setup by +5.4 ps and hold by +0.1 ps at SS. The hold path runs from a `pt_key` port through an input buffer that the final swaps made SLVT.
 - ECO 2's layout routes every signal net of the top again, since old wires read back from the database gave the router over a million violations in the flow's repair stage. A route of the changed nets alone would keep the base's wires and figures.
 - Mutants 14 and 107 of the tops' draw survive, since the second entry of each bank's write buffer is never used (above). The read-age run drives bank 1 only; a run that drives every bank passed on ECO 1's RTL but is not in the bench (runs/eco-1.rst).
-- Release 1.0 is not named while these items are open. `signoff run --release` gives SIGNOFF PASS on the partition (route-04) and on the top (route-09), so the base revision meets the release bars at both levels. It gives SIGNOFF PASS on ECO 1's partition (eco-1d, 30 checks passed) and on ECO 2's top (eco-2b, 30 passed) as well, the final revision's two levels. The base top with ECO 1's partition has not been run with `--release`.
+- Record signoff-02 ran in a clone with no lock beside it, so its lock check was not applicable at any level. The lock is compared where the checkout has one, as in the runs recorded in `runs/signoff.csv`.
+- `signoff run --release` gives SIGNOFF PASS on the base's partition (route-04) and top (route-09), on ECO 1's partition (eco-1d, 30 checks passed) and on ECO 2's top (eco-2b, 30 passed), the final revision's two levels. The base top with ECO 1's partition, the intermediate revision, has not been run with `--release`.
