@@ -63,6 +63,9 @@ sign-off was made:
 - ECO 2: the changed top's netlist, the routed and final DEF and netlist, and the
   scan chains (eco-2b). The final SPEF differs only in its date line.
 
+The GDS files were not compared: their checksums differ, and the sign-off's
+DRC and its GDS-against-database items passed on each of them.
+
 Verdicts
 --------
 

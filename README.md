@@ -82,7 +82,7 @@ In the mutants check of the top with ECO 1's partition, and of ECO 2's top, muta
 
 The test command is `make ci`. It runs the hash unit test, `signoff run --only lock,design,bench,mutants,coverage` at both levels, `--only lock,design,bench` on the ECO revisions' patched copies (ECO 1's partition, the top with it, and ECO 2's top), the partition's flow through placement with its floorplan and scan check, and `signoff run --early` at both levels.
 
-`make signoff` builds both levels to GDS, then runs every sign-off step of the three revisions, up to four at a time. Each step writes its verdict to `build/signoff/steps/`, all of them go to `build/signoff/verdicts.txt`, and the target fails if any step did. The steps are ECO 1's layout and then its partition's sign-off; ECO 2's layout up to its detailed route, and then its final stage; the base partition's sign-off and then the base top's; the base top with ECO 1's partition; ECO 2's top; and the own checks of each revision once its top is signed off. The order keeps the runs within the machine's 47 GB. A top's sign-off takes about 20 GB in its first 20 minutes and about 9 GB after that, and ECO 2's detailed route of the top takes 27 GB. The base top's sign-off therefore runs beside ECO 1's layout and is past its first 20 minutes when ECO 2's layout, which synthesizes, proves and places first, reaches its detailed route; the other tops' sign-offs and the base's own checks wait until that route has ended. `SIGNOFF_RESUME=1` keeps the verdicts of a stopped run and runs only the steps that have none. The ECO layouts are file targets, so a stopped run restarts from the stage whose inputs changed. A whole run takes longer than one working session on this machine. Record signoff-02 is the run from a clean checkout that signs off release 1.0. Its base stages ran at commit 32ea8ab, and the checksum records of every base stage's inputs match the release's; the sign-off steps ran at 8ce25fa and, after a fix to ECO 2's sign-off recipe, at d89e59e with `SIGNOFF_RESUME=1`. Every file that it built equals the one from which the recorded sign-offs were made, and every figure of its sign-off runs equals the recorded one but the simulation time. Record signoff-01 is the earlier run from a clean checkout, at commit 1425f24, when the partition came out OPEN and the top FAIL.
+`make signoff` builds both levels to GDS, then runs every sign-off step of the three revisions, up to four at a time. Each step writes its verdict to `build/signoff/steps/`, all of them go to `build/signoff/verdicts.txt`, and the target fails if any step did. The steps are ECO 1's layout and then its partition's sign-off; ECO 2's layout up to its detailed route, and then its final stage; the base partition's sign-off and then the base top's; the base top with ECO 1's partition; ECO 2's top; and the own checks of each revision once its top is signed off. The order keeps the runs within the machine's 47 GB. A top's sign-off takes about 20 GB in its first 20 minutes and about 9 GB after that, and ECO 2's detailed route of the top takes 27 GB. The base top's sign-off therefore runs beside ECO 1's layout and is past its first 20 minutes when ECO 2's layout, which synthesizes, proves and places first, reaches its detailed route; the other tops' sign-offs and the base's own checks wait until that route has ended. `SIGNOFF_RESUME=1` keeps the verdicts of a stopped run and runs only the steps that have none. The ECO layouts are file targets, so a stopped run restarts from the stage whose inputs changed. A whole run takes longer than one working session on this machine. Record signoff-02 is the run from a clean checkout that signs off release 1.0. Its base stages ran at commit 32ea8ab, and the checksum records of every base stage's inputs match the release's; the sign-off steps ran at 8ce25fa and, after a fix to ECO 2's sign-off recipe, at d89e59e with `SIGNOFF_RESUME=1`. The netlists, DEFs, databases, abstracts and timing views that were compared equal, byte for byte, those from which the recorded sign-offs were made (the SPEF files but for their date line; the GDS files were not compared), and every figure of its sign-off runs equals the recorded one but the simulation time. Its sign-off steps took 4.2 hours, after 5.3 hours to build both levels. Record signoff-01 is the earlier run from a clean checkout, at commit 1425f24, when the partition came out OPEN and the top FAIL.
 
 ## Hand-off views
 
