@@ -82,7 +82,7 @@ ECO 1, testbench: the read-latency bound checked on every fetch, the read_age ru
          end
          if (index_holds[index] == 0) begin
            fail($sformatf("fetch response for index %03x that assembly does not hold", index));
-@@ -1399,6 +1435,58 @@
+@@ -1455,6 +1491,89 @@
      end
    endtask
  
@@ -91,49 +91,80 @@ ECO 1, testbench: the read-latency bound checked on every fetch, the read_age ru
 +  // take every cycle of the bank's read turn. In the third they come in pairs
 +  // of cycles, as the credits allow when both lanes name the bank. The written
 +  // slots held other vertices before and are fetched as soon as their rows
-+  // leave, while later writes still wait.
++  // leave, while later writes still wait. Each bank gets its three rounds in
++  // turn, and its own figures.
 +  task automatic test_read_age();
 +    logic [31:0] warm [$];
 +    logic [31:0] resident [$];
 +    logic [31:0] fresh [$];
 +    longint      rows_goal;
++    int          latency_max;
++    int          latency_ahead;
++    int          margin_min;
 +    friendly_knobs();
-+    shader_spread = 1'b1;
 +    shader_latency_min = 1;
 +    shader_latency_max = 1;
 +    release_min = 4;
 +    release_max = 4;
-+    for (int number = 0; number < 16; number++) begin
-+      warm.push_back(key_at(1'b0, 2'd1, 6'(8 + number / 4), 24'h0a1000 + 24'(number)));
-+      resident.push_back(key_at(1'b0, 2'd1, 6'(number / 4), 24'h0b1000 + 24'(number)));
-+    end
-+    push_references(warm);
-+    push_references(resident);
-+    drain();
++    latency_max = fetch_latency_max;
++    latency_ahead = fetch_latency_ahead;
++    margin_min = fetch_margin_min;
 +
-+    for (int round = 0; round < 3; round++) begin
-+      fresh.delete();
-+      for (int number = 0; number < 16; number++)
-+        fresh.push_back(key_at(1'b0, 2'd1, 6'(number / 4), 24'h0c1000 + 24'(round * 16 + number)));
-+
-+      // fetches of the warm keys wait in assembly, misses at the shader
-+      assembly_fetch_percent = 0;
-+      shader_hold = 1'b1;
-+      rows_goal = rows_delivered + 4;
++    for (int bank = 0; bank < 4; bank++) begin
++      fetch_latency_max = 0;
++      fetch_latency_ahead = 0;
++      fetch_margin_min = 1000000;
++      shader_spread = 1'b1;
++      warm.delete();
++      resident.delete();
++      for (int number = 0; number < 16; number++) begin
++        warm.push_back(key_at(1'b0, 2'(bank), 6'(8 + number / 4), 24'h0a1000 + 24'(number)));
++        resident.push_back(key_at(1'b0, 2'(bank), 6'(number / 4), 24'h0b1000 + 24'(number)));
++      end
 +      push_references(warm);
-+      push_references(fresh);
-+      wait_rows_delivered(rows_goal);
-+      while (shader_outstanding < 16)
-+        @(negedge clk);
-+      wait_cycles(4);
-+      while (cycle % 2 != longint'(round % 2))
-+        @(negedge clk);
-+
-+      assembly_fetch_percent = 100;
-+      shader_spread = round < 2;
-+      shader_hold = 1'b0;
++      push_references(resident);
 +      drain();
++
++      for (int round = 0; round < 3; round++) begin
++        fresh.delete();
++        for (int number = 0; number < 16; number++)
++          fresh.push_back(key_at(1'b0, 2'(bank), 6'(number / 4), 24'h0c1000 + 24'(round * 16 + number)));
++
++        // fetches of the warm keys wait in assembly, misses at the shader
++        assembly_fetch_percent = 0;
++        shader_hold = 1'b1;
++        rows_goal = rows_delivered + 4;
++        push_references(warm);
++        push_references(fresh);
++        wait_rows_delivered(rows_goal);
++        while (shader_outstanding < 16)
++          @(negedge clk);
++        wait_cycles(4);
++
++        // Banks 2 and 3 read on odd cycles, so their rounds start on the
++        // other parity to meet the writes as banks 0 and 1 do.
++        while (cycle % 2 != longint'((round + bank / 2) % 2))
++          @(negedge clk);
++
++        assembly_fetch_percent = 100;
++        shader_spread = round < 2;
++        shader_hold = 1'b0;
++        drain();
++      end
++
++      $display("read_age bank %0d: longest fetch %0d cycles with %0d fetches ahead, least margin %0d cycles",
++               bank, fetch_latency_max, fetch_latency_ahead, fetch_margin_min);
++      if (fetch_latency_max > latency_max) begin
++        latency_max = fetch_latency_max;
++        latency_ahead = fetch_latency_ahead;
++      end
++      if (fetch_margin_min < margin_min)
++        margin_min = fetch_margin_min;
 +    end
++
++    fetch_latency_max = latency_max;
++    fetch_latency_ahead = latency_ahead;
++    fetch_margin_min = margin_min;
 +    $display("FIGURE fetch_latency_max %0d", fetch_latency_max);
 +    $display("FIGURE fetch_margin_min %0d", fetch_margin_min);
 +  endtask
@@ -141,7 +172,7 @@ ECO 1, testbench: the read-latency bound checked on every fetch, the read_age ru
    // One cycle of releases named by the bench
    task automatic release_lanes(logic [3:0] valid, logic [39:0] index);
      direct_valid = valid;
-@@ -1695,6 +1783,10 @@
+@@ -1757,6 +1876,10 @@
      last_progress = 0;
      probe_count = 0;
      probe_latency_max = 0;
@@ -152,7 +183,7 @@ ECO 1, testbench: the read-latency bound checked on every fetch, the read_age ru
      ready_rise_transfers = '{0, 0, 0};
      pa_ready_d1 = 1'b0;
      pa_ready_d2 = 1'b0;
-@@ -1736,11 +1828,14 @@
+@@ -1798,11 +1921,14 @@
        "reset": test_reset();
        "flush": test_flush();
        "miss_storm": test_miss_storm();
@@ -169,7 +200,7 @@ ECO 1, testbench: the read-latency bound checked on every fetch, the read_age ru
        "every_slot": test_every_slot();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
-@@ -1755,6 +1850,11 @@
+@@ -1817,6 +1943,11 @@
      if (flush_count > 0)
        $display("flushes %0d, longest wait for pt_ready after the last row and write-back %0d cycles",
                 flush_count, flush_wait_max);
