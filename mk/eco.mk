@@ -102,23 +102,24 @@ eco1-patch-fault: $(ECO1_NETLIST)
 	  || { echo "eco1-patch-fault: the patch failed for another reason"; tail -5 $(ECO1_FAULT)/patch.log; exit 1; }
 	@echo "eco1-patch-fault: $$(grep -o 'u_lookup changed (.*' $(ECO1_FAULT)/patch.log | head -1)"
 
-# Patch, scan, clock, placement, repair and global route; then the detailed route of the whole
-# partition; then the final database, DEF, netlist and parasitics
-$(ECO1_LAYOUT)/eco1_placed.odb: $(ECO1_LAYOUT)/patch.txt $(ECO1_BASE_FILES) eco/eco1/layout.tcl $(ECO1_STAGE_INPUTS)
+# Patch, scan, clock, placement, repair and global route; then the detailed route of the nets that
+# changed; then the final database, DEF, netlist and parasitics
+$(ECO1_LAYOUT)/eco1_placed.odb: $(ECO1_LAYOUT)/patch.txt $(ECO1_BASE_FILES) eco/eco1/layout.tcl eco/wires.tcl \
+  $(ECO1_STAGE_INPUTS)
 	$(call eco1_stage,layout)
 
-# Every signal net of the partition is routed again. The virtual memory limit stops a run that
-# grows past the machine's share before the kernel must.
-$(ECO1_LAYOUT)/eco1_wires.txt: $(ECO1_LAYOUT)/eco1_placed.odb eco/eco1/route.tcl build/vrc_bank/vrc_bank.lef $(ECO1_STAGE_INPUTS)
+# The virtual memory limit stops a run that grows past the machine's share before the kernel must.
+$(ECO1_LAYOUT)/eco1_routed.odb: $(ECO1_LAYOUT)/eco1_placed.odb eco/eco1/route.tcl eco/wires.tcl build/vrc_bank/vrc_bank.lef \
+  $(ECO1_STAGE_INPUTS)
 	@mkdir -p $(ECO1_LAYOUT)/logs
 	@echo "eco1 route"
 	@(ulimit -v 20000000; DESIGN=vrc_bank $(OPENROAD) eco/eco1/route.tcl) > $(ECO1_LAYOUT)/logs/route.log 2>&1 \
 	  || { rm -f $@; tail -30 $(ECO1_LAYOUT)/logs/route.log; exit 1; }
-	@cat $(ECO1_LAYOUT)/reports/eco1_route.rpt
+	@head -5 $(ECO1_LAYOUT)/reports/eco1_route.rpt
 	@grep -q "^detailed route: 0 violations" $(ECO1_LAYOUT)/reports/eco1_route.rpt \
 	  || { rm -f $@; echo "eco1 route: violations left"; exit 1; }
 
-$(ECO1_LAYOUT)/6_final.odb: $(ECO1_LAYOUT)/eco1_wires.txt eco/eco1/finish.tcl $(ECO1_STAGE_INPUTS)
+$(ECO1_LAYOUT)/6_final.odb: $(ECO1_LAYOUT)/eco1_routed.odb eco/eco1/finish.tcl $(ECO1_STAGE_INPUTS)
 	$(call eco1_stage,finish)
 
 $(ECO1_LAYOUT)/6_final.gds: $(ECO1_LAYOUT)/6_final.odb flow/stream.py

@@ -414,6 +414,38 @@ passed), with setup +34.1 ps at SS, hold +8.6 ps at FF, 42.1 mW and
 ``eco_cells`` 105 against 250, as on eco-1c. The top with this partition is
 in runs/route-09.rst.
 
+eco-1e: the changed nets alone
+------------------------------
+
+Release 1.0's ECO 1 (eco-1d) laid every wire of the partition anew. eco-1e
+keeps the base's wires and routes only the nets that the patch and its repair
+changed, plus the partition's scan-enable nets, which the router cannot read
+back (runs/eco-route.rst gives the causes and trials). The layout stage is
+unchanged, and its placed database equals byte for byte the one that release
+1.0's layout script writes from the same base. The route
+(``eco/eco1/route.tcl``) reads that database directly, and the final stage
+takes its wires as they are. ``make eco1`` at four threads::
+
+   routed nets: 175 of the patch, 92 scan-enable
+   detailed route: 0 violations
+   nets of the base with other wires: 268, of them 105 neither the patch's nor scan-enable
+   nets added: 104, removed: 62
+   signal wire length: 232180.0 um before, 232444.3 um after
+
+The route took 33 minutes at four threads and 12.4 GB, against 45 minutes at
+six threads and 15.9 GB for eco-1c's route of the whole partition.
+``signoff/vrc_bank_eco1.toml`` gains the goal ``eco_nets_rerouted`` of at most
+329 nets, the patch's 175, the 62 of its removed gates and the 92 scan-enable
+nets. Sign-off's ``--only frozen,goals`` gave::
+
+   PASS  frozen       7 of 7 items passed
+   FAIL  goals        fail eco_nets_rerouted: 434 (at most 267)
+
+(the bound stood at 267 in that run, before the removed gates' nets were
+counted into it). The 105 extra nets are the router's: all 55 clock nets with
+a non-default rule, 4 other clock nets and 46 signal nets (runs/eco-route.rst). The goal stays in
+``signoff/pending`` until the route keeps them.
+
 Open and not run
 ----------------
 
@@ -441,14 +473,14 @@ The same 12 runs passed with each of the two mutants written into bank 2 alone.
 No bench can catch them, so they stay as survivors. The second entry is kept,
 since the specification asks for a two-entry buffer.
 
-The bench patch's read-age run drives bank 1 only. A version that drives each
-bank in turn was run on ECO 1's RTL: every run passed, the longest fetch came to
-33 cycles with 7 fetches outstanding (bound 55; bank 1 alone gave 32), the least
-margin stayed 0, and the base RTL failed it as before (a fetch of 39 cycles with
-none outstanding, bound 13). It was not put into the bench patch, because its
-longest-fetch figure differs from the 32 recorded for vrc_bank_eco1 and the top
-with it by more than the record check allows, so both sign-offs would have to be
-recorded again.
+The bench patch's read-age run now takes its three rounds in every bank in
+turn, the rounds of banks 2 and 3 starting on the other cycle parity, since
+those banks read on odd cycles. On ECO 1's RTL every bank's longest fetch is 32
+cycles with 7 fetches ahead and the least margin 0, the figures that bank 1
+alone gave, and all 12 runs of the bench pass, the workload at 2.687 points a
+cycle. Under the base RTL the run fails on the read-latency bound in each bank
+(32 late fetches, against 6 in bank 1 alone; the first took 39 cycles with none
+ahead, bound 13).
 
 The route needs about 16 GB, more than the machine's share for one job. The
 layout's scan chains hold 946, 949, 946 and 945 flops, as in eco-1b.

@@ -4,64 +4,8 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 source flow/common.tcl
 set build build/eco1/layout
-load_design $build/eco1_placed.odb
+load_design $build/eco1_routed.odb
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-
-# The detailed route's wires of every signal net
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set file [open $build/eco1_wires.txt]
-set encoder ""
-foreach line [split [read $file] "\n"] {
-  if {$line eq ""} continue
-  set values [lassign $line kind]
-  switch $kind {
-    net {
-      if {$encoder ne ""} {
-        $encoder end
-      }
-      set net [$block findNet [lindex $values 0]]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      set encoder [odb::dbWireEncoder]
-      $encoder begin [odb::dbWire_create $net]
-    }
-    path {
-      lassign $values layer_name type rule_name
-      set layer [$tech findLayer $layer_name]
-      if {$rule_name eq ""} {
-        $encoder newPath $layer $type
-      } else {
-        $encoder newPath $layer $type [[$block findNonDefaultRule $rule_name] getLayerRule $layer]
-      }
-    }
-    point {
-      $encoder addPoint {*}$values
-    }
-    via {
-      $encoder addTechVia [$tech findVia [lindex $values 0]]
-    }
-    block_via {
-      set via [$block findVia [lindex $values 0]]
-      if {$via eq "NULL"} {
-        error "via [lindex $values 0] of the route is not in the database"
-      }
-      $encoder addVia $via
-    }
-    rect {
-      $encoder addRect {*}$values
-    }
-  }
-}
-if {$encoder ne ""} {
-  $encoder end
-}
-close $file
 
 global_connect
 

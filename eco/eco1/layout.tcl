@@ -8,6 +8,10 @@ file mkdir $build/reports
 load_design $base/6_final.odb
 set block [ord::get_db_block]
 
+# The base's wires, against which the route counts the nets that it changed
+source eco/wires.tcl
+write_wire_texts $build/base_wires.txt
+
 # As in the base's repair stage: scan_en's setup belongs to shift mode, and its hold stays checked
 set_false_path -setup -from [get_ports scan_en]
 
@@ -674,11 +678,7 @@ filler_placement -prefix ECO1_FILL_ $fillers
 global_connect
 check_placement -verbose
 
-# The route reads the DEF and the guides, since routing a database read back from an .odb crashed
-# on writing its pins' access points
 write_db $build/eco1_placed.odb
-write_def $build/eco1_placed.def
-write_guides $build/eco1_placed.guide
 set file [open $build/eco1_nets.txt w]
 foreach name [lsort -unique $touched] {
   if {[$block findNet $name] ne "NULL"} {

@@ -1,0 +1,162 @@
+eco-route: the router on a routed database read back
+====================================================
+
+Release 1.0's ECOs route every signal net of the changed level again, for two
+reasons that the scripts gave without a record. The flow's repair stage said
+that old wires read back from the database gave the router over a million
+violations in its first pass, even with only the changed nets left to route.
+ECO 1's route said that a database read back from an .odb crashed the router
+while it wrote its pins' access points. We reproduced both on the partition of
+route-04, rebuilt from the release's sources (its stage checksums match), and
+found two separate causes. Every trial below ran the router at four threads.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - database and change
+     - router's result
+   * - A
+     - the partition's first route (``5_route.odb``), read back, no change
+     - 89 violations after the first pass; stopped by hand in the second
+   * - B
+     - the repair stage on ``5_route.odb`` with every old wire kept: 171
+       nets without wires (those that repair changed), every other net
+       with its wire
+     - 1,241,978 violations after the first pass, then ``checkConnectivity
+       break`` on 65 nets, and the run stopped
+   * - C
+     - as B, stopped before the route: which nets kept a stale wire
+     - none; every net whose pins changed or moved had lost its wire
+   * - D
+     - ``5_route.odb``, extraction only, then the router's own check
+       (``drt::check_drc``)
+     - 73,468 markers, against 481 on the same database without the
+       extraction
+   * - E
+     - the signed-off partition (``6_final.odb``), read back, no change
+     - ``[ERROR DRT-1231] Pin u_refcount/count\[1360\]_reg/SE does not have
+       access point``, 10% into the first pass
+   * - F
+     - as E, with one buffer added on ``u_lookup/_0007_``
+     - the same error, on the same pin and on
+       ``u_tracker/pending_index\[1\]_reg/SE``, far from the buffer
+   * - G
+     - as E, with ``-no_pin_access``, and again with ``-min_access_points 3``
+     - the same error
+   * - H
+     - as E, with every old wire detached while ``pin_access`` ran, then
+       attached again, and the route with ``-no_pin_access``
+     - the same error
+   * - I
+     - ECO 1's placed database, with the wires of the 34 nets that end an M2
+       segment inside an SE pin with no extension at either end also removed
+     - 1,218 violations after the first pass, 227 after the second, then
+       DRT-1231 in the third on ``u_tracker/entry_tag\[275\]_reg/SE``, whose
+       net is not among the 34
+   * - J
+     - ECO 1's placed database, with the wires of all 92 nets that reach a
+       scan flop's SE pin also removed (eco-1e)
+     - 2,165 violations after the first pass, 301 after the second, 0 after
+       the seventh; 33 minutes, 12.4 GB at the peak
+
+The extraction drops the router's patches
+-----------------------------------------
+
+Trials B to D show the first cause. The repair stage extracts the routed
+database before it repairs, in the same session that then routes.
+``extract_parasitics`` orders every net's wire into connected paths first, and
+the ordered wires lose the small rectangles that the router adds where a
+wire or a via's landing is too short for the minimum area. The DEF of
+``5_route.odb`` has 55,805 of them; written after the extraction, it has none.
+One net as an example, before::
+
+   - net3608 ( hold6052 A ) ( hold3612 Y ) + USE SIGNAL
+     + ROUTED M2 ( 1413 585 ) ( 1485 * )
+     NEW M4 ( 1485 1692 ) ( 1500 * )
+     ...
+     NEW M4 ( 1485 1692 ) RECT ( -49 -12 0 12 )  ;
+
+and after::
+
+   - net3608 ( hold6052 A ) ( hold3612 Y ) + USE SIGNAL
+     + ROUTED M1 ( 1413 585 ) VIA12 ( 1485 * ) VIA23 ( * 1692 ) VIA34 ( 1500 * )
+     VIA45 ( * 2844 ) VIA45 ( 1593 * ) VIA34 ( * 3393 ) VIA23 ( 5589 * )
+     VIA12 ;
+
+The router's check then finds 73,468 faults on wires that it had left clean:
+minimum area on M2 (6,769), rectangle-only on M3 (5,847), end-of-line keep-out
+on M2 (5,281), shorts on M3 (4,837) and M4 (3,660), and others, on 13,452
+nets. In its first pass the router counted each of them in every tile that it
+tried to mend, which gave the million violations of trial B. The old wires
+were never the problem as such: the same database read back without the
+extraction (trial A) had 89 violations after the first pass.
+
+The base's final stage writes its database before it extracts, so the
+released ``6_final.odb`` keeps its patches (55,632 in its DEF). ECO 1's and
+ECO 2's layout stages read the base's SPEF and never extract before their
+routes. The fix for an ECO is to keep extraction out of any session that
+routes afterwards.
+
+The router cannot read back a planar access to an M2 pin
+--------------------------------------------------------
+
+Trials E to I show the second cause. With no change at all, the router stops on
+the SE pin of two scan flops. SE is the one signal pin of the kit's scan flop
+(SDFHx1) with an M2 shape, and the repair stage's route reached these pins
+along M2, ending a segment inside the pin, for example::
+
+   - net3039 ( load_slew3042 A ) ... ( u_refcount/count\[1360\]_reg SE ) ...
+     NEW M2 ( 47853 64305 0 ) ( 47880 * 0 )
+     NEW M2 ( 47880 64305 ) ( 48069 * )
+
+In ``5_route.odb`` the same pin was reached by a via from M3, and trial A ran
+its first pass without the error. The error does not come from pin access:
+the pin has its preferred access point in the database, and neither reusing
+the stored access points, asking for more of them, nor computing them with
+every old wire set aside (trials G and H) changed it. It comes from the wire
+that already reaches the pin. All 93 scan-enable nets of the partition end M2
+segments inside SE pins in this way, and only some of those pins fail, so we
+found no narrower rule than the nets themselves: the rule of trial I missed
+the third failing pin. This is the message that ECO 1's earlier route met on
+untouched nets (eco-1, DRT-1231); the crash on writing access points that its
+comment named was not seen again.
+
+The smallest failing case is trial E: read the released ``6_final.odb`` of the
+partition, set the routing layers and run ``detailed_route``.
+
+The incremental route
+---------------------
+
+ECO 1's route (``eco/eco1/route.tcl``) now reads the placed database, keeps the
+wire of every net but those the patch and its repair changed, which the layout
+stage has already taken off, and the scan-enable nets, whose wires it takes
+off, and runs the router on that. Trial J is that route, run by ``make eco1``
+as eco-1e (runs/eco-1.rst). Its report::
+
+   routed nets: 175 of the patch, 92 scan-enable
+   detailed route: 0 violations
+   nets of the base with other wires: 268, of them 105 neither the patch's nor scan-enable
+   nets added: 104, removed: 62
+   signal wire length: 232180.0 um before, 232444.3 um after
+
+Sign-off counts 434 nets routed again (``nets_rerouted``: the 268 changed, the
+104 new and the 62 removed), against 19,855 for eco-1c, whose route laid every
+wire anew. The bound that the patch gives is 329: its 175 nets, the 62 nets of
+the gates that it removed, and the 92 scan-enable nets. The router went beyond
+it by 105 nets of its own choosing:
+
+- all 55 clock nets with a non-default rule (the tree's double spacing), and
+  4 other clock nets;
+- 19 signal nets whose wires lie within 2 um of the patch's, moved to make
+  room;
+- 27 signal nets 18 to 66 um from any of the patch's wires, which lie in the
+  paths of the scan-enable nets routed again.
+
+Every net with a non-default rule was routed again, which points to a third
+cause in the rules: the router checks such a net against its rule everywhere
+once read back, where the first route may have left it unchecked. Trial K sets
+the rules aside for the route and puts them back after it.

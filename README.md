@@ -6,6 +6,8 @@ Batna-VRC is the vertex reuse cache between the tessellator and the domain shade
 
 **Status.** Release 1.0 is commit d89e59e, tagged `v1.0`. `make signoff` from a clean checkout built the base and both ECO revisions and signed off every level of each (record signoff-02): SIGNOFF PASS on the base's partition and top, on ECO 1's partition and the base top with it, and on ECO 2's top. The own checks fourstate, scan-shift, slvt, partitions, ir-sum and flat-timing pass on the base, and flat-timing, scan-shift and ir-sum on each ECO revision. `signoff run --release` gives SIGNOFF PASS on the base's partition and top and on the final revision's two levels (below). What is open is listed at the end.
 
+**After release 1.0.** Both ECOs are being redone so that they keep the base's wires and route again only the nets that they change (record eco-route gives the causes that made release 1.0 route every net). ECO 1's route now does so: `make eco1` builds eco-1e, whose route keeps every wire of the base but those of 434 nets, against 19,855 in release 1.0. Its frozen items pass, and its goal of at most 329 nets routed again, the patch's nets and the scan-enable nets, is open in `signoff/pending`; its full sign-off has not run. ECO 2's layout is still release 1.0's, and `make signoff` at these sources builds ECO 2 on eco-1e's partition. Release 1.0 (tag `v1.0`) builds the signed-off revisions.
+
 **RTL freeze.** The RTL is frozen at commit 0adaafe. Three later changes each have a reason from a check: d75a0e5 delays the RTL's own assertions until the reset has acted, because sign-off's netlist simulations start from random register contents; 82eab1c wires the constant bank bit of each fetch lane's index instead of storing it, because sign-off's rtl check found the stored bit unreset; and 4c92345 writes the constant leader bits of the merge, crossbar and collect units as constants, because sign-off's rtl check could prove 24 of their registers only by random runs. Further RTL changes need a reason from a report, a review or a failing test. The two late changes are ECOs on the frozen design (`eco/`).
 
 ## Targets and results
@@ -111,7 +113,8 @@ The SDC comes per corner because the budgets count from the mean clock arrival a
 - Global route of the top takes 45 minutes, most of it in overflow rounds that end by taking the double-spacing rule off three clock nets.
 - The scan chains step between clock trees at the top, since they are stitched by place alone; the repair stage holds those steps at FF.
 - ECO 2's top holds setup by +5.4 ps and hold by +0.1 ps at SS. The hold path runs from a `pt_key` port through an input buffer that the final swaps made SLVT.
-- ECO 2's layout routes every signal net of the top again, since old wires read back from the database gave the router over a million violations in the flow's repair stage. A route of the changed nets alone would keep the base's wires and figures.
-- Mutants 14 and 107 of the tops' draw survive, since the second entry of each bank's write buffer is never used (above). The read-age run drives bank 1 only; a run that drives every bank passed on ECO 1's RTL but is not in the bench (runs/eco-1.rst).
+- The router cannot keep a routed database's wires as they are (runs/eco-route.rst). Extraction in the routing session drops the router's 55,805 minimum-area patches, which gave the flow's repair stage over a million violations; it is why that stage routes every net again. Read back, the router stops on scan flops' SE pins that the first route reached along M2 (DRT-1231), even with no change: the smallest case is `detailed_route` on the partition's released `6_final.odb`. Each route of an ECO therefore also routes the scan-enable nets again, and on eco-1e the router moved 105 more nets, all 55 clock nets with a non-default rule among them.
+- ECO 2's layout still routes every signal net of the top again.
+- Mutants 14 and 107 of the tops' draw survive, since the second entry of each bank's write buffer is never used (above).
 - Record signoff-02 ran in a clone with no lock beside it, so its lock check was not applicable at any level. The lock is compared where the checkout has one, as in the runs recorded in `runs/signoff.csv`.
 - `signoff run --release` gives SIGNOFF PASS on the base's partition (route-04) and top (route-09), on ECO 1's partition (eco-1d, 30 checks passed) and on ECO 2's top (eco-2b, 30 passed), the final revision's two levels. The base top with ECO 1's partition, the intermediate revision, has not been run with `--release`.
