@@ -62,6 +62,12 @@ Trials
        scan flop's SE pin also removed (eco-1e)
      - 2,165 violations after the first pass, 301 after the second, 0 after
        the seventh; 33 minutes, 12.4 GB at the peak
+   * - K
+     - as J, with the non-default rule taken off the 55 clock nets that have
+       one for the route and put back after it (no footprint strips)
+     - 2,079 violations after the first pass, 0 after the sixth; 27 minutes,
+       12.3 GB; 75 nets beyond the patch's and scan-enable nets with other
+       wires, the same 55 clock nets among them
 
 The extraction drops the router's patches
 -----------------------------------------
@@ -156,7 +162,26 @@ it by 105 nets of its own choosing:
 - 27 signal nets 18 to 66 um from any of the patch's wires, which lie in the
   paths of the scan-enable nets routed again.
 
-Every net with a non-default rule was routed again, which points to a third
-cause in the rules: the router checks such a net against its rule everywhere
-once read back, where the first route may have left it unchecked. Trial K sets
-the rules aside for the route and puts them back after it.
+Every net with a non-default rule came out with other wires. One of them in the
+base's DEF and in eco-1e's, equal but for the pieces at the pins::
+
+   - delaynet_10_clk ( delaybuf_11_clk A ) ( delaybuf_10_clk Y ) + USE CLOCK + NONDEFAULTRULE CTS_NDR_0
+     ...
+     NEW M2 TAPER ( 40419 115173 ) ( 40437 * )
+     NEW M1 TAPER ( 42849 113319 ) VIA12
+
+   - delaynet_10_clk ( delaybuf_11_clk A ) ( delaybuf_10_clk Y ) + USE CLOCK + NONDEFAULTRULE CTS_NDR_0
+     ...
+     NEW M2 ( 40419 115173 ) ( 40437 * )
+     NEW M1 ( 42849 113319 ) VIA12
+
+The first route leaves the pieces at the pins outside the rule (TAPER, in the
+database a path without the rule). Read back, every piece of the net carries
+the rule, and the router writes the net anew. In eco-1e, 42 of the 55 nets came
+out with their paths, points or vias in another order or place; we did not
+tell the two apart. With the rule taken off for the route (trial K), all 55
+kept the base's paths, points and vias exactly and lost only the rule on their
+pieces. So the next route takes the rule off, and afterwards writes each of
+these nets back as the base had it where its points are unchanged. That leaves
+the 20 signal nets of trial K that the router moved to make room, against 46
+in eco-1e.

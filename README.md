@@ -113,7 +113,7 @@ The SDC comes per corner because the budgets count from the mean clock arrival a
 - Global route of the top takes 45 minutes, most of it in overflow rounds that end by taking the double-spacing rule off three clock nets.
 - The scan chains step between clock trees at the top, since they are stitched by place alone; the repair stage holds those steps at FF.
 - ECO 2's top holds setup by +5.4 ps and hold by +0.1 ps at SS. The hold path runs from a `pt_key` port through an input buffer that the final swaps made SLVT.
-- The router cannot keep a routed database's wires as they are (runs/eco-route.rst). Extraction in the routing session drops the router's 55,805 minimum-area patches, which gave the flow's repair stage over a million violations; it is why that stage routes every net again. Read back, the router stops on scan flops' SE pins that the first route reached along M2 (DRT-1231), even with no change: the smallest case is `detailed_route` on the partition's released `6_final.odb`. Each route of an ECO therefore also routes the scan-enable nets again, and on eco-1e the router moved 105 more nets, all 55 clock nets with a non-default rule among them.
+- The router cannot keep a routed database's wires as they are (runs/eco-route.rst). Extraction in the routing session drops the router's 55,805 minimum-area patches, which gave the flow's repair stage over a million violations; it is why that stage routes every net again. Read back, the router stops on scan flops' SE pins that the first route reached along M2 (DRT-1231), even with no change: the smallest case is `detailed_route` on the partition's released `6_final.odb`. Each route of an ECO therefore also routes the scan-enable nets again. On eco-1e the router also wrote 105 more nets anew: all 55 clock nets with a non-default rule, whose pieces at the pins lose their exemption from the rule when read back, 4 other clock nets and 46 signal nets.
 - ECO 2's layout still routes every signal net of the top again.
 - Mutants 14 and 107 of the tops' draw survive, since the second entry of each bank's write buffer is never used (above).
 - Record signoff-02 ran in a clone with no lock beside it, so its lock check was not applicable at any level. The lock is compared where the checkout has one, as in the runs recorded in `runs/signoff.csv`.
