@@ -443,8 +443,66 @@ nets. Sign-off's ``--only frozen,goals`` gave::
 
 (the bound stood at 267 in that run, before the removed gates' nets were
 counted into it). The 105 extra nets are the router's: all 55 clock nets with
-a non-default rule, 4 other clock nets and 46 signal nets (runs/eco-route.rst). The goal stays in
-``signoff/pending`` until the route keeps them.
+a non-default rule, 4 other clock nets and 46 signal nets (runs/eco-route.rst).
+The goal stays in ``signoff/pending`` until the route keeps them.
+
+The full sign-off (``make eco1-signoff``, not recorded) passed every check but
+two::
+
+   OPEN  goals        2 of 3 items passed
+           fail eco_nets_rerouted: 434 (at most 329)
+   FAIL  record       23 of 24 items passed
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): eco_nets_rerouted
+   SIGNOFF FAIL vrc_bank_eco1 (not signed off): 28 passed; failed: record; open: goals
+
+The record's one miss is the new figure. eco-1e was not recorded, since its
+route is to change again, and the miss stands in ``signoff/pending``.
+
+.. list-table:: eco-1e against the base and release 1.0's ECO 1
+   :header-rows: 1
+
+   * - figure
+     - base, route-04 sign-off
+     - eco-1c and eco-1d (release 1.0)
+     - eco-1e
+   * - nets routed again (sign-off)
+     -
+     - 19,855 (eco-1c; eco-1d routed every net the same way)
+     - 434
+   * - signal wire length
+     - 232,180 um
+     - not read
+     - 232,444 um
+   * - route time, peak memory
+     - 46 min at 8 threads (the first route)
+     - 45 min at 6 threads, 15.9 GB (eco-1c)
+     - 33 min at 4 threads, 12.4 GB
+   * - setup WNS func SS / TT / FF (ps)
+     - +32.0 / +140.4 / +197.2
+     - +34.2 / +146.3 / +197.8 (eco-1c)
+     - +32.6 / +140.7 / +197.4
+   * - hold func SS / TT / FF (ps)
+     - +31.9 / +18.1 / +8.4
+     - +31.9 / +18.3 / +8.6 (eco-1c)
+     - +32.9 / +18.9 / +9.3
+   * - static IR drop (VDD)
+     - 0.68%
+     - 0.68%
+     - 0.68%
+   * - power, workload activity
+     - 42.09 mW
+     - 42.10 mW
+     - 42.11 mW
+   * - router violations, DRC
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+The base's wire length is read by ``eco/wires.tcl`` from the rebuilt route-04
+database along each path's centre line, the way that gives eco-1e the 232,444
+um of sign-off's figure. With most paths on their old wires, setup and hold at
+each corner come within 1 ps of the base's, where eco-1c's route of every net
+moved setup at TT by 5.9 ps.
 
 Open and not run
 ----------------

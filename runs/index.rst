@@ -469,3 +469,13 @@ standard-cell area that OpenROAD reports, macros included.
      - 0
      - 0
      - not read
+   * - eco-1e
+     - vrc_bank (ECO 1)
+     - 4c92345 with ECO 1's patches
+     - ECO on route-04, only the patch's and the scan-enable nets routed again, sign-off (not recorded)
+     - +32.6
+     - 0
+     - +9.3 (FF)
+     - not run
+     - 0
+     - 7,605
