@@ -68,6 +68,11 @@ Trials
      - 2,079 violations after the first pass, 0 after the sixth; 27 minutes,
        12.3 GB; 75 nets beyond the patch's and scan-enable nets with other
        wires, the same 55 clock nets among them
+   * - L
+     - trial K's routed database, each of the 55 clock nets written back as
+       the base had it where its paths, points and vias are the base's
+     - all 55 written back, each equal entry for entry to the base's wire;
+       the router's check of the result was stopped for memory and not read
 
 The extraction drops the router's patches
 -----------------------------------------
@@ -182,6 +187,8 @@ out with their paths, points or vias in another order or place; we did not
 tell the two apart. With the rule taken off for the route (trial K), all 55
 kept the base's paths, points and vias exactly and lost only the rule on their
 pieces. So the next route takes the rule off, and afterwards writes each of
-these nets back as the base had it where its points are unchanged. That leaves
+these nets back as the base had it where its points are unchanged. Trial L did
+that on trial K's result with the wire encoder of release 1.0's ECO 1 final
+stage, and every one of the 55 came out equal to the base's wire. That leaves
 the 20 signal nets of trial K that the router moved to make room, against 46
 in eco-1e.

@@ -6,7 +6,7 @@ Batna-VRC is the vertex reuse cache between the tessellator and the domain shade
 
 **Status.** Release 1.0 is commit d89e59e, tagged `v1.0`. `make signoff` from a clean checkout built the base and both ECO revisions and signed off every level of each (record signoff-02): SIGNOFF PASS on the base's partition and top, on ECO 1's partition and the base top with it, and on ECO 2's top. The own checks fourstate, scan-shift, slvt, partitions, ir-sum and flat-timing pass on the base, and flat-timing, scan-shift and ir-sum on each ECO revision. `signoff run --release` gives SIGNOFF PASS on the base's partition and top and on the final revision's two levels (below). What is open is listed at the end.
 
-**After release 1.0.** Both ECOs are being redone so that they keep the base's wires and route again only the nets that they change (record eco-route gives the causes that made release 1.0 route every net). ECO 1's route now does so: `make eco1` builds eco-1e, whose route keeps every wire of the base but those of 434 nets, against 19,855 in release 1.0. Its frozen items pass, and its goal of at most 329 nets routed again, the patch's nets and the scan-enable nets, is open in `signoff/pending`; its full sign-off has not run. ECO 2's layout is still release 1.0's, and `make signoff` at these sources builds ECO 2 on eco-1e's partition. Release 1.0 (tag `v1.0`) builds the signed-off revisions.
+**After release 1.0.** Both ECOs are being redone so that they keep the base's wires and route again only the nets that they change (record eco-route gives the causes that made release 1.0 route every net). ECO 1's route now does so: `make eco1` builds eco-1e, whose route keeps every wire of the base but those of 434 nets, against 19,855 in release 1.0. Its sign-off passes every check but two, which stand in `signoff/pending`: the goal of at most 329 nets routed again (the patch's nets, those of its removed gates and the scan-enable nets), and the record of that new figure, since eco-1e was not recorded (runs/eco-1.rst). ECO 2's layout is still release 1.0's, and `make signoff` at these sources builds ECO 2 on eco-1e's partition. Release 1.0 (tag `v1.0`) builds the signed-off revisions.
 
 **RTL freeze.** The RTL is frozen at commit 0adaafe. Three later changes each have a reason from a check: d75a0e5 delays the RTL's own assertions until the reset has acted, because sign-off's netlist simulations start from random register contents; 82eab1c wires the constant bank bit of each fetch lane's index instead of storing it, because sign-off's rtl check found the stored bit unreset; and 4c92345 writes the constant leader bits of the merge, crossbar and collect units as constants, because sign-off's rtl check could prove 24 of their registers only by random runs. Further RTL changes need a reason from a report, a review or a failing test. The two late changes are ECOs on the frozen design (`eco/`).
 
