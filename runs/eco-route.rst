@@ -7,8 +7,9 @@ that old wires read back from the database gave the router over a million
 violations in its first pass, even with only the changed nets left to route.
 ECO 1's route said that a database read back from an .odb crashed the router
 while it wrote its pins' access points. We reproduced both on the partition of
-route-04, rebuilt from the release's sources (its stage checksums match), and
-found two separate causes. Every trial below ran the router at four threads.
+route-04, rebuilt from the release's sources, which this work leaves as they
+are, and found two separate causes, and a third on the clock nets. Every trial
+below ran the router at four threads.
 
 Trials
 ------
@@ -101,9 +102,8 @@ and after::
 The router's check then finds 73,468 faults on wires that it had left clean:
 minimum area on M2 (6,769), rectangle-only on M3 (5,847), end-of-line keep-out
 on M2 (5,281), shorts on M3 (4,837) and M4 (3,660), and others, on 13,452
-nets. In its first pass the router counted each of them in every tile that it
-tried to mend, which gave the million violations of trial B. The old wires
-were never the problem as such: the same database read back without the
+nets. These are the wires that trial B's first pass met with its 1.24 million
+violations. The old wires were never the problem as such: the same database read back without the
 extraction (trial A) had 89 violations after the first pass.
 
 The base's final stage writes its database before it extracts, so the
