@@ -84,3 +84,145 @@ proc compare_wire_texts {file} {
   return [dict create changed $changed added $added removed $removed length_before $length_before \
     length_after $length_after]
 }
+
+# A net's wire as lines of paths, points, vias and patches that write_paths can encode again
+# The decoder gives a patch's rectangle only by pointer, so patches come from the raw entries,
+# in the order that the decoder meets them.
+proc wire_paths {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set patches {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 31) == 14} {
+      lappend patches [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
+    }
+  }
+  set lines {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != 12} {
+    switch $op {
+      0 {
+        lappend lines [list path [[$decoder getLayer] getName] [$decoder getWireType]]
+      }
+      11 {
+        lset lines end [concat [lindex $lines end] [[[$decoder getRule] getNonDefaultRule] getName]]
+      }
+      4 {
+        lappend lines [list point {*}[$decoder getPoint]]
+      }
+      5 {
+        lappend lines [list point {*}[$decoder getPoint_ext]]
+      }
+      6 {
+        lappend lines [list block_via [[$decoder getVia] getName]]
+      }
+      7 {
+        lappend lines [list via [[$decoder getTechVia] getName]]
+      }
+      8 {
+        set patches [lassign $patches patch]
+        lappend lines [list rect {*}$patch]
+      }
+      default {
+        error "[$net getName]: wire entry $op, which write_paths cannot encode"
+      }
+    }
+  }
+  return $lines
+}
+
+# A net's wire written anew from the lines of wire_paths
+proc write_paths {net lines} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  foreach line $lines {
+    set values [lassign $line kind]
+    switch $kind {
+      path {
+        lassign $values layer_name type rule_name
+        set layer [$tech findLayer $layer_name]
+        if {$rule_name eq ""} {
+          $encoder newPath $layer $type
+        } else {
+          $encoder newPath $layer $type [[$block findNonDefaultRule $rule_name] getLayerRule $layer]
+        }
+      }
+      point {
+        $encoder addPoint {*}$values
+      }
+      via {
+        $encoder addTechVia [$tech findVia [lindex $values 0]]
+      }
+      block_via {
+        $encoder addVia [$block findVia [lindex $values 0]]
+      }
+      rect {
+        $encoder addRect {*}$values
+      }
+    }
+  }
+  $encoder end
+}
+
+# Scan-enable nets
+# Read back from the database, the router stops on some scan flops' SE pins, the kit's only M2
+# signal pins, which the first route reached along M2 ("Pin ... does not have access point",
+# DRT-1231). It does so with no change at all, and with pin access redone before the old wires
+# came back (runs/eco-route.rst). So the nets that reach an SE pin lose their wires and are
+# routed again. Returns their names.
+proc destroy_enable_wires {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend names [$net getName]
+        odb::dbWire_destroy [$net getWire]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# Non-default rules, set aside for the route
+# Read back, the clock nets' pin pieces lie outside their rule (the first route tapers them), and
+# the router writes every such net anew. Without the rule it keeps their paths, points and vias
+# and drops only the rule from each piece. Returns each net with its rule and its wire's lines.
+proc set_rules_aside {} {
+  set saved {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    lappend saved [list $net $rule [wire_paths $net]]
+    $net setNonDefaultRule NULL
+  }
+  return $saved
+}
+
+# The rules back on their nets, and the first route's wire back where the router kept its shapes.
+# Returns the names of the nets that the router moved.
+proc restore_rules {saved} {
+  set moved {}
+  foreach entry $saved {
+    lassign $entry net rule lines
+    $net setNonDefaultRule $rule
+    if {![llength $lines]} continue
+    set points [lmap line $lines {expr {[lindex $line 0] eq "path" ? [lrange $line 0 2] : $line}}]
+    set now [lmap line [wire_paths $net] {expr {[lindex $line 0] eq "path" ? [lrange $line 0 2] : $line}}]
+    if {$now eq $points} {
+      write_paths $net $lines
+    } else {
+      lappend moved [$net getName]
+    }
+  }
+  return $moved
+}

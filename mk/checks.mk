@@ -19,7 +19,7 @@ CHECKS_STA := sta -no_init -no_splash -exit -threads $(THREADS)
 
 # The database of a level's latest stage, which is the final one once it exists. Stages are
 # picked by name, because the flow rewrites a database with unchanged content without touching later ones.
-latest_odb = $(or $(lastword $(sort $(wildcard $(CHECKS_INPUT)/$(1)/[0-9]_*.odb))),$(CHECKS_INPUT)/$(1)/6_final.odb)
+latest_odb = $(or $(lastword $(sort $(wildcard $(call level_layout,$(1))/[0-9]_*.odb))),$(call level_layout,$(1))/6_final.odb)
 
 .PHONY: checks checks-fault fourstate fourstate-fault scan-shift scan-shift-fault slvt slvt-fault \
   partitions partitions-fault ir-sum ir-sum-fault flat-timing flat-timing-fault

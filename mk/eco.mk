@@ -152,7 +152,7 @@ eco1-signoff: eco1 eco1-design
 ECO1_TOP_DIR := build/eco1-top
 ECO1_TOP_BASE ?= build/batna_vrc
 ECO1_TOP_SIGNOFF := $(ECO1_TOP_DIR)/signoff/batna_vrc-eco1
-ECO1_TOP_CHECKS := flat-timing scan-shift ir-sum
+ECO1_TOP_CHECKS := flat-timing scan-shift ir-sum slvt
 
 .PHONY: eco1-top eco1-top-signoff eco1-top-design
 
@@ -338,7 +338,7 @@ eco2-signoff: eco2-source
 # The own checks on the final revision, ECO 1's partition under ECO 2's top, each level with its
 # sign-off run. Every check runs even when an earlier one failed, and the verdicts go to
 # $(ECO2_DIR)/verdicts.txt.
-ECO2_CHECKS := flat-timing scan-shift ir-sum
+ECO2_CHECKS := flat-timing scan-shift ir-sum slvt
 ECO2_CHECK_SETTINGS = CHECKS_BUILD=$(ECO2_DIR)/checks CHECKS_BANK_LAYOUT=$(ECO1_LAYOUT) \
   CHECKS_TOP_LAYOUT=$(ECO2_LAYOUT) CHECKS_BANK_SIGNOFF=$(ECO1_DIR)/signoff/vrc_bank_eco1 \
   CHECKS_TOP_SIGNOFF=build/signoff/batna_vrc-eco2

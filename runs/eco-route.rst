@@ -74,6 +74,48 @@ Trials
        the base had it where its paths, points and vias are the base's
      - all 55 written back, each equal entry for entry to the base's wire;
        the router's check of the result was stopped for memory and not read
+   * - M
+     - as K, with the wire type of every net that keeps its wire (32,841) set
+       to FIXED for the route
+     - 2,080 violations after the first pass, 0 after the sixth; 27 minutes;
+       the same 20 signal nets as in K moved, and ``vw_data[0]``
+   * - N
+     - ECO 1's placed database, scan-enable wires removed, every net that
+       keeps its wire made special for the route
+     - ``[ERROR DRT-0218] Guide is not connected to design`` on the special
+       nets, before the first pass
+   * - O
+     - as N, with the special nets' guides cleared
+     - 997 violations after the first pass, 0 after the fifth, 12 minutes;
+       then a crash in ``io::Writer::updateDbAccessPoints``
+       (``odb::dbITerm::setAccessPoint``) as it wrote the result
+   * - P
+     - as O, with ``pin_access`` run on every pin before the nets were made
+       special, and the route with ``-no_pin_access``
+     - 2,445 violations after the first pass, then 285, 181, 108, 99 and 99;
+       stopped by hand
+   * - Q
+     - as O, with the stored access points of the special nets' pins cleared
+     - 997 after the first pass, 0 after the fifth, 12.6 minutes, no crash;
+       the router wrote no wire back for any special net
+   * - R
+     - as Q, with each special net's wire kept and written back after the
+       route, and the scan-enable nets held like every other net
+     - 27 violations after the first pass, 0 after the second, 4.8 minutes,
+       and only the patch's nets changed; but the router's check of the
+       result found 1,697 markers against the base's 423, among them 547
+       shorts on M3 and 312 on M2 between the patch's wires and the base's
+   * - S
+     - as R, with each held net's wire also copied into special wiring
+       (``dbSWire``) for the route and taken off after it
+     - 221 violations after the first pass, then 40, 35, 5, 5, 3, and
+       between 3 and 12 until the 64th pass, about 60 minutes
+   * - T
+     - as S, stopped after 16 passes; the held nets named in the 3 markers
+       left lose their wires and the route runs again
+     - the 3 markers were M2 shorts between a held net and a patch net next
+       to a new cell's pin; the second route kept 3 markers and grew to
+       38 GB, and the memory of the machine ran out (stopped)
 
 The extraction drops the router's patches
 -----------------------------------------
@@ -192,3 +234,44 @@ that on trial K's result with the wire encoder of release 1.0's ECO 1 final
 stage, and every one of the 55 came out equal to the base's wire. That leaves
 the 20 signal nets of trial K that the router moved to make room, against 46
 in eco-1e.
+
+Holding the base's wires
+------------------------
+
+Trial K still moved 20 signal nets of the base, 13 of them with wires over or
+within 0.2 um of the patch's new cells and the other 7 from 1.2 to 24 um away.
+The router rips up every net in a region where it has a marker, so any net near
+a new wire can move. The net's wire type does not stop it (trial M moved the
+same nets).
+
+A special net is never routed, and the router computes no access points for
+its pins. Trials N to Q found what that takes: the nets lose their guides (N),
+and the access points that the first route left on their pins are cleared, or
+the router crashes while it writes its own back (O), the crash that ECO 1's
+earlier comment named. The router then also drops every special net's wire as
+it writes its result (Q), so the trials kept each held net's wire as paths,
+points, vias and patches and wrote it back with the wire encoder after the
+route. On a small routed block, every wire written back equalled the original
+entry for entry.
+
+Trial R looked right, 4.8 minutes and only the patch's nets changed, but its
+route had not seen the base's wires at all: the router reads a special net's
+shapes from its special wiring only. Its own check of the result found 1,697
+markers, most of them shorts between the patch's wires and the base's, against
+423 on the base. Trial S therefore copies each held wire into special wiring
+for the route. The route then works against the base's real shapes, but it
+could not clear its last markers. They are M2 shorts between a held net and a
+patch net beside a new cell's pin, where the base's wire leaves no room for the
+new pin's access (all three nets lie over the pins of new cells on M2, as 61
+nets of the base do). Routing those nets again as well (trial T) kept three
+markers and ran the machine out of memory.
+
+So holding the base's wires does not yet give a clean route, and ECO 1's
+route (eco-1f) uses trial K's method: the scan-enable nets routed again, the
+clock nets' rules set aside for the route and their wires written back after
+it. It moved 21 signal nets of the base beyond the patch, which leaves the goal
+of at most 329 nets routed again open at 350. What is left to try is to route
+the new cells' pins first, with the base's wires over them, and to judge a
+copy of the held wires that follows the base's shapes exactly (trial S builds
+its copy from the paths' widths and extensions, which may overstate a wire's
+end).

@@ -15,22 +15,7 @@ foreach net [$block getNets] {
   }
 }
 
-# Scan-enable nets
-# Read back from the database, the router stops on some scan flops' SE pins, the kit's only M2
-# signal pins, which the base's route reached along M2 ("Pin ... does not have access point",
-# DRT-1231). It does so with no change at all, and with pin access redone before the old wires
-# came back (runs/eco-route.rst). So the nets that reach an SE pin are routed again too.
-set enable_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      lappend enable_nets [$net getName]
-      odb::dbWire_destroy [$net getWire]
-      break
-    }
-  }
-}
+set enable_nets [destroy_enable_wires]
 puts "Routing [llength $patch_nets] nets of the patch and [llength $enable_nets] scan-enable nets"
 
 # The base's footprint
@@ -72,9 +57,13 @@ foreach name {M1 M2 M3 M4 M5 M6} {
 puts [format "Blocked outside x %.3f to %.3f um" $left $right]
 
 # The thread count is pinned, so that a run routes as the last one did.
+set rules [set_rules_aside]
 set_thread_count 4
 file delete $build/reports/eco1_route_drc.rpt
+set route_start [clock seconds]
 detailed_route -output_drc $build/reports/eco1_route_drc.rpt -droute_end_iter 64 -verbose 1
+set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
+set moved_rules [restore_rules $rules]
 
 # The strips served the route alone
 foreach blockage $blockages {
@@ -95,8 +84,9 @@ set routed [concat $patch_nets $enable_nets]
 set others [lmap name [dict get $comparison changed] {expr {$name in $routed ? [continue] : $name}}]
 set file [open $build/reports/eco1_route.rpt w]
 puts $file "routed nets: [llength $patch_nets] of the patch, [llength $enable_nets] scan-enable"
-puts $file "detailed route: $violations violations"
+puts $file [format "detailed route: %d violations, %.1f minutes on 4 threads" $violations $route_minutes]
 puts $file "nets of the base with other wires: [llength [dict get $comparison changed]], of them [llength $others] neither the patch's nor scan-enable"
+puts $file "nets with a non-default rule that the router moved: [llength $moved_rules]"
 puts $file "nets added: [llength [dict get $comparison added]], removed: [llength [dict get $comparison removed]]"
 puts $file [format "signal wire length: %.1f um before, %.1f um after" [dict get $comparison length_before] \
   [dict get $comparison length_after]]

@@ -11,6 +11,8 @@ file mkdir $output/reports
 load_design $base_odb
 set block [ord::get_db_block]
 source $::env(ECO_PATCH)
+source eco/wires.tcl
+write_wire_texts $output/base_wires.txt
 
 # As in repair: scan_en's setup belongs to shift mode, and its hold stays checked
 set_false_path -setup -from [get_ports scan_en]
@@ -44,11 +46,12 @@ lappend figures [figures base]
 set setup_before [sta::worst_slack -max -scene slow]
 
 # Nets near the slew limit
-# The route at the end destroys every signal wire and routes it again, which can take a net that
-# the base left just under the limit over it: on eco-2, the scan enable of u_wb's bank 0 clock
-# gates went from 319.7 to 326.3 ps. A net with loads above 90% of the SDC's limit on the base's
-# parasitics gets a buffer for those loads, placed halfway between its driver and them. Slew repair
-# does not add it, because it judges the net on placement estimates, which put it inside the limit.
+# A net that is routed again can go over the limit where the base left it just under: on eco-2,
+# whose route laid every wire anew, the scan enable of u_wb's bank 0 clock gates went from 319.7
+# to 326.3 ps. A net that loses its wires, with loads above 90% of the SDC's limit on the base's
+# parasitics, gets a buffer for those loads, placed halfway between its driver and them. Slew
+# repair does not add it, because it judges the net on placement estimates, which put it inside
+# the limit.
 set sdc [open $sdc_file]
 if {![regexp {set_max_transition\s+(\S+)\s+\[current_design\]} [read $sdc] -> slew_limit]} {
   error "no set_max_transition on the design in $sdc_file"
@@ -484,11 +487,22 @@ foreach line $chain_entries {
 }
 close $chain_file
 
-# Slew guards
+# Slew guards, on the patch's nets and the scan-enable nets
+set enable_names {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend enable_names [$net getName]
+      break
+    }
+  }
+}
 set guard_lines {}
 set guard_index 0
 foreach guard $guards {
   lassign $guard net_name far
+  if {$net_name ni $changed_nets && $net_name ni $enable_names} continue
   set net [$block findNet $net_name]
   foreach bterm [$net getBTerms] {
     set box [$bterm getBBox]
@@ -600,11 +614,24 @@ set removed [expr {[dict size $cells_before] - ([llength [$block getInsts]] - $a
 set count_line "cells: $added added, $moved moved, $resized resized, $removed removed"
 
 # Global route of the changed nets
+# Every net of a new, moved or resized cell is routed again, as are the nets that the patch
+# reconnected or that lost a load.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $changed_nets $net] < 0} {
+      lappend changed_nets $net
+    }
+  }
+}
 foreach net $changed_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+set patch_count [llength $changed_nets]
 global_route -end_incremental -allow_congestion -congestion_report_file $output/reports/eco2_overflow.rpt
 
 # Slack at the registers whose inputs the ECO changed
@@ -673,17 +700,31 @@ if {$added + $moved > 250} {
   error "$count_line, more than the 250 that an ECO may add or move"
 }
 
-# Detailed route
-# As in the flow's repair, every signal wire is destroyed and routed again along its guides,
-# since old wires read back from the database left the router over a million violations.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set_thread_count [dict get {vrc_bank 8 batna_vrc 12} $design]
+# Detailed route of the changed nets, every other wire of the base kept
+set enable_nets [destroy_enable_wires]
+set rules [set_rules_aside]
+set_thread_count 8
+set route_start [clock seconds]
 detailed_route -output_drc $output/reports/eco2_drc.rpt -droute_end_iter 64 -verbose 1
+set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 set_thread_count 4
+set moved_rules [restore_rules $rules]
+
+# Nets whose wires differ from the base's, before extraction orders them
+set comparison [compare_wire_texts $output/base_wires.txt]
+set routed [concat [lmap net $changed_nets {$net getName}] $enable_nets]
+set others [lmap name [dict get $comparison changed] {expr {$name in $routed ? [continue] : $name}}]
+set route_lines [list \
+  "routed nets: $patch_count of the patch and its repair, [llength $enable_nets] scan-enable" \
+  [format "detailed route: %.1f minutes on 8 threads" $route_minutes] \
+  "nets of the base with other wires: [llength [dict get $comparison changed]], of them [llength $others] neither the patch's nor scan-enable" \
+  "nets with a non-default rule that the router moved: [llength $moved_rules]" \
+  "nets added: [llength [dict get $comparison added]], removed: [llength [dict get $comparison removed]]" \
+  [format "signal wire length: %.1f um before, %.1f um after" [dict get $comparison length_before] \
+    [dict get $comparison length_after]]]
+foreach name [lsort $others] {
+  lappend route_lines "other $name"
+}
 
 # Routed views, as in the flow's finish; eco/eco2/finish.tcl makes the final ones
 foreach net [$block getNets] {
@@ -721,6 +762,9 @@ if {[file exists $output/reports/eco2_drc.rpt]} {
 set report $output/reports/eco2_routed.rpt
 write_report $report
 tee -file $report -append -quiet [list puts "detailed route: $violations violations"]
+foreach line $route_lines {
+  tee -file $report -append -quiet [list puts $line]
+}
 tee -file $report -append -quiet {report_design_area}
 foreach corner $corners {
   foreach {check side} {setup max hold min} {
