@@ -504,6 +504,86 @@ um of sign-off's figure. With most paths on their old wires, setup and hold at
 each corner come within 1 ps of the base's, where eco-1c's route of every net
 moved setup at TT by 5.9 ps.
 
+eco-1f: the clock nets kept
+---------------------------
+
+eco-1f keeps eco-1e's layout stage, whose placed database is unchanged, and
+changes the route in two ways from runs/eco-route.rst (trials K and L). The
+55 clock nets with a non-default rule lose it for the route, and afterwards
+get it back, and the base's wire is written back wherever the router kept its
+paths, points and vias. ``make eco1`` at four threads::
+
+   routed nets: 175 of the patch, 92 scan-enable
+   detailed route: 0 violations, 24.0 minutes on 4 threads
+   nets of the base with other wires: 184, of them 21 neither the patch's nor scan-enable
+   nets with a non-default rule that the router moved: 0
+   nets added: 104, removed: 62
+   signal wire length: 232180.0 um before, 232441.9 um after
+
+All 55 clock nets came back equal to the base's wires. The 21 other nets are
+the 20 signal nets that trial K moved and ``vw_data[0]``. Thirteen lie over or
+within 0.2 um of the patch's new cells, and the route needed their tracks to
+reach the new pins. Sign-off counts 350 nets routed again (184 changed, 104
+new, 62 removed) against the goal's 329, so the goal stays open in
+``signoff/pending`` with that figure. The trials that held every other wire
+fixed (runs/eco-route.rst, R to T) did not give a clean route.
+
+``make eco1-signoff ECO1_SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4`` passed every
+check but the goal, which ``signoff/pending`` holds, and recorded its figures
+in ``runs/signoff.csv``::
+
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed         (0 violations, 38 of 187 windows)
+   OPEN  goals        2 of 3 items passed
+           fail eco_nets_rerouted: 349 (at most 329)
+   SIGNOFF OPEN vrc_bank_eco1 (not signed off): 28 passed; open: goals
+
+Sign-off counts one net fewer than the route report, 349. Against eco-1e,
+setup and hold move by at most 0.6 ps at any corner:
+
+.. list-table:: eco-1f against eco-1e and the base (sign-off, func mode)
+   :header-rows: 1
+
+   * - figure
+     - base, route-04
+     - eco-1e
+     - eco-1f
+   * - nets routed again
+     -
+     - 434
+     - 349
+   * - signal wire length
+     - 232,180 um
+     - 232,444 um
+     - 232,442 um
+   * - route time, peak memory
+     - 46 min at 8 threads
+     - 33 min at 4 threads, 12.4 GB
+     - 24 min at 4 threads, 12.3 GB
+   * - setup WNS SS / TT / FF (ps)
+     - +32.0 / +140.4 / +197.2
+     - +32.6 / +140.7 / +197.4
+     - +32.7 / +140.8 / +197.4
+   * - hold SS / TT / FF (ps)
+     - +31.9 / +18.1 / +8.4
+     - +32.9 / +18.9 / +9.3
+     - +32.5 / +18.5 / +8.7
+   * - static IR drop VDD / VSS
+     - 0.68% / 0.63%
+     - 0.68%
+     - 0.68% / 0.63%
+   * - power, workload activity
+     - 42.09 mW
+     - 42.11 mW
+     - 42.11 mW
+   * - router violations, DRC
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+TNS is zero at every corner in both modes. The SLVT share of the partition
+(own check ``slvt``) is 0.0%, 5 of 32,620 cells.
+
 Open and not run
 ----------------
 

@@ -479,3 +479,13 @@ standard-cell area that OpenROAD reports, macros included.
      - not run
      - 0
      - 7,605
+   * - eco-1f
+     - vrc_bank (ECO 1)
+     - 4c92345 with ECO 1's patches
+     - as eco-1e, clock nets' rule set aside for the route and their wires written back, sign-off (recorded, goal open)
+     - +32.7
+     - 0
+     - +8.7 (FF)
+     - not run
+     - 0
+     - 7,605
