@@ -390,6 +390,15 @@ and hold +10.4 ps at FF. Every other figure in
 these notes is the base revision's; runs/eco-1.rst and runs/eco-2.rst give each
 ECO's figures before and after.
 
+The final revision handed over is release 1.0's, whose ECO routes lay every
+wire of the changed level anew. The ECOs are being redone so that every wire
+that they do not need stays the base's. At the current sources, ECO 1's
+partition (eco-1f) routes 349 of its 19,855 nets again, against 329 that its
+patch accounts for, and is not yet signed off for that reason alone. Its setup
+at SS and hold at FF lie within 1.4 ps of eco-1d's. ECO 2's
+top is being routed the same way (eco-2c) and is not signed off. Until a later
+release signs both off, integrate release 1.0's final revision.
+
 Estimates
 =========
 

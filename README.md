@@ -6,7 +6,7 @@ Batna-VRC is the vertex reuse cache between the tessellator and the domain shade
 
 **Status.** Release 1.0 is commit d89e59e, tagged `v1.0`. `make signoff` from a clean checkout built the base and both ECO revisions and signed off every level of each (record signoff-02): SIGNOFF PASS on the base's partition and top, on ECO 1's partition and the base top with it, and on ECO 2's top. The own checks fourstate, scan-shift, slvt, partitions, ir-sum and flat-timing pass on the base, and flat-timing, scan-shift and ir-sum on each ECO revision. `signoff run --release` gives SIGNOFF PASS on the base's partition and top and on the final revision's two levels (below). What is open is listed at the end.
 
-**After release 1.0.** Both ECOs are being redone so that they keep the base's wires and route again only the nets that they change (record eco-route gives the causes that made release 1.0 route every net). ECO 1's route now does so: `make eco1` builds eco-1e, whose route keeps every wire of the base but those of 434 nets, against 19,855 in release 1.0. Its sign-off passes every check but two, which stand in `signoff/pending`: the goal of at most 329 nets routed again (the patch's nets, those of its removed gates and the scan-enable nets), and the record of that new figure, since eco-1e was not recorded (runs/eco-1.rst). ECO 2's layout is still release 1.0's, and `make signoff` at these sources builds ECO 2 on eco-1e's partition. Release 1.0 (tag `v1.0`) builds the signed-off revisions.
+**After release 1.0.** Both ECOs are being redone so that they keep the base's wires and route again only the nets that they change (record eco-route gives the causes that made release 1.0 route every net, and the trials since). `make eco1` builds eco-1f, whose route keeps every wire of the base but those of 349 nets, against 19,855 in release 1.0: the patch's nets, those of its removed gates, the scan-enable nets (which the router cannot read back) and 21 signal nets that the router moved beside the patch. Its sign-off (recorded) passes every check but the goal of at most 329 nets routed again, which stands in `signoff/pending`, so that level is SIGNOFF OPEN (runs/eco-1.rst). ECO 2's layout now routes only its changed nets and the scan-enable nets too (eco-2c, runs/eco-2.rst); it has not been signed off, and neither has the base top with eco-1f's partition. Release 1.0 (tag `v1.0`) builds the signed-off revisions.
 
 **RTL freeze.** The RTL is frozen at commit 0adaafe. Three later changes each have a reason from a check: d75a0e5 delays the RTL's own assertions until the reset has acted, because sign-off's netlist simulations start from random register contents; 82eab1c wires the constant bank bit of each fetch lane's index instead of storing it, because sign-off's rtl check found the stored bit unreset; and 4c92345 writes the constant leader bits of the merge, crossbar and collect units as constants, because sign-off's rtl check could prove 24 of their registers only by random runs. Further RTL changes need a reason from a report, a review or a failing test. The two late changes are ECOs on the frozen design (`eco/`).
 
@@ -27,7 +27,7 @@ Each figure comes from record signoff-02, `make signoff` from a clean checkout a
 | cells an ECO adds or moves | at most 250 per level | | 105 added, 0 moved | 124 added, 0 moved |
 | partition utilization | 46% | 46.4% routed | 46.4% | |
 | channels between partitions | at most 12 um | 10.0 um (own check `partitions`) | | |
-| SLVT share per level | at most 25% | partition 0.0%, top 0.2% (own check `slvt`) | not run | not run |
+| SLVT share per level | at most 25% | partition 0.0%, top 0.2% (own check `slvt`) | partition 0.0% (eco-1f) | not run |
 | clock insertion | at most 595 ps | 451.3 to 520.6 ps (own check `flat-timing`) | up to 521.3 ps | up to 521.3 ps |
 | skew across levels, within a partition | 100 ps, 80 ps | 69.5 ps across levels; 44.1 ps in each partition | 69.9 ps; 43.4 ps | 70.7 ps; 43.4 ps |
 | port registers, clock-pin slew | within 50 ps of their mean; 60 ps at TT | top 16.2 ps at SS, 13.5 at TT, 13.1 at FF; 51.4 ps at most, 0 of 8,184 pins over | | top 15.7 ps at SS; 53.7 ps at most |
@@ -68,7 +68,7 @@ make eco1-top          # the base top with ECO 1's partition: sign-off and the o
 make eco2-bench        # ECO 1's and ECO 2's patches on a copy under build/eco2, and its bench
 make eco2              # ECO 2's patch put into the top's routed database, with its final swaps (eco/eco2)
 make eco2-signoff      # ECO 2's sign-off in its patched copy
-make eco2-checks       # flat-timing, scan-shift and ir-sum on ECO 1's partition under ECO 2's top
+make eco2-checks       # flat-timing, scan-shift, ir-sum and slvt on ECO 1's partition under ECO 2's top
 make handoff           # the hand-off views of the base and the final revision (below)
 ```
 
@@ -76,7 +76,8 @@ The ECOs keep the frozen design's sources as they are. Each one's RTL, document,
 
 | revision | level | verdict | cells added + moved (limit 250) | setup SS, hold FF | record |
 |---|---|---|---|---|---|
-| ECO 1 | `vrc_bank` | SIGNOFF PASS (recorded) | 105 + 0, 63 removed, 1 resized | +34.1 ps, +8.6 ps | runs/eco-1.rst, eco-1d |
+| ECO 1, release 1.0 | `vrc_bank` | SIGNOFF PASS (recorded at release 1.0) | 105 + 0, 63 removed, 1 resized | +34.1 ps, +8.6 ps | runs/eco-1.rst, eco-1d |
+| ECO 1, after release 1.0 | `vrc_bank` | SIGNOFF OPEN (recorded): only the goal of nets routed again, 349 against 329 | 105 + 0, 63 removed, 1 resized | +32.7 ps, +8.7 ps | runs/eco-1.rst, eco-1f |
 | ECO 1 | `batna_vrc` with ECO 1's partition | SIGNOFF PASS (recorded); flat-timing, scan-shift and ir-sum pass | 0 (the base top's database) | +5.3 ps, +5.2 ps | runs/route-09.rst |
 | ECO 2 | `batna_vrc` on ECO 1's partition | SIGNOFF PASS (recorded); flat-timing, scan-shift and ir-sum pass | 124 + 0, 77 removed, 2 resized and 22 swapped in flavour | +5.4 ps, +0.1 ps (SS) | runs/eco-2.rst, eco-2b |
 
@@ -113,8 +114,8 @@ The SDC comes per corner because the budgets count from the mean clock arrival a
 - Global route of the top takes 45 minutes, most of it in overflow rounds that end by taking the double-spacing rule off three clock nets.
 - The scan chains step between clock trees at the top, since they are stitched by place alone; the repair stage holds those steps at FF.
 - ECO 2's top holds setup by +5.4 ps and hold by +0.1 ps at SS. The hold path runs from a `pt_key` port through an input buffer that the final swaps made SLVT.
-- The router cannot keep a routed database's wires as they are (runs/eco-route.rst). Extraction in the routing session drops the router's 55,805 minimum-area patches, which gave the flow's repair stage over a million violations; it is why that stage routes every net again. Read back, the router stops on scan flops' SE pins that the first route reached along M2 (DRT-1231), even with no change: the smallest case is `detailed_route` on the partition's released `6_final.odb`. Each route of an ECO therefore also routes the scan-enable nets again. On eco-1e the router also wrote 105 more nets anew: all 55 clock nets with a non-default rule, whose pieces at the pins lose their exemption from the rule when read back, 4 other clock nets and 46 signal nets.
-- ECO 2's layout still routes every signal net of the top again.
+- The router cannot keep a routed database's wires as they are (runs/eco-route.rst). Extraction in the routing session drops the router's 55,805 minimum-area patches, which gave the flow's repair stage over a million violations; it is why that stage routes every net again. Read back, the router stops on scan flops' SE pins that the first route reached along M2 (DRT-1231), even with no change: the smallest case is `detailed_route` on the partition's released `6_final.odb`. Each route of an ECO therefore also routes the scan-enable nets again. The clock nets with a non-default rule now keep their wires (their rule is set aside for the route), but the router still moves signal nets beside the patch: 21 on eco-1f, whose goal of at most 329 nets routed again is open at 349. Holding every other net as fixed special wiring left the route with markers at three base nets over the new cells' pins (trials S and T).
+- ECO 2's incremental route (eco-2c) and sign-off, the base top with eco-1f's partition, and `signoff run --release` on the five levels are not done, so release 1.1 is not made.
 - Mutants 14 and 107 of the tops' draw survive, since the second entry of each bank's write buffer is never used (above).
 - Record signoff-02 ran in a clone with no lock beside it, so its lock check was not applicable at any level. The lock is compared where the checkout has one, as in the runs recorded in `runs/signoff.csv`.
 - `signoff run --release` gives SIGNOFF PASS on the base's partition (route-04) and top (route-09), on ECO 1's partition (eco-1d, 30 checks passed) and on ECO 2's top (eco-2b, 30 passed), the final revision's two levels. The base top with ECO 1's partition, the intermediate revision, has not been run with `--release`.
