@@ -584,6 +584,50 @@ setup and hold move by at most 0.6 ps at any corner:
 TNS is zero at every corner in both modes. The SLVT share of the partition
 (own check ``slvt``) is 0.0%, 5 of 32,620 cells.
 
+eco-1g: the base's wires held
+-----------------------------
+
+eco-1g keeps the layout stage again and routes with trial U's method
+(runs/eco-route.rst). Before the route, it lists the nets of the base whose M1
+or M2 wires lie over a pin of the patch's cells: 61 nets, which the route may
+move, since the new pins are reached through those tracks. Every other net
+that has a wire, the scan-enable and clock nets included, is held for the
+route as a special net with a copy of its wire as fixed special wiring, and
+its own wire is written back afterwards. ``make eco1`` at four threads::
+
+   routed nets: 175 of the patch; free: 61 nets of the base over its cells' pins
+   detailed route: 0 violations, 9.9 minutes on 4 threads
+   nets of the base with other wires: 97, of them 0 neither the patch's nor free
+   free nets with other wires: 26
+   nets added: 104, removed: 62
+   signal wire length: 232180.0 um before, 232460.0 um after
+
+The router's passes went 287, 111, 120, 16 and 0. Of the base's nets, only the
+patch's 71 and 26 of the 61 free nets have other wires; the scan-enable nets
+and all 55 clock nets with a non-default rule keep the base's wires entry for
+entry. The goal's bound is now 298: the patch's 175 nets, the 62 nets of its
+removed gates and the 61 free nets.
+
+``make eco1-signoff ECO1_SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` failed on
+corner spacing, on the 16 places where the router's own check of trial U had
+found it::
+
+   FAIL  routing      5 of 7 items passed
+           fail rules/Corner_Spacing/M2: 1 ... u_data/eco1_net_0927 and u_refcount/_14854_ at 52.283 20.385 um
+           fail rules/Corner_Spacing/M3: 14 ... net2302 and net3015 at 55.143 3.533 um, ...
+   FAIL  drc          3 of 4 items passed
+           fail rule/M3.S.6: 10 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+   PASS  goals        3 of 3 items passed        (eco_nets_rerouted 263 against 298)
+   SIGNOFF FAIL vrc_bank_eco1 (not signed off): 27 passed; failed: routing, drc
+
+Each marker pairs a wire of the patch or a free net with a held net's wire,
+corner to corner. The router kept the spacing to the held copies on their
+sides but not at their corners, whether because it does not apply corner
+spacing to special wiring or because the copies, built from each path's width
+and end extensions, end elsewhere than the real wires was not found. The
+figures of this run were not kept in ``runs/signoff.csv``, and ECO 1's route
+went back to eco-1f's method.
+
 Open and not run
 ----------------
 

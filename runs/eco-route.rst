@@ -109,13 +109,20 @@ Trials
      - as R, with each held net's wire also copied into special wiring
        (``dbSWire``) for the route and taken off after it
      - 221 violations after the first pass, then 40, 35, 5, 5, 3, and
-       between 3 and 12 until the 64th pass, about 60 minutes
+       between 3 and 12 until the 64th pass, 76.8 minutes
    * - T
      - as S, stopped after 16 passes; the held nets named in the 3 markers
        left lose their wires and the route runs again
      - the 3 markers were M2 shorts between a held net and a patch net next
        to a new cell's pin; the second route kept 3 markers and grew to
        38 GB, and the memory of the machine ran out (stopped)
+   * - U
+     - as S, with the 61 nets of the base whose M1 or M2 wires lie over a
+       pin of the patch's cells left free to move
+     - 287 violations after the first pass, then 111, 120, 16 and 0; 11.7
+       minutes; 26 of the 61 free nets moved and no other net of the base;
+       the router's check found 438 markers against the base's 423, the 16
+       new ones all corner spacing (15 on M3), no short
 
 The extraction drops the router's patches
 -----------------------------------------
@@ -266,12 +273,18 @@ new pin's access (all three nets lie over the pins of new cells on M2, as 61
 nets of the base do). Routing those nets again as well (trial T) kept three
 markers and ran the machine out of memory.
 
-So holding the base's wires does not yet give a clean route, and ECO 1's
-route (eco-1f) uses trial K's method: the scan-enable nets routed again, the
-clock nets' rules set aside for the route and their wires written back after
-it. It moved 21 signal nets of the base beyond the patch, which leaves the goal
-of at most 329 nets routed again open at 350. What is left to try is to route
-the new cells' pins first, with the base's wires over them, and to judge a
-copy of the held wires that follows the base's shapes exactly (trial S builds
-its copy from the paths' widths and extensions, which may overstate a wire's
-end).
+Trial U leaves those nets free: the 61 nets of the base whose M1 or M2 wires
+lie over a pin of one of the patch's cells, a set that the patch's placement
+gives before any route. Every other net is held as in trial S. The route was
+clean after five passes, moved 26 of the 61 and no other net, and the router's
+own check of the result found no short. Held as special nets, the scan-enable
+nets no longer trip DRT-1231, since the router looks for no access to their
+pins, and the clock nets keep their wires and rules without being set aside.
+ECO 1's route ran this way as eco-1g (commit after 077d2d4, runs/eco-1.rst), and
+sign-off failed it on the 16 corner-spacing markers of the router's own check
+(M3.S.6 in the deck): the route keeps its distance to the held copies' sides
+but not to their corners. So ECO 1 and ECO 2 route with trial K's method
+(eco-1f, eco-2c) until the corners are held too. Two ways are left to try: a
+second route with every net named in those markers free, and copies that
+follow the real wires' shapes where trial U's are built from each path's width
+and end extensions.
