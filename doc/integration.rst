@@ -396,7 +396,7 @@ that they do not need stays the base's. At the current sources, ECO 1's
 partition (eco-1f) routes 349 of its 19,855 nets again, against 329 that its
 patch accounts for, and is not yet signed off for that reason alone. Its setup
 at SS and hold at FF lie within 1.4 ps of eco-1d's. ECO 2's
-top is being routed the same way (eco-2c) and is not signed off. Until a later
+top is routed the same way (eco-2c, 682 of 48,737 nets) and is not signed off. Until a later
 release signs both off, integrate release 1.0's final revision.
 
 Estimates

@@ -226,164 +226,3 @@ proc restore_rules {saved} {
   }
   return $moved
 }
-
-# A net's wire as rectangles and vias, from its paths' widths and end extensions
-proc wire_boxes {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
-  set patches {}
-  for {set index 0} {$index < [$wire length]} {incr index} {
-    if {([$wire getOpcode $index] & 31) == 14} {
-      lappend patches [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
-    }
-  }
-  set boxes {}
-  set layer ""
-  set width 0
-  set last {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set op [$decoder next]] != 12} {
-    switch $op {
-      0 {
-        set layer [$decoder getLayer]
-        set width [$layer getWidth]
-        set last {}
-      }
-      11 {
-        set width [[$decoder getRule] getWidth]
-      }
-      4 - 5 {
-        if {$op == 4} {
-          lassign [$decoder getPoint] x y
-          set extension [expr {$width / 2}]
-        } else {
-          lassign [$decoder getPoint_ext] x y extension
-        }
-        if {[llength $last]} {
-          lassign $last last_x last_y last_extension
-          set half [expr {$width / 2}]
-          if {$last_y == $y} {
-            set x0 [expr {min($last_x, $x) - ($last_x <= $x ? $last_extension : $extension)}]
-            set x1 [expr {max($last_x, $x) + ($last_x <= $x ? $extension : $last_extension)}]
-            lappend boxes [list rect $layer $x0 [expr {$y - $half}] $x1 [expr {$y + $half}]]
-          } else {
-            set y0 [expr {min($last_y, $y) - ($last_y <= $y ? $last_extension : $extension)}]
-            set y1 [expr {max($last_y, $y) + ($last_y <= $y ? $extension : $last_extension)}]
-            lappend boxes [list rect $layer [expr {$x - $half}] $y0 [expr {$x + $half}] $y1]
-          }
-        }
-        set last [list $x $y $extension]
-      }
-      6 - 7 {
-        set via [expr {$op == 7 ? [$decoder getTechVia] : [$decoder getVia]}]
-        lassign $last x y
-        lappend boxes [list via $via $x $y]
-        set other [expr {[[$via getBottomLayer] getName] eq [$layer getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
-        set layer $other
-        set width [$layer getWidth]
-        set last [list $x $y [expr {$width / 2}]]
-      }
-      8 {
-        set patches [lassign $patches patch]
-        lassign $patch dx0 dy0 dx1 dy1
-        lassign $last x y
-        lappend boxes [list rect $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
-      }
-      9 - 10 {
-      }
-      default {
-        error "[$net getName]: wire entry $op"
-      }
-    }
-  }
-  return $boxes
-}
-
-# Nets whose M1 or M2 wires lie over a pin of the given cells: a new cell's pins are reached
-# through those tracks
-proc nets_over_pins {insts} {
-  set pins {}
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
-      set box [$iterm getBBox]
-      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set over 0
-    foreach box [wire_boxes $net] {
-      lassign $box kind layer x0 y0 x1 y1
-      if {$kind ne "rect" || [$layer getName] ni {M1 M2}} continue
-      foreach pin $pins {
-        lassign $pin px0 py0 px1 py1
-        if {$x1 > $px0 && $x0 < $px1 && $y1 > $py0 && $y0 < $py1} {
-          set over 1
-          break
-        }
-      }
-      if {$over} break
-    }
-    if {$over} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
-# The base's wires held for the route
-# Read back, the router rips up nets near any marker and writes them anew, the clock nets with a
-# non-default rule among them, and it stops on scan flops' SE pins that the first route reached
-# along M2 (DRT-1231, runs/eco-route.rst). It never routes a special net and takes its special
-# wiring as fixed shapes, so every net that keeps its wire, but those given as free, is made
-# special for the route, with a copy of its wire as special wiring and without its guides,
-# which the router would read as a net's to route. The access points that the first route left
-# on those nets' pins are cleared, because the router crashed when it wrote them back. It also
-# drops a special net's own wire, so each held wire is written back after the route. Returns the
-# held nets with their wires.
-proc hold_base_wires {free} {
-  foreach net $free {
-    $net setSpecial
-  }
-  set held {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set copy [odb::dbSWire_create $net ROUTED]
-    foreach box [wire_boxes $net] {
-      if {[lindex $box 0] eq "rect"} {
-        lassign $box kind layer x0 y0 x1 y1
-        odb::dbSBox_create $copy $layer $x0 $y0 $x1 $y1 NONE
-      } else {
-        lassign $box kind via x y
-        odb::dbSBox_create $copy $via $x $y NONE
-      }
-    }
-    lappend held [list $net [wire_paths $net] $copy]
-  }
-  foreach net $free {
-    $net clearSpecial
-  }
-  foreach entry $held {
-    set net [lindex $entry 0]
-    $net setSpecial
-    $net clearGuides
-    foreach iterm [$net getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-  }
-  return $held
-}
-
-proc release_base_wires {held} {
-  foreach entry $held {
-    lassign $entry net lines copy
-    odb::dbSWire_destroy $copy
-    $net clearSpecial
-    write_paths $net $lines
-  }
-}

@@ -295,7 +295,7 @@ $(ECO2_PROVED): $(ECO2_PATCHES) $(sort $(wildcard rtl/*.sv)) flow/synth.tcl eco/
 	touch $@
 
 $(ECO2_ROUTED): $(ECO2_PROVED) $(ECO2_BASE_ODB) $(ECO2_BASE_SPEF) $(ECO2_BASE_CHAINS) eco/eco2/layout.tcl \
-  $(ECO2_STAGE_INPUTS)
+  eco/wires.tcl $(ECO2_STAGE_INPUTS)
 	@mkdir -p $(ECO2_LAYOUT)
 	$(ECO2_RUN) > $(ECO2_LAYOUT)/eco2.log 2>&1 || { rm -f $@; tail -30 $(ECO2_LAYOUT)/eco2.log; exit 1; }
 
@@ -315,7 +315,7 @@ eco2: $(ECO2_LAYOUT)/6_final.gds
 	head -3 $(ECO2_LAYOUT)/reports/6_final.rpt
 
 # The same up to the incremental global route, for a trial on another routed database: detailed
-# routing the top takes 22 GB
+# routing the top takes 24 GB
 eco2-global-route: eco2-patch
 	@mkdir -p $(ECO2_LAYOUT)
 	ECO_STOP=global_route $(ECO2_RUN) > $(ECO2_LAYOUT)/eco2_global_route.log 2>&1 \

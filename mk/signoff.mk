@@ -37,10 +37,10 @@ signoff-early: build/vrc_bank/3_3_place.odb build/vrc_bank/trial/views.done buil
 # <step>.failed when it fails; every step runs even when an earlier one failed, the verdicts go to
 # build/signoff/verdicts.txt, and the target fails if any step did. The order keeps the runs
 # within the machine's 47 GB. A top's sign-off takes about 20 GB in its first 20 minutes and about
-# 9 GB after that, and ECO 2's detailed route of the top takes 27 GB. The base top's sign-off runs
-# beside ECO 1's layout, so that it is past its first 20 minutes before ECO 2's layout, which
-# synthesizes, proves and places first, reaches its detailed route. The other tops' sign-offs and
-# the base's own checks wait until that route has ended.
+# 9 GB after that, and ECO 2's detailed route of the top takes 24 GB at 8 threads, so the order
+# stands. The base top's sign-off runs beside ECO 1's layout, so that it is past its first 20
+# minutes before ECO 2's layout, which synthesizes, proves and places first, reaches its detailed
+# route. The other tops' sign-offs and the base's own checks wait until that route has ended.
 # SIGNOFF_RESUME=1 keeps the verdicts of a stopped run and runs only the steps that have none; the
 # ECO layouts are file targets, so they restart from the stage whose inputs changed.
 STEP_DIR := build/signoff/steps

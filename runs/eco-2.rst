@@ -271,6 +271,55 @@ ir-sum (2.07% on VDD and 1.87% on VSS with ECO 1's partition).
 ``make handoff-final`` then wrote the final revision's 34 views from eco-2b,
 and all 12 SDC checks passed.
 
+eco-2c: the changed nets alone
+------------------------------
+
+eco-2c is ECO 2's layout on the same base top (route-09, rebuilt from the
+release's sources, setup +5.3 ps at SS in its final report as before), with
+eco-1f's partition views. The patch, placement and repair steps are
+unchanged. The route no longer destroys every wire of the top. It takes
+off the wires of the nets of new, moved and resized cells, the nets that the
+patch reconnected or that lost a load, and the top's scan-enable nets, sets
+the clock nets' non-default rules aside, and writes their wires back after the
+route, as ECO 1's eco-1f does (runs/eco-route.rst). The slew guards now apply
+only to nets that lose their wires. No net near the slew limit did, so none
+was added. ``make eco2-route``::
+
+   cells: 122 added, 0 moved, 2 resized, 77 removed
+   detailed route: 0 violations
+   routed nets: 331 of the patch and its repair, 208 scan-enable
+   detailed route: 35.2 minutes on 8 threads
+   nets of the base with other wires: 483, of them 67 neither the patch's nor scan-enable
+   nets with a non-default rule that the router moved: 1
+   nets added: 122, removed: 77
+   signal wire length: 813889.8 um before, 816401.9 um after
+
+The router's passes went 5,779, 740, 340, 25, 2, 2 and 0 violations, at a peak
+of 24.2 GB, against 79 minutes on 12 threads and 27 GB for eco-2's route of
+every net. By the count that sign-off uses (changed, new and removed nets),
+682 nets of the top's 48,737 were routed again. The patch accounts for 616 of
+them: its 331 nets, the 77 nets of its removed cells and the 208 scan-enable
+nets. The other 67 are the router's: 9 clock nets (one of them with a
+non-default rule, whose points moved) and 58 signal nets, most of them in
+``u_ingress`` beside the patch.
+
+The final stage (``make eco2``, its flavour swaps and extraction) reports::
+
+   28 cells changed flavour
+   slow setup: worst slack 5.2 ps, total negative slack 0.0 ps
+   slow hold: worst slack 24.7 ps, total negative slack 0.0 ps
+   fast setup: worst slack 163.4 ps, total negative slack 0.0 ps
+   fast hold: worst slack 9.8 ps, total negative slack 0.0 ps
+
+Hold at SS, +0.1 ps on eco-2b at sign-off, reads +24.7 ps here: the ``pt_key``
+path through ``input13109`` keeps the base's wires. Before the swaps the
+routed database read -18.0 ps of setup at SS (-21.2 on eco-2), on the patch's
+paths into ``entry_leader``. These figures are the flow's, on its own
+extraction. eco-2c has not been through sign-off. ``signoff/batna_vrc_eco2.toml``
+gains the goal ``eco_nets_rerouted`` of at most 616 nets, which eco-2c misses
+by the router's 67, so the goal stands in ``signoff/pending``. The 20 worst
+paths that the patch does not touch were not compared with the base's.
+
 Not run
 -------
 

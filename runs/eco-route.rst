@@ -280,7 +280,7 @@ clean after five passes, moved 26 of the 61 and no other net, and the router's
 own check of the result found no short. Held as special nets, the scan-enable
 nets no longer trip DRT-1231, since the router looks for no access to their
 pins, and the clock nets keep their wires and rules without being set aside.
-ECO 1's route ran this way as eco-1g (commit after 077d2d4, runs/eco-1.rst), and
+ECO 1's route ran this way as eco-1g (commit 0c5f63a, runs/eco-1.rst), and
 sign-off failed it on the 16 corner-spacing markers of the router's own check
 (M3.S.6 in the deck): the route keeps its distance to the held copies' sides
 but not to their corners. So ECO 1 and ECO 2 route with trial K's method

@@ -108,9 +108,9 @@ value = "cells_resized"
 
 # Nets routed again: the 175 nets of the patch's cells and of its repair (the layout's
 # eco1_nets.txt, 104 of them new), the 62 nets of the base that went with the removed gates, and the
-# 61 nets of the base whose M1 or M2 wires lie over a pin of the patch's cells, through which the
-# new pins are reached (the route's eco1_route.rpt). Every other net keeps the base's wires.
+# other 92 of the base's 93 scan-enable nets, whose wires the router cannot read back at the scan
+# flops' SE pins (runs/eco-route.rst). Every other net keeps the base's wires.
 [[goal]]
 figure = "eco_nets_rerouted"
 value = "nets_rerouted"
-max = 298
+max = 329

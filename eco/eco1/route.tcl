@@ -15,17 +15,8 @@ foreach net [$block getNets] {
   }
 }
 
-# Nets of the base over the pins of the patch's cells, which the route may move
-set patch_cells {}
-set file [open $build/reports/eco1_cells.rpt]
-while {[gets $file line] >= 0} {
-  if {[regexp {^(added|resized|moved) (\S+)$} $line -> kind name]} {
-    lappend patch_cells [$block findInst $name]
-  }
-}
-close $file
-set free [nets_over_pins $patch_cells]
-puts "Routing [llength $patch_nets] nets of the patch, [llength $free] nets of the base over its cells' pins free"
+set enable_nets [destroy_enable_wires]
+puts "Routing [llength $patch_nets] nets of the patch and [llength $enable_nets] scan-enable nets"
 
 # The base's footprint
 # The top was routed against the base's abstract, whose obstruction stops 0.229 um short of the
@@ -66,13 +57,13 @@ foreach name {M1 M2 M3 M4 M5 M6} {
 puts [format "Blocked outside x %.3f to %.3f um" $left $right]
 
 # The thread count is pinned, so that a run routes as the last one did.
+set rules [set_rules_aside]
 set_thread_count 4
-set route_start [clock seconds]
-set held [hold_base_wires $free]
 file delete $build/reports/eco1_route_drc.rpt
+set route_start [clock seconds]
 detailed_route -output_drc $build/reports/eco1_route_drc.rpt -droute_end_iter 64 -verbose 1
-release_base_wires $held
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
+set moved_rules [restore_rules $rules]
 
 # The strips served the route alone
 foreach blockage $blockages {
@@ -89,15 +80,13 @@ if {[file exists $build/reports/eco1_route_drc.rpt]} {
 
 # Nets whose wires differ from the base's
 set comparison [compare_wire_texts $build/base_wires.txt]
-set routed [concat $patch_nets [lmap net $free {$net getName}]]
+set routed [concat $patch_nets $enable_nets]
 set others [lmap name [dict get $comparison changed] {expr {$name in $routed ? [continue] : $name}}]
 set file [open $build/reports/eco1_route.rpt w]
-puts $file "routed nets: [llength $patch_nets] of the patch; free: [llength $free] nets of the base over its cells' pins"
+puts $file "routed nets: [llength $patch_nets] of the patch, [llength $enable_nets] scan-enable"
 puts $file [format "detailed route: %d violations, %.1f minutes on 4 threads" $violations $route_minutes]
-puts $file "nets of the base with other wires: [llength [dict get $comparison changed]], of them [llength $others] neither the patch's nor free"
-set free_names [lmap net $free {$net getName}]
-set moved [lmap name [dict get $comparison changed] {expr {$name in $free_names ? $name : [continue]}}]
-puts $file "free nets with other wires: [llength $moved]"
+puts $file "nets of the base with other wires: [llength [dict get $comparison changed]], of them [llength $others] neither the patch's nor scan-enable"
+puts $file "nets with a non-default rule that the router moved: [llength $moved_rules]"
 puts $file "nets added: [llength [dict get $comparison added]], removed: [llength [dict get $comparison removed]]"
 puts $file [format "signal wire length: %.1f um before, %.1f um after" [dict get $comparison length_before] \
   [dict get $comparison length_after]]

@@ -6,7 +6,7 @@ Batna-VRC is the vertex reuse cache between the tessellator and the domain shade
 
 **Status.** Release 1.0 is commit d89e59e, tagged `v1.0`. `make signoff` from a clean checkout built the base and both ECO revisions and signed off every level of each (record signoff-02): SIGNOFF PASS on the base's partition and top, on ECO 1's partition and the base top with it, and on ECO 2's top. The own checks fourstate, scan-shift, slvt, partitions, ir-sum and flat-timing pass on the base, and flat-timing, scan-shift and ir-sum on each ECO revision. `signoff run --release` gives SIGNOFF PASS on the base's partition and top and on the final revision's two levels (below). What is open is listed at the end.
 
-**After release 1.0.** Both ECOs are being redone so that they keep the base's wires and route again only the nets that they change (record eco-route gives the causes that made release 1.0 route every net, and the trials since). `make eco1` builds eco-1f, whose route keeps every wire of the base but those of 349 nets, against 19,855 in release 1.0: the patch's nets, those of its removed gates, the scan-enable nets (which the router cannot read back) and 21 signal nets that the router moved beside the patch. Its sign-off (recorded) passes every check but the goal of at most 329 nets routed again, which stands in `signoff/pending`, so that level is SIGNOFF OPEN (runs/eco-1.rst). ECO 2's layout now routes only its changed nets and the scan-enable nets too (eco-2c, runs/eco-2.rst); it has not been signed off, and neither has the base top with eco-1f's partition. Release 1.0 (tag `v1.0`) builds the signed-off revisions.
+**After release 1.0.** Both ECOs are being redone so that they keep the base's wires and route again only the nets that they change (record eco-route gives the causes that made release 1.0 route every net, and the trials since). `make eco1` builds eco-1f, whose route keeps every wire of the base but those of 349 nets, against 19,855 in release 1.0: the patch's nets, those of its removed gates, the scan-enable nets (which the router cannot read back) and 21 signal nets that the router moved beside the patch. Its sign-off (recorded) passes every check but the goal of at most 329 nets routed again, which stands in `signoff/pending`, so that level is SIGNOFF OPEN (runs/eco-1.rst). A route that held every other net fixed (eco-1g, 263 nets) failed sign-off on corner spacing. ECO 2's layout now routes only its changed nets and the scan-enable nets as well (eco-2c: 682 of the top's 48,737 nets, 35 minutes and 24 GB at 8 threads, setup +5.2 ps and hold +24.7 ps at SS in the flow's final report); it has not been signed off, and neither has the base top with eco-1f's partition. Release 1.0 (tag `v1.0`) builds the signed-off revisions.
 
 **RTL freeze.** The RTL is frozen at commit 0adaafe. Three later changes each have a reason from a check: d75a0e5 delays the RTL's own assertions until the reset has acted, because sign-off's netlist simulations start from random register contents; 82eab1c wires the constant bank bit of each fetch lane's index instead of storing it, because sign-off's rtl check found the stored bit unreset; and 4c92345 writes the constant leader bits of the merge, crossbar and collect units as constants, because sign-off's rtl check could prove 24 of their registers only by random runs. Further RTL changes need a reason from a report, a review or a failing test. The two late changes are ECOs on the frozen design (`eco/`).
 
@@ -85,7 +85,7 @@ In the mutants check of the top with ECO 1's partition, and of ECO 2's top, muta
 
 The test command is `make ci`. It runs the hash unit test, `signoff run --only lock,design,bench,mutants,coverage` at both levels, `--only lock,design,bench` on the ECO revisions' patched copies (ECO 1's partition, the top with it, and ECO 2's top), the partition's flow through placement with its floorplan and scan check, and `signoff run --early` at both levels.
 
-`make signoff` builds both levels to GDS, then runs every sign-off step of the three revisions, up to four at a time. Each step writes its verdict to `build/signoff/steps/`, all of them go to `build/signoff/verdicts.txt`, and the target fails if any step did. The steps are ECO 1's layout and then its partition's sign-off; ECO 2's layout up to its detailed route, and then its final stage; the base partition's sign-off and then the base top's; the base top with ECO 1's partition; ECO 2's top; and the own checks of each revision once its top is signed off. The order keeps the runs within the machine's 47 GB. A top's sign-off takes about 20 GB in its first 20 minutes and about 9 GB after that, and ECO 2's detailed route of the top takes 27 GB. The base top's sign-off therefore runs beside ECO 1's layout and is past its first 20 minutes when ECO 2's layout, which synthesizes, proves and places first, reaches its detailed route; the other tops' sign-offs and the base's own checks wait until that route has ended. `SIGNOFF_RESUME=1` keeps the verdicts of a stopped run and runs only the steps that have none. The ECO layouts are file targets, so a stopped run restarts from the stage whose inputs changed. A whole run takes longer than one working session on this machine. Record signoff-02 is the run from a clean checkout that signs off release 1.0. Its base stages ran at commit 32ea8ab, and the checksum records of every base stage's inputs match the release's; the sign-off steps ran at 8ce25fa and, after a fix to ECO 2's sign-off recipe, at d89e59e with `SIGNOFF_RESUME=1`. The netlists, DEFs, databases, abstracts and timing views that were compared equal, byte for byte, those from which the recorded sign-offs were made (the SPEF files but for their date line; the GDS files were not compared), and every figure of its sign-off runs equals the recorded one but the simulation time. Its sign-off steps took 4.2 hours, after 5.3 hours to build both levels. Record signoff-01 is the earlier run from a clean checkout, at commit 1425f24, when the partition came out OPEN and the top FAIL.
+`make signoff` builds both levels to GDS, then runs every sign-off step of the three revisions, up to four at a time. Each step writes its verdict to `build/signoff/steps/`, all of them go to `build/signoff/verdicts.txt`, and the target fails if any step did. The steps are ECO 1's layout and then its partition's sign-off; ECO 2's layout up to its detailed route, and then its final stage; the base partition's sign-off and then the base top's; the base top with ECO 1's partition; ECO 2's top; and the own checks of each revision once its top is signed off. The order keeps the runs within the machine's 47 GB. A top's sign-off takes about 20 GB in its first 20 minutes and about 9 GB after that, and ECO 2's detailed route of the top takes 24 GB at 8 threads (eco-2c; 27 GB at 12 threads when it routed every net). The base top's sign-off therefore runs beside ECO 1's layout and is past its first 20 minutes when ECO 2's layout, which synthesizes, proves and places first, reaches its detailed route; the other tops' sign-offs and the base's own checks wait until that route has ended. `SIGNOFF_RESUME=1` keeps the verdicts of a stopped run and runs only the steps that have none. The ECO layouts are file targets, so a stopped run restarts from the stage whose inputs changed. A whole run takes longer than one working session on this machine. Record signoff-02 is the run from a clean checkout that signs off release 1.0. Its base stages ran at commit 32ea8ab, and the checksum records of every base stage's inputs match the release's; the sign-off steps ran at 8ce25fa and, after a fix to ECO 2's sign-off recipe, at d89e59e with `SIGNOFF_RESUME=1`. The netlists, DEFs, databases, abstracts and timing views that were compared equal, byte for byte, those from which the recorded sign-offs were made (the SPEF files but for their date line; the GDS files were not compared), and every figure of its sign-off runs equals the recorded one but the simulation time. Its sign-off steps took 4.2 hours, after 5.3 hours to build both levels. Record signoff-01 is the earlier run from a clean checkout, at commit 1425f24, when the partition came out OPEN and the top FAIL.
 
 ## Hand-off views
 
@@ -114,8 +114,8 @@ The SDC comes per corner because the budgets count from the mean clock arrival a
 - Global route of the top takes 45 minutes, most of it in overflow rounds that end by taking the double-spacing rule off three clock nets.
 - The scan chains step between clock trees at the top, since they are stitched by place alone; the repair stage holds those steps at FF.
 - ECO 2's top holds setup by +5.4 ps and hold by +0.1 ps at SS. The hold path runs from a `pt_key` port through an input buffer that the final swaps made SLVT.
-- The router cannot keep a routed database's wires as they are (runs/eco-route.rst). Extraction in the routing session drops the router's 55,805 minimum-area patches, which gave the flow's repair stage over a million violations; it is why that stage routes every net again. Read back, the router stops on scan flops' SE pins that the first route reached along M2 (DRT-1231), even with no change: the smallest case is `detailed_route` on the partition's released `6_final.odb`. Each route of an ECO therefore also routes the scan-enable nets again. The clock nets with a non-default rule now keep their wires (their rule is set aside for the route), but the router still moves signal nets beside the patch: 21 on eco-1f, whose goal of at most 329 nets routed again is open at 349. Holding every other net as fixed special wiring left the route with markers at three base nets over the new cells' pins (trials S and T).
-- ECO 2's incremental route (eco-2c) and sign-off, the base top with eco-1f's partition, and `signoff run --release` on the five levels are not done, so release 1.1 is not made.
+- The router cannot keep a routed database's wires as they are (runs/eco-route.rst). Extraction in the routing session drops the router's 55,805 minimum-area patches, which gave the flow's repair stage over a million violations; it is why that stage routes every net again. Read back, the router stops on scan flops' SE pins that the first route reached along M2 (DRT-1231), even with no change: the smallest case is `detailed_route` on the partition's released `6_final.odb`. Each route of an ECO therefore also routes the scan-enable nets again. The clock nets with a non-default rule now keep their wires (their rule is set aside for the route), but the router still moves signal nets beside the patch: 21 on eco-1f, whose goal of at most 329 nets routed again is open at 349. Holding every other net as fixed special wiring, with the 61 nets over the new cells' pins free, routed only 263 nets, but the route kept no corner spacing to the held wires and sign-off failed it (eco-1g, trial U).
+- ECO 2's incremental route (eco-2c) goes beyond its goal of 616 nets by the router's 67, and has not been through sign-off. The base top with eco-1f's partition has not been signed off, and `signoff run --release` has not run on the five levels, so release 1.1 is not made.
 - Mutants 14 and 107 of the tops' draw survive, since the second entry of each bank's write buffer is never used (above).
 - Record signoff-02 ran in a clone with no lock beside it, so its lock check was not applicable at any level. The lock is compared where the checkout has one, as in the runs recorded in `runs/signoff.csv`.
 - `signoff run --release` gives SIGNOFF PASS on the base's partition (route-04) and top (route-09), on ECO 1's partition (eco-1d, 30 checks passed) and on ECO 2's top (eco-2b, 30 passed), the final revision's two levels. The base top with ECO 1's partition, the intermediate revision, has not been run with `--release`.
