@@ -489,3 +489,23 @@ standard-cell area that OpenROAD reports, macros included.
      - not run
      - 0
      - 7,605
+   * - eco-1g
+     - vrc_bank (ECO 1)
+     - 4c92345 with ECO 1's patches
+     - as eco-1f, every net held as fixed special wiring but the 61 over the patch's pins, sign-off (failed corner spacing, not recorded)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 15 routing, 10 deck (corner spacing)
+     - 7,605
+   * - eco-2c
+     - batna_vrc (ECO 2) on eco-1f
+     - 4c92345 with both ECOs' patches
+     - changed nets and scan-enable nets routed again, clock nets' rules set aside, final swaps; flow's report, no sign-off
+     - +5.2
+     - 0
+     - +24.7 (SS), +9.8 (FF)
+     - 0
+     - 0 (router)
+     - not read
