@@ -108,13 +108,27 @@ $(ECO1_LAYOUT)/eco1_placed.odb: $(ECO1_LAYOUT)/patch.txt $(ECO1_BASE_FILES) eco/
   $(ECO1_STAGE_INPUTS)
 	$(call eco1_stage,layout)
 
-# The virtual memory limit stops a run that grows past the machine's share before the kernel must.
-$(ECO1_LAYOUT)/eco1_routed.odb: $(ECO1_LAYOUT)/eco1_placed.odb eco/eco1/route.tcl eco/wires.tcl build/vrc_bank/vrc_bank.lef \
-  $(ECO1_STAGE_INPUTS)
+# The route runs in passes. After each, the router's check in a session of its own names the
+# held nets beside which the route left a marker, and the next pass routes them again, up to three
+# passes. The virtual memory limit stops a run that grows past the machine's share before the
+# kernel must.
+ECO1_CHECK = CHECK_DB=$(ECO1_LAYOUT)/eco1_route_$$pass.odb CHECK_BASE_WIRES=$(ECO1_LAYOUT)/base_wires.txt \
+  CHECK_OUTPUT=$(ECO1_LAYOUT)/reports/eco1_check_$$pass CHECK_SQUARE=40 CHECK_THREADS=4 DESIGN=vrc_bank
+$(ECO1_LAYOUT)/eco1_routed.odb: $(ECO1_LAYOUT)/eco1_placed.odb eco/eco1/route.tcl eco/check.tcl eco/wires.tcl \
+  build/vrc_bank/vrc_bank.lef $(ECO1_STAGE_INPUTS)
 	@mkdir -p $(ECO1_LAYOUT)/logs
-	@echo "eco1 route"
-	@(ulimit -v 20000000; DESIGN=vrc_bank $(OPENROAD) eco/eco1/route.tcl) > $(ECO1_LAYOUT)/logs/route.log 2>&1 \
-	  || { rm -f $@; tail -30 $(ECO1_LAYOUT)/logs/route.log; exit 1; }
+	@rm -f $(ECO1_LAYOUT)/eco1_route_*.odb $(ECO1_LAYOUT)/reports/eco1_check_*
+	@for pass in 1 2 3; do \
+	  echo "eco1 route, pass $$pass"; \
+	  (ulimit -v 20000000; ROUTE_PASS=$$pass DESIGN=vrc_bank $(OPENROAD) eco/eco1/route.tcl) \
+	    > $(ECO1_LAYOUT)/logs/route_$$pass.log 2>&1 || { tail -30 $(ECO1_LAYOUT)/logs/route_$$pass.log; exit 1; }; \
+	  $(ECO1_CHECK) $(OPENROAD) eco/check.tcl > $(ECO1_LAYOUT)/logs/check_$$pass.log 2>&1 \
+	    || { tail -30 $(ECO1_LAYOUT)/logs/check_$$pass.log; exit 1; }; \
+	  grep "^check:" $(ECO1_LAYOUT)/logs/check_$$pass.log; \
+	  test -s $(ECO1_LAYOUT)/reports/eco1_check_$$pass.txt || break; \
+	done; \
+	cp $(ECO1_LAYOUT)/reports/eco1_route_$$pass.rpt $(ECO1_LAYOUT)/reports/eco1_route.rpt; \
+	cp $(ECO1_LAYOUT)/eco1_route_$$pass.odb $@
 	@head -5 $(ECO1_LAYOUT)/reports/eco1_route.rpt
 	@grep -q "^detailed route: 0 violations" $(ECO1_LAYOUT)/reports/eco1_route.rpt \
 	  || { rm -f $@; echo "eco1 route: violations left"; exit 1; }

@@ -123,6 +123,26 @@ Trials
        minutes; 26 of the 61 free nets moved and no other net of the base;
        the router's check found 438 markers against the base's 423, the 16
        new ones all corner spacing (15 on M3), no short
+   * - V
+     - ECO 1's placed database; only the 92 scan-enable nets and the 55
+       clock nets with a non-default rule held as in S, every other net of
+       the base an ordinary neighbour with its wire
+     - 513 violations after the first pass, then 154, 138, 3 and 0; 18.6
+       minutes; 126 nets with other wires (55 beside the patch's), 104
+       added, 62 removed: 292 against the bound of 329; the router's check
+       in a session of its own found 13 new corner-spacing markers, 12 of
+       them between a held scan-enable net and a routed one
+   * - W
+     - as V, with each held via copied as the rectangles of its layers
+       rather than as a via
+     - 919 violations after the first pass, 0 after the eighth; 22.1
+       minutes; 213 nets of the base moved, and 52 new corner-spacing
+       markers, again beside held nets
+   * - X
+     - as V, then the router's check in the same session, and the nets that
+       it named routed again
+     - the check found none of V's 12 markers against held nets; the same
+       database checked in a fresh session found all 12
 
 The extraction drops the router's patches
 -----------------------------------------
@@ -283,8 +303,37 @@ pins, and the clock nets keep their wires and rules without being set aside.
 ECO 1's route ran this way as eco-1g (commit 0c5f63a, runs/eco-1.rst), and
 sign-off failed it on the 16 corner-spacing markers of the router's own check
 (M3.S.6 in the deck): the route keeps its distance to the held copies' sides
-but not to their corners. So ECO 1 and ECO 2 route with trial K's method
-(eco-1f, eco-2c) until the corners are held too. Two ways are left to try: a
-second route with every net named in those markers free, and copies that
-follow the real wires' shapes where trial U's are built from each path's width
-and end extensions.
+but not to their corners. So ECO 1 and ECO 2 routed with trial K's method
+(eco-1f, eco-2c) until the corners were held too.
+
+Holding the scan-enable and clock nets alone
+--------------------------------------------
+
+Only two kinds of net need holding: the scan-enable nets, which trip DRT-1231
+when read back, and the clock nets with a non-default rule, which the router
+writes anew. Trial V holds those 147 and leaves every other net of the base an
+ordinary neighbour. The route was clean, and 292 nets came out routed again
+against the patch's bound of 329, but a check of the result found 12 new
+corner-spacing markers between a held scan-enable net and a routed one, for
+example::
+
+   Corner Spacing/M3: net:u_data/u_high.read_data\[102\] net:net3069 at 78.678 40.199 um
+
+Here the held net's corner is the M3 landing of a VIA23, 5 nm beyond the end
+of its wire, and the routed net's is the landing of a VIA34 on the next track.
+Trial W copied each held via as the rectangles of its layers, in case the
+router skipped a special via's landings. It did not help: 52 markers, and the
+router moved 213 nets of the base. The router keeps no corner spacing to
+special wiring, as eco-1a and eco-1b found (runs/eco-1.rst).
+
+A held net that a marker names can be routed again, as an ordinary net, in a
+second pass. Trial X tried that with the router's own check in the session
+that had routed, and the check found none of the 12 markers: in that session
+it still sees the held nets as the route saw them. The same database read into
+a fresh session gives all 12. So the route now runs in passes, each in its own
+session, with the check (``eco/check.tcl``) in another session after each.
+The check runs ``drt::check_drc`` in boxes on a 40 um grid over the changed
+nets' wires, each with a 1 um margin whose markers it drops, and names every
+held net in a marker beside a changed net. A marker between two routed nets
+names both. The next pass takes those nets' wires off and routes them with
+every other held net held again, up to three passes.

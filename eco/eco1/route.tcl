@@ -2,21 +2,41 @@
 source flow/common.tcl
 source eco/wires.tcl
 set build build/eco1/layout
-read_db $build/eco1_placed.odb
-set block [ord::get_db_block]
-set_routing_layers -signal M2-M6 -clock $clock_layers
+set pass $::env(ROUTE_PASS)
 
-# Nets without wires: those of the patch and its repair, which the layout stage took off
-set patch_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend patch_nets [$net getName]
+# Nets without wires: those of the patch and its repair, which the layout stage took off. A later
+# pass starts from the last one's result and routes again the nets that its check named.
+if {$pass == 1} {
+  read_db $build/eco1_placed.odb
+  set block [ord::get_db_block]
+  set patch_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend patch_nets [$net getName]
+    }
+  }
+  set file [open $build/eco1_patch_nets.txt w]
+  puts $file [join $patch_nets "\n"]
+  close $file
+  set again {}
+} else {
+  read_db $build/eco1_route_[expr {$pass - 1}].odb
+  set block [ord::get_db_block]
+  set file [open $build/eco1_patch_nets.txt]
+  set patch_nets [split [string trim [read $file]] "\n"]
+  close $file
+  set file [open $build/reports/eco1_check_[expr {$pass - 1}].txt]
+  set again [split [string trim [read $file]] "\n"]
+  close $file
+  foreach name $again {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
   }
 }
+set_routing_layers -signal M2-M6 -clock $clock_layers
 
-set enable_nets [destroy_enable_wires]
-puts "Routing [llength $patch_nets] nets of the patch and [llength $enable_nets] scan-enable nets"
+set hold [nets_to_hold]
+puts "Pass $pass: routing [llength $patch_nets] nets of the patch and [llength $again] named by the check, holding [llength $hold]"
 
 # The base's footprint
 # The top was routed against the base's abstract, whose obstruction stops 0.229 um short of the
@@ -57,19 +77,19 @@ foreach name {M1 M2 M3 M4 M5 M6} {
 puts [format "Blocked outside x %.3f to %.3f um" $left $right]
 
 # The thread count is pinned, so that a run routes as the last one did.
-set rules [set_rules_aside]
+set held [hold_nets $hold]
 set_thread_count 4
 file delete $build/reports/eco1_route_drc.rpt
 set route_start [clock seconds]
 detailed_route -output_drc $build/reports/eco1_route_drc.rpt -droute_end_iter 64 -verbose 1
+release_nets $held
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
-set moved_rules [restore_rules $rules]
 
 # The strips served the route alone
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
 }
-write_db $build/eco1_routed.odb
+write_db $build/eco1_route_$pass.odb
 
 set violations 0
 if {[file exists $build/reports/eco1_route_drc.rpt]} {
@@ -80,17 +100,19 @@ if {[file exists $build/reports/eco1_route_drc.rpt]} {
 
 # Nets whose wires differ from the base's
 set comparison [compare_wire_texts $build/base_wires.txt]
-set routed [concat $patch_nets $enable_nets]
-set others [lmap name [dict get $comparison changed] {expr {$name in $routed ? [continue] : $name}}]
-set file [open $build/reports/eco1_route.rpt w]
-puts $file "routed nets: [llength $patch_nets] of the patch, [llength $enable_nets] scan-enable"
+set others [lmap name [dict get $comparison changed] {expr {$name in $patch_nets ? [continue] : $name}}]
+set file [open $build/reports/eco1_route_$pass.rpt w]
+puts $file "routed nets: [llength $patch_nets] of the patch; held: [llength $hold] scan-enable and clock nets"
 puts $file [format "detailed route: %d violations, %.1f minutes on 4 threads" $violations $route_minutes]
-puts $file "nets of the base with other wires: [llength [dict get $comparison changed]], of them [llength $others] neither the patch's nor scan-enable"
-puts $file "nets with a non-default rule that the router moved: [llength $moved_rules]"
+puts $file "pass $pass, routed again for the last check: [llength $again] nets"
+puts $file "nets of the base with other wires: [llength [dict get $comparison changed]], of them [llength $others] not the patch's"
 puts $file "nets added: [llength [dict get $comparison added]], removed: [llength [dict get $comparison removed]]"
 puts $file [format "signal wire length: %.1f um before, %.1f um after" [dict get $comparison length_before] \
   [dict get $comparison length_after]]
 foreach name [lsort $others] {
   puts $file "other $name"
+}
+foreach name [lsort $again] {
+  puts $file "routed again $name"
 }
 close $file

@@ -701,24 +701,23 @@ if {$added + $moved > 250} {
 }
 
 # Detailed route of the changed nets, every other wire of the base kept
-set enable_nets [destroy_enable_wires]
-set rules [set_rules_aside]
+set hold [nets_to_hold]
+set held [hold_nets $hold]
 set_thread_count 8
 set route_start [clock seconds]
 detailed_route -output_drc $output/reports/eco2_drc.rpt -droute_end_iter 64 -verbose 1
+release_nets $held
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 set_thread_count 4
-set moved_rules [restore_rules $rules]
 
 # Nets whose wires differ from the base's, before extraction orders them
 set comparison [compare_wire_texts $output/base_wires.txt]
-set routed [concat [lmap net $changed_nets {$net getName}] $enable_nets]
+set routed [lmap net $changed_nets {$net getName}]
 set others [lmap name [dict get $comparison changed] {expr {$name in $routed ? [continue] : $name}}]
 set route_lines [list \
-  "routed nets: $patch_count of the patch and its repair, [llength $enable_nets] scan-enable" \
+  "routed nets: $patch_count of the patch and its repair; held: [llength $hold] scan-enable and clock nets" \
   [format "detailed route: %.1f minutes on 8 threads" $route_minutes] \
-  "nets of the base with other wires: [llength [dict get $comparison changed]], of them [llength $others] neither the patch's nor scan-enable" \
-  "nets with a non-default rule that the router moved: [llength $moved_rules]" \
+  "nets of the base with other wires: [llength [dict get $comparison changed]], of them [llength $others] not the patch's" \
   "nets added: [llength [dict get $comparison added]], removed: [llength [dict get $comparison removed]]" \
   [format "signal wire length: %.1f um before, %.1f um after" [dict get $comparison length_before] \
     [dict get $comparison length_after]]]
