@@ -392,12 +392,12 @@ ECO's figures before and after.
 
 The final revision handed over is release 1.0's, whose ECO routes lay every
 wire of the changed level anew. The ECOs are being redone so that every wire
-that they do not need stays the base's. At the current sources, ECO 1's
-partition (eco-1f) routes 349 of its 19,855 nets again, against 329 that its
-patch accounts for, and is not yet signed off for that reason alone. Its setup
-at SS and hold at FF lie within 1.4 ps of eco-1d's. ECO 2's
-top is routed the same way (eco-2c, 682 of 48,737 nets) and is not signed off. Until a later
-release signs both off, integrate release 1.0's final revision.
+that they do not need stays the base's. ECO 1's partition at the current
+sources (eco-1h) routes 305 of its 19,855 nets again, within the 329 that its
+patch accounts for, and is signed off; its setup at SS and hold at FF lie
+within 2 ps of eco-1d's. ECO 2's top is routed the same way (eco-2d, 589 of
+48,737 nets) but is not yet signed off. Until a later release signs both off,
+integrate release 1.0's final revision.
 
 Estimates
 =========

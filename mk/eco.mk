@@ -151,6 +151,17 @@ $(ECO1_LAYOUT)/views.sha256: $(ECO1_LAYOUT)/6_final.odb eco/eco1/views.tcl $(ECO
 	done
 	@sha256sum $(ECO1_LAYOUT)/vrc_bank.lef $(foreach corner,$(ECO1_VIEW_CORNERS),$(ECO1_LAYOUT)/vrc_bank_$(corner).lib) > $@
 
+# The 20 worst setup paths at SS that the ECO leaves alone, timed on the ECO and on the base
+.PHONY: eco1-paths
+eco1-paths: $(ECO1_LAYOUT)/6_final.odb
+	PATHS_MODE=eco PATHS_LIST=$(ECO1_LAYOUT)/reports/eco1_paths.list PATHS_DB=$(ECO1_LAYOUT)/6_final.odb \
+	  PATHS_SPEF=$(ECO1_LAYOUT)/6_final.spef PATHS_BASE_WIRES=$(ECO1_LAYOUT)/base_wires.txt DESIGN=vrc_bank \
+	  $(OPENROAD) eco/paths.tcl > $(ECO1_LAYOUT)/logs/paths_eco.log 2>&1 || { tail -30 $(ECO1_LAYOUT)/logs/paths_eco.log; exit 1; }
+	PATHS_MODE=base PATHS_LIST=$(ECO1_LAYOUT)/reports/eco1_paths.list PATHS_TABLE=$(ECO1_LAYOUT)/reports/eco1_paths.rpt \
+	  PATHS_DB=build/vrc_bank/6_final.odb PATHS_SPEF=build/vrc_bank/6_final.spef DESIGN=vrc_bank \
+	  $(OPENROAD) eco/paths.tcl > $(ECO1_LAYOUT)/logs/paths_base.log 2>&1 || { tail -30 $(ECO1_LAYOUT)/logs/paths_base.log; exit 1; }
+	cat $(ECO1_LAYOUT)/reports/eco1_paths.rpt
+
 # Sign-off reads the bench, RTL, model and documents from the patched copy
 eco1-design: eco1-source
 	sed -E 's#"(rtl|tb|model|doc|mk|constraints|sim|tests)/#"$(ECO1_SOURCE)/\1/#' \

@@ -628,6 +628,126 @@ and end extensions, end elsewhere than the real wires was not found. The
 figures of this run were not kept in ``runs/signoff.csv``, and ECO 1's route
 went back to eco-1f's method.
 
+eco-1h: the scan-enable and clock nets held
+-------------------------------------------
+
+eco-1h keeps the layout stage and changes the route once more, after trials V
+to X of runs/eco-route.rst. Only the 92 scan-enable nets and the 55 clock nets
+with a non-default rule are held, as special nets with copies of their wires.
+Every other net of the base keeps its wire as an ordinary neighbour that the
+router may move. The router keeps no corner spacing to the held copies, so
+after each pass ``eco/check.tcl`` runs the router's check in a session of its
+own, on 40 um boxes over every wire that differs from the base's. Each held net
+in a marker beside a changed net, and both nets of a marker between routed
+nets, lose their wires and go back to the router in the next pass. ``make
+eco1`` at four threads::
+
+   eco1 route, pass 1
+   check: 21 markers beside changed nets, 16 nets to route again
+   eco1 route, pass 2
+   check: 0 markers beside changed nets, 0 nets to route again
+   routed nets: 175 of the patch; held: 136 scan-enable and clock nets
+   detailed route: 0 violations, 17.9 minutes on 4 threads
+   pass 2, routed again for the last check: 16 nets
+   nets of the base with other wires: 139, of them 68 not the patch's
+   nets added: 104, removed: 62
+   signal wire length: 232180.0 um before, 232459.5 um after
+
+The first check named 12 held scan-enable nets, each at a corner-spacing
+marker against a routed net, and four routed nets of markers on the check's
+own tile edges (``vw_valid_q`` and ``u_refcount/_14799_`` at x 51.858 um, for
+example), which sign-off's check leaves out. The second pass routed those 16
+again and the second check found nothing beside a changed net. The 68 nets of
+the base that are not the patch's and came out with other wires are the 12
+scan-enable nets, 6 clock nets without a rule (leaves of the tracker's and the
+data array's gated clocks and of the register tree) and 50 signal nets. Every
+clock net with a rule kept the base's wire.
+
+``make eco1-signoff ECO1_SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4`` passed every
+check but one, and that one only because ``signoff/pending`` still listed the
+goal::
+
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  goals        3 of 4 items passed
+           fail pending/eco_nets_rerouted: nothing fails under the pending row
+           vrc_bank_eco1:goals:eco_nets_rerouted: remove the row
+   SIGNOFF FAIL vrc_bank_eco1 (not signed off): 28 passed; failed: goals
+
+Sign-off counts 305 nets routed again against the goal's 329. The pending row
+was removed.
+
+.. list-table:: eco-1h against eco-1f and the base (sign-off, func mode)
+   :header-rows: 1
+
+   * - figure
+     - base, route-04
+     - eco-1f
+     - eco-1h
+   * - nets routed again
+     -
+     - 349
+     - 305
+   * - signal wire length
+     - 232,180 um
+     - 232,442 um
+     - 232,460 um
+   * - route time, peak memory
+     - 46 min at 8 threads
+     - 24 min at 4 threads, 12.3 GB
+     - 16 and 14 min of routing in two passes, 12.3 GB; 46 min with the
+       sessions' reading and the two checks
+   * - setup WNS SS / TT / FF (ps)
+     - +32.0 / +140.4 / +197.2
+     - +32.7 / +140.8 / +197.4
+     - +32.3 / +141.0 / +196.8
+   * - hold SS / TT / FF (ps)
+     - +31.9 / +18.1 / +8.4
+     - +32.5 / +18.5 / +8.7
+     - +32.1 / +18.2 / +8.5
+   * - static IR drop VDD / VSS
+     - 0.68% / 0.63%
+     - 0.68% / 0.63%
+     - 0.68% / 0.63%
+   * - power, workload activity
+     - 42.09 mW
+     - 42.11 mW
+     - 42.11 mW
+   * - router violations, DRC
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+With the row gone, ``make eco1-signoff ECO1_SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=4`` compared the run with that record and passed::
+
+   SIGNOFF PASS vrc_bank_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+In shift mode setup is +5.28 ns at SS and hold as in func mode. TNS is zero at
+every corner in both modes.
+
+``make eco1-paths`` (``eco/paths.tcl``) lists the worst setup paths at SS in
+eco-1h's final database whose nets, launch clock included, all keep the base's
+wires, drops those with a cell of another master, and times the first 20
+through the same pins on the base's final database. Both sides are the flow's
+own timing on each database's extraction, which is why the worst reads
++23.3 ps where sign-off gives +32.3 ps. No slack moved by more than 0.9 ps::
+
+   startpoint                 endpoint                     eco      base  change
+   u_sweep/lk_sweep_reg/QN    lk_sweep                    23.3      22.8     0.5
+   lk_set[5]                  count_set_q[0]_reg/D        57.1      57.1     0.0
+   lk_set[5]                  count_set_q[2]_reg/D        57.4      57.4     0.0
+   ...
+   lk_set[5]                  count_quarter_q[0]_reg/D    64.4      64.6    -0.2
+   ...
+   vw_data[205]               vw_data_q[205]_reg/D        77.4      76.8     0.6
+   vw_data[192]               vw_data_q[192]_reg/D        80.0      79.1     0.9
+
+Seventeen of the 20 run from the ``lk_set`` ports into the reference counts'
+set registers. Every one of them keeps the base's wires, so a change comes from
+its surroundings, the neighbouring wires or the six clock leaves that moved;
+the two were not told apart.
+
 Open and not run
 ----------------
 

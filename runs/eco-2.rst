@@ -320,6 +320,42 @@ gains the goal ``eco_nets_rerouted`` of at most 616 nets, which eco-2c misses
 by the router's 67, so the goal stands in ``signoff/pending``. The 20 worst
 paths that the patch does not touch were not compared with the base's.
 
+eco-2d: the scan-enable and clock nets held
+-------------------------------------------
+
+eco-2d is ECO 2's layout with eco-1h's partition views and the route of eco-1h's
+first pass (runs/eco-route.rst, trial V): the top's 318 scan-enable nets and
+clock nets with a non-default rule are held as special nets with copies of
+their wires, and every other net of the base is an ordinary neighbour.
+``make eco2`` at 8 routing threads::
+
+   cells: 122 added, 0 moved, 2 resized, 77 removed
+   detailed route: 0 violations
+   routed nets: 331 of the patch and its repair; held: 318 scan-enable and clock nets
+   detailed route: 31.4 minutes on 8 threads
+   nets of the base with other wires: 390, of them 181 not the patch's
+   nets added: 122, removed: 77
+   signal wire length: 813889.8 um before, 816439.0 um after
+
+The router's passes went 962, 416, 413, 5 and 0, at a peak of 24.3 GB. By
+sign-off's count, 589 nets were routed again (390 changed, 122 new, 77
+removed), within the goal's 616 and 93 fewer than eco-2c. The final stage
+reports::
+
+   29 cells changed flavour
+   slow setup: worst slack 5.3 ps, total negative slack 0.0 ps
+   slow hold: worst slack 24.8 ps, total negative slack 0.0 ps
+   fast setup: worst slack 163.4 ps, total negative slack 0.0 ps
+   fast hold: worst slack 9.8 ps, total negative slack 0.0 ps
+
+The router keeps no corner spacing to held wires, so eco-2d needs the check and
+second pass that ECO 1's route now has, and ECO 2's layout stage does not run
+them yet. The check could not be run here. ``eco/check.tcl`` on the top, with
+80 um squares, grew past 34 GB while it read the design, beside the top's
+sign-off of ECO 1, and was stopped before the machine ran out of memory. It
+needs the machine to itself. eco-2d has not been through sign-off, and the 20
+worst paths that the patch does not touch were not compared with the base's.
+
 Not run
 -------
 

@@ -509,3 +509,23 @@ standard-cell area that OpenROAD reports, macros included.
      - 0
      - 0 (router)
      - not read
+   * - eco-1h
+     - vrc_bank (ECO 1)
+     - 4c92345 with ECO 1's patches
+     - only the scan-enable and ruled clock nets held, two route passes with a corner check between, sign-off (recorded) and ``--release``, PASS
+     - +32.3
+     - 0
+     - +8.5 (FF)
+     - not run
+     - 0
+     - 7,605
+   * - eco-2d
+     - batna_vrc (ECO 2) on eco-1h
+     - 4c92345 with both ECOs' patches
+     - as eco-1h's first pass, 589 nets routed again, final swaps; flow's report, no corner check, no sign-off
+     - +5.3
+     - 0
+     - +24.8 (SS), +9.8 (FF)
+     - 0
+     - 0 (router)
+     - not read

@@ -97,13 +97,13 @@ vrc_bank_eco1,core_area_um2,16393.8
 vrc_bank_eco1,die_area_um2,16679.2
 vrc_bank_eco1,eco_cells,105
 vrc_bank_eco1,eco_cells_resized,1
-vrc_bank_eco1,eco_nets_rerouted,349
+vrc_bank_eco1,eco_nets_rerouted,305
 vrc_bank_eco1,excepted_endpoints,0
 vrc_bank_eco1,exceptions,1
-vrc_bank_eco1,hold_slack_ns,0.008737
+vrc_bank_eco1,hold_slack_ns,0.008509
 vrc_bank_eco1,period_ns,1
-vrc_bank_eco1,power_mw,42.1068
-vrc_bank_eco1,setup_slack_ns,0.032718
+vrc_bank_eco1,power_mw,42.1066
+vrc_bank_eco1,setup_slack_ns,0.032348
 vrc_bank_eco1,synth_cells,26660
 vrc_bank_eco1,timed_endpoints,20389
-vrc_bank_eco1,wire_length_um,232442
+vrc_bank_eco1,wire_length_um,232460
