@@ -352,8 +352,11 @@ The router keeps no corner spacing to held wires, so eco-2d needs the check and
 second pass that ECO 1's route now has, and ECO 2's layout stage does not run
 them yet. The check could not be run here. ``eco/check.tcl`` on the top, with
 80 um squares, grew past 34 GB while it read the design, beside the top's
-sign-off of ECO 1, and was stopped before the machine ran out of memory. It
-needs the machine to itself. eco-2d has not been through sign-off, and the 20
+sign-off of ECO 1, and was stopped before the machine ran out of memory. A
+second try with 40 um squares first took out the fill cells and the wires that
+lie outside every square: the changed nets' wires reach 23 of the top's 84
+squares, so that removed 32,497 fill cells but only 632 wires, and it was
+stopped again at 30 GB. The check of the top needs the machine to itself. eco-2d has not been through sign-off, and the 20
 worst paths that the patch does not touch were not compared with the base's.
 
 Not run
