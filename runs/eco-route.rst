@@ -337,3 +337,15 @@ nets' wires, each with a 1 um margin whose markers it drops, and names every
 held net in a marker beside a changed net. A marker between two routed nets
 names both. The next pass takes those nets' wires off and routes them with
 every other held net held again, up to three passes.
+
+ECO 1's route runs this way as eco-1h (runs/eco-1.rst). The first check named
+the 12 scan-enable nets of trial V and four routed nets at markers on the
+check's own tile edges, the second pass routed those 16 again, and the second
+check found nothing beside a changed net. Sign-off counts 305 nets routed again
+against the bound of 329 and passes, routing and DRC included. ECO 2's layout
+holds the same nets (eco-2d) but runs neither the check nor a second pass yet:
+the router's check of the whole top needs more memory than the machine leaves
+beside another run (runs/eco-2.rst).
+
+The flow's repair stage still routes every net again. A trial of this method on
+route-09's repair stage was not run.
