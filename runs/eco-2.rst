@@ -356,7 +356,9 @@ sign-off of ECO 1, and was stopped before the machine ran out of memory. A
 second try with 40 um squares first took out the fill cells and the wires that
 lie outside every square: the changed nets' wires reach 23 of the top's 84
 squares, so that removed 32,497 fill cells but only 632 wires, and it was
-stopped again at 30 GB. The check of the top needs the machine to itself. eco-2d has not been through sign-off, and the 20
+stopped again at 30 GB. A third try with 80 um squares, beside only the own
+checks' timing runs, passed 35 GB of its own and was stopped with the machine
+at 46 GB. As written, the check does not fit the top on this machine. eco-2d has not been through sign-off, and the 20
 worst paths that the patch does not touch were not compared with the base's.
 
 Not run

@@ -344,8 +344,8 @@ check's own tile edges, the second pass routed those 16 again, and the second
 check found nothing beside a changed net. Sign-off counts 305 nets routed again
 against the bound of 329 and passes, routing and DRC included. ECO 2's layout
 holds the same nets (eco-2d) but runs neither the check nor a second pass yet:
-the router's check of the whole top needs more memory than the machine leaves
-beside another run (runs/eco-2.rst).
+the router's check of the top grew past 35 GB and did not fit the machine
+(runs/eco-2.rst).
 
 The flow's repair stage still routes every net again. A trial of this method on
 route-09's repair stage was not run.

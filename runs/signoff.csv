@@ -32,7 +32,7 @@ batna_vrc-eco1,excepted_endpoints,0
 batna_vrc-eco1,exceptions,1
 batna_vrc-eco1,hold_slack_ns,0.005204
 batna_vrc-eco1,period_ns,1
-batna_vrc-eco1,power_mw,229.808
+batna_vrc-eco1,power_mw,229.818
 batna_vrc-eco1,setup_slack_ns,0.005274
 batna_vrc-eco1,synth_cells,33038
 batna_vrc-eco1,timed_endpoints,45921

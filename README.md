@@ -6,19 +6,19 @@ Batna-VRC is the vertex reuse cache between the tessellator and the domain shade
 
 **Status.** Release 1.0 is commit d89e59e, tagged `v1.0`. `make signoff` from a clean checkout built the base and both ECO revisions and signed off every level of each (record signoff-02): SIGNOFF PASS on the base's partition and top, on ECO 1's partition and the base top with it, and on ECO 2's top. The own checks fourstate, scan-shift, slvt, partitions, ir-sum and flat-timing pass on the base, and flat-timing, scan-shift and ir-sum on each ECO revision. `signoff run --release` gives SIGNOFF PASS on the base's partition and top and on the final revision's two levels (below). What is open is listed at the end.
 
-**After release 1.0.** Both ECOs are being redone so that they keep the base's wires and route again only the nets that they change (record eco-route gives the causes that made release 1.0 route every net, and the trials since). `make eco1` builds eco-1f, whose route keeps every wire of the base but those of 349 nets, against 19,855 in release 1.0: the patch's nets, those of its removed gates, the scan-enable nets (which the router cannot read back) and 21 signal nets that the router moved beside the patch. Its sign-off (recorded) passes every check but the goal of at most 329 nets routed again, which stands in `signoff/pending`, so that level is SIGNOFF OPEN (runs/eco-1.rst). A route that held every other net fixed (eco-1g, 263 nets) failed sign-off on corner spacing. ECO 2's layout now routes only its changed nets and the scan-enable nets as well (eco-2c: 682 of the top's 48,737 nets, 35 minutes and 24 GB at 8 threads, setup +5.2 ps and hold +24.7 ps at SS in the flow's final report); it has not been signed off, and neither has the base top with eco-1f's partition. Release 1.0 (tag `v1.0`) builds the signed-off revisions.
+**After release 1.0.** Both ECOs are being redone so that they keep the base's wires and route again only the nets that they change (record eco-route gives the causes that made release 1.0 route every net, and the trials since). `make eco1` builds eco-1h. Its route holds the partition's scan-enable nets and clock nets with a non-default rule, which the router cannot take back as they are, and routes the patch's nets among the base's other wires. The router's check then runs in a session of its own, and the held nets at a corner-spacing marker are routed again in a second pass. Sign-off counts 305 nets routed again, within the goal of 329 that the patch gives, against 19,855 in release 1.0, and passes; the run is recorded, and `signoff run --release` gives SIGNOFF PASS (runs/eco-1.rst). The base top with eco-1h's partition passes its sign-off too (recorded; setup +5.3 ps at SS, hold +5.2 ps at FF) and the own check flat-timing. ECO 2's layout holds the same nets (eco-2d: 589 nets routed again against its goal of 616; setup +5.3 ps and hold +24.8 ps at SS in the flow's report), but its route does not yet run the corner check and second pass, and it has not been signed off, so release 1.1 is not made. Release 1.0 (tag `v1.0`) builds the signed-off revisions.
 
 **RTL freeze.** The RTL is frozen at commit 0adaafe. Three later changes each have a reason from a check: d75a0e5 delays the RTL's own assertions until the reset has acted, because sign-off's netlist simulations start from random register contents; 82eab1c wires the constant bank bit of each fetch lane's index instead of storing it, because sign-off's rtl check found the stored bit unreset; and 4c92345 writes the constant leader bits of the merge, crossbar and collect units as constants, because sign-off's rtl check could prove 24 of their registers only by random runs. Further RTL changes need a reason from a report, a review or a failing test. The two late changes are ECOs on the frozen design (`eco/`).
 
 ## Targets and results
 
-Each figure comes from record signoff-02, `make signoff` from a clean checkout at the sources of commit d89e59e, unless its row names another run. The base is the partition of route-04 under the top of route-09. ECO 1 is its changed partition under the base top, and ECO 2, the final revision, is ECO 1's partition under ECO 2's top. Where an ECO column is empty, the figure is the base's: that level is the base's database.
+Each figure comes from record signoff-02, `make signoff` from a clean checkout at the sources of commit d89e59e, unless its row names another run. The ECO 1 column is eco-1h's, from its recorded sign-offs at both levels and the own checks of the base top with its partition. The base is the partition of route-04 under the top of route-09. ECO 1 is its changed partition under the base top, and ECO 2, the final revision, is ECO 1's partition under ECO 2's top. Where an ECO column is empty, the figure is the base's: that level is the base's database.
 
 | target | specification | base | ECO 1 | ECO 2 |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS at every level | partition and top PASS | partition PASS, top PASS | top PASS |
-| clock, func mode, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | partition: setup +32.0 ps, hold +8.4 ps (FF); top: setup +5.3 ps, hold +5.2 ps (FF) | partition: setup +34.1 ps, hold +8.6 ps (FF) | top: setup +5.4 ps, hold +0.1 ps (SS), +10.4 ps (FF) |
-| scan shift, shift mode | 100 MHz | partition: setup +5.29 ns; top: setup +1.88 ns; hold as in func | partition +5.27 ns; top +1.86 ns | top +1.83 ns |
+| sign-off verdict | SIGNOFF PASS at every level | partition and top PASS | partition PASS (also with `--release`), top PASS | top PASS (release 1.0, eco-2b) |
+| clock, func mode, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | partition: setup +32.0 ps, hold +8.4 ps (FF); top: setup +5.3 ps, hold +5.2 ps (FF) | partition: setup +32.3 ps, hold +8.5 ps (FF); top: setup +5.3 ps, hold +5.2 ps (FF) | top: setup +5.4 ps, hold +0.1 ps (SS), +10.4 ps (FF) |
+| scan shift, shift mode | 100 MHz | partition: setup +5.29 ns; top: setup +1.88 ns; hold as in func | partition +5.28 ns; top +1.87 ns | top +1.83 ns |
 | sustained rate, factor-16 workload | at least 2.5 points a cycle | 2.687 (sign-off bench) | 2.687 | 2.687, with the round bit clear; the round-bit runs are in runs/eco-2.rst |
 | hit latency to the ordered queue | within 10 cycles | row written 9 cycles after acceptance; on `pa_` after 13 (bench, 0adaafe) | | |
 | cells per partition | about 22,000 | 26,665 at synthesis, 32,578 placed | 26,660 at synthesis, 32,620 placed | |
@@ -28,12 +28,12 @@ Each figure comes from record signoff-02, `make signoff` from a clean checkout a
 | partition utilization | 46% | 46.4% routed | 46.4% | |
 | channels between partitions | at most 12 um | 10.0 um (own check `partitions`) | | |
 | SLVT share per level | at most 25% | partition 0.0%, top 0.2% (own check `slvt`) | partition 0.0% (eco-1f) | not run |
-| clock insertion | at most 595 ps | 451.3 to 520.6 ps (own check `flat-timing`) | up to 521.3 ps | up to 521.3 ps |
-| skew across levels, within a partition | 100 ps, 80 ps | 69.5 ps across levels; 44.1 ps in each partition | 69.9 ps; 43.4 ps | 70.7 ps; 43.4 ps |
+| clock insertion | at most 595 ps | 451.3 to 520.6 ps (own check `flat-timing`) | up to 520.6 ps | up to 521.3 ps |
+| skew across levels, within a partition | 100 ps, 80 ps | 69.5 ps across levels; 44.1 ps in each partition | 69.2 ps; 43.6 ps | 70.7 ps; 43.4 ps |
 | port registers, clock-pin slew | within 50 ps of their mean; 60 ps at TT | top 16.2 ps at SS, 13.5 at TT, 13.1 at FF; 51.4 ps at most, 0 of 8,184 pins over | | top 15.7 ps at SS; 53.7 ps at most |
 | static IR drop per rail | 3% (1.0% partition, 2.0% top) | partition 0.68% VDD, 0.63% VSS; top 1.39% VDD, 1.23% VSS; sum 2.07% and 1.87% (own check `ir-sum`) | sum 2.07% and 1.87% | sum 2.07% and 1.87% |
 | power, workload activity | | partition 42.1 mW (typical), top 229.8 mW with its four partitions | partition 42.1 mW, top 229.8 mW | top 229.8 mW |
-| flat timing across both levels | setup and hold in both modes at SS, TT and FF | setup +1.5 ps at SS, hold +5.8 ps at FF (func) | setup +5.1 ps at SS, hold +8.5 ps at SS, +7.2 ps at FF | setup +3.8 ps at SS, hold +0.6 ps at SS, +7.3 ps at FF |
+| flat timing across both levels | setup and hold in both modes at SS, TT and FF | setup +1.5 ps at SS, hold +5.8 ps at FF (func) | setup +3.2 ps at SS, hold +8.3 ps at SS, +6.0 ps at FF | setup +3.8 ps at SS, hold +0.6 ps at SS, +7.3 ps at FF |
 | scan shift through every chain, layout delays | shifts at SS and FF | 16 chains at the top and 4 in the partition, 64 bits through each at both corners | same | same |
 | DRC, routing | clean | 0 router violations and 0 DRC at both levels; the top's deck drew 230 of the die's 1,150 windows | 0 and 0 | 0 and 0 |
 
@@ -64,6 +64,7 @@ make checks            # the project's own checks, each with a -fault target
 make signoff           # both levels to GDS, then signoff and the own checks on every revision (below)
 make ci                # what CI runs: .ci/run calls it with an empty HOME
 make eco1-bench        # ECO 1's patches applied to a copy under build/eco1, and its bench
+make eco1-paths        # the 20 worst setup paths at SS that ECO 1 leaves alone, on the ECO and on the base
 make eco1-top          # the base top with ECO 1's partition: sign-off and the own checks
 make eco2-bench        # ECO 1's and ECO 2's patches on a copy under build/eco2, and its bench
 make eco2              # ECO 2's patch put into the top's routed database, with its final swaps (eco/eco2)
@@ -77,7 +78,7 @@ The ECOs keep the frozen design's sources as they are. Each one's RTL, document,
 | revision | level | verdict | cells added + moved (limit 250) | setup SS, hold FF | record |
 |---|---|---|---|---|---|
 | ECO 1, release 1.0 | `vrc_bank` | SIGNOFF PASS (recorded at release 1.0) | 105 + 0, 63 removed, 1 resized | +34.1 ps, +8.6 ps | runs/eco-1.rst, eco-1d |
-| ECO 1, after release 1.0 | `vrc_bank` | SIGNOFF OPEN (recorded): only the goal of nets routed again, 349 against 329 | 105 + 0, 63 removed, 1 resized | +32.7 ps, +8.7 ps | runs/eco-1.rst, eco-1f |
+| ECO 1, after release 1.0 | `vrc_bank` | SIGNOFF PASS (recorded; `--release` passes): 305 nets routed again against a goal of 329 | 105 + 0, 63 removed, 1 resized | +32.3 ps, +8.5 ps | runs/eco-1.rst, eco-1h |
 | ECO 1 | `batna_vrc` with ECO 1's partition | SIGNOFF PASS (recorded); flat-timing, scan-shift and ir-sum pass | 0 (the base top's database) | +5.3 ps, +5.2 ps | runs/route-09.rst |
 | ECO 2 | `batna_vrc` on ECO 1's partition | SIGNOFF PASS (recorded); flat-timing, scan-shift and ir-sum pass | 124 + 0, 77 removed, 2 resized and 22 swapped in flavour | +5.4 ps, +0.1 ps (SS) | runs/eco-2.rst, eco-2b |
 
@@ -85,7 +86,7 @@ In the mutants check of the top with ECO 1's partition, and of ECO 2's top, muta
 
 The test command is `make ci`. It runs the hash unit test, `signoff run --only lock,design,bench,mutants,coverage` at both levels, `--only lock,design,bench` on the ECO revisions' patched copies (ECO 1's partition, the top with it, and ECO 2's top), the partition's flow through placement with its floorplan and scan check, and `signoff run --early` at both levels.
 
-`make signoff` builds both levels to GDS, then runs every sign-off step of the three revisions, up to four at a time. Each step writes its verdict to `build/signoff/steps/`, all of them go to `build/signoff/verdicts.txt`, and the target fails if any step did. The steps are ECO 1's layout and then its partition's sign-off; ECO 2's layout up to its detailed route, and then its final stage; the base partition's sign-off and then the base top's; the base top with ECO 1's partition; ECO 2's top; and the own checks of each revision once its top is signed off. The order keeps the runs within the machine's 47 GB. A top's sign-off takes about 20 GB in its first 20 minutes and about 9 GB after that, and ECO 2's detailed route of the top takes 24 GB at 8 threads (eco-2c; 27 GB at 12 threads when it routed every net). The base top's sign-off therefore runs beside ECO 1's layout and is past its first 20 minutes when ECO 2's layout, which synthesizes, proves and places first, reaches its detailed route; the other tops' sign-offs and the base's own checks wait until that route has ended. `SIGNOFF_RESUME=1` keeps the verdicts of a stopped run and runs only the steps that have none. The ECO layouts are file targets, so a stopped run restarts from the stage whose inputs changed. A whole run takes longer than one working session on this machine. Record signoff-02 is the run from a clean checkout that signs off release 1.0. Its base stages ran at commit 32ea8ab, and the checksum records of every base stage's inputs match the release's; the sign-off steps ran at 8ce25fa and, after a fix to ECO 2's sign-off recipe, at d89e59e with `SIGNOFF_RESUME=1`. The netlists, DEFs, databases, abstracts and timing views that were compared equal, byte for byte, those from which the recorded sign-offs were made (the SPEF files but for their date line; the GDS files were not compared), and every figure of its sign-off runs equals the recorded one but the simulation time. Its sign-off steps took 4.2 hours, after 5.3 hours to build both levels. Record signoff-01 is the earlier run from a clean checkout, at commit 1425f24, when the partition came out OPEN and the top FAIL.
+`make signoff` builds both levels to GDS, then runs every sign-off step of the three revisions, up to four at a time. Each step writes its verdict to `build/signoff/steps/`, all of them go to `build/signoff/verdicts.txt`, and the target fails if any step did. The steps are ECO 1's layout and then its partition's sign-off; ECO 2's layout up to its detailed route, and then its final stage; the base partition's sign-off and then the base top's; the base top with ECO 1's partition; ECO 2's top; and the own checks of each revision once its top is signed off. The order keeps the runs within the machine's 47 GB. A top's sign-off takes about 20 GB in its first 20 minutes and about 9 GB after that, and ECO 2's detailed route of the top takes 24 GB at 8 threads (eco-2c and eco-2d; 27 GB at 12 threads when it routed every net). The base top's sign-off therefore runs beside ECO 1's layout and is past its first 20 minutes when ECO 2's layout, which synthesizes, proves and places first, reaches its detailed route; the other tops' sign-offs and the base's own checks wait until that route has ended. `SIGNOFF_RESUME=1` keeps the verdicts of a stopped run and runs only the steps that have none. The ECO layouts are file targets, so a stopped run restarts from the stage whose inputs changed. A whole run takes longer than one working session on this machine. Record signoff-02 is the run from a clean checkout that signs off release 1.0. Its base stages ran at commit 32ea8ab, and the checksum records of every base stage's inputs match the release's; the sign-off steps ran at 8ce25fa and, after a fix to ECO 2's sign-off recipe, at d89e59e with `SIGNOFF_RESUME=1`. The netlists, DEFs, databases, abstracts and timing views that were compared equal, byte for byte, those from which the recorded sign-offs were made (the SPEF files but for their date line; the GDS files were not compared), and every figure of its sign-off runs equals the recorded one but the simulation time. Its sign-off steps took 4.2 hours, after 5.3 hours to build both levels. Record signoff-01 is the earlier run from a clean checkout, at commit 1425f24, when the partition came out OPEN and the top FAIL.
 
 ## Hand-off views
 
@@ -114,8 +115,8 @@ The SDC comes per corner because the budgets count from the mean clock arrival a
 - Global route of the top takes 45 minutes, most of it in overflow rounds that end by taking the double-spacing rule off three clock nets.
 - The scan chains step between clock trees at the top, since they are stitched by place alone; the repair stage holds those steps at FF.
 - ECO 2's top holds setup by +5.4 ps and hold by +0.1 ps at SS. The hold path runs from a `pt_key` port through an input buffer that the final swaps made SLVT.
-- The router cannot keep a routed database's wires as they are (runs/eco-route.rst). Extraction in the routing session drops the router's 55,805 minimum-area patches, which gave the flow's repair stage over a million violations; it is why that stage routes every net again. Read back, the router stops on scan flops' SE pins that the first route reached along M2 (DRT-1231), even with no change: the smallest case is `detailed_route` on the partition's released `6_final.odb`. Each route of an ECO therefore also routes the scan-enable nets again. The clock nets with a non-default rule now keep their wires (their rule is set aside for the route), but the router still moves signal nets beside the patch: 21 on eco-1f, whose goal of at most 329 nets routed again is open at 349. Holding every other net as fixed special wiring, with the 61 nets over the new cells' pins free, routed only 263 nets, but the route kept no corner spacing to the held wires and sign-off failed it (eco-1g, trial U).
-- ECO 2's incremental route (eco-2c) goes beyond its goal of 616 nets by the router's 67, and has not been through sign-off. The base top with eco-1f's partition has not been signed off, and `signoff run --release` has not run on the five levels, so release 1.1 is not made.
+- The router cannot keep a routed database's wires as they are (runs/eco-route.rst). Extraction in the routing session drops the router's 55,805 minimum-area patches, which gave the flow's repair stage over a million violations; it is why that stage routes every net again. Read back, the router stops on scan flops' SE pins that the first route reached along M2 (DRT-1231), even with no change: the smallest case is `detailed_route` on the partition's released `6_final.odb`. It also writes anew every clock net with a non-default rule, whose pin pieces the first route tapered. The ECO routes therefore hold those two kinds of net as special nets with copies of their wires. The router keeps no corner spacing to such copies, and its own check run in the routing session misses the markers beside them, so ECO 1's route checks each pass in a session of its own and routes the held nets that a marker names again (eco-1h, two passes). The flow's repair stage was not tried with this method on route-09.
+- ECO 2's layout holds the same nets but does not yet run the corner check and second pass, since the router's check of the top grew past 35 GB and does not fit the machine. Its route (eco-2d) is within its goal of 616 nets at 589 by the route report, and has not been through sign-off, so release 1.1 is not made. The 20 worst paths that ECO 2 leaves alone were not compared with the base's.
 - Mutants 14 and 107 of the tops' draw survive, since the second entry of each bank's write buffer is never used (above).
 - Record signoff-02 ran in a clone with no lock beside it, so its lock check was not applicable at any level. The lock is compared where the checkout has one, as in the runs recorded in `runs/signoff.csv`.
-- `signoff run --release` gives SIGNOFF PASS on the base's partition (route-04) and top (route-09), on ECO 1's partition (eco-1d, 30 checks passed) and on ECO 2's top (eco-2b, 30 passed), the final revision's two levels. The base top with ECO 1's partition, the intermediate revision, has not been run with `--release`.
+- `signoff run --release` at the current sources gives SIGNOFF PASS on the base's partition (route-04, 29 checks passed) and top (route-09, 30 passed) and on ECO 1's partition (eco-1h, 30 passed). The base top with eco-1h's partition passes its recorded sign-off (30 checks) but has not been run with `--release`. ECO 2's top has not been run with `--release` since release 1.0, whose eco-2b passed 30 checks.
