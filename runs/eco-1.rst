@@ -748,6 +748,20 @@ set registers. Every one of them keeps the base's wires, so a change comes from
 its surroundings, the neighbouring wires or the six clock leaves that moved;
 the two were not told apart.
 
+The base top with eco-1h's partition
+(``make eco1-top ECO1_TOP_SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4``) passed its
+sign-off, which was recorded::
+
+   SIGNOFF PASS batna_vrc-eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with setup +5.3 ps at SS and hold +5.2 ps at FF, as with eco-1d's partition,
+and 229.8 mW. The own checks on that revision: flat-timing passes with setup
++3.2 ps at SS, hold +8.3 ps at SS and +6.0 ps at FF, insertion up to 520.6 ps
+and skew 69.2 ps across the levels and 43.6 ps within each partition; ir-sum
+passes at 2.07% (VDD) and 1.87% (VSS) of 3%; slvt gives 0.0% in the partition
+(5 of 32,620 cells) and 0.2% at the top. scan-shift shifts 64 bits through each of the 16 chains at SS and FF. The top with eco-1h's
+partition has not been run with ``--release``.
+
 Open and not run
 ----------------
 

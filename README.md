@@ -6,7 +6,7 @@ Batna-VRC is the vertex reuse cache between the tessellator and the domain shade
 
 **Status.** Release 1.0 is commit d89e59e, tagged `v1.0`. `make signoff` from a clean checkout built the base and both ECO revisions and signed off every level of each (record signoff-02): SIGNOFF PASS on the base's partition and top, on ECO 1's partition and the base top with it, and on ECO 2's top. The own checks fourstate, scan-shift, slvt, partitions, ir-sum and flat-timing pass on the base, and flat-timing, scan-shift and ir-sum on each ECO revision. `signoff run --release` gives SIGNOFF PASS on the base's partition and top and on the final revision's two levels (below). What is open is listed at the end.
 
-**After release 1.0.** Both ECOs are being redone so that they keep the base's wires and route again only the nets that they change (record eco-route gives the causes that made release 1.0 route every net, and the trials since). `make eco1` builds eco-1h. Its route holds the partition's scan-enable nets and clock nets with a non-default rule, which the router cannot take back as they are, and routes the patch's nets among the base's other wires. The router's check then runs in a session of its own, and the held nets at a corner-spacing marker are routed again in a second pass. Sign-off counts 305 nets routed again, within the goal of 329 that the patch gives, against 19,855 in release 1.0, and passes; the run is recorded, and `signoff run --release` gives SIGNOFF PASS (runs/eco-1.rst). The base top with eco-1h's partition passes its sign-off too (recorded; setup +5.3 ps at SS, hold +5.2 ps at FF) and the own check flat-timing. ECO 2's layout holds the same nets (eco-2d: 589 nets routed again against its goal of 616; setup +5.3 ps and hold +24.8 ps at SS in the flow's report), but its route does not yet run the corner check and second pass, and it has not been signed off, so release 1.1 is not made. Release 1.0 (tag `v1.0`) builds the signed-off revisions.
+**After release 1.0.** Both ECOs are being redone so that they keep the base's wires and route again only the nets that they change (record eco-route gives the causes that made release 1.0 route every net, and the trials since). `make eco1` builds eco-1h. Its route holds the partition's scan-enable nets and clock nets with a non-default rule, which the router cannot take back as they are, and routes the patch's nets among the base's other wires. The router's check then runs in a session of its own, and the held nets at a corner-spacing marker are routed again in a second pass. Sign-off counts 305 nets routed again, within the goal of 329 that the patch gives, against 19,855 in release 1.0, and passes; the run is recorded, and `signoff run --release` gives SIGNOFF PASS (runs/eco-1.rst). The base top with eco-1h's partition passes its sign-off too (recorded; setup +5.3 ps at SS, hold +5.2 ps at FF) and the own checks flat-timing, scan-shift, ir-sum and slvt. ECO 2's layout holds the same nets (eco-2d: 589 nets routed again against its goal of 616; setup +5.3 ps and hold +24.8 ps at SS in the flow's report), but its route does not yet run the corner check and second pass, and it has not been signed off, so release 1.1 is not made. Release 1.0 (tag `v1.0`) builds the signed-off revisions.
 
 **RTL freeze.** The RTL is frozen at commit 0adaafe. Three later changes each have a reason from a check: d75a0e5 delays the RTL's own assertions until the reset has acted, because sign-off's netlist simulations start from random register contents; 82eab1c wires the constant bank bit of each fetch lane's index instead of storing it, because sign-off's rtl check found the stored bit unreset; and 4c92345 writes the constant leader bits of the merge, crossbar and collect units as constants, because sign-off's rtl check could prove 24 of their registers only by random runs. Further RTL changes need a reason from a report, a review or a failing test. The two late changes are ECOs on the frozen design (`eco/`).
 
@@ -27,7 +27,7 @@ Each figure comes from record signoff-02, `make signoff` from a clean checkout a
 | cells an ECO adds or moves | at most 250 per level | | 105 added, 0 moved | 124 added, 0 moved |
 | partition utilization | 46% | 46.4% routed | 46.4% | |
 | channels between partitions | at most 12 um | 10.0 um (own check `partitions`) | | |
-| SLVT share per level | at most 25% | partition 0.0%, top 0.2% (own check `slvt`) | partition 0.0% (eco-1f) | not run |
+| SLVT share per level | at most 25% | partition 0.0%, top 0.2% (own check `slvt`) | partition 0.0%, top 0.2% | not run |
 | clock insertion | at most 595 ps | 451.3 to 520.6 ps (own check `flat-timing`) | up to 520.6 ps | up to 521.3 ps |
 | skew across levels, within a partition | 100 ps, 80 ps | 69.5 ps across levels; 44.1 ps in each partition | 69.2 ps; 43.6 ps | 70.7 ps; 43.4 ps |
 | port registers, clock-pin slew | within 50 ps of their mean; 60 ps at TT | top 16.2 ps at SS, 13.5 at TT, 13.1 at FF; 51.4 ps at most, 0 of 8,184 pins over | | top 15.7 ps at SS; 53.7 ps at most |
@@ -79,7 +79,7 @@ The ECOs keep the frozen design's sources as they are. Each one's RTL, document,
 |---|---|---|---|---|---|
 | ECO 1, release 1.0 | `vrc_bank` | SIGNOFF PASS (recorded at release 1.0) | 105 + 0, 63 removed, 1 resized | +34.1 ps, +8.6 ps | runs/eco-1.rst, eco-1d |
 | ECO 1, after release 1.0 | `vrc_bank` | SIGNOFF PASS (recorded; `--release` passes): 305 nets routed again against a goal of 329 | 105 + 0, 63 removed, 1 resized | +32.3 ps, +8.5 ps | runs/eco-1.rst, eco-1h |
-| ECO 1 | `batna_vrc` with ECO 1's partition | SIGNOFF PASS (recorded); flat-timing, scan-shift and ir-sum pass | 0 (the base top's database) | +5.3 ps, +5.2 ps | runs/route-09.rst |
+| ECO 1 | `batna_vrc` with ECO 1's partition | SIGNOFF PASS (recorded, with eco-1h's partition); flat-timing, scan-shift, ir-sum and slvt pass | 0 (the base top's database) | +5.3 ps, +5.2 ps | runs/eco-1.rst, runs/route-09.rst |
 | ECO 2 | `batna_vrc` on ECO 1's partition | SIGNOFF PASS (recorded); flat-timing, scan-shift and ir-sum pass | 124 + 0, 77 removed, 2 resized and 22 swapped in flavour | +5.4 ps, +0.1 ps (SS) | runs/eco-2.rst, eco-2b |
 
 In the mutants check of the top with ECO 1's partition, and of ECO 2's top, mutants 14 and 107 survive (96.7% and 95%, above the bars). Both hold bank 2's write-buffer head, and neither can change an output, because under the two write credits and the read turns the buffer never holds two writes (runs/eco-1.rst, review finding C2).
