@@ -61,7 +61,7 @@
       "+test=retry",
       "+test=reuse",
       "+test=wb_spread",
-      "+test=slot_wrap",
+      "+test=backlog",
       "+test=retry_order",
       "+test=every_slot"
     ],

@@ -8,7 +8,7 @@ BENCH_RTL ?= rtl/vrc_pkg.sv $(filter-out rtl/vrc_pkg.sv,$(wildcard rtl/*.sv)) $(
 BENCH_SOURCES := model/vrc_model_pkg.sv $(filter-out tb/batna_vrc_tb.sv,$(wildcard tb/*.sv)) tb/batna_vrc_tb.sv
 
 # A run is a test name, with the seed after a colon
-BENCH_RUNS := workload random:1 random:2 reset flush miss_storm retry reuse wb_spread slot_wrap retry_order every_slot
+BENCH_RUNS := workload random:1 random:2 reset flush miss_storm retry reuse wb_spread backlog retry_order every_slot
 RUN ?= $(BENCH_RUNS)
 
 BENCH_BINARY := $(BENCH_DIR)/obj/Vbatna_vrc_tb

@@ -155,7 +155,9 @@ module vrc_order (
   assign bypass = write_whole && read_pointer == written_pointer && !inflight && buffer_count != 3'(BUFFER);
 
   // read-ahead
-  assign issue = read_pointer != written_pointer && buffer_count + {2'b00, inflight} < 3'(BUFFER);
+  // A row holds its entry from the read cycle to the send cycle, four cycles apart at best. The entry of a
+  // row that leaves in this cycle therefore counts as free, so that four entries keep up with one row a cycle.
+  assign issue = read_pointer != written_pointer && buffer_count + {2'b00, inflight} - {2'b00, send} < 3'(BUFFER);
   assign arrival = inflight && !inflight_squash;
 
   always_comb begin

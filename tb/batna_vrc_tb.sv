@@ -1420,6 +1420,214 @@ module batna_vrc_tb;
     drain();
   endtask
 
+  // Held rows and a paused stream on pa_
+  localparam int BACKLOG_ROWS = 100;
+  localparam int BACKLOG_HOLD = 140;
+  localparam int BACKLOG_SLACK = 4;
+  localparam int PAUSE_AT = 200;
+  localparam int PAUSE_CYCLES = 30;
+  localparam int PAUSE_SETTLE = 600;
+  localparam int PAUSE_WINDOW = 300;
+  localparam int STREAM_BEATS = 1280;
+
+  // A row may leave in the fourth cycle after the bench raises pa_ready
+  localparam int READY_TO_ROW = 4;
+
+  function automatic logic [31:0] backlog_key(int bank, int set, int number);
+    return key_at(1'b0, 2'(bank), 6'(set), 24'h5c0000 + 24'(number));
+  endfunction
+
+  // Two keys in every set of every bank, released again
+  task automatic cache_backlog_keys();
+    longint dispatch_goal;
+    friendly_knobs();
+    dispatch_goal = dispatches_total + 512;
+    for (int set = 0; set < 64; set++) begin
+      for (int number = 0; number < 2; number++)
+        push_points(4'b1111, backlog_key(0, set, number), backlog_key(1, set, number),
+                    backlog_key(2, set, number), backlog_key(3, set, number));
+    end
+    drain();
+    if (dispatches_total != dispatch_goal)
+      fail($sformatf("512 distinct keys gave %0d dispatches", dispatches_total - dispatch_goal + 512));
+  endtask
+
+  // Rows held back by pa_ready, or by a miss at the head whose write-back the
+  // shader keeps, are let go at once and must then leave one a cycle
+  task automatic held_rows(string shape);
+    logic        behind_miss;
+    int          count;
+    longint      start;
+    longint      accepted_goal;
+    longint      rows_before;
+    longint      dispatch_goal;
+    longint      let_go;
+    longint      first_row;
+    int          span;
+    friendly_knobs();
+    behind_miss = shape == "miss";
+    count = behind_miss ? BACKLOG_ROWS + 1 : BACKLOG_ROWS;
+    rows_before = rows_delivered;
+    accepted_goal = beats_accepted + count;
+    dispatch_goal = dispatches_total + (behind_miss ? 1 : 0);
+
+    if (behind_miss) begin
+      shader_hold = 1'b1;
+    end else begin
+      assembly_ready_percent = 0;
+      wait_cycles(4);
+    end
+    start = cycle;
+
+    if (behind_miss)
+      push_points(4'b0001, backlog_key(1, 5, 2), 0, 0, 0);
+    for (int row = 0; row < BACKLOG_ROWS; row++) begin
+      logic [31:0] first;
+      logic [31:0] second;
+      logic [31:0] third;
+      first = backlog_key(row % 4, row % 64, row / 64);
+      second = backlog_key((row + 1) % 4, row % 64, row / 64);
+      third = backlog_key((row + 2) % 4, row % 64, row / 64);
+      case (shape)
+        "lanes": push_points(4'b1111, first, second, third, backlog_key((row + 3) % 4, row % 64, row / 64));
+        "duplicate": push_points(4'b1111, first, second, first, third);
+        "miss": push_points(4'b0001, backlog_key(row % 4, row / 4, 1), 0, 0, 0);
+        default: push_points(4'b0001, backlog_key(row % 4, row / 4, 0), 0, 0, 0);
+      endcase
+    end
+
+    while (beats_accepted < accepted_goal)
+      @(negedge clk);
+    while (cycle < start + BACKLOG_HOLD)
+      @(negedge clk);
+    if (rows_delivered != rows_before)
+      fail($sformatf("%s: %0d rows left while held", shape, rows_delivered - rows_before));
+
+    if (behind_miss)
+      shader_hold = 1'b0;
+    else
+      assembly_ready_percent = 100;
+    let_go = cycle;
+    first_row = -1;
+    for (int waited = 0; waited < 4 * count && rows_delivered < rows_before + count; waited++) begin
+      @(negedge clk);
+      if (first_row < 0 && rows_delivered > rows_before)
+        first_row = last_row_cycle;
+    end
+    if (rows_delivered < rows_before + count) begin
+      fail($sformatf("%s: %0d of %0d held rows left within %0d cycles", shape, rows_delivered - rows_before,
+                     count, 4 * count));
+    end else begin
+      span = int'(last_row_cycle - first_row + 1);
+      $display("backlog %s: %0d rows in %0d cycles, the first %0d cycles after the hold ended", shape, count, span,
+               first_row - let_go);
+      $display("FIGURE backlog_%s_cycles %0d", shape, span);
+      if (span > count + BACKLOG_SLACK)
+        fail($sformatf("%s: %0d held rows took %0d cycles on pa_, one a cycle allows %0d", shape, count, span,
+                       count + BACKLOG_SLACK));
+      if (!behind_miss && first_row - let_go > READY_TO_ROW + BACKLOG_SLACK)
+        fail($sformatf("%s: the first held row left %0d cycles after pa_ready rose, bound %0d", shape,
+                       first_row - let_go, READY_TO_ROW + BACKLOG_SLACK));
+    end
+    if (dispatches_total != dispatch_goal)
+      fail($sformatf("%s: %0d dispatches where %0d were expected", shape,
+                     dispatches_total - dispatch_goal + (behind_miss ? 1 : 0), behind_miss ? 1 : 0));
+    drain();
+  endtask
+
+  // An all-hit stream of full beats, one a cycle, with one pause of pa_ready.
+  // Some time after it the block must take one beat a cycle again, and once
+  // the stream ends the rows left must leave one a cycle. Released copies are
+  // held longer than a key takes to come round, so each vertex is fetched once.
+  task automatic paused_stream();
+    longint accepted_goal;
+    longint rows_goal;
+    longint dispatch_goal;
+    longint accepted_start;
+    longint rows_start;
+    longint last_accept;
+    int     backlog_start;
+    int     backlog_end;
+    int     backlog_final;
+    int     taken;
+    int     left;
+    int     drain_cycles;
+    int     drain_bound;
+    friendly_knobs();
+    release_min = 256;
+    release_max = 256;
+    accepted_goal = beats_accepted + STREAM_BEATS;
+    rows_goal = rows_delivered + STREAM_BEATS;
+    dispatch_goal = dispatches_total;
+    for (int beat = 0; beat < STREAM_BEATS; beat++) begin
+      int set;
+      int number;
+      set = beat / 2 % 64;
+      number = beat % 2;
+      push_points(4'b1111, backlog_key(beat % 4, set, number), backlog_key((beat + 1) % 4, set, number),
+                  backlog_key((beat + 2) % 4, set, number), backlog_key((beat + 3) % 4, set, number));
+    end
+
+    // pause
+    while (beats_accepted < accepted_goal - STREAM_BEATS + PAUSE_AT)
+      @(negedge clk);
+    assembly_ready_percent = 0;
+    wait_cycles(PAUSE_CYCLES);
+    assembly_ready_percent = 100;
+
+    // window well after it
+    wait_cycles(PAUSE_SETTLE);
+    accepted_start = beats_accepted;
+    rows_start = rows_delivered;
+    backlog_start = rows_expected.size();
+    wait_cycles(PAUSE_WINDOW);
+    taken = int'(beats_accepted - accepted_start);
+    left = int'(rows_delivered - rows_start);
+    backlog_end = rows_expected.size();
+    $display("paused stream: %0d beats taken and %0d rows left in %0d cycles from %0d cycles after the pause",
+             taken, left, PAUSE_WINDOW, PAUSE_SETTLE);
+    $display("paused stream: %0d rows waiting at the start of that window and %0d at its end", backlog_start,
+             backlog_end);
+    $display("FIGURE backlog_beats_per_cycle %0.3f", real'(taken) / real'(PAUSE_WINDOW));
+    $display("FIGURE backlog_rows_per_cycle %0.3f", real'(left) / real'(PAUSE_WINDOW));
+    if (taken < PAUSE_WINDOW - BACKLOG_SLACK)
+      fail($sformatf("%0d all-hit beats taken in %0d cycles from %0d cycles after a pause of pa_ready, %0d needed",
+                     taken, PAUSE_WINDOW, PAUSE_SETTLE, PAUSE_WINDOW - BACKLOG_SLACK));
+    if (left < PAUSE_WINDOW - BACKLOG_SLACK)
+      fail($sformatf("%0d rows left in %0d cycles from %0d cycles after a pause of pa_ready, %0d needed",
+                     left, PAUSE_WINDOW, PAUSE_SETTLE, PAUSE_WINDOW - BACKLOG_SLACK));
+
+    // the rows left when the stream ends
+    while (beats_accepted < accepted_goal)
+      @(negedge clk);
+    last_accept = cycle;
+    backlog_final = rows_expected.size();
+    for (int waited = 0; waited < 4 * backlog_final + 100 && rows_delivered < rows_goal; waited++)
+      @(negedge clk);
+    drain_cycles = int'(last_row_cycle - last_accept);
+    drain_bound = (backlog_final > HIT_LATENCY_BOUND ? backlog_final : HIT_LATENCY_BOUND) + BACKLOG_SLACK;
+    $display("paused stream: %0d rows waiting at the last beat, the last row %0d cycles later", backlog_final,
+             drain_cycles);
+    $display("FIGURE backlog_drain_cycles %0d", drain_cycles);
+    if (rows_delivered < rows_goal)
+      fail($sformatf("%0d of %0d rows of the stream left", rows_delivered - rows_goal + STREAM_BEATS, STREAM_BEATS));
+    else if (drain_cycles > drain_bound)
+      fail($sformatf("%0d rows waiting at the end of the stream took %0d cycles to leave, one a cycle allows %0d",
+                     backlog_final, drain_cycles, drain_bound));
+    if (dispatches_total != dispatch_goal)
+      fail($sformatf("the all-hit stream caused %0d dispatches", dispatches_total - dispatch_goal));
+    drain();
+  endtask
+
+  task automatic test_backlog();
+    cache_backlog_keys();
+    held_rows("single");
+    held_rows("lanes");
+    held_rows("duplicate");
+    held_rows("miss");
+    paused_stream();
+  endtask
+
   task automatic test_retry_order();
     logic [31:0] first_key;
     logic [31:0] second_key;
@@ -1796,12 +2004,15 @@ module batna_vrc_tb;
       "workload": test_workload();
       "random": test_random();
       "reset": test_reset();
-      "flush": test_flush();
+      "flush": begin
+        test_flush();
+        test_slot_wrap();
+      end
       "miss_storm": test_miss_storm();
       "retry": test_retry();
       "reuse": test_reuse();
       "wb_spread": test_wb_spread();
-      "slot_wrap": test_slot_wrap();
+      "backlog": test_backlog();
       "retry_order": test_retry_order();
       "every_slot": test_every_slot();
       default: fail($sformatf("unknown test %s", test_name));

@@ -82,7 +82,7 @@ ECO 1, testbench: the read-latency bound checked on every fetch, the read_age ru
          end
          if (index_holds[index] == 0) begin
            fail($sformatf("fetch response for index %03x that assembly does not hold", index));
-@@ -1455,6 +1491,89 @@
+@@ -1663,6 +1699,89 @@
      end
    endtask
  
@@ -172,7 +172,7 @@ ECO 1, testbench: the read-latency bound checked on every fetch, the read_age ru
    // One cycle of releases named by the bench
    task automatic release_lanes(logic [3:0] valid, logic [39:0] index);
      direct_valid = valid;
-@@ -1757,6 +1876,10 @@
+@@ -1965,6 +2084,10 @@
      last_progress = 0;
      probe_count = 0;
      probe_latency_max = 0;
@@ -183,9 +183,9 @@ ECO 1, testbench: the read-latency bound checked on every fetch, the read_age ru
      ready_rise_transfers = '{0, 0, 0};
      pa_ready_d1 = 1'b0;
      pa_ready_d2 = 1'b0;
-@@ -1798,11 +1921,14 @@
-       "reset": test_reset();
-       "flush": test_flush();
+@@ -2009,11 +2132,14 @@
+         test_slot_wrap();
+       end
        "miss_storm": test_miss_storm();
 -      "retry": test_retry();
 +      "retry": begin
@@ -194,13 +194,13 @@ ECO 1, testbench: the read-latency bound checked on every fetch, the read_age ru
 +      end
        "reuse": test_reuse();
        "wb_spread": test_wb_spread();
-       "slot_wrap": test_slot_wrap();
+       "backlog": test_backlog();
 -      "retry_order": test_retry_order();
 +      "read_age": test_read_age();
        "every_slot": test_every_slot();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
-@@ -1817,6 +1943,11 @@
+@@ -2028,6 +2154,11 @@
      if (flush_count > 0)
        $display("flushes %0d, longest wait for pt_ready after the last row and write-back %0d cycles",
                 flush_count, flush_wait_max);
@@ -1093,8 +1093,8 @@ ECO 1, testbench: the read-latency bound checked on every fetch, the read_age ru
  BENCH_SOURCES := model/vrc_model_pkg.sv $(filter-out tb/batna_vrc_tb.sv,$(wildcard tb/*.sv)) tb/batna_vrc_tb.sv
  
  # A run is a test name, with the seed after a colon
--BENCH_RUNS := workload random:1 random:2 reset flush miss_storm retry reuse wb_spread slot_wrap retry_order every_slot
-+BENCH_RUNS := workload random:1 random:2 reset flush miss_storm retry reuse wb_spread slot_wrap read_age every_slot
+-BENCH_RUNS := workload random:1 random:2 reset flush miss_storm retry reuse wb_spread backlog retry_order every_slot
++BENCH_RUNS := workload random:1 random:2 reset flush miss_storm retry reuse wb_spread backlog read_age every_slot
  RUN ?= $(BENCH_RUNS)
  
  BENCH_BINARY := $(BENCH_DIR)/obj/Vbatna_vrc_tb
@@ -1236,7 +1236,7 @@ ECO 1, testbench: the read-latency bound checked on every fetch, the read_age ru
 @@ -62,7 +62,7 @@
        "+test=reuse",
        "+test=wb_spread",
-       "+test=slot_wrap",
+       "+test=backlog",
 -      "+test=retry_order",
 +      "+test=read_age",
        "+test=every_slot"
@@ -1247,7 +1247,7 @@ ECO 1, testbench: the read-latency bound checked on every fetch, the read_age ru
 @@ -63,7 +63,7 @@
        "+test=reuse",
        "+test=wb_spread",
-       "+test=slot_wrap",
+       "+test=backlog",
 -      "+test=retry_order",
 +      "+test=read_age",
        "+test=every_slot"

@@ -288,7 +288,7 @@
    task automatic test_miss_storm();
      logic [31:0] lane_key [4];
      int          count;
-@@ -1751,6 +1972,7 @@
+@@ -2052,6 +2273,7 @@
      stray_active = 1'b0;
      stray_valid = '0;
      stray_index = '0;
@@ -296,22 +296,18 @@
      direct_valid = '0;
      direct_index = '0;
      flush_pending = 1'b0;
-@@ -1826,7 +2048,11 @@
-       "workload": test_workload();
-       "random": test_random();
-       "reset": test_reset();
--      "flush": test_flush();
-+      "flush": begin
-+        test_flush();
+@@ -2130,6 +2352,8 @@
+       "flush": begin
+         test_flush();
+         test_slot_wrap();
 +        test_round_merge();
 +        test_round_change();
-+      end
+       end
        "miss_storm": test_miss_storm();
        "retry": begin
-         test_retry();
 --- a/mk/bench.mk
 +++ b/mk/bench.mk
-@@ -140,3 +140,6 @@
+@@ -203,3 +203,6 @@
  	    exit 1; \
  	  fi; \
  	done
