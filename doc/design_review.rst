@@ -163,7 +163,7 @@ Implementation decisions
      - The tessellator must send a flush before the first point of a patch
        that reuses a slot whose points may still be cached. The block does
        not check it.
-     - ``+test=slot_wrap``: pass
+     - ``+test=flush`` (its slot-reuse sequence): pass
    * - C3
      - The bank could not tell a reissue from a new lookup of the same key.
        In the sequence K, X, K, Y1 to Y3 at one bank, K and X retry, the

@@ -221,12 +221,16 @@ ASAP7's scan flops have none, so the clock must run during reset.
 The reset is shared with the shader dispatch and primitive-assembly logic of
 the geometry engine. All work in flight on every interface is dropped on both
 sides, and nothing from before the reset crosses the ports afterwards. After
-reset each bank clears its tags in a 64-cycle sweep. Until every sweep has
-ended, ``pt_ready``, ``wb_ready`` and ``fr_ready`` are low, ``ds_valid``,
-``pa_valid`` and ``fd_valid`` are low, and releases are ignored. The hash
-select and the round bit come out of reset at 0. The neighbours should wait for
-``pt_ready`` rather than count cycles. A beat offered in the first cycle with
-``pt_ready`` high is taken normally.
+reset each bank clears its tags in a 64-cycle sweep. From the third cycle with
+``rst_n`` low until all four banks have finished their sweep, ``pt_ready``,
+``wb_ready`` and ``fr_ready`` are low, and ``ds_valid``, ``pa_valid`` and
+``fd_valid`` are low. In the first two cycles the ports still work, and what
+they transfer is dropped with the rest of the work in flight. Releases are
+ignored in reset and in the first cycles after it. The hash select and the
+round bit come out of reset at 0. The neighbours should wait for ``pt_ready``
+rather than count cycles, and the interface document, section Reset, gives the
+cycles in which ``pt_ready`` rises and releases count again. A beat offered in
+the first cycle with ``pt_ready`` high is taken normally.
 
 Flush and slot reuse
 ====================

@@ -53,8 +53,9 @@ Lane i of a bus whose lanes are W bits wide is bits [W*i+W-1 : W*i]. A key is
      - way
      - Chosen by the block
 
-The hash h is the GF(2) map of the specification, written out in ``vrc_hash``.
-It is taken with the select in force when the point was accepted, so
+The hash h is the GF(2) map of the specification. Its section Keys and the
+hash gives the bank and set bits, and ``vrc_hash`` holds the whole map. The
+hash is taken with the select in force when the point was accepted, so
 ``index[9:2]`` can be checked against the reference model. At factor 16 the
 point in column 3 and row 5 of patch 5 has u = 0x180 (3 x 128) and v = 0x280
 (5 x 128), and its key is 0x05180280. Codes above 0x800 are legal keys.
@@ -324,8 +325,8 @@ again in cycle 3, and the last row may still arrive in cycle 4.
      - yes
      - no
 
-Primitive assembly takes each ``fd_`` response. The block takes all releases
-but ignores them while the block is in reset or in its sweep after reset.
+Primitive assembly takes each ``fd_`` response. The block takes all releases,
+and ignores them only in and after a reset (see Reset).
 
 Points and indices
 ==================
@@ -343,19 +344,25 @@ lanes 0 to 3 gives a row with ``pa_lane`` = 0101, a's index in
 ``pa_index[9:0]`` and b's in ``pa_index[29:20]``.
 
 An all-hit beat that meets no contention appears on ``pa_`` in the 13th cycle
-after its acceptance cycle, with ``pa_ready`` held high. The block sustains at
-least 2.5 points a cycle on the testbench's factor-16 workload. ``pt_ready``
-may fall at any time, for example while keys of one beat wait for the same
-bank, while a retried lookup is outstanding in any bank, while more than 122
-of the 128 rows of the ordered queue are in use, during a flush and in the
-sweep after reset.
+after its acceptance cycle, with ``pa_ready`` held high. With ``pa_ready``
+high, all-hit beats whose distinct keys lie in distinct banks are taken one a
+cycle, and rows whose vertices are ready leave on ``pa_`` one a cycle. A row
+with k distinct keys in one bank can take k cycles, at the crossbar and on
+``pa_``. The block sustains at least 2.5 points a cycle on the testbench's
+factor-16 workload. ``pt_ready`` may fall at any time, for example while keys
+of one beat wait for the same bank, while a retried lookup is outstanding in
+any bank, while more than 122 of the 128 rows of the ordered queue are in use,
+during a flush and in the sweep after reset.
 
 Dispatch and write-back
 =======================
 
-A miss goes out once on ``ds_``, on either lane, with its key and the index
-that the block gave it. The order among misses is free, and a miss is not sent
-again, not even after a flush.
+A miss goes out once on ``ds_``, with its key and the index that the block
+gave it. Each lane holds up to two misses read ahead, and those wait for that
+lane's ``ds_ready`` even while the other lane is idle. Misses go out two a
+cycle while they wait in two or more banks, and one a cycle from a single bank.
+The order among misses is free, and a miss is not sent again, not even after a
+flush.
 
 The shader returns one write-back for each dispatched index, in any order and
 on either lane, with the 256-bit vertex in ``wb_data``. The two lanes never
@@ -372,9 +379,9 @@ A fetch names an index and is answered on ``fd_`` lane ``index[8]``, whichever
 Responses from one bank come in the order the block accepted the requests, and
 when two requests for one bank are accepted in one cycle, lane 0 is answered
 first. Responses from different banks come in any order, so primitive assembly
-matches them by ``fd_index``. The latency is not fixed. A bank serves at most
-one read every two cycles, two a cycle over the four banks, and ``fr_ready``
-can fall when fetches crowd one bank.
+matches them by ``fd_index``. The latency is not fixed. A bank serves one read
+every two cycles, so the block takes two fetches a cycle when they are spread
+over the four banks, and ``fr_ready`` can fall when fetches crowd one bank.
 
 Release
 =======
@@ -459,8 +466,8 @@ Where requests meet
      - The later lookup gets the same index and no second dispatch. Its row
        waits for the write-back and rows still leave in order.
    * - Distinct keys of one beat in one bank
-     - One passes per cycle and the others are replayed in the next cycles.
-       Only ``pt_ready`` and the rate show it.
+     - One passes per cycle, the lowest lane first, and the others are
+       replayed in the next cycles.
    * - A set whose four ways are all referenced
      - The lookup retries inside the block, and new beats for all banks wait
        until it has been reissued and found a way. Only the rate shows it.
@@ -486,8 +493,8 @@ Where requests meet
    * - Flush or hash change with misses in flight
      - The block waits for their write-backs. Their indices stay valid.
    * - Fetches and releases during a flush
-     - Served and counted as usual. Only reset and the sweep after it make
-       the block ignore releases.
+     - Served and counted as usual. Only a reset makes the block ignore
+       releases.
    * - Reset in mid-traffic
      - All work in flight on all interfaces is dropped on both sides (see
        Reset).
@@ -506,7 +513,8 @@ of a configuration word must be 0.
 
 The shader returns one write-back for each dispatched index and never the same
 index on both lanes in one cycle. Its dispatch receiver needs room for two
-beats per lane.
+beats per lane. It must raise each lane's ``ds_ready`` again, or the misses
+held for that lane never leave.
 
 Primitive assembly needs room for two rows. It must release each index it
 received without waiting for later rows, which guarantees forward progress. It
@@ -526,12 +534,19 @@ both sides. No write-back, fetch response or release of work from before the
 reset crosses the ports afterwards. With one clock and one reset, no part of
 the block is reset alone.
 
-During reset and until all four banks have finished their 64-cycle sweep,
-``pt_ready``, ``wb_ready`` and ``fr_ready`` are low, ``ds_valid``, ``pa_valid``
-and ``fd_valid`` are low, and releases are ignored. The sweep starts when reset
-ends, and the bench waits for ``pt_ready`` instead of counting cycles. A beat
-offered in the first cycle with ``pt_ready`` high is taken normally. After
-reset the hash select and the round bit are 0 and no index is outstanding.
+From the third cycle with ``rst_n`` low until all four banks have finished
+their 64-cycle sweep, ``pt_ready``, ``wb_ready`` and ``fr_ready`` are low, and
+``ds_valid``, ``pa_valid`` and ``fd_valid`` are low. In the first two cycles
+the ports still work, and what they transfer is dropped with the rest of the
+work in flight. The sweep starts when reset ends, and ``pt_ready`` rises 70
+cycles after the first cycle with ``rst_n`` high. The bench waits for
+``pt_ready`` instead of counting cycles. A beat offered in the first cycle with
+``pt_ready`` high is taken normally. After reset the hash select and the round
+bit are 0 and no index is outstanding.
+
+Releases are ignored in reset and up to 67 cycles after the first cycle with
+``rst_n`` high, and count from 68 cycles after it. Primitive assembly holds no
+index after reset and sends no release before ``pt_ready`` rises.
 
 Partition ports
 ===============
@@ -690,7 +705,8 @@ drives an input.
    * - ``lk_flush`` in c
      - ``lk_sweep`` high from c+2 to c+65
    * - Reset
-     - ``lk_sweep`` high during reset and for the 64 cycles after it
+     - ``lk_sweep`` high from the third cycle with ``rst_n`` low to the 65th
+       cycle with ``rst_n`` high
    * - Vertex write on ``vw_``
      - Macros written at the end of c+1 at the earliest, ``vd_valid`` high
        for one cycle, in the cycle after that edge (c+2 at the earliest)

@@ -166,9 +166,37 @@ bit is then the XOR of two to four key bits, which keeps four lanes of hashing
 near 1,000 cells, and each matrix is block triangular, which keeps it
 invertible. Bank and set together are an invertible map of u[10:7] and v[10:7]
 plus a few patch and other coordinate bits, so the 16 x 16 quads of one
-factor-16 patch spread over all 64 sets of all four banks. Both matrices are
-written out once, in ``vrc_hash``, and the reference model and the grid test
-use that module.
+factor-16 patch spread over all 64 sets of all four banks. The set bits are
+these, with ^ for XOR:
+
+.. list-table:: Set bits
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Bit
+     - Matrix 0
+     - Matrix 1
+   * - h2 (set 0)
+     - v7 ^ v10 ^ p0
+     - v10 ^ u9 ^ v11
+   * - h3
+     - u9 ^ v7 ^ v10 ^ u11
+     - v9 ^ v10 ^ u9 ^ p0
+   * - h4
+     - v8 ^ u9 ^ v11 ^ p1
+     - v8 ^ v9 ^ u11 ^ p1
+   * - h5
+     - u10 ^ v8 ^ u6
+     - u10 ^ v8 ^ v6
+   * - h6
+     - v9 ^ u10 ^ v6 ^ p2
+     - v7 ^ u10 ^ u6 ^ p2
+   * - h7 (set 5)
+     - v10 ^ v9 ^ p3
+     - u9 ^ v7 ^ p3
+
+Both matrices are written out in full in ``vrc_hash``, and the reference model
+and the grid test use that module.
 
 The grid test checks both rules for each matrix over the whole grid. It is seen
 to fail on the rejected map {u8 xor v8, u7 xor v7}, which puts the two diagonal
@@ -519,10 +547,13 @@ at least twelve cycles. With one clock and one reset, no part of the block is
 ever reset alone.
 
 After reset each bank clears its tag valid bits in a 64-cycle sweep with
-``lk_sweep`` high. ``pt_ready``, ``wb_ready`` and ``fr_ready`` stay low from
-the start of reset until the sweeps have ended, the output valids stay low and
-releases are ignored, since no index is outstanding. The hash select and the
-round bit reset to 0.
+``lk_sweep`` high. From the third cycle with ``rst_n`` low until all four banks
+have finished their sweep, ``pt_ready``, ``wb_ready`` and ``fr_ready`` are low,
+and ``ds_valid``, ``pa_valid`` and ``fd_valid`` are low. In the first two
+cycles the ports still work, and what they transfer is dropped with the rest of
+the work in flight. Releases are ignored in reset and in the first cycles
+after it, since no index is outstanding. The interface document, section Reset,
+gives the exact cycles. The hash select and the round bit reset to 0.
 
 Every flop has a synchronous reset or none, because the ASAP7 scan flops have
 no asynchronous reset. In ``func`` the clock period is 1.0 ns and ``scan_en``
@@ -856,8 +887,10 @@ The miss rate comes from the workload. A factor-16 quad patch has 289 points
 and 1,536 references as a triangle list. At 2.5 points a cycle, 289 / 1,536 x
 2.5 = 0.47 misses a cycle reach the shaders. The busiest bank gets a quarter of
 them, 30% more at a patch start, and each tracker entry lives about 78 cycles,
-the 64-cycle shader latency plus about 14 cycles of pipeline. The workload uses
-at least 16 such patches in row order. The shader model returns each vertex 64
+the 64-cycle shader latency plus about 14 cycles of pipeline. The workload
+sends patches 0 to 15, each quad (i, j) in row order as the triangles (a, b, c)
+and (b, d, c), with a = (i, j), b = (i+1, j), c = (i, j+1) and d = (i+1, j+1),
+four references a beat in that order. The shader model returns each vertex 64
 cycles after dispatch, two a cycle at most. The primitive-assembly model
 accepts four indices a cycle, fetches a vertex unless it holds an unreleased
 copy of that index, and releases each index 32 cycles after its vertex is in
@@ -995,7 +1028,8 @@ against the reference model in ``model/``. It has twelve runs:
      - Reset of minimum length in mid-traffic, then a transfer in the first
        cycle each ready rises
    * - ``flush``
-     - Flush and hash change in mid-traffic with aliasing keys
+     - Flush and hash change in mid-traffic with aliasing keys, then patch
+       slots reused after a flush, with new vertex data
    * - ``miss_storm``
      - Distinct misses into one bank; also checks two dispatches a cycle,
        and that cached keys of a set still hit while a miss of that set holds
@@ -1007,8 +1041,11 @@ against the reference model in ``model/``. It has twelve runs:
      - Eviction of freshly released slots
    * - ``wb_spread``
      - Two write-backs a cycle over four banks
-   * - ``slot_wrap``
-     - Patch slots reused after a flush, with new vertex data
+   * - ``backlog``
+     - Rows held by ``pa_ready`` or behind a miss at the head of the queue
+       (one lane, four lanes in four banks, a repeated key), which must leave
+       one a cycle once released; then an all-hit stream of full beats with a
+       30-cycle ``pa_ready`` pause, which must return to one beat a cycle
    * - ``every_slot``
      - All 1,024 slots held at once, one count at its limit, releases with
        several lanes on one index (neighbouring and alternate lanes), then

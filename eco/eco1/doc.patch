@@ -1,7 +1,7 @@
 ECO 1, documents: the data array's select, the read-latency bound and the testbench. Apply with patch -p1 to a copy of the sources.
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -384,9 +384,9 @@
+@@ -412,9 +412,9 @@
  Data array
  ----------
  
@@ -14,7 +14,7 @@ ECO 1, documents: the data array's select, the read-latency bound and the testbe
  round trip is four cycles. The spine register drives ``vw_`` at edge 0, the
  bank captures it at edge 1, writes both macros and loads ``vd_`` at edge 2, and
  the top's spine register takes ``vd_`` back at edge 3. The credit can be spent
-@@ -400,11 +400,36 @@
+@@ -428,11 +428,36 @@
  Reads queue per bank in four entries, with four read credits at the top
  returned by ``rr_valid``. The top drives ``vr_turn`` toggling every cycle,
  banks 0 and 1 in one phase and banks 2 and 3 in the other. A bank reads only
@@ -56,7 +56,7 @@ ECO 1, documents: the data array's select, the read-latency bound and the testbe
  
  Top operation
  =============
-@@ -977,7 +1002,8 @@
+@@ -1010,7 +1035,8 @@
  
  The top-level testbench (``tb/``, ``make bench``) is written from this
  specification and the interface document, and checks the block at its ports
@@ -66,7 +66,7 @@ ECO 1, documents: the data array's select, the read-latency bound and the testbe
  
  .. list-table::
     :header-rows: 1
-@@ -1000,8 +1026,8 @@
+@@ -1034,8 +1060,8 @@
       - Distinct misses into one bank; also checks two dispatches a cycle,
         and that cached keys of a set still hit while a miss of that set holds
         each tracker entry in turn
@@ -77,10 +77,10 @@ ECO 1, documents: the data array's select, the read-latency bound and the testbe
         duplicate in flight
     * - ``reuse``
       - Eviction of freshly released slots
-@@ -1009,6 +1035,11 @@
-      - Two write-backs a cycle over four banks
-    * - ``slot_wrap``
-      - Patch slots reused after a flush, with new vertex data
+@@ -1046,6 +1072,11 @@
+        (one lane, four lanes in four banks, a repeated key), which must leave
+        one a cycle once released; then an all-hit stream of full beats with a
+        30-cycle ``pa_ready`` pause, which must return to one beat a cycle
 +   * - ``read_age``
 +     - Write-backs to one bank on every second cycle while fetches of that
 +       bank wait, in both phases of its read turn, then in pairs of cycles.
@@ -89,7 +89,7 @@ ECO 1, documents: the data array's select, the read-latency bound and the testbe
     * - ``every_slot``
       - All 1,024 slots held at once, one count at its limit, releases with
         several lanes on one index (neighbouring and alternate lanes), then
-@@ -1017,7 +1048,44 @@
+@@ -1054,7 +1085,44 @@
  
  Every run also checks that no points are accepted from a flushing
  configuration word until the sweep has ended, and that they are accepted again
@@ -135,7 +135,7 @@ ECO 1, documents: the data array's select, the read-latency bound and the testbe
  
  The RTL carries its own assertions beside the logic they guard (the credit
  count, the tracker, the ordered queue and others). They judge nothing until
-@@ -1042,8 +1110,8 @@
+@@ -1079,8 +1147,8 @@
  * Primitive assembly must not release an index while a fetch of that index is
    outstanding. Otherwise the slot can be given to another key and rewritten,
    and the late response carries the old key's vertex under an index that
@@ -146,7 +146,7 @@ ECO 1, documents: the data array's select, the read-latency bound and the testbe
  * Retried lookups are reissued one at a time per bank. The top sends the next
    reissue only after the result of the last has returned. Two reissues in
    flight let a younger retried row take references that an older one then
-@@ -1083,9 +1151,13 @@
+@@ -1120,9 +1188,13 @@
  lands first and ECO 2 on top of it, each proved equivalent to its changed RTL.
  
  ECO 1 is in ``vrc_bank_data``. A 3-bit age counter per bank lets a read that
@@ -165,7 +165,7 @@ ECO 1, documents: the data array's select, the read-latency bound and the testbe
  v[0] are cleared in all four lanes before the hash and the duplicate compare.
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -361,7 +361,8 @@
+@@ -368,7 +368,8 @@
  on either lane, with the 256-bit vertex in ``wb_data``. The two lanes never
  carry the same index in one cycle. Each bank writes one vertex every two
  cycles, so the block takes two write-backs a cycle when they are spread over
@@ -175,9 +175,9 @@ ECO 1, documents: the data array's select, the read-latency bound and the testbe
  
  Fetch
  =====
-@@ -376,6 +377,13 @@
- one read every two cycles, two a cycle over the four banks, and ``fr_ready``
- can fall when fetches crowd one bank.
+@@ -383,6 +384,13 @@
+ every two cycles, so the block takes two fetches a cycle when they are spread
+ over the four banks, and ``fr_ready`` can fall when fetches crowd one bank.
  
 +The latency is bounded, whatever the write-backs do. A fetch accepted in cycle
 +a while no other fetch is outstanding is answered on ``fd_`` by cycle a+13.
@@ -189,7 +189,7 @@ ECO 1, documents: the data array's select, the read-latency bound and the testbe
  Release
  =======
  
-@@ -468,9 +476,12 @@
+@@ -475,9 +483,12 @@
       - They are reissued one at a time, the oldest row first over all banks,
         and rows still leave in order. Only the rate shows it.
     * - Write-back and fetch read in one bank in one cycle
@@ -205,9 +205,9 @@ ECO 1, documents: the data array's select, the read-latency bound and the testbe
     * - Two write-backs for one bank in one cycle
       - Both are taken when ``wb_ready`` is high. The order of the two writes
         is free.
-@@ -692,12 +703,15 @@
-    * - Reset
-      - ``lk_sweep`` high during reset and for the 64 cycles after it
+@@ -708,12 +719,15 @@
+      - ``lk_sweep`` high from the third cycle with ``rst_n`` low to the 65th
+        cycle with ``rst_n`` high
     * - Vertex write on ``vw_``
 -     - Macros written at the end of c+1 at the earliest, ``vd_valid`` high
 -       for one cycle, in the cycle after that edge (c+2 at the earliest)

@@ -1,16 +1,16 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -54,7 +54,8 @@
-      - Chosen by the block
+@@ -55,7 +55,8 @@
  
- The hash h is the GF(2) map of the specification, written out in ``vrc_hash``.
--It is taken with the select in force when the point was accepted, so
-+It is taken of the key as looked up, which the round bit may have rounded (see
-+Configuration), with the select in force when the point was accepted, so
+ The hash h is the GF(2) map of the specification. Its section Keys and the
+ hash gives the bank and set bits, and ``vrc_hash`` holds the whole map. The
+-hash is taken with the select in force when the point was accepted, so
++hash is taken of the key as looked up, which the round bit may have rounded
++(see Configuration), with the select in force when the point was accepted, so
  ``index[9:2]`` can be checked against the reference model. At factor 16 the
  point in column 3 and row 5 of patch 5 has u = 0x180 (3 x 128) and v = 0x280
  (5 x 128), and its key is 0x05180280. Codes above 0x800 are legal keys.
-@@ -141,7 +142,7 @@
+@@ -142,7 +143,7 @@
     * - ``ds_key``
       - 64
       - out
@@ -19,7 +19,7 @@
     * - ``ds_index``
       - 20
       - out
-@@ -413,8 +414,9 @@
+@@ -420,8 +421,9 @@
       - Flush the cache
     * - 2
       - round
@@ -31,7 +31,7 @@
     * - [31:3]
       - reserved
       - Must be 0, ignored
-@@ -434,8 +436,8 @@
+@@ -441,8 +443,8 @@
     * - round
       - 1
       - 0
@@ -42,7 +42,7 @@
  
  Neither register can be read back. When bit 1 is set, or bit 0 differs from the
  current select, the block stops accepting beats after the word. It waits until
-@@ -451,6 +453,25 @@
+@@ -458,6 +460,25 @@
  counts and vertex data alone, and indices already issued stay valid until they
  are released. After a flush, a key that was cached misses and is shaded again.
  
@@ -68,7 +68,7 @@
  Where requests meet
  ===================
  
-@@ -494,6 +515,12 @@
+@@ -501,6 +522,12 @@
       - The slot may be given to the new key from then on.
     * - Configuration word among points
       - Points before it use the old select, points after it the new one.
@@ -83,7 +83,7 @@
     * - Fetches and releases during a flush
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -513,8 +513,22 @@
+@@ -541,8 +541,22 @@
  
  A beat with ``pt_cfg`` set carries one configuration word in lane 0 and no
  points. Bit 0 is the hash select, bit 1 requests a flush and bit 2 is the round
@@ -108,7 +108,7 @@
  
  A flush, or a word whose select differs from the current one, stops input after
  the word. The top waits until all earlier lookups have returned and all tracker
-@@ -1123,3 +1137,17 @@
+@@ -1200,3 +1214,17 @@
  the bank spread is unchanged. Changing the bit needs no flush, because a
  rounded key is still an exact key. The change belongs to the next stepping and
  waits for the driver team's approval of image tolerance.
