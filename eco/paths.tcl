@@ -6,11 +6,13 @@ set ::env(CORNER) slow
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 source flow/common.tcl
+source flow/budgets.tcl
 source eco/wires.tcl
 set paths_mode $::env(PATHS_MODE)
 set list_file $::env(PATHS_LIST)
 load_design $::env(PATHS_DB)
 read_spef $::env(PATHS_SPEF)
+puts [read_budgets {read_spef $::env(PATHS_SPEF)}]
 
 # Pins of a timing path from the clock source on, and the index of its startpoint among them
 proc path_pins {path_end} {

@@ -4,6 +4,7 @@ set ::env(SIGNOFF_MODE) func
 set build build/$::env(DESIGN)
 set ::clock_tree_built 1
 source flow/common.tcl
+source flow/budgets.tcl
 load_design $build/5_2_repair.odb
 set block [ord::get_db_block]
 
@@ -81,10 +82,16 @@ write_spef $build/6_final.spef
 foreach corner $corners {
   read_spef -corner $corner $build/6_final.spef
 }
+set budget_line [read_budgets {
+  foreach corner $corners {
+    read_spef -corner $corner $build/6_final.spef
+  }
+}]
 
 # Reports in functional mode
 set report $build/reports/6_final.rpt
 tee -file $report -quiet {report_design_area}
+tee -file $report -append -quiet [list puts $budget_line]
 foreach corner $corners {
   foreach {check side} {setup max hold min} {
     set line [format "%s %s: worst slack %.1f ps, total negative slack %.1f ps" $corner $check \

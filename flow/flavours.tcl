@@ -5,6 +5,7 @@ set ::env(SIGNOFF_MODE) func
 set build build/$::env(DESIGN)
 set ::clock_tree_built 1
 source flow/common.tcl
+source flow/budgets.tcl
 # FLAVOURS_INPUT names another routed database and its SPEF, without the extension (ECO 2's)
 set input $build/5_2_repair
 if {[info exists ::env(FLAVOURS_INPUT)]} {
@@ -15,6 +16,11 @@ set block [ord::get_db_block]
 foreach corner $corners {
   read_spef -corner $corner $input.spef
 }
+puts [read_budgets {
+  foreach corner $corners {
+    read_spef -corner $corner $input.spef
+  }
+}]
 
 # The resizer's moves need incremental routing open
 est::set_parasitics_src placement
@@ -47,7 +53,7 @@ unset_dont_use $slvt_cells
 repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 -skip_pin_swap \
   -skip_last_gasp -skip_gate_cloning -skip_buffering -skip_buffer_removal
 
-# Drivers of pins over the slew limit
+# Drivers of pins over the slew limit, but for the cells kept for hold
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set violators [sta::redirect_string_end]
@@ -62,6 +68,7 @@ foreach line [split $violators "\n"] {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
+    if {[$inst isDoNotTouch]} continue
     if {[regsub {_ASAP7_75t_[RL]$} [[$inst getMaster] getName] _ASAP7_75t_SL faster]} {
       $inst swapMaster [[ord::get_db] findMaster $faster]
     }

@@ -3,6 +3,7 @@ set ::env(CORNER) {slow fast}
 set build build/$::env(DESIGN)
 set ::clock_tree_built 1
 source flow/common.tcl
+source flow/budgets.tcl
 load_design $build/4_cts.odb
 set block [ord::get_db_block]
 
@@ -31,6 +32,9 @@ tee -file $build/reports/5_route_congestion.rpt -quiet [list global_route -conge
 # Repair on global-route parasitics
 # SLVT is freed for repair only, as after the tree.
 estimate_parasitics -global_routing
+set budget_line [read_budgets {estimate_parasitics -global_routing}]
+set_false_path -setup -from [get_ports scan_en]
+puts $budget_line
 repair_design
 unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin 10 -repair_tns 100
@@ -60,6 +64,7 @@ write_db $build/5_1_global_route.odb
 estimate_parasitics -global_routing
 set report $build/reports/5_route_global.rpt
 tee -file $report -quiet {report_design_area}
+tee -file $report -append -quiet [list puts $budget_line]
 foreach corner $corners {
   foreach {check side} {setup max hold min} {
     set line [format "%s %s: worst slack %.1f ps, total negative slack %.1f ps" $corner $check \

@@ -3,6 +3,7 @@ set ::env(CORNER) {slow fast}
 set build build/$::env(DESIGN)
 set ::clock_tree_built 1
 source flow/common.tcl
+source flow/budgets.tcl
 load_design $build/5_route.odb
 set block [ord::get_db_block]
 
@@ -34,6 +35,12 @@ proc extract {spef} {
   }
 }
 extract $build/5_2_repair.spef
+set budget_lines [list [read_budgets {
+  foreach corner $corners {
+    read_spef -corner $corner $build/5_2_repair.spef
+  }
+}]]
+set_false_path -setup -from [get_ports scan_en]
 
 # Figures for the report
 # Misses are counted in report_check_types, since sta::max_fanout_violation_count crashes here.
@@ -137,6 +144,15 @@ if {$design eq "batna_vrc"} {
   foreach line $balance_lines {
     puts $line
   }
+
+  # The balance moved the registers' arrivals, so the budgets count from a register chosen again.
+  # The SPEF is not read again, because the new buffers split nets that it describes, and the SDC
+  # sets the loads that it set before.
+  lappend budget_lines "after the balance: [read_budgets {}]"
+  set_false_path -setup -from [get_ports scan_en]
+}
+foreach line $budget_lines {
+  puts $line
 }
 
 # Slew, capacitance and fanout
@@ -235,6 +251,9 @@ if {[file exists $build/reports/5_2_repair_drc.rpt]} {
 }
 set report $build/reports/5_2_repair.rpt
 tee -file $report -quiet [list puts "Misses and worst slack in ps, flow mode (scan_en free)"]
+foreach line $budget_lines {
+  tee -file $report -append -quiet [list puts $line]
+}
 foreach line $figures {
   tee -file $report -append -quiet [list puts $line]
 }

@@ -40,7 +40,7 @@ build/%/inputs/4_cts: build/%/3_3_place.odb flow/cts.tcl $$(call backend_inputs,
 build/%/4_cts.odb: build/%/inputs/4_cts
 	$(call run_stage,cts)
 
-build/%/inputs/5_1_global_route: build/%/4_cts.odb flow/global_route.tcl $$(call backend_inputs,$$*) FORCE
+build/%/inputs/5_1_global_route: build/%/4_cts.odb flow/global_route.tcl flow/budgets.tcl $$(call backend_inputs,$$*) FORCE
 	$(record_inputs)
 build/%/5_1_global_route.odb: build/%/inputs/5_1_global_route
 	$(call run_stage,global_route)
@@ -53,14 +53,14 @@ build/%/5_route.odb: build/%/inputs/5_route
 # Slew and hold repair on the extracted routed database, an incremental global route of the nets
 # that it changed, and detailed routing again
 # The top strikes its clock balance on the flat-timing check's reading of both levels.
-build/%/inputs/5_2_repair: build/%/5_route.odb flow/repair.tcl $$(call backend_inputs,$$*) \
+build/%/inputs/5_2_repair: build/%/5_route.odb flow/repair.tcl flow/budgets.tcl $$(call backend_inputs,$$*) \
   $$(if $$(filter batna_vrc,$$*),tests/timing/flat_timing.tcl flow/clock_gates.tcl) FORCE
 	$(record_inputs)
 build/%/5_2_repair.odb: build/%/inputs/5_2_repair
 	$(call run_stage,repair)
 
 # Writes 6_final.def, 6_final.v and 6_final.spef beside the database
-build/%/inputs/6_final: build/%/5_2_repair.odb flow/finish.tcl $$(call backend_inputs,$$*) \
+build/%/inputs/6_final: build/%/5_2_repair.odb flow/finish.tcl flow/budgets.tcl $$(call backend_inputs,$$*) \
   $$(if $$(filter batna_vrc,$$*),flow/flavours.tcl) FORCE
 	$(record_inputs)
 build/%/6_final.odb: build/%/inputs/6_final

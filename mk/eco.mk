@@ -55,7 +55,7 @@ ECO1_LAYOUT := $(ECO1_DIR)/layout
 # which eco1-base-read-age removes and refills.
 ECO1_BASE_FILES := build/vrc_bank/1_synth.v build/vrc_bank/6_final.odb build/vrc_bank/6_final.spef \
   build/vrc_bank/scan_chains.txt
-ECO1_STAGE_INPUTS := flow/common.tcl constraints/vrc_bank.sdc
+ECO1_STAGE_INPUTS := flow/common.tcl flow/budgets.tcl constraints/vrc_bank.sdc
 ECO1_VIEW_CORNERS := slow fast typical
 
 .PHONY: eco1 eco1-design eco1-signoff eco1-patch-fault
@@ -311,7 +311,7 @@ eco2-patch-fault: eco2-patch
 # proof of the patch, the layout with its detailed route, the final database, and the GDS.
 ECO2_PROVED := $(ECO2_PATCH)/proved
 ECO2_ROUTED := $(ECO2_LAYOUT)/eco2_routed.odb
-ECO2_STAGE_INPUTS := flow/common.tcl constraints/batna_vrc.sdc $(ECO1_LAYOUT)/views.sha256
+ECO2_STAGE_INPUTS := flow/common.tcl flow/budgets.tcl constraints/batna_vrc.sdc $(ECO1_LAYOUT)/views.sha256
 
 $(ECO2_PROVED): $(ECO2_PATCHES) $(sort $(wildcard rtl/*.sv)) flow/synth.tcl eco/eco2/patch.py eco/eco2/prove.tcl \
   $(ECO2_BASE_NETLIST) $(ECO1_LAYOUT)/views.sha256
@@ -324,7 +324,7 @@ $(ECO2_ROUTED): $(ECO2_PROVED) $(ECO2_BASE_ODB) $(ECO2_BASE_SPEF) $(ECO2_BASE_CH
 	@mkdir -p $(ECO2_LAYOUT)
 	$(ECO2_RUN) > $(ECO2_LAYOUT)/eco2.log 2>&1 || { rm -f $@; tail -30 $(ECO2_LAYOUT)/eco2.log; exit 1; }
 
-$(ECO2_LAYOUT)/6_final.odb: $(ECO2_ROUTED) eco/eco2/finish.tcl $(ECO2_STAGE_INPUTS)
+$(ECO2_LAYOUT)/6_final.odb: $(ECO2_ROUTED) eco/eco2/finish.tcl flow/flavours.tcl $(ECO2_STAGE_INPUTS)
 	DESIGN=batna_vrc BANK_VIEWS=$(ECO2_BANK_VIEWS) ECO_OUTPUT=$(ECO2_LAYOUT) $(OPENROAD) eco/eco2/finish.tcl \
 	  > $(ECO2_LAYOUT)/finish.log 2>&1 || { rm -f $@; tail -30 $(ECO2_LAYOUT)/finish.log; exit 1; }
 

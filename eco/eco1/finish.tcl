@@ -3,6 +3,7 @@ set ::env(CORNER) {slow fast}
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 source flow/common.tcl
+source flow/budgets.tcl
 set build build/eco1/layout
 load_design $build/eco1_routed.odb
 set block [ord::get_db_block]
@@ -37,10 +38,16 @@ write_spef $build/6_final.spef
 foreach corner $corners {
   read_spef -corner $corner $build/6_final.spef
 }
+set budget_line [read_budgets {
+  foreach corner $corners {
+    read_spef -corner $corner $build/6_final.spef
+  }
+}]
 
 # Reports in functional mode
 set report $build/reports/6_final.rpt
 tee -file $report -quiet {report_design_area}
+tee -file $report -append -quiet [list puts $budget_line]
 foreach corner $corners {
   foreach {check side} {setup max hold min} {
     set line [format "%s %s: worst slack %.1f ps, total negative slack %.1f ps" $corner $check \

@@ -2,6 +2,7 @@
 set ::env(CORNER) {slow fast}
 set ::clock_tree_built 1
 source flow/common.tcl
+source flow/budgets.tcl
 set base build/vrc_bank
 set build build/eco1/layout
 file mkdir $build/reports
@@ -23,6 +24,12 @@ set_global_routing_layer_adjustment M2-M6 0.25
 foreach corner $corners {
   read_spef -corner $corner $base/6_final.spef
 }
+puts [read_budgets {
+  foreach corner $corners {
+    read_spef -corner $corner $base/6_final.spef
+  }
+}]
+set_false_path -setup -from [get_ports scan_en]
 est::set_parasitics_src placement
 set setup_before [sta::worst_slack -max -scene slow]
 

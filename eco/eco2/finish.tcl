@@ -3,6 +3,7 @@ set ::env(CORNER) {slow fast}
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 source flow/common.tcl
+source flow/budgets.tcl
 set output $::env(ECO_OUTPUT)
 load_design $output/eco2_routed.odb
 set block [ord::get_db_block]
@@ -67,8 +68,14 @@ file copy -force $output/eco2_routed.spef $output/6_final.spef
 foreach corner $corners {
   read_spef -corner $corner $output/6_final.spef
 }
+set budget_line [read_budgets {
+  foreach corner $corners {
+    read_spef -corner $corner $output/6_final.spef
+  }
+}]
 set report $output/reports/6_final.rpt
 tee -file $report -quiet [list puts "$swaps cells changed flavour"]
+tee -file $report -append -quiet [list puts $budget_line]
 foreach name $kept {
   tee -file $report -append -quiet [list puts "clock gate $name kept as in the base"]
 }

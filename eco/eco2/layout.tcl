@@ -4,6 +4,7 @@
 set ::env(CORNER) {slow fast}
 set ::clock_tree_built 1
 source flow/common.tcl
+source flow/budgets.tcl
 set base_odb $::env(ECO_BASE)
 set output $::env(ECO_OUTPUT)
 set stop [expr {[info exists ::env(ECO_STOP)] ? $::env(ECO_STOP) : ""}]
@@ -28,6 +29,12 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 foreach corner $corners {
   read_spef -corner $corner [string map [list %s $corner] $::env(ECO_SPEF)]
 }
+puts [read_budgets {
+  foreach corner $corners {
+    read_spef -corner $corner [string map [list %s $corner] $::env(ECO_SPEF)]
+  }
+}]
+set_false_path -setup -from [get_ports scan_en]
 est::set_parasitics_src placement
 
 proc misses {check} {
@@ -750,6 +757,12 @@ write_spef $output/eco2_routed.spef
 foreach corner $corners {
   read_spef -corner $corner $output/eco2_routed.spef
 }
+set budget_line [read_budgets {
+  foreach corner $corners {
+    read_spef -corner $corner $output/eco2_routed.spef
+  }
+}]
+set_false_path -setup -from [get_ports scan_en]
 lappend figures [figures final]
 
 set violations 0
@@ -761,6 +774,7 @@ if {[file exists $output/reports/eco2_drc.rpt]} {
 set report $output/reports/eco2_routed.rpt
 write_report $report
 tee -file $report -append -quiet [list puts "detailed route: $violations violations"]
+tee -file $report -append -quiet [list puts $budget_line]
 foreach line $route_lines {
   tee -file $report -append -quiet [list puts $line]
 }
