@@ -1038,7 +1038,9 @@ against the reference model in ``model/``. It has twelve runs:
      - Sets whose ways are all referenced, and a retried key with a later
        duplicate in flight
    * - ``reuse``
-     - Eviction of freshly released slots
+     - Eviction of freshly released slots, then in one set of each bank a miss
+       right behind a hit on each way in turn, in one beat and in consecutive
+       beats, which must not evict the way just hit
    * - ``wb_spread``
      - Two write-backs a cycle over four banks
    * - ``backlog``

@@ -1365,6 +1365,76 @@ module batna_vrc_tb;
     end
     drain();
     $display("reuse: %0d dispatches, %0d fetches", dispatches_total, fetches_total);
+    miss_behind_hit();
+  endtask
+
+  // A miss right behind a hit in one set must not evict the way just hit. The
+  // hit's reference reaches the counters only after the miss has chosen its
+  // victim. One set of each bank starts full and released. The hit visits each
+  // way eight times, four with both keys in one beat and four in consecutive
+  // beats, and every miss moves the rotating victim pointer, so it meets the
+  // hit way in both forms.
+  task automatic miss_behind_hit();
+    logic [31:0] resident [4][4];
+    logic [31:0] filled [4][4];
+    logic [31:0] hit [4];
+    logic [31:0] newcomer [4];
+    logic [5:0]  set [4];
+    logic [9:0]  slot;
+    int          shaded [4];
+    int          number;
+    friendly_knobs();
+    shader_latency_min = 8;
+    shader_latency_max = 8;
+    release_min = 0;
+    release_max = 4;
+    number = 0;
+
+    // fill and release
+    for (int bank = 0; bank < 4; bank++) begin
+      set[bank] = 6'(bank * 9 + 15);
+      for (int way = 0; way < 4; way++)
+        filled[bank][way] = key_at(1'b0, 2'(bank), set[bank], 24'h6100 + 24'(way));
+      push_points(4'b1111, filled[bank][0], filled[bank][1], filled[bank][2], filled[bank][3]);
+    end
+    drain();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int position = 0; position < 4; position++) begin
+        slot = 10'(key_index[filled[bank][position]]);
+        resident[bank][slot[1:0]] = filled[bank][position];
+      end
+    end
+
+    for (int way = 0; way < 4; way++) begin
+      for (int trial = 0; trial < 8; trial++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          hit[bank] = resident[bank][way];
+          newcomer[bank] = key_at(1'b0, 2'(bank), set[bank], 24'h6200 + 24'(number));
+          number++;
+          shaded[bank] = key_dispatches[hit[bank]];
+        end
+        if (trial < 4) begin
+          push_points(4'b1111, hit[0], newcomer[0], hit[1], newcomer[1]);
+          push_points(4'b1111, hit[2], newcomer[2], hit[3], newcomer[3]);
+        end else begin
+          push_points(4'b1111, hit[0], hit[1], hit[2], hit[3]);
+          push_points(4'b1111, newcomer[0], newcomer[1], newcomer[2], newcomer[3]);
+        end
+        drain();
+
+        // hit keeps its slot
+        for (int bank = 0; bank < 4; bank++) begin
+          slot = 10'(key_index[newcomer[bank]]);
+          if (key_index[hit[bank]] != int'({2'(bank), set[bank], 2'(way)}) || key_dispatches[hit[bank]] != shaded[bank])
+            fail($sformatf("key %s lost way %0d of bank %0d set %0d to the miss behind its hit",
+                           key_text(hit[bank]), way, bank, set[bank]));
+          if (slot[1:0] == 2'(way))
+            fail($sformatf("miss %s took way %0d of bank %0d set %0d, which the lookup just ahead hit",
+                           key_text(newcomer[bank]), way, bank, set[bank]));
+          resident[bank][slot[1:0]] = newcomer[bank];
+        end
+      end
+    end
   endtask
 
   task automatic test_wb_spread();

@@ -76,8 +76,8 @@ ECO 1, documents: the data array's select, the read-latency bound and the testbe
 +     - Sets whose ways are all referenced, then a retried key with a later
         duplicate in flight
     * - ``reuse``
-      - Eviction of freshly released slots
-@@ -1046,6 +1072,11 @@
+      - Eviction of freshly released slots, then in one set of each bank a miss
+@@ -1048,6 +1074,11 @@
         (one lane, four lanes in four banks, a repeated key), which must leave
         one a cycle once released; then an all-hit stream of full beats with a
         30-cycle ``pa_ready`` pause, which must return to one beat a cycle
@@ -89,7 +89,7 @@ ECO 1, documents: the data array's select, the read-latency bound and the testbe
     * - ``every_slot``
       - All 1,024 slots held at once, one count at its limit, releases with
         several lanes on one index (neighbouring and alternate lanes), then
-@@ -1054,7 +1085,44 @@
+@@ -1056,7 +1087,44 @@
  
  Every run also checks that no points are accepted from a flushing
  configuration word until the sweep has ended, and that they are accepted again
@@ -135,7 +135,7 @@ ECO 1, documents: the data array's select, the read-latency bound and the testbe
  
  The RTL carries its own assertions beside the logic they guard (the credit
  count, the tracker, the ordered queue and others). They judge nothing until
-@@ -1079,8 +1147,8 @@
+@@ -1081,8 +1149,8 @@
  * Primitive assembly must not release an index while a fetch of that index is
    outstanding. Otherwise the slot can be given to another key and rewritten,
    and the late response carries the old key's vertex under an index that
@@ -146,7 +146,7 @@ ECO 1, documents: the data array's select, the read-latency bound and the testbe
  * Retried lookups are reissued one at a time per bank. The top sends the next
    reissue only after the result of the last has returned. Two reissues in
    flight let a younger retried row take references that an older one then
-@@ -1120,9 +1188,13 @@
+@@ -1122,9 +1190,13 @@
  lands first and ECO 2 on top of it, each proved equivalent to its changed RTL.
  
  ECO 1 is in ``vrc_bank_data``. A 3-bit age counter per bank lets a read that
