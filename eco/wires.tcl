@@ -320,9 +320,9 @@ proc release_nets {held} {
 }
 
 # The router's check where the changed nets have wires, on a grid of squares of the given size in
-# um to bound its memory, with neighbouring squares of one row merged. Returns the nets of each
-# marker that names one of the given nets, and writes every marker to the file.
-proc route_markers {file names size} {
+# um to bound its memory, with up to span neighbouring squares of one row merged. Returns the nets
+# of each marker that names one of the given nets, and writes every marker to the file.
+proc route_markers {file names size {span 3}} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set size [ord::microns_to_dbu $size]
@@ -349,7 +349,7 @@ proc route_markers {file names size} {
     set start ""
     set last ""
     foreach column [concat [lsort -integer [dict keys [dict get $squares $row]]] end] {
-      if {$start ne "" && ($column eq "end" || $column != $last + 1)} {
+      if {$start ne "" && ($column eq "end" || $column != $last + 1 || $column - $start >= $span)} {
         lappend boxes [list [expr {[$die xMin] + $start * $size}] [expr {[$die yMin] + $row * $size}] \
           [expr {min([$die xMin] + ($last + 1) * $size, [$die xMax])}] \
           [expr {min([$die yMin] + ($row + 1) * $size, [$die yMax])}]]
