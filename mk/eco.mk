@@ -110,28 +110,34 @@ $(ECO1_LAYOUT)/eco1_placed.odb: $(ECO1_LAYOUT)/patch.txt $(ECO1_BASE_FILES) eco/
 
 # The route runs in passes. After each, the router's check in a session of its own names the
 # held nets beside which the route left a marker, and the next pass routes them again, up to three
-# passes. The virtual memory limit stops a run that grows past the machine's share before the
-# kernel must.
-ECO1_CHECK = CHECK_DB=$(ECO1_LAYOUT)/eco1_route_$$pass.odb CHECK_BASE_WIRES=$(ECO1_LAYOUT)/base_wires.txt \
-  CHECK_OUTPUT=$(ECO1_LAYOUT)/reports/eco1_check_$$pass CHECK_SQUARE=40 CHECK_THREADS=4 DESIGN=vrc_bank
-$(ECO1_LAYOUT)/eco1_routed.odb: $(ECO1_LAYOUT)/eco1_placed.odb eco/eco1/route.tcl eco/check.tcl eco/wires.tcl \
+# passes. A marker left after the third fails the stage. The virtual memory limit, in kB, stops a
+# run that grows past the machine's share before the kernel must.
+# $(call eco_route,name,layout folder,level,memory limit)
+define eco_route
+@mkdir -p $(2)/logs
+@rm -f $(2)/$(1)_route_*.odb $(2)/reports/$(1)_check_*
+@for pass in 1 2 3; do \
+  echo "$(1) route, pass $$pass"; \
+  (ulimit -v $(4); ROUTE_PASS=$$pass ROUTE_DIR=$(2) ROUTE_NAME=$(1) DESIGN=$(3) $(OPENROAD) eco/route.tcl) \
+    > $(2)/logs/route_$$pass.log 2>&1 || { tail -30 $(2)/logs/route_$$pass.log; exit 1; }; \
+  (ulimit -v $(4); CHECK_DB=$(2)/$(1)_route_$$pass.odb CHECK_BASE_WIRES=$(2)/base_wires.txt \
+    CHECK_OUTPUT=$(2)/reports/$(1)_check_$$pass CHECK_SQUARE=40 CHECK_THREADS=4 DESIGN=$(3) \
+    $(OPENROAD) eco/check.tcl) > $(2)/logs/check_$$pass.log 2>&1 \
+    || { tail -30 $(2)/logs/check_$$pass.log; exit 1; }; \
+  grep "^check:" $(2)/logs/check_$$pass.log; \
+  test -s $(2)/reports/$(1)_check_$$pass.txt || break; \
+done; \
+if test -s $(2)/reports/$(1)_check_$$pass.txt; then echo "$(1) route: markers left after pass $$pass"; exit 1; fi; \
+cp $(2)/reports/$(1)_route_$$pass.rpt $(2)/reports/$(1)_route.rpt; \
+cp $(2)/$(1)_route_$$pass.odb $@
+@head -5 $(2)/reports/$(1)_route.rpt
+@grep -q "^detailed route: 0 violations" $(2)/reports/$(1)_route.rpt \
+  || { rm -f $@; echo "$(1) route: violations left"; exit 1; }
+endef
+
+$(ECO1_LAYOUT)/eco1_routed.odb: $(ECO1_LAYOUT)/eco1_placed.odb eco/route.tcl eco/check.tcl eco/wires.tcl \
   build/vrc_bank/vrc_bank.lef $(ECO1_STAGE_INPUTS)
-	@mkdir -p $(ECO1_LAYOUT)/logs
-	@rm -f $(ECO1_LAYOUT)/eco1_route_*.odb $(ECO1_LAYOUT)/reports/eco1_check_*
-	@for pass in 1 2 3; do \
-	  echo "eco1 route, pass $$pass"; \
-	  (ulimit -v 20000000; ROUTE_PASS=$$pass DESIGN=vrc_bank $(OPENROAD) eco/eco1/route.tcl) \
-	    > $(ECO1_LAYOUT)/logs/route_$$pass.log 2>&1 || { tail -30 $(ECO1_LAYOUT)/logs/route_$$pass.log; exit 1; }; \
-	  $(ECO1_CHECK) $(OPENROAD) eco/check.tcl > $(ECO1_LAYOUT)/logs/check_$$pass.log 2>&1 \
-	    || { tail -30 $(ECO1_LAYOUT)/logs/check_$$pass.log; exit 1; }; \
-	  grep "^check:" $(ECO1_LAYOUT)/logs/check_$$pass.log; \
-	  test -s $(ECO1_LAYOUT)/reports/eco1_check_$$pass.txt || break; \
-	done; \
-	cp $(ECO1_LAYOUT)/reports/eco1_route_$$pass.rpt $(ECO1_LAYOUT)/reports/eco1_route.rpt; \
-	cp $(ECO1_LAYOUT)/eco1_route_$$pass.odb $@
-	@head -5 $(ECO1_LAYOUT)/reports/eco1_route.rpt
-	@grep -q "^detailed route: 0 violations" $(ECO1_LAYOUT)/reports/eco1_route.rpt \
-	  || { rm -f $@; echo "eco1 route: violations left"; exit 1; }
+	$(call eco_route,eco1,$(ECO1_LAYOUT),vrc_bank,20000000)
 
 $(ECO1_LAYOUT)/6_final.odb: $(ECO1_LAYOUT)/eco1_routed.odb eco/eco1/finish.tcl $(ECO1_STAGE_INPUTS)
 	$(call eco1_stage,finish)
@@ -308,8 +314,10 @@ eco2-patch-fault: eco2-patch
 
 # The ECO database, its flavour swaps, final views and GDS, with the partition of ECO 1. Each stage
 # is a file that make keeps, so a stopped run goes on from the stage whose inputs changed: the
-# proof of the patch, the layout with its detailed route, the final database, and the GDS.
+# proof of the patch, the layout to its global route, the route passes, the routed views, the
+# final database, and the GDS.
 ECO2_PROVED := $(ECO2_PATCH)/proved
+ECO2_PLACED := $(ECO2_LAYOUT)/eco2_placed.odb
 ECO2_ROUTED := $(ECO2_LAYOUT)/eco2_routed.odb
 ECO2_STAGE_INPUTS := flow/common.tcl flow/budgets.tcl constraints/batna_vrc.sdc $(ECO1_LAYOUT)/views.sha256
 
@@ -319,10 +327,20 @@ $(ECO2_PROVED): $(ECO2_PATCHES) $(sort $(wildcard rtl/*.sv)) flow/synth.tcl eco/
 	$(MAKE) --no-print-directory eco2-patch
 	touch $@
 
-$(ECO2_ROUTED): $(ECO2_PROVED) $(ECO2_BASE_ODB) $(ECO2_BASE_SPEF) $(ECO2_BASE_CHAINS) eco/eco2/layout.tcl \
-  eco/wires.tcl $(ECO2_STAGE_INPUTS)
+$(ECO2_PLACED): $(ECO2_PROVED) $(ECO2_BASE_ODB) $(ECO2_BASE_SPEF) $(ECO2_BASE_CHAINS) eco/eco2/layout.tcl \
+  eco/eco2/figures.tcl eco/wires.tcl $(ECO2_STAGE_INPUTS)
 	@mkdir -p $(ECO2_LAYOUT)
 	$(ECO2_RUN) > $(ECO2_LAYOUT)/eco2.log 2>&1 || { rm -f $@; tail -30 $(ECO2_LAYOUT)/eco2.log; exit 1; }
+	grep "^cells\|^fill" $(ECO2_LAYOUT)/reports/eco2_placed.rpt
+
+# The route passes as in ECO 1, at 8 threads; the top's route took 24 GB (eco-2d)
+$(ECO2_LAYOUT)/eco2_route.odb: export BANK_VIEWS = $(ECO2_BANK_VIEWS)
+$(ECO2_LAYOUT)/eco2_route.odb: $(ECO2_PLACED) eco/route.tcl eco/check.tcl eco/wires.tcl $(ECO2_STAGE_INPUTS)
+	$(call eco_route,eco2,$(ECO2_LAYOUT),batna_vrc,38000000)
+
+$(ECO2_ROUTED): $(ECO2_LAYOUT)/eco2_route.odb eco/eco2/routed.tcl eco/eco2/figures.tcl $(ECO2_STAGE_INPUTS)
+	DESIGN=batna_vrc BANK_VIEWS=$(ECO2_BANK_VIEWS) ECO_OUTPUT=$(ECO2_LAYOUT) $(OPENROAD) eco/eco2/routed.tcl \
+	  > $(ECO2_LAYOUT)/routed.log 2>&1 || { rm -f $@; tail -30 $(ECO2_LAYOUT)/routed.log; exit 1; }
 
 $(ECO2_LAYOUT)/6_final.odb: $(ECO2_ROUTED) eco/eco2/finish.tcl flow/flavours.tcl $(ECO2_STAGE_INPUTS)
 	DESIGN=batna_vrc BANK_VIEWS=$(ECO2_BANK_VIEWS) ECO_OUTPUT=$(ECO2_LAYOUT) $(OPENROAD) eco/eco2/finish.tcl \
@@ -341,11 +359,7 @@ eco2: $(ECO2_LAYOUT)/6_final.gds
 
 # The same up to the incremental global route, for a trial on another routed database: detailed
 # routing the top takes 24 GB
-eco2-global-route: eco2-patch
-	@mkdir -p $(ECO2_LAYOUT)
-	ECO_STOP=global_route $(ECO2_RUN) > $(ECO2_LAYOUT)/eco2_global_route.log 2>&1 \
-	  || { tail -30 $(ECO2_LAYOUT)/eco2_global_route.log; exit 1; }
-	grep "^cells\|^fill" $(ECO2_LAYOUT)/reports/eco2_global_route.rpt
+eco2-global-route: $(ECO2_PLACED)
 
 # Sign-off runs in a fresh copy, whose RTL, bench and design file carry both ECOs, with the
 # checkout's build folder linked in for the views. Outside the checkout there is no lock to

@@ -1,13 +1,12 @@
-# ECO 2 on the top's final database: openroad -exit eco/eco2/layout.tcl, with DESIGN, ECO_BASE,
-# ECO_SPEF, ECO_PATCH, ECO_CHAINS and ECO_OUTPUT set; ECO_STOP=global_route ends the run after the
-# incremental global route
+# ECO 2 on the top's final database, up to the incremental global route: openroad -exit
+# eco/eco2/layout.tcl, with DESIGN, ECO_BASE, ECO_SPEF, ECO_PATCH, ECO_CHAINS and ECO_OUTPUT set
 set ::env(CORNER) {slow fast}
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/budgets.tcl
+source eco/eco2/figures.tcl
 set base_odb $::env(ECO_BASE)
 set output $::env(ECO_OUTPUT)
-set stop [expr {[info exists ::env(ECO_STOP)] ? $::env(ECO_STOP) : ""}]
 file mkdir $output/reports
 load_design $base_odb
 set block [ord::get_db_block]
@@ -37,18 +36,7 @@ puts [read_budgets {
 set_false_path -setup -from [get_ports scan_en]
 est::set_parasitics_src placement
 
-proc misses {check} {
-  sta::redirect_string_begin
-  report_check_types -$check -violators
-  return [regexp -all {VIOLATED} [sta::redirect_string_end]]
-}
-proc figures {stage} {
-  return [format "%-16s %6d %6d %6d %10.1f %10d %10.1f" $stage \
-    [misses max_slew] [misses max_capacitance] [misses max_fanout] \
-    [sta::worst_slack -min -scene fast] [sta::endpoint_violation_count min] \
-    [sta::worst_slack -max -scene slow]]
-}
-set figures [list [format "%-16s %6s %6s %6s %10s %10s %10s" stage slew cap fanout "fast hold" "hold ends" "slow setup"]]
+set figures [list [figures_header]]
 lappend figures [figures base]
 set setup_before [sta::worst_slack -max -scene slow]
 
@@ -638,22 +626,11 @@ foreach net $changed_nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set patch_count [llength $changed_nets]
 global_route -end_incremental -allow_congestion -congestion_report_file $output/reports/eco2_overflow.rpt
 
-# Slack at the registers whose inputs the ECO changed
-proc endpoint_lines {} {
-  set lines [list [format "%-40s %10s %10s" "changed register input" "setup" "hold"]]
-  foreach pin $::endpoints {
-    set sta_pin [sta::find_pin $pin]
-    lappend lines [format "%-40s %10.1f %10.1f" $pin [get_property $sta_pin slack_max] \
-      [get_property $sta_pin slack_min]]
-  }
-  return $lines
-}
 proc write_report {file} {
   tee -file $file -quiet [list puts "Misses and worst slack in ps, flow mode (scan_en free)"]
-  foreach line [concat $::figures [endpoint_lines]] {
+  foreach line [concat $::figures [endpoint_lines $::endpoints]] {
     tee -file $file -append -quiet [list puts $line]
   }
   foreach line [concat [list $::count_line $::fill_line] $::clock_lines $::scan_lines $::load_lines $::guard_lines] {
@@ -695,95 +672,13 @@ foreach inst [$block getInsts] {
 }
 set fill_line "fill: [dict size $old_fill] of [llength $fills] base cells gone, $new_fill placed new"
 
-if {$stop eq "global_route"} {
-  write_db $output/eco2_global_route.odb
-  write_report $output/reports/eco2_global_route.rpt
-  if {$added + $moved > 250} {
-    error "$count_line, more than the 250 that an ECO may add or move"
-  }
-  exit
-}
+# The placed and globally routed ECO, and the register inputs that it changed, for the route and
+# its report
+write_db $output/eco2_placed.odb
+write_report $output/reports/eco2_placed.rpt
+set file [open $output/eco2_endpoints.txt w]
+puts $file [join $endpoints "\n"]
+close $file
 if {$added + $moved > 250} {
   error "$count_line, more than the 250 that an ECO may add or move"
 }
-
-# Detailed route of the changed nets, every other wire of the base kept
-set hold [nets_to_hold]
-set held [hold_nets $hold]
-set_thread_count 8
-set route_start [clock seconds]
-detailed_route -output_drc $output/reports/eco2_drc.rpt -droute_end_iter 64 -verbose 1
-release_nets $held
-set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
-set_thread_count 4
-
-# Nets whose wires differ from the base's, before extraction orders them
-set comparison [compare_wire_texts $output/base_wires.txt]
-set routed [lmap net $changed_nets {$net getName}]
-set others [lmap name [dict get $comparison changed] {expr {$name in $routed ? [continue] : $name}}]
-set route_lines [list \
-  "routed nets: $patch_count of the patch and its repair; held: [llength $hold] scan-enable and clock nets" \
-  [format "detailed route: %.1f minutes on 8 threads" $route_minutes] \
-  "nets of the base with other wires: [llength [dict get $comparison changed]], of them [llength $others] not the patch's" \
-  "nets added: [llength [dict get $comparison added]], removed: [llength [dict get $comparison removed]]" \
-  [format "signal wire length: %.1f um before, %.1f um after" [dict get $comparison length_before] \
-    [dict get $comparison length_after]]]
-foreach name [lsort $others] {
-  lappend route_lines "other $name"
-}
-
-# Routed views, as in the flow's finish; eco/eco2/finish.tcl makes the final ones
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-  }
-}
-global_connect
-write_db $output/eco2_routed.odb
-write_def $output/eco2_routed.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $output/eco2_routed.v
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $output/eco2_routed.spef
-foreach corner $corners {
-  read_spef -corner $corner $output/eco2_routed.spef
-}
-set budget_line [read_budgets {
-  foreach corner $corners {
-    read_spef -corner $corner $output/eco2_routed.spef
-  }
-}]
-set_false_path -setup -from [get_ports scan_en]
-lappend figures [figures final]
-
-set violations 0
-if {[file exists $output/reports/eco2_drc.rpt]} {
-  set file [open $output/reports/eco2_drc.rpt]
-  set violations [regexp -all {violation type:} [read $file]]
-  close $file
-}
-set report $output/reports/eco2_routed.rpt
-write_report $report
-tee -file $report -append -quiet [list puts "detailed route: $violations violations"]
-tee -file $report -append -quiet [list puts $budget_line]
-foreach line $route_lines {
-  tee -file $report -append -quiet [list puts $line]
-}
-tee -file $report -append -quiet {report_design_area}
-foreach corner $corners {
-  foreach {check side} {setup max hold min} {
-    set line [format "%s %s: worst slack %.1f ps, total negative slack %.1f ps" $corner $check \
-      [sta::worst_slack -$side -scene $corner] [sta::total_negative_slack -$side -scene $corner]]
-    tee -file $report -append -quiet [list puts $line]
-  }
-}
-tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}

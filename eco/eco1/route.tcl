@@ -1,118 +1,0 @@
-# Detailed route of the nets that ECO 1 changed, with every other wire of the base kept
-source flow/common.tcl
-source eco/wires.tcl
-set build build/eco1/layout
-set pass $::env(ROUTE_PASS)
-
-# Nets without wires: those of the patch and its repair, which the layout stage took off. A later
-# pass starts from the last one's result and routes again the nets that its check named.
-if {$pass == 1} {
-  read_db $build/eco1_placed.odb
-  set block [ord::get_db_block]
-  set patch_nets {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend patch_nets [$net getName]
-    }
-  }
-  set file [open $build/eco1_patch_nets.txt w]
-  puts $file [join $patch_nets "\n"]
-  close $file
-  set again {}
-} else {
-  read_db $build/eco1_route_[expr {$pass - 1}].odb
-  set block [ord::get_db_block]
-  set file [open $build/eco1_patch_nets.txt]
-  set patch_nets [split [string trim [read $file]] "\n"]
-  close $file
-  set file [open $build/reports/eco1_check_[expr {$pass - 1}].txt]
-  set again [split [string trim [read $file]] "\n"]
-  close $file
-  foreach name $again {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
-  }
-}
-set_routing_layers -signal M2-M6 -clock $clock_layers
-
-set hold [nets_to_hold]
-puts "Pass $pass: routing [llength $patch_nets] nets of the patch and [llength $again] named by the check, holding [llength $hold]"
-
-# The base's footprint
-# The top was routed against the base's abstract, whose obstruction stops 0.229 um short of the
-# partition's east edge, and its wires use that strip beside the south-east pins. eco-1's route
-# went one M3 track further east, and the top with it failed routing at 9 markers there. So the
-# strips outside the base's obstruction are blocked on every routing layer, one M2 spacing clear
-# of it.
-set file [open build/vrc_bank/vrc_bank.lef]
-set obstruction {}
-set in_obs 0
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^\s*OBS\s*$} $line]} {
-    set in_obs 1
-  } elseif {$in_obs && [regexp {RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x0 y0 x1 y1]} {
-    lappend obstruction [list $x0 $y0 $x1 $y1]
-  }
-}
-close $file
-if {![llength $obstruction]} {
-  error "no obstruction in the base's abstract"
-}
-set left [tcl::mathfunc::min {*}[lmap box $obstruction {lindex $box 0}]]
-set right [tcl::mathfunc::max {*}[lmap box $obstruction {lindex $box 2}]]
-set die [$block getDieArea]
-set clearance [ord::microns_to_dbu 0.018]
-set strips [list [list [$die xMin] [expr {[ord::microns_to_dbu $left] - $clearance}]] \
-  [list [expr {[ord::microns_to_dbu $right] + $clearance}] [$die xMax]]]
-set blockages {}
-foreach name {M1 M2 M3 M4 M5 M6} {
-  set layer [[ord::get_db_tech] findLayer $name]
-  foreach strip $strips {
-    lassign $strip x0 x1
-    if {$x1 > $x0} {
-      lappend blockages [odb::dbObstruction_create $block $layer $x0 [$die yMin] $x1 [$die yMax]]
-    }
-  }
-}
-puts [format "Blocked outside x %.3f to %.3f um" $left $right]
-
-# The thread count is pinned, so that a run routes as the last one did.
-set held [hold_nets $hold]
-set_thread_count 4
-file delete $build/reports/eco1_route_drc.rpt
-set route_start [clock seconds]
-detailed_route -output_drc $build/reports/eco1_route_drc.rpt -droute_end_iter 64 -verbose 1
-release_nets $held
-set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
-
-# The strips served the route alone
-foreach blockage $blockages {
-  odb::dbObstruction_destroy $blockage
-}
-write_db $build/eco1_route_$pass.odb
-
-set violations 0
-if {[file exists $build/reports/eco1_route_drc.rpt]} {
-  set file [open $build/reports/eco1_route_drc.rpt]
-  set violations [regexp -all {violation type:} [read $file]]
-  close $file
-}
-
-# Nets whose wires differ from the base's
-set comparison [compare_wire_texts $build/base_wires.txt]
-set others [lmap name [dict get $comparison changed] {expr {$name in $patch_nets ? [continue] : $name}}]
-set file [open $build/reports/eco1_route_$pass.rpt w]
-puts $file "routed nets: [llength $patch_nets] of the patch; held: [llength $hold] scan-enable and clock nets"
-puts $file [format "detailed route: %d violations, %.1f minutes on 4 threads" $violations $route_minutes]
-puts $file "pass $pass, routed again for the last check: [llength $again] nets"
-puts $file "nets of the base with other wires: [llength [dict get $comparison changed]], of them [llength $others] not the patch's"
-puts $file "nets added: [llength [dict get $comparison added]], removed: [llength [dict get $comparison removed]]"
-puts $file [format "signal wire length: %.1f um before, %.1f um after" [dict get $comparison length_before] \
-  [dict get $comparison length_after]]
-foreach name [lsort $others] {
-  puts $file "other $name"
-}
-foreach name [lsort $again] {
-  puts $file "routed again $name"
-}
-close $file
