@@ -403,6 +403,14 @@ within 2 ps of eco-1d's. ECO 2's top is routed the same way (eco-2d, 589 of
 48,737 nets) but is not yet signed off. Until a later release signs both off,
 integrate release 1.0's final revision.
 
+Release 1.0's top, base and final, sends ready rows that were read back from
+the ordered queue's register file at four in five cycles, so once ``pa_ready``
+has held a backlog, ``pa_`` and the point port run at 0.8 rows and beats a
+cycle for as long as the stream lasts. The current RTL sends them one a cycle (testbench
+run ``backlog``). Its layout (route-10, both levels, with the flow's port
+budgets now read on each stage's parasitics) is under way and not signed off,
+so the figures in these notes remain release 1.0's.
+
 Estimates
 =========
 

@@ -529,3 +529,33 @@ standard-cell area that OpenROAD reports, macros included.
      - 0
      - 0 (router)
      - not read
+   * - route-10
+     - vrc_bank
+     - 477ae1a
+     - global route, budgets read on its parasitics
+     - +12.7
+     - 0
+     - +19.7 (FF)
+     - 0
+     - not run
+     - 7,584
+   * - route-10
+     - vrc_bank
+     - 477ae1a
+     - repaired and routed again, flow's extraction
+     - +40.9
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0 (router)
+     - 7,594
+   * - route-10
+     - vrc_bank
+     - 477ae1a
+     - sign-off, extracted
+     - +40.9
+     - 0
+     - +8.8 (FF)
+     - not read
+     - 0
+     - 7,594

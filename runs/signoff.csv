@@ -66,24 +66,31 @@ batna_vrc-eco2,setup_slack_ns,0.005428
 batna_vrc-eco2,synth_cells,32763
 batna_vrc-eco2,timed_endpoints,45926
 batna_vrc-eco2,wire_length_um,816234
+vrc_bank,bench_backlog_beats_per_cycle,1
+vrc_bank,bench_backlog_drain_cycles,43
+vrc_bank,bench_backlog_duplicate_cycles,100
+vrc_bank,bench_backlog_lanes_cycles,100
+vrc_bank,bench_backlog_miss_cycles,101
+vrc_bank,bench_backlog_rows_per_cycle,1
+vrc_bank,bench_backlog_single_cycles,100
 vrc_bank,bench_cycles,9146
 vrc_bank,bench_peak_tracker_bank,0
 vrc_bank,bench_peak_tracker_use,13
 vrc_bank,bench_points_per_cycle,2.687
 vrc_bank,bench_workload_end_ns,9234.5
 vrc_bank,bench_workload_start_ns,89.5
-vrc_bank,cell_area_um2,4377.51
+vrc_bank,cell_area_um2,4371.01
 vrc_bank,core_area_um2,16393.8
 vrc_bank,die_area_um2,16679.2
 vrc_bank,excepted_endpoints,0
 vrc_bank,exceptions,1
-vrc_bank,hold_slack_ns,0.008447
+vrc_bank,hold_slack_ns,0.008755
 vrc_bank,period_ns,1
-vrc_bank,power_mw,42.0913
-vrc_bank,setup_slack_ns,0.031995
+vrc_bank,power_mw,42.087
+vrc_bank,setup_slack_ns,0.04088
 vrc_bank,synth_cells,26665
 vrc_bank,timed_endpoints,20374
-vrc_bank,wire_length_um,232180
+vrc_bank,wire_length_um,230473
 vrc_bank_eco1,bench_cycles,9146
 vrc_bank_eco1,bench_fetch_latency_max,32
 vrc_bank_eco1,bench_fetch_margin_min,0

@@ -1,0 +1,108 @@
+route-10: both levels again, for the ordered queue and the port budgets
+=======================================================================
+
+Two changes after release 1.0 move the layout. The ordered queue's read-ahead
+counts the entry of a row sent in the current cycle as free (RTL 477ae1a,
+record bench-backlog), which changes the top. And every flow stage that times
+ports now reads the SDC again once its parasitics are in (commit 2c67f88),
+which changes both levels.
+
+Cause of the second
+-------------------
+
+The SDC counts every port budget from the register nearest the mean clock
+arrival, and ``at_mean_arrival`` chooses it when the SDC is read.
+``load_design`` read it before any parasitics, so the global-route, repair,
+final and flavour stages, and the ECO layouts, counted the budgets from a
+register chosen on an unannotated tree. On the partition's tree (``4_cts.odb``
+of this run) the choice moves with the parasitics::
+
+   at load:             u_refcount/count[441]_reg/CLK      (mean 204.4 ps at SS)
+   placement estimate:  u_refcount/change_valid[8]_reg/CLK (mean 293.8 ps)
+   global route:        u_tracker/pending_index[62]_reg/CLK (mean 310.3 ps)
+
+On eco-2d the flow's final report gave the worst hold at SS as +24.8 ps, and
+sign-off +0.1 ps at a ``pt_key`` input, so the final swaps' 25 ps hold guard
+had let that path's input buffer go SLVT.
+
+Each such stage now reads the SDC after its extraction or estimate, reads the
+SPEF again after it, and writes the register into its report. The repair stage
+of the top chooses it once more after its clock balance. The slew step of the
+final swaps leaves alone the cells that the hold guard keeps.
+
+Partition
+---------
+
+The partition's RTL and the scripts up to its clock tree are those of
+route-04, and synthesis gives the same 26,665 cells. From the global route on
+the stages count the budgets from the registers below::
+
+   5_route_global.rpt: port budgets count from u_tracker/pending_index[62]_reg/CLK (mean arrival slow 310.3 ps, fast 182.7 ps)
+   5_2_repair.rpt:     port budgets count from u_refcount/count[1490]_reg/CLK (mean arrival slow 281.1 ps, fast 167.5 ps)
+   6_final.rpt:        port budgets count from u_refcount/count[1492]_reg/CLK (mean arrival slow 281.3 ps, fast 167.6 ps)
+
+Sign-off reads one corner a session and chooses at each: ``count[191]`` at SS,
+``u_data/buffer_vertex[69]`` at TT and ``u_tracker/entry_way[7]`` at FF (its
+``effective.sdc``). The flow's two-corner session chooses the register nearest
+the mean at both. The final stage's figures and sign-off's now agree to the
+tenth of a picosecond:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - route-04 sign-off
+     - route-10 final stage
+     - route-10 sign-off
+   * - setup, SS
+     - +32.0 ps
+     - +40.9 ps
+     - +40.9 ps
+   * - hold, SS
+     - 
+     - +31.9 ps
+     - +31.9 ps
+   * - hold, FF
+     - +8.4 ps
+     - +8.8 ps
+     - +8.8 ps
+   * - repair stage, routed (flow's extraction)
+     - +18.1 ps setup, +8.4 ps hold
+     - +40.9 ps setup, +8.8 ps hold
+     - 
+   * - cells placed
+     - 32,578
+     - 32,485
+     - 32,485
+   * - cell area
+     - 4,377.5 um2
+     - 
+     - 4,371.0 um2
+   * - wire
+     - 232,180 um
+     - 
+     - 230,473 um
+   * - power (workload, TT)
+     - 42.09 mW
+     - 
+     - 42.09 mW
+   * - IR drop, VDD
+     - 0.68%
+     - 
+     - 0.68%
+   * - skew
+     - 44.1 ps
+     - 
+     - 39.8 ps
+
+The repair stage added 71 cells and moved or resized 17, and its second
+detailed route ended with no violation. ``signoff run signoff/vrc_bank.toml
+--record`` gave SIGNOFF PASS (28 passed) and wrote the figures to
+runs/signoff.csv.
+
+Top
+---
+
+The top was synthesized from RTL 477ae1a (32,958 cells) and laid out on this
+partition's abstract. Its run had reached global route when this record was
+written, and it is not yet signed off.
