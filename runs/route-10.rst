@@ -98,7 +98,8 @@ tenth of a picosecond:
 The repair stage added 71 cells and moved or resized 17, and its second
 detailed route ended with no violation. ``signoff run signoff/vrc_bank.toml
 --record`` gave SIGNOFF PASS (28 passed) and wrote the figures to
-runs/signoff.csv.
+runs/signoff.csv, and a run with ``--release`` after it gave SIGNOFF PASS (29
+passed).
 
 Top
 ---
