@@ -762,6 +762,56 @@ passes at 2.07% (VDD) and 1.87% (VSS) of 3%; slvt gives 0.0% in the partition
 (5 of 32,620 cells) and 0.2% at the top. scan-shift shifts 64 bits through each of the 16 chains at SS and FF. The top with eco-1h's
 partition has not been run with ``--release``.
 
+eco-1i: on route-10's partition
+-------------------------------
+
+The same patch on route-10's partition, whose layout stage reads the SDC again
+on the base's SPEF (commit 2c67f88), and whose route is ``eco/route.tcl``, the
+shared form of eco-1h's route script, run by the macro that both ECOs use. The
+macro now fails the stage when the third pass's check still names a net. The
+layout stage gave the same cell counts as eco-1h (105 added, 63 removed, 1
+resized, none moved), and the three ``read_age`` registers join
+``clknet_leaf_124_clk_regs`` and scan chain 1 after ``u_data/queue_count[2]_reg``
+as before. ``make eco1`` at four threads::
+
+   eco1 route, pass 1
+   check: 16 markers beside changed nets, 16 nets to route again
+   eco1 route, pass 2
+   check: 1 markers beside changed nets, 2 nets to route again
+   eco1 route, pass 3
+   check: 1 markers beside changed nets, 1 nets to route again
+   eco1 route: markers left after pass 3
+   make: *** [mk/eco.mk:140: build/eco1/layout/eco1_routed.odb] Error 1
+
+The stage failed. Two things kept it from converging:
+
+- The check's marker moves rather than goes. The second pass left one
+  corner-spacing marker on M3 between two nets that it routed again
+  (``net3024`` and ``net3031``, at 45.702 158.045 um), and the third, after
+  routing those two again, one between ``net3075``, a held net that the first
+  check had named, and ``net4599`` (at 80.658 26.542 um). eco-1h's second pass
+  had left none.
+- Every pass ended with one violation in the router's own report, the same
+  one each time::
+
+     violation type: Metal Spacing
+       srcs: obstruction: ... net:rr_data[255]
+       bbox = (101.6990, 0.3360) - (101.7540, 0.3600) on Layer M4
+
+  ``rr_data[255]`` is a base net that the router moved (it is among the
+  pass's "other" nets). Its pin is on M5 at x 101.664 to 101.688 um, and its new
+  M4 piece ends at 101.754 um, against the strip that the route blocks east of
+  the abstract's obstruction (101.736 um plus one M2 spacing). The strips come
+  from the smallest and largest x of every ``OBS`` rectangle in the abstract,
+  implant layers included, which in route-10's abstract are 0.540 and
+  101.736 um, 0.540 um inside the east edge. The route script's note on
+  route-04's abstract gives 0.229 um there. The two abstracts were not compared,
+  and whether the top's M4 obstruction of the partition covers that piece was
+  not checked.
+
+Neither cause was mended in this run. ECO 1's layout on route-10 is therefore
+not routed, and its sign-off was not run.
+
 Open and not run
 ----------------
 

@@ -559,3 +559,13 @@ standard-cell area that OpenROAD reports, macros included.
      - not read
      - 0
      - 7,594
+   * - eco-1i
+     - vrc_bank (ECO 1) on route-10
+     - 477ae1a with ECO 1's patches
+     - three route passes with the check between them; stopped with one marker left and one router violation
+     - not read
+     - not read
+     - not read
+     - 0
+     - 1 (router)
+     - not read

@@ -105,5 +105,15 @@ Top
 ---
 
 The top was synthesized from RTL 477ae1a (32,958 cells) and laid out on this
-partition's abstract. Its run had reached global route when this record was
-written, and it is not yet signed off.
+partition's abstract. Its tree stage met setup at +6.9 ps and hold at +17.2 ps
+at FF on placement estimates. Global route took about 20 minutes, where
+route-07 and route-08 took 45, and ended with no overflow. On its parasitics::
+
+   port budgets count from u_order/gen_map[2].ready_q[95]_reg/CLK (mean arrival slow 467.1 ps, fast 301.6 ps)
+   slow setup: worst slack 9.2 ps, total negative slack 0.0 ps
+   fast hold: worst slack -18.9 ps, total negative slack -186.8 ps
+
+Its first detailed route had reached its second optimization iteration (2,853
+violations after the first) when the session ended, so the top has not been
+repaired, finished or signed off, and the new path from ``send`` to the
+ordered queue's read enable has not been timed on a routed top.
