@@ -36,18 +36,31 @@ if {$pass == 1} {
     odb::dbWire_destroy [[$block findNet $net_name] getWire]
   }
 }
+
+# A net that an earlier pass routed again carries the router's wire now, not the base's, so it is
+# not held again. Held, such a net can meet a new corner marker.
+set rerouted {}
+for {set earlier 1} {$earlier < $pass} {incr earlier} {
+  set file [open $build/reports/${name}_check_$earlier.txt]
+  foreach net_name [split [string trim [read $file]] "\n"] {
+    dict set rerouted $net_name 1
+  }
+  close $file
+}
+
 set top_layer [dict get {vrc_bank M6 batna_vrc M7} $design]
 set_routing_layers -signal M2-$top_layer -clock $clock_layers
 
-set hold [nets_to_hold]
+set hold [lmap net [nets_to_hold] {expr {[dict exists $rerouted [$net getName]] ? [continue] : $net}}]
 puts "Pass $pass: routing [llength $patch_nets] nets of the patch and [llength $again] named by the check, holding [llength $hold]"
 
 # The partition's footprint
-# The top was routed against the base's abstract, whose obstruction stops 0.229 um short of the
-# partition's east edge, and its wires use that strip beside the south-east pins. eco-1's route
-# went one M3 track further east, and the top with it failed routing at 9 markers there. So the
-# strips outside the base's obstruction are blocked on every routing layer, one M2 spacing clear
-# of it.
+# The top is routed against the base's abstract, whose obstruction stops short of the partition's
+# edges (0.540 um on route-10), and its wires use those strips beside the south-east pins. So the
+# strips outside the obstruction are blocked on every routing layer. Each blockage stands one
+# wide-metal spacing clear of the obstruction, since the router keeps that spacing to a blockage,
+# and the partition's shapes may then reach the obstruction's edge as the abstract allows. The via
+# on rr_data[255]'s pin lies 0.037 um inside the edge and needs the M4 spacing.
 set blockages {}
 if {$design eq "vrc_bank"} {
   set file [open build/vrc_bank/vrc_bank.lef]
@@ -64,14 +77,13 @@ if {$design eq "vrc_bank"} {
   if {![llength $obstruction]} {
     error "no obstruction in the base's abstract"
   }
-  set left [tcl::mathfunc::min {*}[lmap box $obstruction {lindex $box 0}]]
-  set right [tcl::mathfunc::max {*}[lmap box $obstruction {lindex $box 2}]]
+  set left [ord::microns_to_dbu [tcl::mathfunc::min {*}[lmap box $obstruction {lindex $box 0}]]]
+  set right [ord::microns_to_dbu [tcl::mathfunc::max {*}[lmap box $obstruction {lindex $box 2}]]]
   set die [$block getDieArea]
-  set clearance [ord::microns_to_dbu 0.018]
-  set strips [list [list [$die xMin] [expr {[ord::microns_to_dbu $left] - $clearance}]] \
-    [list [expr {[ord::microns_to_dbu $right] + $clearance}] [$die xMax]]]
   foreach layer_name {M1 M2 M3 M4 M5 M6} {
     set layer [[ord::get_db_tech] findLayer $layer_name]
+    set clearance [$layer getSpacing [$die dy] [$die dy]]
+    set strips [list [list [$die xMin] [expr {$left - $clearance}]] [list [expr {$right + $clearance}] [$die xMax]]]
     foreach strip $strips {
       lassign $strip x0 x1
       if {$x1 > $x0} {
@@ -79,7 +91,7 @@ if {$design eq "vrc_bank"} {
       }
     }
   }
-  puts [format "Blocked outside x %.3f to %.3f um" $left $right]
+  puts [format "Blocked outside x %.3f to %.3f um" [ord::dbu_to_microns $left] [ord::dbu_to_microns $right]]
 }
 
 # The thread count is pinned, so that a run routes as the last one did.
