@@ -812,6 +812,116 @@ The stage failed. Two things kept it from converging:
 Neither cause was mended in this run. ECO 1's layout on route-10 is therefore
 not routed, and its sign-off was not run.
 
+eco-1j: the route's two mends
+-----------------------------
+
+Two changes to ``eco/route.tcl`` (commit 1d2dbee) answer eco-1i's two causes:
+
+- A net that an earlier pass's check named, and that the router has therefore
+  routed again, is no longer held in a later pass. In eco-1i the third pass
+  held ``net3075`` once more, although the first pass had given it a new wire,
+  and the marker moved to it.
+- Each footprint strip now stands one wide-metal spacing of its layer clear of
+  the abstract's obstruction (0.018 um on M1 to M3, 0.072 um on M4 to M6),
+  where eco-1i used one M2 spacing on every layer. The router keeps that
+  spacing to a blockage, so the pin via of ``rr_data[255]``, 0.037 um inside
+  the east edge, no longer meets the strip on M4.
+
+The layout stage is eco-1i's (105 added, 63 removed, 1 resized, none moved).
+``make eco1`` at four threads, from an empty build folder in which route-10's
+partition had been built again (its final report equal to route-10's to the
+tenth of a picosecond)::
+
+   eco1 route, pass 1
+   check: 16 markers beside changed nets, 16 nets to route again
+   eco1 route, pass 2
+   check: 1 markers beside changed nets, 2 nets to route again
+   eco1 route, pass 3
+   check: 0 markers beside changed nets, 0 nets to route again
+
+.. list-table:: the three passes
+   :header-rows: 1
+
+   * - pass
+     - held nets
+     - router violations
+     - routing time at 4 threads
+     - nets named by the check
+   * - 1
+     - 147
+     - 0
+     - 24.1 min
+     - 16 (5 routed, 11 held)
+   * - 2
+     - 134
+     - 0
+     - 21.2 min
+     - 2 (``net3024`` and ``net3031``, one M3 corner marker)
+   * - 3
+     - 133
+     - 0
+     - 19.2 min
+     - 0
+
+The second pass's marker stands where eco-1i's second pass left its own. The
+third pass routed both nets again, and nothing was left beside a changed net. Every pass ended with no violation in the router's
+own report, where eco-1i's each kept the one at ``rr_data[255]``::
+
+   routed nets: 175 of the patch; held: 133 scan-enable and clock nets
+   detailed route: 0 violations, 19.2 minutes on 4 threads
+   pass 3, routed again for the last check: 2 nets
+   nets of the base with other wires: 134, of them 63 not the patch's
+   nets added: 104, removed: 62
+   signal wire length: 230472.8 um before, 230731.1 um after
+
+``make eco1-signoff ECO1_SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4`` passed and
+wrote its figures to runs/signoff.csv::
+
+   PASS  frozen       7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        3 of 3 items passed
+   SIGNOFF PASS vrc_bank_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Sign-off counts 299 nets routed again against the goal's 329 (eco-1h 305).
+
+.. list-table:: eco-1j against route-10's partition (sign-off)
+   :header-rows: 1
+
+   * - figure
+     - base, route-10
+     - eco-1j
+   * - nets routed again
+     -
+     - 299
+   * - setup WNS at SS, func
+     - +40.9 ps
+     - +44.8 ps
+   * - hold WNS at FF, func
+     - +8.8 ps
+     - +8.4 ps
+   * - cell area
+     - 4,371.0 um2
+     - 4,376.0 um2
+   * - signal wire length
+     - 230,473 um
+     - 230,731 um
+   * - power, workload at TT
+     - 42.09 mW
+     - 42.10 mW
+
+``make eco1-paths`` times the 20 worst setup paths at SS whose nets all keep
+the base's wires on both databases (the flow's own extraction). No slack moved
+by more than 1.0 ps::
+
+   startpoint                 endpoint                     eco      base  change
+   u_sweep/lk_sweep_reg/QN    lk_sweep                    47.4      46.4     1.0
+   lk_set[4]                  count_set_q[0]_reg/D        48.0      47.8     0.2
+   ...
+   lk_set[5]                  count_quarter_q[0]_reg/D    65.5      65.8    -0.3
+   ...
+   lk_tag_q[20]_reg/QN        u_lookup/compare_tracker_way[0]_reg/D   83.8  83.7  0.1
+
 Open and not run
 ----------------
 

@@ -569,3 +569,13 @@ standard-cell area that OpenROAD reports, macros included.
      - 0
      - 1 (router)
      - not read
+   * - eco-1j
+     - vrc_bank (ECO 1) on route-10
+     - 477ae1a with ECO 1's patches
+     - three route passes, no net held again once routed, strips one wide-metal spacing clear; sign-off (recorded)
+     - +44.8
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 7,599

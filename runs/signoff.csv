@@ -91,6 +91,13 @@ vrc_bank,setup_slack_ns,0.04088
 vrc_bank,synth_cells,26665
 vrc_bank,timed_endpoints,20374
 vrc_bank,wire_length_um,230473
+vrc_bank_eco1,bench_backlog_beats_per_cycle,1
+vrc_bank_eco1,bench_backlog_drain_cycles,43
+vrc_bank_eco1,bench_backlog_duplicate_cycles,100
+vrc_bank_eco1,bench_backlog_lanes_cycles,100
+vrc_bank_eco1,bench_backlog_miss_cycles,101
+vrc_bank_eco1,bench_backlog_rows_per_cycle,1
+vrc_bank_eco1,bench_backlog_single_cycles,100
 vrc_bank_eco1,bench_cycles,9146
 vrc_bank_eco1,bench_fetch_latency_max,32
 vrc_bank_eco1,bench_fetch_margin_min,0
@@ -99,18 +106,18 @@ vrc_bank_eco1,bench_peak_tracker_use,13
 vrc_bank_eco1,bench_points_per_cycle,2.687
 vrc_bank_eco1,bench_workload_end_ns,9234.5
 vrc_bank_eco1,bench_workload_start_ns,89.5
-vrc_bank_eco1,cell_area_um2,4382.51
+vrc_bank_eco1,cell_area_um2,4376.01
 vrc_bank_eco1,core_area_um2,16393.8
 vrc_bank_eco1,die_area_um2,16679.2
 vrc_bank_eco1,eco_cells,105
 vrc_bank_eco1,eco_cells_resized,1
-vrc_bank_eco1,eco_nets_rerouted,305
+vrc_bank_eco1,eco_nets_rerouted,299
 vrc_bank_eco1,excepted_endpoints,0
 vrc_bank_eco1,exceptions,1
-vrc_bank_eco1,hold_slack_ns,0.008509
+vrc_bank_eco1,hold_slack_ns,0.008442
 vrc_bank_eco1,period_ns,1
-vrc_bank_eco1,power_mw,42.1066
-vrc_bank_eco1,setup_slack_ns,0.032348
+vrc_bank_eco1,power_mw,42.1015
+vrc_bank_eco1,setup_slack_ns,0.044837
 vrc_bank_eco1,synth_cells,26660
 vrc_bank_eco1,timed_endpoints,20389
-vrc_bank_eco1,wire_length_um,232460
+vrc_bank_eco1,wire_length_um,230731
