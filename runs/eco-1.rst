@@ -909,6 +909,20 @@ Sign-off counts 299 nets routed again against the goal's 329 (eco-1h 305).
    * - power, workload at TT
      - 42.09 mW
      - 42.10 mW
+   * - hold WNS at SS / TT, func
+     - +31.9 / not read
+     - +31.4 / +18.0 ps
+   * - setup WNS at SS, shift
+     - not read
+     - +5.30 ns
+   * - static IR drop VDD / VSS
+     - 0.68% / 0.63%
+     - 0.68% / 0.63%
+
+A run with ``--release`` after the recorded one, in its own output folder,
+compared its figures with the record and passed::
+
+   SIGNOFF PASS vrc_bank_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 ``make eco1-paths`` times the 20 worst setup paths at SS whose nets all keep
 the base's wires on both databases (the flow's own extraction). No slack moved
