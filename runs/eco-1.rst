@@ -919,7 +919,7 @@ Sign-off counts 299 nets routed again against the goal's 329 (eco-1h 305).
      - 0.68% / 0.63%
      - 0.68% / 0.63%
 
-A run with ``--release`` after the recorded one, in its own output folder,
+A run with ``--release`` after the recorded one
 compared its figures with the record and passed::
 
    SIGNOFF PASS vrc_bank_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
