@@ -396,10 +396,10 @@ ECO's figures before and after.
 
 The final revision handed over is release 1.0's, whose ECO routes lay every
 wire of the changed level anew. The ECOs are being redone so that every wire
-that they do not need stays the base's. ECO 1's partition at the current
-sources (eco-1h) routes 305 of its 19,855 nets again, within the 329 that its
-patch accounts for, and is signed off; its setup at SS and hold at FF lie
-within 2 ps of eco-1d's. ECO 2's top is routed the same way (eco-2d, 589 of
+that they do not need stays the base's. ECO 1's partition on route-10
+(eco-1j) routes 299 of its 19,855 nets again, within the 329 that its patch
+accounts for, and is signed off with setup +44.8 ps at SS and hold +8.4 ps at
+FF. ECO 2's top is routed the same way (eco-2d, 589 of
 48,737 nets) but is not yet signed off. Until a later release signs both off,
 integrate release 1.0's final revision.
 
@@ -408,8 +408,8 @@ the ordered queue's register file at four in five cycles, so once ``pa_ready``
 has held a backlog, ``pa_`` and the point port run at 0.8 rows and beats a
 cycle for as long as the stream lasts. The current RTL sends them one a cycle (testbench
 run ``backlog``). Its layout (route-10, both levels, with the flow's port
-budgets now read on each stage's parasitics) is under way and not signed off,
-so the figures in these notes remain release 1.0's.
+budgets now read on each stage's parasitics) has its partition signed off; its
+top is not yet signed off, so the figures in these notes remain release 1.0's.
 
 Estimates
 =========

@@ -6,9 +6,9 @@ Batna-VRC is the vertex reuse cache between the tessellator and the domain shade
 
 **Status.** Release 1.0 is commit d89e59e, tagged `v1.0`. `make signoff` from a clean checkout built the base and both ECO revisions and signed off every level of each (record signoff-02): SIGNOFF PASS on the base's partition and top, on ECO 1's partition and the base top with it, and on ECO 2's top. The own checks fourstate, scan-shift, slvt, partitions, ir-sum and flat-timing pass on the base, and flat-timing, scan-shift and ir-sum on each ECO revision. `signoff run --release` gives SIGNOFF PASS on the base's partition and top and on the final revision's two levels (below). What is open is listed at the end.
 
-**After release 1.0.** Both ECOs are being redone so that they keep the base's wires and route again only the nets that they change (record eco-route gives the causes that made release 1.0 route every net, and the trials since). eco-1h was ECO 1 on route-04, and `make eco1` now builds it on route-10's partition (eco-1i, not yet routed). Its route holds the partition's scan-enable nets and clock nets with a non-default rule, which the router cannot take back as they are, and routes the patch's nets among the base's other wires. The router's check then runs in a session of its own, and the held nets at a corner-spacing marker are routed again in a second pass. Sign-off counts 305 nets routed again, within the goal of 329 that the patch gives, against 19,855 in release 1.0, and passes; the run is recorded, and `signoff run --release` gives SIGNOFF PASS (runs/eco-1.rst). The base top with eco-1h's partition passes its sign-off too (recorded; setup +5.3 ps at SS, hold +5.2 ps at FF) and the own checks flat-timing, scan-shift, ir-sum and slvt. ECO 2's layout holds the same nets (eco-2d: 589 nets routed again against its goal of 616; setup +5.3 ps and hold +24.8 ps at SS in the flow's report), but its route does not yet run the corner check and second pass, and it has not been signed off, so release 1.1 is not made. Release 1.0 (tag `v1.0`) builds the signed-off revisions.
+**After release 1.0.** Both ECOs are being redone so that they keep the base's wires and route again only the nets that they change (record eco-route gives the causes that made release 1.0 route every net, and the trials since). eco-1h was ECO 1 on route-04, and `make eco1` now builds it on route-10's partition (eco-1j). Its route holds the partition's scan-enable nets and clock nets with a non-default rule, which the router cannot take back as they are, and routes the patch's nets among the base's other wires. The router's check then runs in a session of its own, and the nets beside a corner-spacing marker are routed again in the next pass, up to three passes; a net once routed again is not held in a later pass. On route-10's partition the third pass leaves nothing beside a changed net. Sign-off counts 299 nets routed again (eco-1h on route-04: 305), within the goal of 329 that the patch gives, against 19,855 in release 1.0, and passes; the run is recorded, and `signoff run --release` gives SIGNOFF PASS (runs/eco-1.rst). The base top with eco-1h's partition passes its sign-off too (recorded; setup +5.3 ps at SS, hold +5.2 ps at FF) and the own checks flat-timing, scan-shift, ir-sum and slvt. ECO 2's layout holds the same nets (eco-2d: 589 nets routed again against its goal of 616; setup +5.3 ps and hold +24.8 ps at SS in the flow's report), but its route does not yet run the corner check and second pass, and it has not been signed off, so release 1.1 is not made. Release 1.0 (tag `v1.0`) builds the signed-off revisions.
 
-**Current sources.** Two changes since release 1.0 move the layout of both levels, which are therefore laid out again as route-10 (runs/route-10.rst). The ordered queue now sends ready rows on `pa_` one a cycle (477ae1a, below), where release 1.0's top sends rows read back from its register file at four in five cycles. And every flow stage that times ports reads the SDC again once its parasitics are in (2c67f88), because the register that the port budgets count from had been chosen on an unannotated clock tree. On route-10's partition the flow's final report and sign-off then agree to 0.1 ps. That partition is signed off: SIGNOFF PASS, recorded, and again with `--release` (29 passed), setup +40.9 ps at SS and hold +8.8 ps at FF. route-10's top had reached its first detailed route, with no overflow at global route, and is not yet repaired or signed off. ECO 1 on route-10's partition (eco-1i) stopped in its route, with one corner-spacing marker left after the third pass and one router violation against the strip that the route blocks at the partition's east edge (runs/eco-1.rst), and ECO 2 has not been made on route-10's top. The figures in the table below are release 1.0's until route-10's top and both ECOs on it are signed off.
+**Current sources.** Two changes since release 1.0 move the layout of both levels, which are therefore laid out again as route-10 (runs/route-10.rst). The ordered queue now sends ready rows on `pa_` one a cycle (477ae1a, below), where release 1.0's top sends rows read back from its register file at four in five cycles. And every flow stage that times ports reads the SDC again once its parasitics are in (2c67f88), because the register that the port budgets count from had been chosen on an unannotated clock tree. On route-10's partition the flow's final report and sign-off then agree to 0.1 ps. That partition is signed off: SIGNOFF PASS, recorded, and again with `--release` (29 passed), setup +40.9 ps at SS and hold +8.8 ps at FF. route-10's top had reached its first detailed route, with no overflow at global route, and is not yet repaired or signed off. ECO 1 on route-10's partition (eco-1j) is signed off: SIGNOFF PASS, recorded, and again with `--release` (30 passed), setup +44.8 ps at SS and hold +8.4 ps at FF, 299 nets routed again. ECO 2 has not been made on route-10's top. The figures in the table below are release 1.0's until route-10's top and both ECOs on it are signed off.
 
 **RTL freeze.** The RTL is frozen at commit 0adaafe. Four later changes each have a reason from a check or a test: d75a0e5 delays the RTL's own assertions until the reset has acted, because sign-off's netlist simulations start from random register contents; 82eab1c wires the constant bank bit of each fetch lane's index instead of storing it, because sign-off's rtl check found the stored bit unreset; and 4c92345 writes the constant leader bits of the merge, crossbar and collect units as constants, because sign-off's rtl check could prove 24 of their registers only by random runs; and 477ae1a counts the entry of a row sent in the current cycle as free in the ordered queue's read-ahead, because the testbench run `backlog` found rows read back from the queue leaving on `pa_` at four in five cycles (record bench-backlog). Further RTL changes need a reason from a report, a review or a failing test. The two late changes are ECOs on the frozen design (`eco/`).
 
@@ -81,6 +81,7 @@ The ECOs keep the frozen design's sources as they are. Each one's RTL, document,
 |---|---|---|---|---|---|
 | ECO 1, release 1.0 | `vrc_bank` | SIGNOFF PASS (recorded at release 1.0) | 105 + 0, 63 removed, 1 resized | +34.1 ps, +8.6 ps | runs/eco-1.rst, eco-1d |
 | ECO 1, after release 1.0 | `vrc_bank` | SIGNOFF PASS (recorded; `--release` passes): 305 nets routed again against a goal of 329 | 105 + 0, 63 removed, 1 resized | +32.3 ps, +8.5 ps | runs/eco-1.rst, eco-1h |
+| ECO 1, current sources | `vrc_bank` on route-10 | SIGNOFF PASS (recorded; `--release` passes): 299 nets routed again against a goal of 329 | 105 + 0, 63 removed, 1 resized | +44.8 ps, +8.4 ps | runs/eco-1.rst, eco-1j |
 | ECO 1 | `batna_vrc` with ECO 1's partition | SIGNOFF PASS (recorded, with eco-1h's partition); flat-timing, scan-shift, ir-sum and slvt pass | 0 (the base top's database) | +5.3 ps, +5.2 ps | runs/eco-1.rst, runs/route-09.rst |
 | ECO 2 | `batna_vrc` on ECO 1's partition | SIGNOFF PASS (recorded); flat-timing, scan-shift and ir-sum pass | 124 + 0, 77 removed, 2 resized and 22 swapped in flavour | +5.4 ps, +0.1 ps (SS) | runs/eco-2.rst, eco-2b |
 
@@ -117,9 +118,9 @@ The SDC comes per corner because the budgets count from the mean clock arrival a
 - Global route of the top takes 45 minutes, most of it in overflow rounds that end by taking the double-spacing rule off three clock nets.
 - The scan chains step between clock trees at the top, since they are stitched by place alone; the repair stage holds those steps at FF.
 - ECO 2's top holds setup by +5.4 ps and hold by +0.1 ps at SS. The hold path runs from a `pt_key` port through an input buffer that the final swaps made SLVT.
-- The router cannot keep a routed database's wires as they are (runs/eco-route.rst). Extraction in the routing session drops the router's 55,805 minimum-area patches, which gave the flow's repair stage over a million violations; it is why that stage routes every net again. Read back, the router stops on scan flops' SE pins that the first route reached along M2 (DRT-1231), even with no change: the smallest case is `detailed_route` on the partition's released `6_final.odb`. It also writes anew every clock net with a non-default rule, whose pin pieces the first route tapered. The ECO routes therefore hold those two kinds of net as special nets with copies of their wires. The router keeps no corner spacing to such copies, and its own check run in the routing session misses the markers beside them, so ECO 1's route checks each pass in a session of its own and routes the held nets that a marker names again (eco-1h, two passes). The flow's repair stage was not tried with this method on route-09.
+- The router cannot keep a routed database's wires as they are (runs/eco-route.rst). Extraction in the routing session drops the router's 55,805 minimum-area patches, which gave the flow's repair stage over a million violations; it is why that stage routes every net again. Read back, the router stops on scan flops' SE pins that the first route reached along M2 (DRT-1231), even with no change: the smallest case is `detailed_route` on the partition's released `6_final.odb`. It also writes anew every clock net with a non-default rule, whose pin pieces the first route tapered. The ECO routes therefore hold those two kinds of net as special nets with copies of their wires. The router keeps no corner spacing to such copies, and its own check run in the routing session misses the markers beside them, so ECO 1's route checks each pass in a session of its own and routes the held nets that a marker names again (eco-1h, two passes; eco-1j, three). The flow's repair stage was not tried with this method on route-09.
 - ECO 2's route now runs in passes with the router's check between them, through the same script and make macro as ECO 1's (`eco/route.tcl`), but that form has not been run. The router's check of route-09's top grew past 35 GB and did not fit the machine; its boxes now span at most three 40 um squares, as the partition's do, and whether that fits is not known. eco-2d, on route-09, is within its goal of 616 nets at 589 by the route report and was not signed off. The 20 worst paths that ECO 2 leaves alone were not compared with the base's.
 - ECO 2's `[frozen]` exceptions still name every synthesized gate of `u_ingress` and every hold buffer by pattern. They are to name the cells that the ECO removes and adds, as ECO 2's layout on route-10 gives them.
 - Mutants 14 and 107 of the ECO tops' draws survive, since the second entry of each bank's write buffer is never used (above). The base top's draw at the current RTL has no survivor, once the `reuse` run gained a miss right behind a hit in one set (commit c0e6716).
 - Record signoff-02 ran in a clone with no lock beside it, so its lock check was not applicable at any level. The lock is compared where the checkout has one, as in the runs recorded in `runs/signoff.csv`.
-- At commit e159233, `signoff run --release` gave SIGNOFF PASS on the base's partition (route-04, 29 checks passed) and top (route-09, 30 passed) and on ECO 1's partition (eco-1h, 30 passed). At the current sources it gives SIGNOFF PASS on route-10's partition (29 passed). route-10's top, ECO 1 on route-10's partition, and ECO 2 on route-10's top are not yet signed off.
+- At commit e159233, `signoff run --release` gave SIGNOFF PASS on the base's partition (route-04, 29 checks passed) and top (route-09, 30 passed) and on ECO 1's partition (eco-1h, 30 passed). At the current sources it gives SIGNOFF PASS on route-10's partition (29 passed) and on ECO 1 on that partition (eco-1j, 30 passed). route-10's top and ECO 2 on it are not yet signed off.
