@@ -579,3 +579,23 @@ standard-cell area that OpenROAD reports, macros included.
      - 0
      - 0
      - 7,599
+   * - route-10
+     - batna_vrc
+     - 477ae1a
+     - global route, budgets read on its parasitics
+     - +9.2
+     - 0
+     - -18.9 (FF)
+     - 0
+     - not run
+     - 75,109
+   * - route-10
+     - batna_vrc
+     - 477ae1a
+     - final stage, flow's extraction
+     - +6.3
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0 (router)
+     - 75,208

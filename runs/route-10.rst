@@ -113,7 +113,35 @@ route-07 and route-08 took 45, and ended with no overflow. On its parasitics::
    slow setup: worst slack 9.2 ps, total negative slack 0.0 ps
    fast hold: worst slack -18.9 ps, total negative slack -186.8 ps
 
-Its first detailed route had reached its second optimization iteration (2,853
-violations after the first) when the session ended, so the top has not been
-repaired, finished or signed off, and the new path from ``send`` to the
-ordered queue's read enable has not been timed on a routed top.
+A first attempt stopped in its first detailed route when its session ended.
+The second, from an empty build folder in which the partition was built again
+(its final report equal to the one above), repeated the stages up to global
+route with the same figures. The detailed route took 81 minutes at 12 threads,
+27.7 GB at the peak, and ended with no violation (19,459 after the first
+iteration, 2,853, 1,999 and 96 after the next three) and 851,527 um of wire.
+The repair stage then read the extracted database::
+
+   stage              slew    cap fanout  fast hold  hold ends slow setup
+   extracted           102      1      0      -22.0         62      -53.9
+   design repair         3      0      0      -23.5         79      -34.9
+   timing repair         3      0      0       12.2          0        0.3
+   routed                3      0      0        5.8          0      -51.4
+
+Its second detailed route also ended with no violation. The final stage made
+52 cells SLVT and reports, on its own extraction::
+
+   port budgets count from u_order/gen_map[3].ready_q[18]_reg/CLK (mean arrival slow 456.9 ps, fast 297.0 ps)
+   slow setup: worst slack 6.3 ps, total negative slack 0.0 ps
+   slow hold: worst slack 19.9 ps, total negative slack 0.0 ps
+   fast setup: worst slack 162.4 ps, total negative slack 0.0 ps
+   fast hold: worst slack 6.3 ps, total negative slack 0.0 ps
+
+The ordered queue's read enable, which now depends on ``send`` in the same
+cycle, was timed on the final database with its SPEF at SS (a short OpenSTA
+script outside the repository). Its worst path runs from
+``u_order/port_ready[2]_reg`` to the macro's ``ren_in`` with 291.8 ps of slack,
+so the mend of the read-ahead costs no timing.
+
+The top's GDS and picture (route-10-batna_vrc.png) were written. The top has
+not been signed off, and the own checks have not been run on it, so route-10's
+top and ECO 2 on it stay open.

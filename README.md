@@ -8,7 +8,7 @@ Batna-VRC is the vertex reuse cache between the tessellator and the domain shade
 
 **After release 1.0.** Both ECOs are being redone so that they keep the base's wires and route again only the nets that they change (record eco-route gives the causes that made release 1.0 route every net, and the trials since). eco-1h was ECO 1 on route-04, and `make eco1` now builds it on route-10's partition (eco-1j). Its route holds the partition's scan-enable nets and clock nets with a non-default rule, which the router cannot take back as they are, and routes the patch's nets among the base's other wires. The router's check then runs in a session of its own, and the nets beside a corner-spacing marker are routed again in the next pass, up to three passes; a net once routed again is not held in a later pass. On route-10's partition the third pass leaves nothing beside a changed net. Sign-off counts 299 nets routed again (eco-1h on route-04: 305), within the goal of 329 that the patch gives, against 19,855 in release 1.0, and passes; the run is recorded, and `signoff run --release` gives SIGNOFF PASS (runs/eco-1.rst). The base top with eco-1h's partition passes its sign-off too (recorded; setup +5.3 ps at SS, hold +5.2 ps at FF) and the own checks flat-timing, scan-shift, ir-sum and slvt. ECO 2's layout holds the same nets (eco-2d: 589 nets routed again against its goal of 616; setup +5.3 ps and hold +24.8 ps at SS in the flow's report), but its route does not yet run the corner check and second pass, and it has not been signed off, so release 1.1 is not made. Release 1.0 (tag `v1.0`) builds the signed-off revisions.
 
-**Current sources.** Two changes since release 1.0 move the layout of both levels, which are therefore laid out again as route-10 (runs/route-10.rst). The ordered queue now sends ready rows on `pa_` one a cycle (477ae1a, below), where release 1.0's top sends rows read back from its register file at four in five cycles. And every flow stage that times ports reads the SDC again once its parasitics are in (2c67f88), because the register that the port budgets count from had been chosen on an unannotated clock tree. On route-10's partition the flow's final report and sign-off then agree to 0.1 ps. That partition is signed off: SIGNOFF PASS, recorded, and again with `--release` (29 passed), setup +40.9 ps at SS and hold +8.8 ps at FF. route-10's top had reached its first detailed route, with no overflow at global route, and is not yet repaired or signed off. ECO 1 on route-10's partition (eco-1j) is signed off: SIGNOFF PASS, recorded, and again with `--release` (30 passed), setup +44.8 ps at SS and hold +8.4 ps at FF, 299 nets routed again. ECO 2 has not been made on route-10's top. The figures in the table below are release 1.0's until route-10's top and both ECOs on it are signed off.
+**Current sources.** Two changes since release 1.0 move the layout of both levels, which are therefore laid out again as route-10 (runs/route-10.rst). The ordered queue now sends ready rows on `pa_` one a cycle (477ae1a, below), where release 1.0's top sends rows read back from its register file at four in five cycles. And every flow stage that times ports reads the SDC again once its parasitics are in (2c67f88), because the register that the port budgets count from had been chosen on an unannotated clock tree. On route-10's partition the flow's final report and sign-off then agree to 0.1 ps. That partition is signed off: SIGNOFF PASS, recorded, and again with `--release` (29 passed), setup +40.9 ps at SS and hold +8.8 ps at FF. route-10's top is routed, repaired and finished with no router violation (flow's final report: setup +6.3 ps at SS, hold +6.3 ps at FF), and is not yet signed off. ECO 1 on route-10's partition (eco-1j) is signed off: SIGNOFF PASS, recorded, and again with `--release` (30 passed), setup +44.8 ps at SS and hold +8.4 ps at FF, 299 nets routed again. ECO 2 has not been made on route-10's top. The figures in the table below are release 1.0's until route-10's top and both ECOs on it are signed off.
 
 **RTL freeze.** The RTL is frozen at commit 0adaafe. Four later changes each have a reason from a check or a test: d75a0e5 delays the RTL's own assertions until the reset has acted, because sign-off's netlist simulations start from random register contents; 82eab1c wires the constant bank bit of each fetch lane's index instead of storing it, because sign-off's rtl check found the stored bit unreset; and 4c92345 writes the constant leader bits of the merge, crossbar and collect units as constants, because sign-off's rtl check could prove 24 of their registers only by random runs; and 477ae1a counts the entry of a row sent in the current cycle as free in the ordered queue's read-ahead, because the testbench run `backlog` found rows read back from the queue leaving on `pa_` at four in five cycles (record bench-backlog). Further RTL changes need a reason from a report, a review or a failing test. The two late changes are ECOs on the frozen design (`eco/`).
 
