@@ -550,6 +550,21 @@ foreach name $changed_names {
     lappend changed_nets $net
   }
 }
+
+# Estimates for the changed nets
+# The base's SPEF still gives a changed net its old wires, without the patch's pins, and repair
+# keeps those parasitics. On route-10 the patch's nine loads on the pt_cfg buffer were then seen
+# only after legalization, 25 ps over the slew limit.
+set estimated 0
+foreach net $changed_nets {
+  set sta_net [sta::find_net [$net getName]]
+  if {$sta_net eq "NULL" || $sta_net eq ""} {
+    error "no timing net for [$net getName]"
+  }
+  est::estimate_parasitic_net $sta_net
+  incr estimated
+}
+puts "estimated: $estimated changed nets"
 set held_nets {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [lsearch -exact -sorted $changed_names [$net getName]] < 0 && ![$net isDoNotTouch]} {
