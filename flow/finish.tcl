@@ -38,16 +38,35 @@ if {$design eq "batna_vrc"} {
   global_route -start_incremental
   set file [open $flavours]
   set swaps 0
+  set narrower 0
   foreach line [split [string trim [read $file]] "\n"] {
     lassign [split $line " "] name master
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       error "flavour swap: no instance $name"
     }
+    set width [[$inst getMaster] getWidth]
     $inst swapMaster [[ord::get_db] findMaster $master]
+    if {[[$inst getMaster] getWidth] < $width} {
+      incr narrower
+    }
     incr swaps
   }
   close $file
+
+  # Gaps beside the narrower buffers
+  if {$narrower} {
+    set fillers {}
+    foreach vt {R L SL} {
+      foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+      }
+    }
+    filler_placement -prefix FILL_FINAL_ $fillers
+    global_connect
+    check_placement -verbose
+    puts "$narrower buffers narrower, gaps filled"
+  }
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
       incr routed -1

@@ -6,6 +6,7 @@ set build build/$::env(DESIGN)
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/budgets.tcl
+source eco/wires.tcl
 # FLAVOURS_INPUT names another routed database and its SPEF, without the extension (ECO 2's)
 set input $build/5_2_repair
 if {[info exists ::env(FLAVOURS_INPUT)]} {
@@ -72,6 +73,163 @@ foreach line [split $violators "\n"] {
     if {[regsub {_ASAP7_75t_[RL]$} [[$inst getMaster] getName] _ASAP7_75t_SL faster]} {
       $inst swapMaster [[ord::get_db] findMaster $faster]
     }
+  }
+}
+
+# Loads still over the slew limit
+# Where the driver is already SLVT, the wire alone keeps the far pin over the limit. A buffer at
+# that pin then takes a narrower buffer of its flavour with less input capacitance, left-aligned
+# in its place, so long as every via that the wires land on its pins still meets the new pins
+# where it met the old, and no other shape of the new cell. The final stage fills the gap.
+proc pin_rects {master pin_name origin_x origin_y} {
+  set rects {}
+  foreach mpin [[$master findMTerm $pin_name] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "M1"} continue
+      lappend rects [list [expr {$origin_x + [$box xMin]}] [expr {$origin_y + [$box yMin]}] \
+        [expr {$origin_x + [$box xMax]}] [expr {$origin_y + [$box yMax]}]]
+    }
+  }
+  return $rects
+}
+proc other_rects {master pin_name origin_x origin_y} {
+  set rects {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getName] eq $pin_name} continue
+    lappend rects {*}[pin_rects $master [$mterm getName] $origin_x $origin_y]
+  }
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M1"} {
+      lappend rects [list [expr {$origin_x + [$box xMin]}] [expr {$origin_y + [$box yMin]}] \
+        [expr {$origin_x + [$box xMax]}] [expr {$origin_y + [$box yMax]}]]
+    }
+  }
+  return $rects
+}
+proc overlap {first second} {
+  lassign $first a0 b0 a1 b1
+  lassign $second c0 d0 c1 d1
+  if {max($a0, $c0) >= min($a1, $c1) || max($b0, $d0) >= min($b1, $d1)} {
+    return {}
+  }
+  return [list [expr {max($a0, $c0)}] [expr {max($b0, $d0)}] [expr {min($a1, $c1)}] [expr {min($b1, $d1)}]]
+}
+proc inside {rect rects} {
+  lassign $rect x0 y0 x1 y1
+  foreach other $rects {
+    lassign $other a0 b0 a1 b1
+    if {$x0 >= $a0 && $y0 >= $b0 && $x1 <= $a1 && $y1 <= $b1} {
+      return 1
+    }
+  }
+  return 0
+}
+# M1 enclosures of the vias that land on the instance's pins
+proc pin_vias {inst} {
+  set box [$inst getBBox]
+  set enclosures {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach shape [wire_boxes $net] {
+      if {[lindex $shape 0] ne "via"} continue
+      lassign $shape kind via x y
+      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+      foreach via_box [$via getBoxes] {
+        if {[$via_box getTechLayer] eq "NULL" || [[$via_box getTechLayer] getName] ne "M1"} continue
+        lappend enclosures [list [[$iterm getMTerm] getName] [list [expr {$x + [$via_box xMin]}] \
+          [expr {$y + [$via_box yMin]}] [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]]
+      }
+    }
+  }
+  return $enclosures
+}
+proc pins_kept {inst master} {
+  lassign [$inst getLocation] x y
+  set old [$inst getMaster]
+  foreach entry [pin_vias $inst] {
+    lassign $entry pin_name enclosure
+    if {[$master findMTerm $pin_name] eq "NULL"} {
+      return 0
+    }
+    foreach rect [pin_rects $old $pin_name $x $y] {
+      set touch [overlap $enclosure $rect]
+      if {[llength $touch] && ![inside $touch [pin_rects $master $pin_name $x $y]]} {
+        return 0
+      }
+    }
+    foreach rect [other_rects $master $pin_name $x $y] {
+      if {[llength [overlap $enclosure $rect]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+proc input_capacitance {master_name} {
+  set cell [lindex [get_lib_cells */$master_name] 0]
+  return [get_property [lindex [get_lib_pins -of_objects $cell -filter "direction == input"] 0] capacitance]
+}
+
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)/(\w+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin]} {
+      lappend pins [list $inst_name $pin]
+    }
+  }
+  return $pins
+}
+
+# The strongest buffer that keeps the pins, has less input capacitance, and leaves no pin of the
+# buffer or of its output net over the limit
+foreach violator [slew_violators] {
+  lassign $violator inst_name pin
+  set inst_name [string map {\\ {}} $inst_name]
+  if {![dict exists $instances $inst_name]} continue
+  set inst [dict get $instances $inst_name]
+  set master [$inst getMaster]
+  if {![regexp {^BUFx\d+f?_ASAP7_75t_(\w+)$} [$master getName] -> flavour]
+      || [$inst getOrient] ne "R0"} continue
+  set capacitance [input_capacitance [$master getName]]
+  set candidates {}
+  foreach candidate [[$master getLib] getMasters] {
+    set name [$candidate getName]
+    if {![regexp "^BUFx\\d+f?_ASAP7_75t_$flavour\$" $name] || [$candidate getWidth] > [$master getWidth]
+        || [$candidate getHeight] != [$master getHeight]} continue
+    if {[input_capacitance $name] < $capacitance && [pins_kept $inst $candidate]} {
+      lappend candidates [list [$candidate getWidth] $candidate]
+    }
+  }
+  set chosen ""
+  foreach entry [lsort -integer -decreasing -index 0 $candidates] {
+    set candidate [lindex $entry 1]
+    $inst swapMaster $candidate
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          lappend loads [[$load getInst] getName]
+        }
+      }
+    }
+    set left [lmap entry [slew_violators] {
+      set name [string map {\\ {}} [lindex $entry 0]]
+      expr {$name eq $inst_name || $name in $loads ? $entry : [continue]}
+    }]
+    if {![llength $left]} {
+      set chosen $candidate
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    $inst swapMaster $master
+    puts "narrower load: none for $inst_name"
+  } else {
+    puts "narrower load: $inst_name [$master getName] to [$chosen getName]"
   }
 }
 

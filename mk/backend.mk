@@ -61,7 +61,7 @@ build/%/5_2_repair.odb: build/%/inputs/5_2_repair
 
 # Writes 6_final.def, 6_final.v and 6_final.spef beside the database
 build/%/inputs/6_final: build/%/5_2_repair.odb flow/finish.tcl flow/budgets.tcl $$(call backend_inputs,$$*) \
-  $$(if $$(filter batna_vrc,$$*),flow/flavours.tcl) FORCE
+  $$(if $$(filter batna_vrc,$$*),flow/flavours.tcl eco/wires.tcl) FORCE
 	$(record_inputs)
 build/%/6_final.odb: build/%/inputs/6_final
 	$(call run_stage,finish)

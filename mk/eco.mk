@@ -342,7 +342,7 @@ $(ECO2_ROUTED): $(ECO2_LAYOUT)/eco2_route.odb eco/eco2/routed.tcl eco/eco2/figur
 	DESIGN=batna_vrc BANK_VIEWS=$(ECO2_BANK_VIEWS) ECO_OUTPUT=$(ECO2_LAYOUT) $(OPENROAD) eco/eco2/routed.tcl \
 	  > $(ECO2_LAYOUT)/routed.log 2>&1 || { rm -f $@; tail -30 $(ECO2_LAYOUT)/routed.log; exit 1; }
 
-$(ECO2_LAYOUT)/6_final.odb: $(ECO2_ROUTED) eco/eco2/finish.tcl flow/flavours.tcl $(ECO2_STAGE_INPUTS)
+$(ECO2_LAYOUT)/6_final.odb: $(ECO2_ROUTED) eco/eco2/finish.tcl flow/flavours.tcl eco/wires.tcl $(ECO2_STAGE_INPUTS)
 	DESIGN=batna_vrc BANK_VIEWS=$(ECO2_BANK_VIEWS) ECO_OUTPUT=$(ECO2_LAYOUT) $(OPENROAD) eco/eco2/finish.tcl \
 	  > $(ECO2_LAYOUT)/finish.log 2>&1 || { rm -f $@; tail -30 $(ECO2_LAYOUT)/finish.log; exit 1; }
 

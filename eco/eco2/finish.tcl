@@ -27,6 +27,7 @@ global_route -start_incremental
 # and sign-off's frozen check failed on the gate's new master.
 set file [open $flavours]
 set swaps 0
+set narrower 0
 set kept {}
 foreach line [split [string trim [read $file]] "\n"] {
   lassign [split $line " "] name master
@@ -38,10 +39,28 @@ foreach line [split [string trim [read $file]] "\n"] {
     lappend kept $name
     continue
   }
+  set width [[$inst getMaster] getWidth]
   $inst swapMaster [[ord::get_db] findMaster $master]
+  if {[[$inst getMaster] getWidth] < $width} {
+    incr narrower
+  }
   incr swaps
 }
 close $file
+
+# Gaps beside the narrower buffers
+if {$narrower} {
+  set fillers {}
+  foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement -prefix FILL_FINAL_ $fillers
+  global_connect
+  check_placement -verbose
+  puts "$narrower buffers narrower, gaps filled"
+}
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
     incr routed -1
