@@ -361,6 +361,48 @@ checks' timing runs, passed 35 GB of its own and was stopped with the machine
 at 46 GB. As written, the check does not fit the top on this machine. eco-2d has not been through sign-off, and the 20
 worst paths that the patch does not touch were not compared with the base's.
 
+eco-2e: route-10's top, not finished
+------------------------------------
+
+eco-2e is ECO 2's layout on route-10's top with eco-1j's partition views. Its
+first placement left 14 slew misses and -30.6 ps of setup at SS on
+``pt_cfg`` into ``u_ingress/round_reg``. The patch puts nine loads on the
+``pt_cfg`` input buffer, and repair judged that net on the base's SPEF, which
+lacks the new pins, so it saw nothing to mend. The misses (345 ps against
+320 ps) showed only after legalization. The layout stage now gives every
+changed net placement estimates before repair (commit 64a8aab), and the
+placed report then reads::
+
+   stage              slew    cap fanout  fast hold  hold ends slow setup
+   base                  1      0      0        6.3          0        6.3
+   repaired              1      0      0        6.3          0        0.2
+   cells: 125 added, 0 moved, 2 resized, 79 removed
+
+The one slew miss is the base's own (below, and runs/route-10.rst). The 79
+removed cells, 69 gates of ``u_ingress`` and 10 hold buffers, are now named
+one by one, with the round register, in the ``[frozen]`` table of
+``signoff/batna_vrc_eco2.toml``.
+
+The route ran three passes at 8 threads, each with no router violation and
+a peak of 21.1 GB:
+
+=====  =======  ================================  ==============  ===========
+pass   minutes  nets routed again for the check   check markers   nets named
+=====  =======  ================================  ==============  ===========
+1      25.2     0                                 53              38
+2      25.8     38                                4               6
+3      23.1     6                                 8               4
+=====  =======  ================================  ==============  ===========
+
+Markers were left after the third pass, so ``make eco2`` stopped there. Those
+of passes 2 and 3 lie on one line at y = 31.932 um, from x = 31.9 to 83.8 um
+(metal spacing and end-of-line keep-out on M2 and M3, against
+``u_ingress`` nets and one gated clock leaf of ``u_ingress``), and routing the
+named nets again did not move them. Their cause has not been found. By
+then the base top had failed its sign-off on one slew pin, so ECO 2 has to be
+laid out again on the mended base in any case. eco-2e was not finished or
+signed off.
+
 Not run
 -------
 

@@ -142,6 +142,82 @@ script outside the repository). Its worst path runs from
 ``u_order/port_ready[2]_reg`` to the macro's ``ren_in`` with 291.8 ps of slack,
 so the mend of the read-ahead costs no timing.
 
-The top's GDS and picture (route-10-batna_vrc.png) were written. The top has
-not been signed off, and the own checks have not been run on it, so route-10's
-top and ECO 2 on it stay open.
+The top's GDS and picture (route-10-batna_vrc.png) were written.
+
+Top sign-off
+------------
+
+The first sign-off of route-10's top (``signoff run signoff/batna_vrc.toml
+--record``) failed on one pin and passed 28 checks::
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 1 pins over; worst wire16379/A 0.3202 ns (at most 0.32)
+         fail slew/shift/SS: 1 pins over; worst wire16379/A 0.3202 ns (at most 0.32)
+
+Its other figures were setup +5.9 ps at SS and hold +5.6 ps, 229.9 mW and
+847,821 um of wire. ``wire16379`` is a BUFx12f repeater on ``u_bank0``'s
+``vr_valid``, at the far end of an 87 um wire from ``wire16380``, a BUFx12f that
+the flavour swaps had already made SLVT. The repair stage's routed report had
+left three slew misses, and the swaps mended two. No swap of flavour reaches
+the third, since the driver is already the fastest and the load's RVT pin has
+the least capacitance of the three flavours. The flow's own report showed the
+same pin at 320.22 ps.
+
+The final stage now gives such a load a narrower buffer in its place (commit
+7d05bc9): the strongest of its flavour with less input capacitance whose pins
+still meet every via that the wires land on them, kept only if no pin of it or
+of its output net is over the limit. BUFx12 has half the input capacitance of
+BUFx12f (1.12 against 2.18 fF), the same pin bars at the same origin, and is
+0.108 um narrower, and the stage fills the gap with a filler cell. No wire
+moves. On the repaired database the flavours step chose::
+
+   narrower load: wire16379 BUFx12f_ASAP7_75t_R to BUFx12_ASAP7_75t_R
+   after: setup 6.3 ps, hold at FF 6.3 ps
+
+The partition's final stage ran again because its script changed, and wrote
+the same database, DEF and netlist byte for byte (the SPEF differs in its date
+line), so its abstract and sign-off stand.
+
+The final stage then ran again on the top, with 53 cells changed in flavour
+and one buffer made narrower, and reports setup +6.3 ps at SS and hold +6.3
+ps at FF, as before, with no slew miss. Its sign-off (``--record``) passed::
+
+   SIGNOFF PASS batna_vrc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=========================  ======================  =====================
+figure                     first sign-off          after the slew mend
+=========================  ======================  =====================
+slew, func and shift, SS   1 pin over (320.2 ps)   0 pins over
+setup, func, SS            +5.9 ps                 +5.9 ps
+hold, func, FF             +5.6 ps                 +5.6 ps
+setup, shift, SS           not kept                +1.99 ns
+IR drop, VDD and VSS       not kept                1.33% and 1.21%
+power, workload            229.9 mW                229.9 mW
+DRC                        0                       0
+=========================  ======================  =====================
+
+The worst setup path runs from ``pt_key[126]`` into
+``u_ingress/entry_leader[23]_reg`` and the worst hold at FF from
+``fr_index[9]`` into ``u_fetch/entry[9]_reg``. Port-register skew is 34.0 ps
+at SS against 50 ps, and the clock-pin slew 32.3 ps at TT against 60 ps.
+
+Own checks on route-10's top with route-10's partition: fourstate, slvt
+(0.4% at the top, 174 of 46,655 cells; 0.0% in the partition), partitions
+(46.3% utilization, 10.0 um channels), scan-shift and ir-sum (2.00% on VDD and
+1.84% on VSS of 3.0%) pass. flat-timing fails on one figure::
+
+   FAIL setup/func/SS: WNS -6.5 ps, TNS -37.9 ps
+   u_ingress/entry_leader[23]_reg/D (SDFHx1_ASAP7_75t_R) 1341.06 1347.54   -6.48 (VIOLATED)
+   PASS insertion: 538.0 ps, limit 595 ps
+   PASS skew: 68.5 ps across both levels, limit 100 ps
+
+Every other mode and corner passes (hold +7.4 ps at FF and +26.0 ps at SS,
+each partition's skew 41.1 ps). The failing endpoints are the sign-off's own
+worst, five ``entry_leader`` registers fed from ``pt_key``. The required time
+is the same in both runs (1341.06 ps) and the arrival is 12.8 ps later in the
+flat run, which counts the input budgets from the register nearest the mean
+clock arrival of both levels, where the top counts from its own registers
+(456.9 ps at SS). On route-09 the two readings differed by 3.8 ps. The miss
+stands in ``signoff/pending``. Mending it needs about 13 ps more on these
+paths at the top, or one budget reference for both readings, and a new
+final stage and sign-off.

@@ -119,8 +119,7 @@ The SDC comes per corner because the budgets count from the mean clock arrival a
 - The scan chains step between clock trees at the top, since they are stitched by place alone; the repair stage holds those steps at FF.
 - ECO 2's top holds setup by +5.4 ps and hold by +0.1 ps at SS. The hold path runs from a `pt_key` port through an input buffer that the final swaps made SLVT.
 - The router cannot keep a routed database's wires as they are (runs/eco-route.rst). Extraction in the routing session drops the router's 55,805 minimum-area patches, which gave the flow's repair stage over a million violations; it is why that stage routes every net again. Read back, the router stops on scan flops' SE pins that the first route reached along M2 (DRT-1231), even with no change: the smallest case is `detailed_route` on the partition's released `6_final.odb`. It also writes anew every clock net with a non-default rule, whose pin pieces the first route tapered. The ECO routes therefore hold those two kinds of net as special nets with copies of their wires. The router keeps no corner spacing to such copies, and its own check run in the routing session misses the markers beside them, so ECO 1's route checks each pass in a session of its own and routes the held nets that a marker names again (eco-1h, two passes; eco-1j, three). The flow's repair stage was not tried with this method on route-09.
-- ECO 2's route now runs in passes with the router's check between them, through the same script and make macro as ECO 1's (`eco/route.tcl`), but that form has not been run. The router's check of route-09's top grew past 35 GB and did not fit the machine; its boxes now span at most three 40 um squares, as the partition's do, and whether that fits is not known. eco-2d, on route-09, is within its goal of 616 nets at 589 by the route report and was not signed off. The 20 worst paths that ECO 2 leaves alone were not compared with the base's.
-- ECO 2's `[frozen]` exceptions still name every synthesized gate of `u_ingress` and every hold buffer by pattern. They are to name the cells that the ECO removes and adds, as ECO 2's layout on route-10 gives them.
+- ECO 2 has not been made on the signed-off route-10 top. Its route runs in passes with the router's check between them, through the same script and make macro as ECO 1's (`eco/route.tcl`), and on route-10's top before its slew mend (eco-2e) the check fitted beside a top's sign-off, took about six minutes a pass, and found 53, 4 and 8 markers after the three passes. The markers of the last two passes lie on one line at y = 31.932 um in `u_ingress` and did not move when their nets were routed again, and their cause is not known, so `make eco2` stops after the third pass (runs/eco-2.rst). The 20 worst paths that ECO 2 leaves alone were not compared with the base's.
 - Mutants 14 and 107 of the ECO tops' draws survive, since the second entry of each bank's write buffer is never used (above). The base top's draw at the current RTL has no survivor, once the `reuse` run gained a miss right behind a hit in one set (commit c0e6716).
 - Record signoff-02 ran in a clone with no lock beside it, so its lock check was not applicable at any level. The lock is compared where the checkout has one, as in the runs recorded in `runs/signoff.csv`.
 - At commit e159233, `signoff run --release` gave SIGNOFF PASS on the base's partition (route-04, 29 checks passed) and top (route-09, 30 passed) and on ECO 1's partition (eco-1h, 30 passed). At the current sources it gives SIGNOFF PASS on route-10's partition (29 passed) and on ECO 1 on that partition (eco-1j, 30 passed). route-10's top and ECO 2 on it are not yet signed off.
