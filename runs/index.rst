@@ -599,3 +599,33 @@ standard-cell area that OpenROAD reports, macros included.
      - 0
      - 0 (router)
      - 75,208
+   * - route-10
+     - batna_vrc
+     - 477ae1a
+     - sign-off, first run: one slew pin over (320.2 ps against 320 ps)
+     - +5.9
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 75,208
+   * - route-10
+     - batna_vrc
+     - 477ae1a
+     - final stage with a narrower load buffer; sign-off (recorded)
+     - +5.9
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 75,208
+   * - eco-2e
+     - batna_vrc (ECO 2) on route-10 before the slew mend
+     - 477ae1a with ECO 1's and ECO 2's patches
+     - placed with estimates on the changed nets; three route passes, check markers left
+     - +0.2 (placed)
+     - 0
+     - +6.3 (FF, placed)
+     - not run
+     - 0 (router), 8 check markers
+     - not run
