@@ -24,6 +24,13 @@ batna_vrc,setup_slack_ns,0.005893
 batna_vrc,synth_cells,32949
 batna_vrc,timed_endpoints,45915
 batna_vrc,wire_length_um,847821
+batna_vrc-eco1,bench_backlog_beats_per_cycle,1
+batna_vrc-eco1,bench_backlog_drain_cycles,43
+batna_vrc-eco1,bench_backlog_duplicate_cycles,100
+batna_vrc-eco1,bench_backlog_lanes_cycles,100
+batna_vrc-eco1,bench_backlog_miss_cycles,101
+batna_vrc-eco1,bench_backlog_rows_per_cycle,1
+batna_vrc-eco1,bench_backlog_single_cycles,100
 batna_vrc-eco1,bench_cycles,9146
 batna_vrc-eco1,bench_fetch_latency_max,32
 batna_vrc-eco1,bench_fetch_margin_min,0
@@ -32,18 +39,18 @@ batna_vrc-eco1,bench_peak_tracker_use,13
 batna_vrc-eco1,bench_points_per_cycle,2.687
 batna_vrc-eco1,bench_workload_end_ns,9234.5
 batna_vrc-eco1,bench_workload_start_ns,89.5
-batna_vrc-eco1,cell_area_um2,6999.61
+batna_vrc-eco1,cell_area_um2,6979.49
 batna_vrc-eco1,core_area_um2,110793
 batna_vrc-eco1,die_area_um2,111599
 batna_vrc-eco1,excepted_endpoints,0
 batna_vrc-eco1,exceptions,1
-batna_vrc-eco1,hold_slack_ns,0.005204
+batna_vrc-eco1,hold_slack_ns,0.005637
 batna_vrc-eco1,period_ns,1
-batna_vrc-eco1,power_mw,229.818
-batna_vrc-eco1,setup_slack_ns,0.005274
-batna_vrc-eco1,synth_cells,33038
-batna_vrc-eco1,timed_endpoints,45921
-batna_vrc-eco1,wire_length_um,813890
+batna_vrc-eco1,power_mw,229.933
+batna_vrc-eco1,setup_slack_ns,0.005893
+batna_vrc-eco1,synth_cells,32949
+batna_vrc-eco1,timed_endpoints,45915
+batna_vrc-eco1,wire_length_um,847821
 batna_vrc-eco2,bench_cycles,9147
 batna_vrc-eco2,bench_fetch_latency_max,32
 batna_vrc-eco2,bench_fetch_margin_min,0

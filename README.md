@@ -101,6 +101,7 @@ The ECOs keep the frozen design's sources as they are. Each one's RTL, document,
 | ECO 1, after release 1.0 | `vrc_bank` | SIGNOFF PASS (recorded; `--release` passes): 305 nets routed again against a goal of 329 | 105 + 0, 63 removed, 1 resized | +32.3 ps, +8.5 ps | runs/eco-1.rst, eco-1h |
 | ECO 1, current sources | `vrc_bank` on route-10 | SIGNOFF PASS (recorded; `--release` passes): 299 nets routed again against a goal of 329 | 105 + 0, 63 removed, 1 resized | +44.8 ps, +8.4 ps | runs/eco-1.rst, eco-1j |
 | ECO 1 | `batna_vrc` with ECO 1's partition | SIGNOFF PASS (recorded, with eco-1h's partition); flat-timing, scan-shift, ir-sum and slvt pass | 0 (the base top's database) | +5.3 ps, +5.2 ps | runs/eco-1.rst, runs/route-09.rst |
+| ECO 1, current sources | route-10's `batna_vrc` with eco-1j's partition | SIGNOFF PASS (recorded, 30 passed) | 0 (the base top's database) | +5.9 ps, +5.6 ps | runs/eco-1.rst, runs/route-10.rst |
 | ECO 2 | `batna_vrc` on ECO 1's partition | SIGNOFF PASS (recorded); flat-timing, scan-shift and ir-sum pass | 124 + 0, 77 removed, 2 resized and 22 swapped in flavour | +5.4 ps, +0.1 ps (SS) | runs/eco-2.rst, eco-2b |
 
 In the mutants check of the top with ECO 1's partition, and of ECO 2's top, mutants 14 and 107 survive (96.7% and 95%, above the bars, at the current RTL). Both hold bank 2's write-buffer head, and neither can change an output, because under the two write credits and the read turns the buffer never holds two writes (runs/eco-1.rst, review finding C2).
