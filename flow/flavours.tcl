@@ -263,19 +263,88 @@ foreach path [find_timing_paths -through $bank_outputs -path_delay max -slack_ma
 }
 puts "$swapped cells swapped on paths out of the partitions"
 
+# Paths from the input ports
+# Flat timing counts the port budgets from the register nearest the mean clock arrival of both
+# levels. On route-10 that register lay 12.8 ps after the top's own, so pt_key paths into
+# u_ingress that held +5.9 ps at the top's sign-off read -6.5 ps flat. The top's cells on paths
+# from the inputs are swapped until those paths hold 20 ps. A later reference only adds to an
+# input path's hold, so a cell kept for hold is swapped too, and taken back if its output is then
+# left with under 10 ps of hold.
+set on_paths {}
+set input_gates {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -slack_max 20 \
+    -group_path_count 5000 -endpoint_path_count 1] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  if {[regexp {^(.*)/ENA$} $endpoint -> gate]} {
+    lappend input_gates $gate
+  }
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} continue
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $instances $name] && $name ni $on_paths} {
+      lappend on_paths $name
+    }
+  }
+}
+set swapped 0
+set taken_back 0
+foreach name $on_paths {
+  set inst [dict get $instances $name]
+  if {![$inst isDoNotTouch]} {
+    incr swapped [swap_faster $inst]
+    continue
+  }
+  if {[string match ICG* [[$inst getMaster] getName]]} continue
+  set master [$inst getMaster]
+  $inst setDoNotTouch 0
+  if {![swap_faster $inst]} {
+    $inst setDoNotTouch 1
+    continue
+  }
+  set slack ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_min]
+    }
+  }
+  if {$slack ne "" && $slack < 10.0} {
+    $inst swapMaster $master
+    incr taken_back
+  } else {
+    incr swapped
+  }
+  $inst setDoNotTouch 1
+}
+puts "$swapped cells swapped on paths from the inputs, $taken_back taken back for hold"
+
 # Clock gates whose enable misses setup
 # Clock gates are RVT, and no repair move reaches them. On route-08 one write-back gate's enable
 # was left 2.6 ps short, behind an input buffer and an AND3 that were already SLVT. The LVT gate's
 # enable setup is about 20 ps shorter at the slow corner (trial on route-08: -4.7 to +18.1 ps), so
 # a gate that still misses takes LVT. The hold rule above holds such a gate for its output's
 # slack, but its own hold check had 127 ps, and the trial left the worst hold at FF as it was.
+# A gate whose enable comes from an input takes LVT below 20 ps, as the input paths above: on
+# route-10 the write-back gates' enables from wb_valid held 10.0 ps here, already all SLVT, and
+# flat timing read -2.8 ps. Since the LVT gate also passes the clock sooner, a swap that lowers
+# the worst hold at FF is taken back.
+set hold_before [sta::worst_slack -min -scene fast]
 foreach inst [$block getInsts] {
   if {![string match ICG*_ASAP7_75t_R [[$inst getMaster] getName]]} continue
   set slack [get_property [get_pins "[$inst getName]/ENA"] slack_max]
-  if {$slack ne "" && $slack < 5.0} {
-    regsub {_R$} [[$inst getMaster] getName] _L faster
+  if {$slack eq ""} continue
+  set gate [string map {\\ {}} [$inst getName]]
+  if {$slack < 5.0 || ($slack < 20.0 && $gate in $input_gates)} {
+    set master [$inst getMaster]
+    regsub {_R$} [$master getName] _L faster
     $inst setDoNotTouch 0
     $inst swapMaster [[ord::get_db] findMaster $faster]
+    set hold [sta::worst_slack -min -scene fast]
+    if {$slack >= 5.0 && $hold < $hold_before} {
+      $inst swapMaster $master
+      puts [format "clock gate %s kept, hold at FF %.1f ps with LVT" [$inst getName] $hold]
+      continue
+    }
     puts [format "clock gate %s to %s, enable slack %.1f ps before" [$inst getName] $faster $slack]
   }
 }
