@@ -14,6 +14,43 @@ set comparison [compare_wire_texts $::env(CHECK_BASE_WIRES)]
 set changed [concat [dict get $comparison changed] [dict get $comparison added]]
 set markers [route_markers $output.rpt $changed $::env(CHECK_SQUARE)]
 
+# Markers of the base's own
+# Where CHECK_BASE_DB names the base database, a marker that the same check finds there, with the
+# same rule, layer, nets and corner, is the base's and is not sent back. The base top carries such
+# markers, which sign-off's DRC passes, on nets that the ECO's repair changes (corner spacing of
+# net18441 to a write-back clock leaf, eco-2e), and routing them again leaves them where they are.
+if {[info exists ::env(CHECK_BASE_DB)] && [llength $markers]} {
+  set lines {}
+  set input [open $output.rpt]
+  foreach line [split [read $input] "\n"] {
+    if {![regexp {^[^:]+: (.*) at [-0-9.]+ [-0-9.]+ um$} $line -> sources]} continue
+    set nets [lmap source [regexp -all -inline {\S+} $sources] {
+      expr {[string match net:* $source] ? [string range $source 4 end] : [continue]}
+    }]
+    if {[llength [lmap name $nets {expr {$name in $changed ? $name : [continue]}}]]} {
+      lappend lines [list $line $nets]
+    }
+  }
+  close $input
+  set names [lsort -unique [concat {*}[lmap entry $lines {lindex $entry 1}]]]
+  exec env CHECK_BASE_NETS=$names CHECK_BASE_OUTPUT=$output.base.rpt openroad -no_init -exit \
+    -threads $::env(CHECK_THREADS) eco/check_base.tcl > $output.base.log 2>@1
+  set input [open $output.base.rpt]
+  set base_lines [split [read $input] "\n"]
+  close $input
+  set markers {}
+  set own 0
+  foreach entry $lines {
+    lassign $entry line nets
+    if {$line in $base_lines} {
+      incr own
+    } else {
+      lappend markers $nets
+    }
+  }
+  puts "check: $own markers also on the base"
+}
+
 # Nets to route again
 # A held net in a marker beside a changed net goes back to the router, since the router kept no
 # corner spacing to it. A marker between routed nets sends those back.

@@ -111,8 +111,9 @@ $(ECO1_LAYOUT)/eco1_placed.odb: $(ECO1_LAYOUT)/patch.txt $(ECO1_BASE_FILES) eco/
 # The route runs in passes. After each, the router's check in a session of its own names the
 # held nets beside which the route left a marker, and the next pass routes them again, up to three
 # passes. A marker left after the third fails the stage. The virtual memory limit, in kB, stops a
-# run that grows past the machine's share before the kernel must.
-# $(call eco_route,name,layout folder,level,memory limit)
+# run that grows past the machine's share before the kernel must. ECO 2's check also reads the base
+# top's database and leaves out the markers that it finds there too (eco/check.tcl).
+# $(call eco_route,name,layout folder,level,memory limit,check settings)
 define eco_route
 @mkdir -p $(2)/logs
 @rm -f $(2)/$(1)_route_*.odb $(2)/reports/$(1)_check_*
@@ -120,7 +121,7 @@ define eco_route
   echo "$(1) route, pass $$pass"; \
   (ulimit -v $(4); ROUTE_PASS=$$pass ROUTE_DIR=$(2) ROUTE_NAME=$(1) DESIGN=$(3) $(OPENROAD) eco/route.tcl) \
     > $(2)/logs/route_$$pass.log 2>&1 || { tail -30 $(2)/logs/route_$$pass.log; exit 1; }; \
-  (ulimit -v $(4); CHECK_DB=$(2)/$(1)_route_$$pass.odb CHECK_BASE_WIRES=$(2)/base_wires.txt \
+  (ulimit -v $(4); $(5) CHECK_DB=$(2)/$(1)_route_$$pass.odb CHECK_BASE_WIRES=$(2)/base_wires.txt \
     CHECK_OUTPUT=$(2)/reports/$(1)_check_$$pass CHECK_SQUARE=40 CHECK_THREADS=4 DESIGN=$(3) \
     $(OPENROAD) eco/check.tcl) > $(2)/logs/check_$$pass.log 2>&1 \
     || { tail -30 $(2)/logs/check_$$pass.log; exit 1; }; \
@@ -335,8 +336,9 @@ $(ECO2_PLACED): $(ECO2_PROVED) $(ECO2_BASE_ODB) $(ECO2_BASE_SPEF) $(ECO2_BASE_CH
 
 # The route passes as in ECO 1, at 8 threads; the top's route took 24 GB (eco-2d)
 $(ECO2_LAYOUT)/eco2_route.odb: export BANK_VIEWS = $(ECO2_BANK_VIEWS)
-$(ECO2_LAYOUT)/eco2_route.odb: $(ECO2_PLACED) eco/route.tcl eco/check.tcl eco/wires.tcl $(ECO2_STAGE_INPUTS)
-	$(call eco_route,eco2,$(ECO2_LAYOUT),batna_vrc,38000000)
+$(ECO2_LAYOUT)/eco2_route.odb: $(ECO2_PLACED) eco/route.tcl eco/check.tcl eco/check_base.tcl eco/wires.tcl \
+  $(ECO2_STAGE_INPUTS)
+	$(call eco_route,eco2,$(ECO2_LAYOUT),batna_vrc,38000000,CHECK_BASE_DB=$(ECO2_BASE_ODB))
 
 $(ECO2_ROUTED): $(ECO2_LAYOUT)/eco2_route.odb eco/eco2/routed.tcl eco/eco2/figures.tcl $(ECO2_STAGE_INPUTS)
 	DESIGN=batna_vrc BANK_VIEWS=$(ECO2_BANK_VIEWS) ECO_OUTPUT=$(ECO2_LAYOUT) $(OPENROAD) eco/eco2/routed.tcl \
