@@ -67,6 +67,46 @@ foreach nets $markers {
     }
   }
 }
+# Neighbours of a marker with one net
+# Where CHECK_NEIGHBOURS is set, a marker that names one net also sends back the nets whose wires
+# come within 0.2 um of it on its layer or the next. On eco-2f the third pass left an end-of-line
+# keep-out on u_ingress/_0630_ by its pin on M2, at the same place as on eco-2e, and routing that
+# net alone again put it back.
+if {[info exists ::env(CHECK_NEIGHBOURS)]} {
+  set spots {}
+  set input [open $output.rpt]
+  foreach line [split [read $input] "\n"] {
+    if {![regexp {^[^:]+/(\w+): net:(\S+) at ([-0-9.]+) ([-0-9.]+) um$} $line -> layer name x y]} continue
+    if {$name in $again} {
+      lappend spots [list $layer [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]
+    }
+  }
+  close $input
+  set reach [ord::microns_to_dbu 0.2]
+  set neighbours {}
+  if {[llength $spots]} {
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getName] in $again} continue
+      foreach box [wire_boxes $net] {
+        if {[lindex $box 0] ne "rect"} continue
+        lassign $box kind layer x0 y0 x1 y1
+        set number [regsub {^M} [$layer getName] {}]
+        foreach spot $spots {
+          lassign $spot spot_layer x y
+          if {abs($number - [regsub {^M} $spot_layer {}]) > 1} continue
+          if {$x1 >= $x - $reach && $x0 <= $x + $reach && $y1 >= $y - $reach && $y0 <= $y + $reach} {
+            lappend neighbours [$net getName]
+            break
+          }
+        }
+        if {[lindex $neighbours end] eq [$net getName]} break
+      }
+    }
+  }
+  lappend again {*}$neighbours
+  puts "check: [llength $neighbours] neighbours of markers with one net"
+}
+
 set file [open $output.txt w]
 puts -nonewline $file [join $again "\n"]
 close $file

@@ -110,14 +110,16 @@ $(ECO1_LAYOUT)/eco1_placed.odb: $(ECO1_LAYOUT)/patch.txt $(ECO1_BASE_FILES) eco/
 
 # The route runs in passes. After each, the router's check in a session of its own names the
 # held nets beside which the route left a marker, and the next pass routes them again, up to three
-# passes. A marker left after the third fails the stage. The virtual memory limit, in kB, stops a
-# run that grows past the machine's share before the kernel must. ECO 2's check also reads the base
-# top's database and leaves out the markers that it finds there too (eco/check.tcl).
-# $(call eco_route,name,layout folder,level,memory limit,check settings)
+# passes or the number given. A marker left after the last fails the stage. The virtual memory
+# limit, in kB, stops a run that grows past the machine's share before the kernel must. ECO 2's
+# check also reads the base top's database and leaves out the markers that it finds there too,
+# and sends back the neighbours of a marker that names one net, with a fourth pass for them
+# (eco/check.tcl).
+# $(call eco_route,name,layout folder,level,memory limit,check settings,passes)
 define eco_route
 @mkdir -p $(2)/logs
 @rm -f $(2)/$(1)_route_*.odb $(2)/reports/$(1)_check_*
-@for pass in 1 2 3; do \
+@for pass in $(wordlist 1,$(or $(6),3),1 2 3 4); do \
   echo "$(1) route, pass $$pass"; \
   (ulimit -v $(4); ROUTE_PASS=$$pass ROUTE_DIR=$(2) ROUTE_NAME=$(1) DESIGN=$(3) $(OPENROAD) eco/route.tcl) \
     > $(2)/logs/route_$$pass.log 2>&1 || { tail -30 $(2)/logs/route_$$pass.log; exit 1; }; \
@@ -338,7 +340,7 @@ $(ECO2_PLACED): $(ECO2_PROVED) $(ECO2_BASE_ODB) $(ECO2_BASE_SPEF) $(ECO2_BASE_CH
 $(ECO2_LAYOUT)/eco2_route.odb: export BANK_VIEWS = $(ECO2_BANK_VIEWS)
 $(ECO2_LAYOUT)/eco2_route.odb: $(ECO2_PLACED) eco/route.tcl eco/check.tcl eco/check_base.tcl eco/wires.tcl \
   $(ECO2_STAGE_INPUTS)
-	$(call eco_route,eco2,$(ECO2_LAYOUT),batna_vrc,38000000,CHECK_BASE_DB=$(ECO2_BASE_ODB))
+	$(call eco_route,eco2,$(ECO2_LAYOUT),batna_vrc,38000000,CHECK_BASE_DB=$(ECO2_BASE_ODB) CHECK_NEIGHBOURS=1,4)
 
 $(ECO2_ROUTED): $(ECO2_LAYOUT)/eco2_route.odb eco/eco2/routed.tcl eco/eco2/figures.tcl $(ECO2_STAGE_INPUTS)
 	DESIGN=batna_vrc BANK_VIEWS=$(ECO2_BANK_VIEWS) ECO_OUTPUT=$(ECO2_LAYOUT) $(OPENROAD) eco/eco2/routed.tcl \
