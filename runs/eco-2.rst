@@ -394,14 +394,34 @@ pass   minutes  nets routed again for the check   check markers   nets named
 3      23.1     6                                 8               4
 =====  =======  ================================  ==============  ===========
 
-Markers were left after the third pass, so ``make eco2`` stopped there. Those
-of passes 2 and 3 lie on one line at y = 31.932 um, from x = 31.9 to 83.8 um
-(metal spacing and end-of-line keep-out on M2 and M3, against
-``u_ingress`` nets and one gated clock leaf of ``u_ingress``), and routing the
-named nets again did not move them. Their cause has not been found. By
-then the base top had failed its sign-off on one slew pin, so ECO 2 has to be
-laid out again on the mended base in any case. eco-2e was not finished or
-signed off.
+Markers were left after the third pass, so ``make eco2`` stopped there. The
+markers that sent nets back after passes 2 and 3 are these (check reports of
+eco-2e)::
+
+   pass 2 and 3  Corner Spacing/M2: net:u_fetch/_2478_ net:net18340 at 448.619 67.824 um
+   pass 2 and 3  Corner Spacing/M3: net:net18441 net:clknet_4_3__leaf_u_wb/gen_lane[0].gen_entry[1].u_gate.gated_clk at 247.374 49.343 um
+   pass 2        Corner Spacing/M3: net:u_ingress/_0630_ net:net21747 at 75.798 34.349 um
+   pass 2        Corner Spacing/M4: net:net17672 net:net24528 at 255.203 51.864 um
+   pass 3        Lef58EolKeepOut/M2: net:u_ingress/_0630_ at 91.728 35.730 um
+   pass 3        Metal Spacing and end of line on M5: net:vw_data[119] at 183.552 51.243 um
+
+The first two stand in all three passes, at the same place. The router's
+check, run on ECO 2's placed database before any of its routes, finds both of
+them there, so they lie between wires of the base top, which sign-off's DRC
+passes. Their nets count as changed because the patch's repair changed them,
+so each pass routed them again, and the router put them back where they were.
+The markers of the third pass were left by nets routed again in the second.
+A row of markers at y = 31.932 um in ``u_ingress`` stands in the reports of
+every pass too, but beside no changed net, and the same check finds it on the
+base top's final database.
+
+ECO 2's check now reads the base top's database as well, in a session of its
+own, and leaves out a marker that it finds there with the same rule, layer,
+nets and corner (``eco/check_base.tcl``). ECO 1's check is left as it was.
+Run with the partition's base database on eco-1j's first pass, the same
+comparison found none of that pass's 16 markers on the base. By then the base
+top had failed its sign-off on one slew pin, so ECO 2 was laid out again on
+the mended base (eco-2f, below). eco-2e was not finished or signed off.
 
 Not run
 -------

@@ -221,3 +221,63 @@ clock arrival of both levels, where the top counts from its own registers
 stands in ``signoff/pending``. Mending it needs about 13 ps more on these
 paths at the top, or one budget reference for both readings, and a new
 final stage and sign-off.
+
+Input paths for flat timing
+---------------------------
+
+The flat check's budgets count from a register 12.8 ps later than the top's,
+so every input path reads that much less there. The final stage's swaps
+worked to 5 ps of setup margin, which left ``pt_key`` into ``entry_leader``
+at +6.3 ps in the flow's report. The flavours step now swaps the top's cells
+on every path from an input port with less than 20 ps to SLVT (commit
+981a3d8). A cell that the hold guard keeps is swapped too, since a later
+reference only adds to an input path's hold, and taken back if its output is
+left with under 10 ps of hold. On route-10's repaired database the step swapped 44 cells and
+took none back. The worst path into ``entry_leader[23]`` went from +6.3 to
++25.3 ps in the flow's report. Its input buffer drives six loads at a 125 ps
+slew, and the XOR and two OR5 gates behind it were LVT.
+
+A first sign-off and flat run of that layout then showed the next path::
+
+   FAIL setup/func/SS: WNS -2.8 ps, TNS -2.8 ps
+   u_wb/gen_lane[0].gen_entry[0].u_gate.u_icg_column_3/ENA (ICGx1_ASAP7_75t_R) 1231.53 1234.30   -2.77 (VIOLATED)
+
+This write-back clock gate's enable comes from ``wb_valid[0]`` through an
+input buffer, an AND3 and a repeater, all three already SLVT, and held
++10.0 ps at the top; the RVT gate's enable setup is 60.9 ps at SS. A clock
+gate whose enable comes from an input now takes LVT below 20 ps, as the
+gates below 5 ps already did, and the swap is taken back if it lowers the
+worst hold at FF. Three write-back gates changed (enable slack 10.1, 13.3 and
+18.4 ps before), and hold at FF stayed at +6.3 ps in the flavours session.
+That sign-off was stopped, and its figures were not kept.
+
+The final stage ran again (97 cells changed in flavour, one buffer made
+narrower). Its report chose another budget register, since the three gates
+pass the clock a little sooner::
+
+   port budgets count from u_collect/delay[595]_reg/CLK (mean arrival slow 456.4 ps, fast 296.8 ps)
+   slow setup: worst slack 6.7 ps, total negative slack 0.0 ps
+   fast hold: worst slack 5.5 ps, total negative slack 0.0 ps
+
+``signoff run signoff/batna_vrc.toml --record`` gave::
+
+   SIGNOFF PASS batna_vrc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=======================================  ===================  ====================
+figure                                   after the slew mend  after the input swaps
+=======================================  ===================  ====================
+setup, func, SS                          +5.9 ps              +6.7 ps
+hold, func, FF                           +5.6 ps              +5.6 ps
+hold, func, SS                           +19.5 ps             +19.1 ps
+setup, shift, SS                         +1.99 ns             +1.99 ns
+port-register skew, SS                   34.0 ps              23.5 ps
+IR drop, VDD and VSS                     1.33% and 1.21%      1.33% and 1.21%
+power, workload                          229.9 mW             229.9 mW
+flat timing, setup at SS (func)          -6.5 ps              +4.3 ps
+=======================================  ===================  ====================
+
+The worst setup path is now ``u_wb/read_pointer[0]`` into
+``u_wb/vw_data[799]``, inside the top, and the worst hold at FF is still
+``fr_index[9]`` into ``u_fetch/entry[9]``. flat-timing passes in both modes
+at all three corners: setup +4.3 ps and hold +27.6 ps at SS, hold +7.4 ps at
+FF, insertion 538.0 ps at most and skew 68.5 ps across the levels.

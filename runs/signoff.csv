@@ -17,10 +17,10 @@ batna_vrc,core_area_um2,110793
 batna_vrc,die_area_um2,111599
 batna_vrc,excepted_endpoints,0
 batna_vrc,exceptions,1
-batna_vrc,hold_slack_ns,0.005637
+batna_vrc,hold_slack_ns,0.005649
 batna_vrc,period_ns,1
-batna_vrc,power_mw,229.875
-batna_vrc,setup_slack_ns,0.005893
+batna_vrc,power_mw,229.877
+batna_vrc,setup_slack_ns,0.006748
 batna_vrc,synth_cells,32949
 batna_vrc,timed_endpoints,45915
 batna_vrc,wire_length_um,847821
@@ -44,10 +44,10 @@ batna_vrc-eco1,core_area_um2,110793
 batna_vrc-eco1,die_area_um2,111599
 batna_vrc-eco1,excepted_endpoints,0
 batna_vrc-eco1,exceptions,1
-batna_vrc-eco1,hold_slack_ns,0.005637
+batna_vrc-eco1,hold_slack_ns,0.005649
 batna_vrc-eco1,period_ns,1
-batna_vrc-eco1,power_mw,229.933
-batna_vrc-eco1,setup_slack_ns,0.005893
+batna_vrc-eco1,power_mw,229.935
+batna_vrc-eco1,setup_slack_ns,0.006748
 batna_vrc-eco1,synth_cells,32949
 batna_vrc-eco1,timed_endpoints,45915
 batna_vrc-eco1,wire_length_um,847821
