@@ -399,20 +399,20 @@ wire of the changed level anew. The ECOs are being redone so that every wire
 that they do not need stays the base's. ECO 1's partition on route-10
 (eco-1j) routes 299 of its 19,855 nets again, within the 329 that its patch
 accounts for, and is signed off with setup +44.8 ps at SS and hold +8.4 ps at
-FF. ECO 2's top was routed the same way on route-09 (eco-2d, 589 of
-48,737 nets) and is not yet signed off on either top. Until a later release signs both off,
-integrate release 1.0's final revision.
+FF. ECO 2's top is routed the same way on route-10 (eco-2f) but not yet
+signed off. Until a later release signs both off, integrate release 1.0's
+final revision.
 
 Release 1.0's top, base and final, sends ready rows that were read back from
 the ordered queue's register file at four in five cycles, so once ``pa_ready``
 has held a backlog, ``pa_`` and the point port run at 0.8 rows and beats a
-cycle for as long as the stream lasts. The current RTL sends them one a cycle (testbench
-run ``backlog``). Its layout (route-10, both levels, with the flow's port
-budgets now read on each stage's parasitics) is signed off at both levels, the
-top with setup +5.9 ps at SS and hold +5.6 ps at FF. Flat timing of route-10
-across both levels still misses setup at SS by 6.5 ps on ``pt_key`` inputs,
-and ECO 2 has not been made on it, so the figures in these notes remain
-release 1.0's and release 1.0's final revision is the one to integrate.
+cycle for as long as the stream lasts. The current RTL sends them one a
+cycle (testbench run ``backlog``). Its layout (route-10, both levels, with the
+flow's port budgets now read on each stage's parasitics) is signed off at
+both levels, the top with setup +6.7 ps at SS and hold +5.6 ps at FF, and
+flat timing of both levels passes (setup +4.3 ps at SS). ECO 2 is not yet
+signed off on it, so the figures in these notes remain release 1.0's and
+release 1.0's final revision is the one to integrate.
 
 Estimates
 =========

@@ -937,17 +937,18 @@ by more than 1.0 ps::
    lk_tag_q[20]_reg/QN        u_lookup/compare_tracker_way[0]_reg/D   83.8  83.7  0.1
 
 The base top of route-10 with eco-1j's partition (``make eco1-top``'s
-database and GDS, then its sign-off with ``--record``) passed::
+database and GDS, then its sign-off with ``--record``) was signed off again
+once the base top's final swaps changed for the input paths
+(runs/route-10.rst)::
 
    SIGNOFF PASS batna_vrc-eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-with setup +5.9 ps at SS, hold +5.6 ps at FF and shift setup +1.99 ns, the
-base top's figures. Of its own checks, ir-sum (2.00% and 1.84%) and slvt
-(0.0% in the partition, 0.4% at the top) pass, and flat-timing fails setup at
-SS by 6.1 ps on the ``pt_key`` paths into ``u_ingress/entry_leader`` that the
-base's flat run also misses (runs/route-10.rst). Its hold at FF reads +7.0 ps,
-insertion 538.1 ps and skew 69.1 ps across levels, and every shift-mode figure
-passes. scan-shift was not run on it.
+with setup +6.7 ps at SS, hold +5.6 ps at FF and shift setup +1.99 ns, the
+base top's figures. Its own checks pass: flat-timing (setup +4.5 ps at SS,
+hold +7.0 ps at FF, insertion 538.1 ps, skew 69.1 ps across levels),
+scan-shift, ir-sum and slvt. On the top before those swaps it had passed
+sign-off too, and flat-timing had missed setup at SS by 6.1 ps on the
+``pt_key`` paths into ``u_ingress/entry_leader``.
 
 Open and not run
 ----------------

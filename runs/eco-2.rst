@@ -423,6 +423,49 @@ comparison found none of that pass's 16 markers on the base. By then the base
 top had failed its sign-off on one slew pin, so ECO 2 was laid out again on
 the mended base (eco-2f, below). eco-2e was not finished or signed off.
 
+eco-2f: route-10's top, routed
+------------------------------
+
+eco-2f is ECO 2's layout on route-10's signed-off top (after its input swaps)
+with eco-1j's partition views. Placement gave::
+
+   stage              slew    cap fanout  fast hold  hold ends slow setup
+   base                  0      0      0        5.5          0        6.7
+   repaired              0      0      0        5.5          0        2.3
+   cells: 125 added, 0 moved, 4 resized, 79 removed
+
+The 79 removed cells are exactly those that ``[frozen]`` names, and the round
+register again hangs on ``clknet_leaf_9_clock_spine_3_1_regs`` and joins
+chain 2 ahead of ``u_xbar/context_key[30]_reg``. The route passes, each at 8
+threads with no router violation and a peak of 21.1 GB:
+
+=====  =======  =========================  ======================  ==============
+pass   minutes  markers found on the base  markers beside changes  nets sent back
+=====  =======  =========================  ======================  ==============
+1      24.7     3                          56                      37
+2      20.4     5                          1                       2
+3      21.8     5                          1                       9
+4      21.1     9                          0                       0
+=====  =======  =========================  ======================  ==============
+
+The marker of the second pass was the corner spacing of ``u_ingress/_0630_``
+to ``net21747``, and routing both again left the end-of-line keep-out on
+``_0630_`` at (91.728, 35.730) um on M2, by the pin of the buffer that it
+drives, as on eco-2e. Three passes were then the limit, and ``make eco2``
+stopped. The check now also sends back the nets whose wires come within
+0.2 um of a marker that names one net, and ECO 2's route may take a fourth
+pass (commit 2210b2c). The third check was run again with that rule (nine
+nets: ``_0630_``, six ``u_ingress`` neighbours, a gated clock net of
+``u_ingress`` and ``eco2_net_79``), and the fourth pass and its check were run
+with the make macro's own commands, since the make stage had already
+stopped. From an empty build folder ``make eco2`` runs the same four passes.
+After the fourth, 451 nets of the base have other wires than the base, 211 of
+them the patch's.
+
+The routed, final and GDS stages were started through ``make eco2`` after
+that. ECO 2 on route-10 has not been signed off, and eco2-checks and
+eco2-paths were not run on it.
+
 Not run
 -------
 

@@ -629,3 +629,23 @@ standard-cell area that OpenROAD reports, macros included.
      - not run
      - 0 (router), 8 check markers
      - not run
+   * - route-10
+     - batna_vrc
+     - 477ae1a
+     - final stage with input paths swapped to 20 ps and input-fed clock gates LVT; sign-off (recorded, and --release); flat timing +4.3 ps
+     - +6.7
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 75,208
+   * - eco-2f
+     - batna_vrc (ECO 2) on route-10
+     - 477ae1a with ECO 1's and ECO 2's patches
+     - base's own check markers left out, a one-net marker's neighbours routed again; four route passes, no marker left
+     - +2.3 (placed)
+     - 0
+     - +5.5 (FF, placed)
+     - not run
+     - 0 (router), 0 check markers
+     - not run

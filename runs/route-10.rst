@@ -281,3 +281,7 @@ The worst setup path is now ``u_wb/read_pointer[0]`` into
 ``fr_index[9]`` into ``u_fetch/entry[9]``. flat-timing passes in both modes
 at all three corners: setup +4.3 ps and hold +27.6 ps at SS, hold +7.4 ps at
 FF, insertion 538.0 ps at most and skew 68.5 ps across the levels.
+
+A run with ``--release`` after it gave SIGNOFF PASS (30 passed). The other
+own checks pass on this layout: fourstate, scan-shift, slvt (0.5% at the top,
+218 of 46,655 cells), partitions and ir-sum (2.00% on VDD and 1.84% on VSS).

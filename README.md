@@ -6,9 +6,9 @@ Batna-VRC is the vertex reuse cache between the tessellator and the domain shade
 
 **Status.** Release 1.0 is commit d89e59e, tagged `v1.0`. `make signoff` from a clean checkout built the base and both ECO revisions and signed off every level of each (record signoff-02): SIGNOFF PASS on the base's partition and top, on ECO 1's partition and the base top with it, and on ECO 2's top. The own checks fourstate, scan-shift, slvt, partitions, ir-sum and flat-timing pass on the base, and flat-timing, scan-shift and ir-sum on each ECO revision. `signoff run --release` gives SIGNOFF PASS on the base's partition and top and on the final revision's two levels (below). What is open is listed at the end.
 
-**After release 1.0.** Both ECOs are being redone so that they keep the base's wires and route again only the nets that they change (record eco-route gives the causes that made release 1.0 route every net, and the trials since). eco-1h was ECO 1 on route-04, and `make eco1` now builds it on route-10's partition (eco-1j). Its route holds the partition's scan-enable nets and clock nets with a non-default rule, which the router cannot take back as they are, and routes the patch's nets among the base's other wires. The router's check then runs in a session of its own, and the nets beside a corner-spacing marker are routed again in the next pass, up to three passes; a net once routed again is not held in a later pass. On route-10's partition the third pass leaves nothing beside a changed net. Sign-off counts 299 nets routed again (eco-1h on route-04: 305), within the goal of 329 that the patch gives, against 19,855 in release 1.0, and passes; the run is recorded, and `signoff run --release` gives SIGNOFF PASS (runs/eco-1.rst). The base top with eco-1h's partition passes its sign-off too (recorded; setup +5.3 ps at SS, hold +5.2 ps at FF) and the own checks flat-timing, scan-shift, ir-sum and slvt. ECO 2's layout holds the same nets (eco-2d on route-09: 589 nets routed again against its goal of 616). On route-10's top its route ran three passes with the check between them and left markers that routing again did not clear (eco-2e), so ECO 2 is not signed off on the current sources and release 1.1 is not made. Release 1.0 (tag `v1.0`) builds the signed-off revisions.
+**After release 1.0.** Both ECOs are being redone so that they keep the base's wires and route again only the nets that they change (record eco-route gives the causes that made release 1.0 route every net, and the trials since). eco-1h was ECO 1 on route-04, and `make eco1` now builds it on route-10's partition (eco-1j). Its route holds the partition's scan-enable nets and clock nets with a non-default rule, which the router cannot take back as they are, and routes the patch's nets among the base's other wires. The router's check then runs in a session of its own, and the nets beside a corner-spacing marker are routed again in the next pass, up to three passes; a net once routed again is not held in a later pass. On route-10's partition the third pass leaves nothing beside a changed net. Sign-off counts 299 nets routed again (eco-1h on route-04: 305), within the goal of 329 that the patch gives, against 19,855 in release 1.0, and passes; the run is recorded, and `signoff run --release` gives SIGNOFF PASS (runs/eco-1.rst). The base top with eco-1h's partition passes its sign-off too (recorded; setup +5.3 ps at SS, hold +5.2 ps at FF) and the own checks flat-timing, scan-shift, ir-sum and slvt. ECO 2's layout holds the same nets (eco-2d on route-09: 589 nets routed again against its goal of 616). ECO 2's check also leaves out the markers that the same check finds on the base top's database, and sends back the neighbours of a marker that names one net, with a fourth pass for them. On route-10's top its fourth pass left no marker (eco-2f), but it is not yet signed off on the current sources, and release 1.1 is not made. Release 1.0 (tag `v1.0`) builds the signed-off revisions.
 
-**Current sources.** Two changes since release 1.0 move the layout of both levels, which are therefore laid out again as route-10 (runs/route-10.rst). The ordered queue now sends ready rows on `pa_` one a cycle (477ae1a, below), where release 1.0's top sends rows read back from its register file at four in five cycles. And every flow stage that times ports reads the SDC again once its parasitics are in (2c67f88), because the register that the port budgets count from had been chosen on an unannotated clock tree. Both levels of route-10 are signed off: SIGNOFF PASS on the partition (recorded, and with `--release`) and on the top (recorded), once the final stage gave one repeater at the end of a long wire a narrower buffer with half the input capacitance (7d05bc9), since its input was 0.2 ps over the slew limit. Of the own checks, fourstate, scan-shift, slvt, partitions and ir-sum pass on route-10, and flat-timing misses setup at SS by 6.5 ps on five `pt_key` paths in `u_ingress` (listed in `signoff/pending`). ECO 1 on route-10's partition (eco-1j) is signed off, recorded and with `--release`. ECO 2 on route-10's top is not finished (eco-2e). The table below gives release 1.0's figures, and the one after it route-10's.
+**Current sources.** Two changes since release 1.0 move the layout of both levels, which are therefore laid out again as route-10 (runs/route-10.rst). The ordered queue now sends ready rows on `pa_` one a cycle (477ae1a, below), where release 1.0's top sends rows read back from its register file at four in five cycles. And every flow stage that times ports reads the SDC again once its parasitics are in (2c67f88), because the register that the port budgets count from had been chosen on an unannotated clock tree. Both levels of route-10 are signed off: SIGNOFF PASS on the partition and on the top, each recorded and with `--release`. The top's final stage gives one repeater at the end of a long wire a narrower buffer with half the input capacitance (7d05bc9), since its input was 0.2 ps over the slew limit, and swaps the cells of every input path with under 20 ps to SLVT and input-fed clock gates to LVT (981a3d8), since flat timing counts the input budgets from a register 12.8 ps later than the top's. All six own checks pass on route-10 (fourstate, scan-shift, slvt, partitions, ir-sum and flat-timing). ECO 1 on route-10's partition (eco-1j) is signed off, recorded and with `--release`, and the base top with it passes its sign-off and own checks. ECO 2 on route-10's top is routed (eco-2f) but not signed off. The table below gives release 1.0's figures, and the one after it route-10's.
 
 **RTL freeze.** The RTL is frozen at commit 0adaafe. Four later changes each have a reason from a check or a test: d75a0e5 delays the RTL's own assertions until the reset has acted, because sign-off's netlist simulations start from random register contents; 82eab1c wires the constant bank bit of each fetch lane's index instead of storing it, because sign-off's rtl check found the stored bit unreset; and 4c92345 writes the constant leader bits of the merge, crossbar and collect units as constants, because sign-off's rtl check could prove 24 of their registers only by random runs; and 477ae1a counts the entry of a row sent in the current cycle as free in the ordered queue's read-ahead, because the testbench run `backlog` found rows read back from the queue leaving on `pa_` at four in five cycles (record bench-backlog). Further RTL changes need a reason from a report, a review or a failing test. The two late changes are ECOs on the frozen design (`eco/`).
 
@@ -43,18 +43,18 @@ Route-10, the base at the current sources, from its recorded sign-offs of this r
 
 | target | specification | route-10 partition | route-10 top (with four route-10 partitions) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, recorded and with `--release` | PASS, recorded |
-| clock, func mode, SS | 1.0 GHz | setup +40.9 ps, hold +8.8 ps (FF) | setup +5.9 ps, hold +5.6 ps (FF), +19.5 ps (SS) |
+| sign-off verdict | SIGNOFF PASS | PASS, recorded and with `--release` | PASS, recorded and with `--release` |
+| clock, func mode, SS | 1.0 GHz | setup +40.9 ps, hold +8.8 ps (FF) | setup +6.7 ps, hold +5.6 ps (FF), +19.1 ps (SS) |
 | scan shift | 100 MHz | setup +5.31 ns | setup +1.99 ns |
 | sustained rate, factor-16 workload | at least 2.5 points a cycle | 2.687 (sign-off bench) | 2.687 |
 | rows held by `pa_ready` | one a cycle | | 100 rows in 100 cycles (bench run `backlog`) |
 | cells | about 22,000 and 17,000 | 26,665 at synthesis, 32,485 placed | 32,949 at synthesis, 46,655 placed; 127,952 over all levels |
-| SLVT share | at most 25% | 0.0% (4 cells) | 0.4% (174 cells) |
+| SLVT share | at most 25% | 0.0% (4 cells) | 0.5% (218 cells) |
 | clock insertion, skew | 595 ps; 100 ps across levels, 80 ps in a partition | 41.1 ps in each partition (flat) | 538.0 ps at most, 68.5 ps across levels (own check `flat-timing`) |
-| port registers | within 50 ps of their mean | 13.3 ps at SS | 34.0 ps at SS |
+| port registers | within 50 ps of their mean | 13.3 ps at SS | 23.5 ps at SS |
 | static IR drop | 3% (1.0% partition, 2.0% top) | 0.68% VDD, 0.63% VSS | 1.33% VDD, 1.21% VSS; sum 2.00% and 1.84% (own check `ir-sum`) |
 | power, workload activity | | 42.1 mW | 229.9 mW with its four partitions |
-| flat timing across both levels | setup and hold in both modes at SS, TT and FF | | misses setup at SS by 6.5 ps (func); hold +7.4 ps at FF; every other figure passes |
+| flat timing across both levels | setup and hold in both modes at SS, TT and FF | | setup +4.3 ps at SS, hold +7.4 ps at FF (func); passes in both modes |
 | DRC, routing | clean | 0 router violations, 0 DRC | 0 router violations, 0 DRC |
 
 Figures of paths that touch an SRAM are estimates: the kit's SRAM and register-file views are typical only, and sign-off derates them by 10%. The IR drop and power of the register files rest on the power figures of the specification, so they are estimates too.
@@ -101,7 +101,7 @@ The ECOs keep the frozen design's sources as they are. Each one's RTL, document,
 | ECO 1, after release 1.0 | `vrc_bank` | SIGNOFF PASS (recorded; `--release` passes): 305 nets routed again against a goal of 329 | 105 + 0, 63 removed, 1 resized | +32.3 ps, +8.5 ps | runs/eco-1.rst, eco-1h |
 | ECO 1, current sources | `vrc_bank` on route-10 | SIGNOFF PASS (recorded; `--release` passes): 299 nets routed again against a goal of 329 | 105 + 0, 63 removed, 1 resized | +44.8 ps, +8.4 ps | runs/eco-1.rst, eco-1j |
 | ECO 1 | `batna_vrc` with ECO 1's partition | SIGNOFF PASS (recorded, with eco-1h's partition); flat-timing, scan-shift, ir-sum and slvt pass | 0 (the base top's database) | +5.3 ps, +5.2 ps | runs/eco-1.rst, runs/route-09.rst |
-| ECO 1, current sources | route-10's `batna_vrc` with eco-1j's partition | SIGNOFF PASS (recorded, 30 passed) | 0 (the base top's database) | +5.9 ps, +5.6 ps | runs/eco-1.rst, runs/route-10.rst |
+| ECO 1, current sources | route-10's `batna_vrc` with eco-1j's partition | SIGNOFF PASS (recorded, 30 passed); flat-timing, scan-shift, ir-sum and slvt pass | 0 (the base top's database) | +6.7 ps, +5.6 ps | runs/eco-1.rst, runs/route-10.rst |
 | ECO 2 | `batna_vrc` on ECO 1's partition | SIGNOFF PASS (recorded); flat-timing, scan-shift and ir-sum pass | 124 + 0, 77 removed, 2 resized and 22 swapped in flavour | +5.4 ps, +0.1 ps (SS) | runs/eco-2.rst, eco-2b |
 
 In the mutants check of the top with ECO 1's partition, and of ECO 2's top, mutants 14 and 107 survive (96.7% and 95%, above the bars, at the current RTL). Both hold bank 2's write-buffer head, and neither can change an output, because under the two write credits and the read turns the buffer never holds two writes (runs/eco-1.rst, review finding C2).
@@ -138,8 +138,7 @@ The SDC comes per corner because the budgets count from the mean clock arrival a
 - The scan chains step between clock trees at the top, since they are stitched by place alone; the repair stage holds those steps at FF.
 - ECO 2's top holds setup by +5.4 ps and hold by +0.1 ps at SS. The hold path runs from a `pt_key` port through an input buffer that the final swaps made SLVT.
 - The router cannot keep a routed database's wires as they are (runs/eco-route.rst). Extraction in the routing session drops the router's 55,805 minimum-area patches, which gave the flow's repair stage over a million violations; it is why that stage routes every net again. Read back, the router stops on scan flops' SE pins that the first route reached along M2 (DRT-1231), even with no change: the smallest case is `detailed_route` on the partition's released `6_final.odb`. It also writes anew every clock net with a non-default rule, whose pin pieces the first route tapered. The ECO routes therefore hold those two kinds of net as special nets with copies of their wires. The router keeps no corner spacing to such copies, and its own check run in the routing session misses the markers beside them, so ECO 1's route checks each pass in a session of its own and routes the held nets that a marker names again (eco-1h, two passes; eco-1j, three). The flow's repair stage was not tried with this method on route-09.
-- ECO 2 has not been made on the signed-off route-10 top. Its route runs in passes with the router's check between them, through the same script and make macro as ECO 1's (`eco/route.tcl`), and on route-10's top before its slew mend (eco-2e) the check fitted beside a top's sign-off, took about six minutes a pass, and found 53, 4 and 8 markers after the three passes. The markers of the last two passes lie on one line at y = 31.932 um in `u_ingress` and did not move when their nets were routed again, and their cause is not known, so `make eco2` stops after the third pass (runs/eco-2.rst). The 20 worst paths that ECO 2 leaves alone were not compared with the base's.
+- ECO 2 on the signed-off route-10 top (eco-2f) is routed in four passes with no marker left beside a changed net, but it has not been signed off, and eco2-checks and eco2-paths were not run on it (runs/eco-2.rst). Its fourth pass and the check before it were run with the make macro's commands after the stage had stopped at three passes. The 20 worst paths that ECO 2 leaves alone were not compared with the base's.
 - Mutants 14 and 107 of the ECO tops' draws survive, since the second entry of each bank's write buffer is never used (above). The base top's draw at the current RTL has no survivor, once the `reuse` run gained a miss right behind a hit in one set (commit c0e6716).
 - Record signoff-02 ran in a clone with no lock beside it, so its lock check was not applicable at any level. The lock is compared where the checkout has one, as in the runs recorded in `runs/signoff.csv`.
-- At commit e159233, `signoff run --release` gave SIGNOFF PASS on the base's partition (route-04, 29 checks passed) and top (route-09, 30 passed) and on ECO 1's partition (eco-1h, 30 passed). At the current sources it gives SIGNOFF PASS on route-10's partition (29 passed) and on ECO 1 on that partition (eco-1j, 30 passed). route-10's top passes its recorded sign-off but has not been run with `--release`, and ECO 2 on it is not finished.
-- Flat timing of route-10 misses setup at SS by 6.5 ps on `pt_key` paths into `u_ingress/entry_leader`, where the top's sign-off has +5.9 ps. The flat run counts the input budgets from the register nearest the mean clock arrival of both levels, 12.8 ps later than the top's reference, so the two readings differ more than on route-09 (3.8 ps). The top needs about 13 ps more on these paths, or one reference for both readings (runs/route-10.rst).
+- At commit e159233, `signoff run --release` gave SIGNOFF PASS on the base's partition (route-04, 29 checks passed) and top (route-09, 30 passed) and on ECO 1's partition (eco-1h, 30 passed). At the current sources it gives SIGNOFF PASS on route-10's partition (29 passed) and on ECO 1 on that partition (eco-1j, 30 passed). route-10's top gives SIGNOFF PASS with `--release` too (30 passed), and ECO 2 on it is not signed off.
