@@ -462,9 +462,26 @@ stopped. From an empty build folder ``make eco2`` runs the same four passes.
 After the fourth, 451 nets of the base have other wires than the base, 211 of
 them the patch's.
 
-The routed, final and GDS stages were started through ``make eco2`` after
-that. ECO 2 on route-10 has not been signed off, and eco2-checks and
-eco2-paths were not run on it.
+``make eco2`` then wrote the routed views, the final database and the GDS.
+The final stage's swaps changed 51 cells in flavour, 39 of them on paths
+from the inputs, and its report reads::
+
+   port budgets count from u_collect/delay[581]_reg/CLK (mean arrival slow 456.5 ps, fast 296.9 ps)
+   slow setup: worst slack 8.2 ps, total negative slack 0.0 ps
+   fast hold: worst slack 5.6 ps, total negative slack 0.0 ps
+
+Its sign-off (``make eco2-signoff ECO2_SIGNOFF_FLAGS=--record``) was started
+next. Of the own checks, flat-timing fails on one path::
+
+   FAIL setup/func/SS: WNS -1.1 ps, TNS -1.1 ps
+   u_ingress/entry_leader[2]_reg/D (SDFHx1_ASAP7_75t_R) 1346.15 1347.20   -1.05 (VIOLATED)
+
+Every other figure passes: hold +7.0 ps at FF and +30.5 ps at SS, insertion
+538.1 ps, skew 69.1 ps across levels and 41.7 ps in each partition, and both
+modes at the other corners. The path runs from ``pt_key`` through the patch's
+gates that clear the low bits ahead of the duplicate compare, and the final
+swaps left it with less than the 12.8 ps by which flat timing reads input
+paths later. The miss stands in ``signoff/pending``.
 
 Not run
 -------
