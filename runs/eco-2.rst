@@ -483,6 +483,19 @@ gates that clear the low bits ahead of the duplicate compare, and the final
 swaps left it with less than the 12.8 ps by which flat timing reads input
 paths later. The miss stands in ``signoff/pending``.
 
+The sign-off ended::
+
+   OPEN  goals        3 of 4 items passed, 0 s
+         fail eco_nets_rerouted: 651 (at most 616)
+   SIGNOFF OPEN batna_vrc-eco2 (not signed off): 28 passed; open: goals; not applicable: lock, antenna, rebuilt, faults, record
+
+Every other check passes, ``frozen`` included (125 cells added, 79 removed,
+42 resized, 0 moved), with setup +8.2 ps at SS, hold +6.1 ps at FF and
++20.9 ps at SS, and IR drop 1.33% and 1.21%. ir-sum passes (2.00% and
+1.84%), run again once the report existed. The route report counts 451 nets
+with other wires than the base's, and sign-off 651. Which nets make the
+difference was not read.
+
 Not run
 -------
 

@@ -138,7 +138,7 @@ The SDC comes per corner because the budgets count from the mean clock arrival a
 - The scan chains step between clock trees at the top, since they are stitched by place alone; the repair stage holds those steps at FF.
 - ECO 2's top holds setup by +5.4 ps and hold by +0.1 ps at SS. The hold path runs from a `pt_key` port through an input buffer that the final swaps made SLVT.
 - The router cannot keep a routed database's wires as they are (runs/eco-route.rst). Extraction in the routing session drops the router's 55,805 minimum-area patches, which gave the flow's repair stage over a million violations; it is why that stage routes every net again. Read back, the router stops on scan flops' SE pins that the first route reached along M2 (DRT-1231), even with no change: the smallest case is `detailed_route` on the partition's released `6_final.odb`. It also writes anew every clock net with a non-default rule, whose pin pieces the first route tapered. The ECO routes therefore hold those two kinds of net as special nets with copies of their wires. The router keeps no corner spacing to such copies, and its own check run in the routing session misses the markers beside them, so ECO 1's route checks each pass in a session of its own and routes the held nets that a marker names again (eco-1h, two passes; eco-1j, three). The flow's repair stage was not tried with this method on route-09.
-- ECO 2 on the signed-off route-10 top (eco-2f) is routed in four passes with no marker left beside a changed net, but it is not signed off. Of its own checks, scan-shift and slvt pass, and flat-timing misses setup at SS by 1.1 ps on one `pt_key` path into `u_ingress/entry_leader[2]` through the patch's gates (listed in `signoff/pending`); ir-sum waits for the sign-off's report (runs/eco-2.rst). Its fourth pass and the check before it were run with the make macro's commands after the stage had stopped at three passes. The 20 worst paths that ECO 2 leaves alone were not compared with the base's.
+- ECO 2 on the signed-off route-10 top (eco-2f) is routed in four passes with no marker left beside a changed net. Its sign-off is OPEN: 28 checks pass, `frozen` included, and the goal of at most 616 rerouted nets is missed with 651. Of its own checks, scan-shift, slvt and ir-sum pass, and flat-timing misses setup at SS by 1.1 ps on one `pt_key` path into `u_ingress/entry_leader[2]` through the patch's gates. Both stand in `signoff/pending` (runs/eco-2.rst). Its fourth pass and the check before it were run with the make macro's commands after the stage had stopped at three passes. The 20 worst paths that ECO 2 leaves alone were not compared with the base's.
 - Mutants 14 and 107 of the ECO tops' draws survive, since the second entry of each bank's write buffer is never used (above). The base top's draw at the current RTL has no survivor, once the `reuse` run gained a miss right behind a hit in one set (commit c0e6716).
 - Record signoff-02 ran in a clone with no lock beside it, so its lock check was not applicable at any level. The lock is compared where the checkout has one, as in the runs recorded in `runs/signoff.csv`.
 - At commit e159233, `signoff run --release` gave SIGNOFF PASS on the base's partition (route-04, 29 checks passed) and top (route-09, 30 passed) and on ECO 1's partition (eco-1h, 30 passed). At the current sources it gives SIGNOFF PASS on route-10's partition (29 passed) and on ECO 1 on that partition (eco-1j, 30 passed). route-10's top gives SIGNOFF PASS with `--release` too (30 passed), and ECO 2 on it is not signed off.
