@@ -1025,8 +1025,11 @@ against the reference model in ``model/``. It has twelve runs:
      - Keys from a small pool, back-pressure on every port, shader latency 32
        to 160 cycles
    * - ``reset``
-     - Reset of minimum length in mid-traffic, then a transfer in the first
-       cycle each ready rises
+     - Reset of minimum length in mid-traffic, right after another and during
+       the sweep, each followed by a transfer in the first cycle that ready
+       rises. The last reset comes while both fetch lanes answer in every
+       cycle, and no response of the reads still in the block may appear
+       after it
    * - ``flush``
      - Flush and hash change in mid-traffic with aliasing keys, then patch
        slots reused after a flush, with new vertex data
@@ -1064,6 +1067,14 @@ their unit's reset has been low for four cycles in a row. Sign-off simulates
 the netlists from random register contents, and before the reset has passed
 through the reset registers and reached every unit, an assertion can see any
 value. The assertions and their enables are for simulation only.
+
+Each fault case ``tests/cases/bench_*.patch`` breaks one line of a copy of the
+RTL, and ``make bench-fault`` checks that the run named for it fails. These runs
+have the RTL's assertions turned off, as sign-off's mutant runs do, so the
+bench's checks at the ports must catch the fault. One case takes the reset
+from the fetch unit's read-return valid flops. The ``reset`` run catches it
+because, after its last reset, a response that was inside the block when the
+reset came appears on ``fd_`` during the sweep.
 
 Protocol models
 ===============

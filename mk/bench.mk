@@ -48,10 +48,12 @@ bench: $(BENCH_BINARY)
 	done; \
 	if [ -n "$$failed" ]; then echo "bench failed:$$failed"; exit 1; fi
 
-# Fault cases: each patch in tests/cases breaks a copy of the RTL, and the run named after it must fail
+# Fault cases: each patch in tests/cases breaks a copy of the RTL, and the run named after it must
+# fail. The RTL's assertions are off, as in sign-off's mutant runs, so the bench's own checks at the
+# ports must catch the fault.
 BENCH_FAULT_DIR := $(BENCH_DIR)/fault
 BENCH_FAULTS := bench_hash_select:flush bench_flush_reopen:flush bench_dispatch_single:miss_storm \
-  bench_refcount_sign:every_slot
+  bench_refcount_sign:every_slot bench_fetch_reset_hold:reset
 
 .PHONY: bench-fault
 
@@ -66,7 +68,7 @@ bench-fault:
 	  patch -s -d $$dir -p0 < tests/cases/$$case.patch || exit 1; \
 	  $(MAKE) -s -f mk/bench.mk bench-build BENCH_DIR=$$dir \
 	    BENCH_RTL="$(patsubst rtl/%,$$dir/rtl/%,$(BENCH_RTL))" || exit 1; \
-	  $$dir/obj/Vbatna_vrc_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$dir/$$run.log 2>&1; \
+	  $$dir/obj/Vbatna_vrc_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) +verilator+noassert > $$dir/$$run.log 2>&1; \
 	  if grep -q "^BENCH FAIL" $$dir/$$run.log; then \
 	    echo "$$case caught by $$run: $$(grep -m 1 '^BENCH FAIL' $$dir/$$run.log)"; \
 	  else \

@@ -1113,6 +1113,43 @@ module batna_vrc_tb;
     // the slots that stray releases named must still work
     push_random_beats(400, 1);
     drain();
+
+    read_return_reset();
+  endtask
+
+  // Reset while every bank has reads queued and both fetch lanes answer in every
+  // cycle. The responses that were still inside the block must not leave it
+  // after the reset.
+  task automatic read_return_reset();
+    int streak;
+    friendly_knobs();
+    release_min = 4;
+    release_max = 4;
+
+    // 32 quads shaded and released, then fetched again in a burst of hits
+    for (int quad = 0; quad < 32; quad++)
+      push_quad(200, 2 * (quad % 8), 2 * (quad / 8));
+    drain();
+    for (int quad = 0; quad < 32; quad++)
+      push_quad(200, 2 * (quad % 8), 2 * (quad / 8));
+
+    streak = 0;
+    for (int count = 0; count < 400 && !(streak >= 8 && fetches_open >= 16); count++) begin
+      @(negedge clk);
+      streak = fd_valid == 2'b11 ? streak + 1 : 0;
+    end
+    if (streak < 8 || fetches_open < 16)
+      fail($sformatf("reset test found no steady read returns: %0d cycles on both lanes, %0d fetches open",
+                     streak, fetches_open));
+    $display("reset after %0d cycles of read returns on both lanes, %0d fetches open", streak, fetches_open);
+    apply_reset(RESET_CYCLES);
+    push_points(4'b1111, grid_key(201, 0, 0), grid_key(201, 1, 0), grid_key(201, 0, 1), grid_key(201, 1, 1));
+    wait_ready();
+    wait_cycles(1);
+    if (reset_first_accept != ready_rise_cycle)
+      fail($sformatf("pt_ready rose in cycle %0d but the waiting beat went in at %0d",
+                     ready_rise_cycle, reset_first_accept));
+    drain();
   endtask
 
   task automatic test_flush();

@@ -76,6 +76,7 @@ The specification (`doc/specification.rst`) derives the outlines, the spine, the
 
 ```
 make bench             # the self-checking testbench, all runs (Verilator)
+make bench-fault       # each fault case in tests/cases breaks a copy of the RTL, and its bench run must fail
 make hash-test         # the hash's grid rules on vrc_hash
 make model             # the Murphi protocol models (rumur; outside CI)
 make place             # synthesis to placement; the top places on the routed partition
