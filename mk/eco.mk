@@ -114,11 +114,13 @@ $(ECO1_LAYOUT)/eco1_placed.odb: $(ECO1_LAYOUT)/patch.txt $(ECO1_BASE_FILES) eco/
 # limit, in kB, stops a run that grows past the machine's share before the kernel must. ECO 2's
 # check also reads the base top's database and leaves out the markers that it finds there too,
 # and sends back the neighbours of a marker that names one net, with a fourth pass for them
-# (eco/check.tcl).
-# $(call eco_route,name,layout folder,level,memory limit,check settings,passes)
+# (eco/check.tcl). Where restore settings are given, the nets of the base that the route moved
+# but the ECO did not change then take the base's wires again, but where the check finds a marker
+# beside them (eco/restore.tcl).
+# $(call eco_route,name,layout folder,level,memory limit,check settings,passes,restore settings)
 define eco_route
 @mkdir -p $(2)/logs
-@rm -f $(2)/$(1)_route_*.odb $(2)/reports/$(1)_check_*
+@rm -f $(2)/$(1)_route_*.odb $(2)/$(1)_restore*.odb $(2)/reports/$(1)_check_* $(2)/reports/$(1)_restore*
 @for pass in $(wordlist 1,$(or $(6),3),1 2 3 4); do \
   echo "$(1) route, pass $$pass"; \
   (ulimit -v $(4); ROUTE_PASS=$$pass ROUTE_DIR=$(2) ROUTE_NAME=$(1) DESIGN=$(3) $(OPENROAD) eco/route.tcl) \
@@ -131,8 +133,18 @@ define eco_route
   test -s $(2)/reports/$(1)_check_$$pass.txt || break; \
 done; \
 if test -s $(2)/reports/$(1)_check_$$pass.txt; then echo "$(1) route: markers left after pass $$pass"; exit 1; fi; \
-cp $(2)/reports/$(1)_route_$$pass.rpt $(2)/reports/$(1)_route.rpt; \
-cp $(2)/$(1)_route_$$pass.odb $@
+if test -n "$(7)"; then \
+  echo "$(1) route, base wires restored"; \
+  (ulimit -v $(4); $(7) RESTORE_DIR=$(2) RESTORE_NAME=$(1) RESTORE_DB=$(2)/$(1)_route_$$pass.odb \
+    RESTORE_REPORT=$(2)/reports/$(1)_route_$$pass.rpt RESTORE_OUTPUT=$(2)/$(1)_restored.odb DESIGN=$(3) \
+    $(OPENROAD) eco/restore.tcl) > $(2)/logs/restore.log 2>&1 || { tail -30 $(2)/logs/restore.log; exit 1; }; \
+  grep "^restore:" $(2)/logs/restore.log; \
+  cp $(2)/reports/$(1)_route_restored.rpt $(2)/reports/$(1)_route.rpt; \
+  cp $(2)/$(1)_restored.odb $@; \
+else \
+  cp $(2)/reports/$(1)_route_$$pass.rpt $(2)/reports/$(1)_route.rpt; \
+  cp $(2)/$(1)_route_$$pass.odb $@; \
+fi
 @head -5 $(2)/reports/$(1)_route.rpt
 @grep -q "^detailed route: 0 violations" $(2)/reports/$(1)_route.rpt \
   || { rm -f $@; echo "$(1) route: violations left"; exit 1; }
@@ -339,8 +351,9 @@ $(ECO2_PLACED): $(ECO2_PROVED) $(ECO2_BASE_ODB) $(ECO2_BASE_SPEF) $(ECO2_BASE_CH
 # The route passes as in ECO 1, at 8 threads; the top's route took 24 GB (eco-2d)
 $(ECO2_LAYOUT)/eco2_route.odb: export BANK_VIEWS = $(ECO2_BANK_VIEWS)
 $(ECO2_LAYOUT)/eco2_route.odb: $(ECO2_PLACED) eco/route.tcl eco/check.tcl eco/check_base.tcl eco/wires.tcl \
-  $(ECO2_STAGE_INPUTS)
-	$(call eco_route,eco2,$(ECO2_LAYOUT),batna_vrc,38000000,CHECK_BASE_DB=$(ECO2_BASE_ODB) CHECK_NEIGHBOURS=1,4)
+  eco/restore.tcl eco/base_paths.tcl $(ECO2_STAGE_INPUTS)
+	$(call eco_route,eco2,$(ECO2_LAYOUT),batna_vrc,38000000,CHECK_BASE_DB=$(ECO2_BASE_ODB) CHECK_NEIGHBOURS=1,4,\
+	  RESTORE_BASE_DB=$(ECO2_BASE_ODB) CHECK_BASE_DB=$(ECO2_BASE_ODB))
 
 $(ECO2_ROUTED): $(ECO2_LAYOUT)/eco2_route.odb eco/eco2/routed.tcl eco/eco2/figures.tcl $(ECO2_STAGE_INPUTS)
 	DESIGN=batna_vrc BANK_VIEWS=$(ECO2_BANK_VIEWS) ECO_OUTPUT=$(ECO2_LAYOUT) $(OPENROAD) eco/eco2/routed.tcl \

@@ -349,3 +349,32 @@ the router's check of the top grew past 35 GB and did not fit the machine
 
 The flow's repair stage still routes every net again. A trial of this method on
 route-09's repair stage was not run.
+
+Restoring the base's wires
+--------------------------
+
+After the last pass, nets of the base that the patch did not change can still
+carry new wires. The router rips up every net in a region where it has a
+marker, and lays it anew even where the final wires leave its old path free.
+``eco/restore.tcl`` writes the base's wire back on each such net (read from the
+base database in a session of its own by ``eco/base_paths.tcl``), runs the
+router's check in a fresh session, gives the router's wire back to every
+restored net that a new marker names or that passes within 0.3 um of one, and
+checks again until a check finds no new marker beside a changed net.
+
+It was tried by hand on the third pass of ECO 1's route on route-10's
+partition, rebuilt here from an empty build folder with the same figures as
+eco-1j (134 nets of the base with other wires, 63 of them not the patch's)::
+
+   restore: 63 nets of the base that the ECO did not change have other wires
+   restore: round 1, 63 nets with the base's wires, 19 markers, 5 nets back to the router's wires
+   restore: round 2, 58 nets with the base's wires, 0 markers, 0 nets back to the router's wires
+   nets of the base with other wires: 76, of them 5 not the patch's
+
+Each of the 19 markers of the first check lay within reach of one of the five
+nets that went back. Five of the 58 restored nets are clock leaf nets that
+the route's check had sent back to the router. By sign-off's measure (changed,
+new and removed nets) the count would fall from 299 to 242. The trial took
+seven minutes. ECO 1's make target does not run it, since eco-1j is signed off
+as it is, and sign-off was not run on the trial's database. ECO 2's route runs
+it after its last pass.

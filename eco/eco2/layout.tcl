@@ -589,6 +589,49 @@ foreach inst [$block getInsts] {
 repair_design -slew_margin 20
 unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+
+# Input paths through the patch
+# Flat timing counts the port budgets from the register nearest the mean arrival of both levels,
+# which lay 12.8 ps after the top's own on route-10, so the final stage swaps input paths until
+# they hold 20 ps (flow/flavours.tcl). On eco-2f the swaps left the pt_key path through the patch
+# into u_ingress/entry_leader[2] 1.1 ps short of that reading. The patch's cells on input paths
+# under 20 ps therefore get a setup repair to 20 ps here, with every other free cell held.
+set instances [dict create]
+foreach inst [$block getInsts] {
+  dict set instances [string map {\\ {}} [$inst getName]] $inst
+}
+set input_cells [dict create]
+set input_slack 20.0
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -slack_max 20 \
+    -group_path_count 5000 -endpoint_path_count 1] {
+  set input_slack [expr {min($input_slack, [get_property $path slack])}]
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell eq ""} continue
+    set name [get_full_name $cell]
+    if {![dict exists $instances $name]} continue
+    set inst [dict get $instances $name]
+    if {![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+      dict set input_cells [$inst getName] 1
+    }
+  }
+}
+set input_held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $input_cells [$inst getName]] || [$inst isDoNotTouch]} continue
+  $inst setDoNotTouch 1
+  lappend input_held $inst
+}
+puts [format "input paths under 20 ps: %d free cells on them, worst slack %.1f ps" [dict size $input_cells] \
+  $input_slack]
+if {[dict size $input_cells]} {
+  repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 20 -skip_buffer_removal -skip_pin_swap \
+    -skip_gate_cloning
+}
+foreach inst $input_held {
+  $inst setDoNotTouch 0
+}
+
 repair_design -slew_margin 20
 repair_timing -hold -hold_margin 10 -setup_margin 0
 set_dont_use $slvt_cells
