@@ -387,32 +387,20 @@ compare, so points one code apart share one index and one dispatch, and
 ``ds_key`` carries the rounded key. A change of the bit needs no flush. In the
 base, the bit is stored and ignored.
 
-ECO 1's partition is signed off (eco-1d), and so is the base top with it, with
-the base's figures at the top unchanged but shift-mode setup (+1.86 ns at SS).
-ECO 2's top is signed off (eco-2b), with setup +5.4 ps and hold +0.1 ps at SS
-and hold +10.4 ps at FF. Every other figure in
-these notes is the base revision's; runs/eco-1.rst and runs/eco-2.rst give each
-ECO's figures before and after.
+These notes describe release 1.0 (tag ``v1.0``), whose base and final
+revisions are signed off at every level (record signoff-02), and their figures
+are release 1.0's. Its ECO 1 partition (eco-1d) and ECO 2 top (eco-2b) lay
+every wire of the changed level anew. ECO 2's top holds setup by +5.4 ps and
+hold by +0.1 ps at SS, and hold by +10.4 ps at FF. runs/eco-1.rst and
+runs/eco-2.rst give each ECO's figures before and after.
 
-The final revision handed over is release 1.0's, whose ECO routes lay every
-wire of the changed level anew. The ECOs are being redone so that every wire
-that they do not need stays the base's. ECO 1's partition on route-10
-(eco-1j) routes 299 of its 19,855 nets again, within the 329 that its patch
-accounts for, and is signed off with setup +44.8 ps at SS and hold +8.4 ps at
-FF. ECO 2's top is routed the same way on route-10 (eco-2f) but not yet
-signed off. Until a later release signs both off, integrate release 1.0's
-final revision.
-
-Release 1.0's top, base and final, sends ready rows that were read back from
-the ordered queue's register file at four in five cycles, so once ``pa_ready``
-has held a backlog, ``pa_`` and the point port run at 0.8 rows and beats a
-cycle for as long as the stream lasts. The current RTL sends them one a
-cycle (testbench run ``backlog``). Its layout (route-10, both levels, with the
-flow's port budgets now read on each stage's parasitics) is signed off at
-both levels, the top with setup +6.7 ps at SS and hold +5.6 ps at FF, and
-flat timing of both levels passes (setup +4.3 ps at SS). ECO 2 is not yet
-signed off on it, so the figures in these notes remain release 1.0's and
-release 1.0's final revision is the one to integrate.
+The current sources differ from release 1.0 at the ports in one way. Their
+ordered queue sends ready rows on ``pa_`` one a cycle (testbench run
+``backlog``). Release 1.0's top sends rows read back from its register file at
+four in five cycles, so once ``pa_ready`` has held a backlog, ``pa_`` and the
+point port run at 0.8 rows and beats a cycle for as long as the stream lasts.
+The layout of the current sources is not released, since ECO 2 on it is not yet
+signed off (README, section Open).
 
 Estimates
 =========
@@ -434,11 +422,7 @@ power, the currents and the static drop above are estimates for that reason.
 Open items
 ==========
 
-Release 1.0 is commit d89e59e (tag ``v1.0``). One ``make signoff`` from a clean
-checkout built the base and both ECO revisions and gave SIGNOFF PASS at every
-level of each, with every own check passing (record signoff-02 in
-``runs/``). No sign-off item is open. What stays open is listed in the README:
-the setup and hold margins of ECO 2's top (+5.4 ps and +0.1 ps at SS), the
-unused second entry of each bank's write buffer, and the intermediate
-revision (the base top with ECO 1's partition), which has not been run with
-``signoff run --release``.
+Release 1.0 has no open sign-off item. Its ECO 2 top holds hold at SS by only
++0.1 ps, on a ``pt_key`` path through an input buffer that the final swaps made
+SLVT. The README lists what else stays open, the sign-off of the current
+sources' final revision among it.

@@ -348,7 +348,7 @@ $(ECO2_PLACED): $(ECO2_PROVED) $(ECO2_BASE_ODB) $(ECO2_BASE_SPEF) $(ECO2_BASE_CH
 	$(ECO2_RUN) > $(ECO2_LAYOUT)/eco2.log 2>&1 || { rm -f $@; tail -30 $(ECO2_LAYOUT)/eco2.log; exit 1; }
 	grep "^cells\|^fill" $(ECO2_LAYOUT)/reports/eco2_placed.rpt
 
-# The route passes as in ECO 1, at 8 threads; the top's route took 24 GB (eco-2d)
+# The route passes as in ECO 1, at 8 threads; a pass on the top took 21 GB (eco-2f)
 $(ECO2_LAYOUT)/eco2_route.odb: export BANK_VIEWS = $(ECO2_BANK_VIEWS)
 $(ECO2_LAYOUT)/eco2_route.odb: $(ECO2_PLACED) eco/route.tcl eco/check.tcl eco/check_base.tcl eco/wires.tcl \
   eco/restore.tcl eco/base_paths.tcl $(ECO2_STAGE_INPUTS)

@@ -285,3 +285,17 @@ FF, insertion 538.0 ps at most and skew 68.5 ps across the levels.
 A run with ``--release`` after it gave SIGNOFF PASS (30 passed). The other
 own checks pass on this layout: fourstate, scan-shift, slvt (0.5% at the top,
 218 of 46,655 cells), partitions and ir-sum (2.00% on VDD and 1.84% on VSS).
+
+Rebuilt from an empty build folder
+----------------------------------
+
+Both levels were built again with ``make gds abstract`` from an empty build
+folder at commit c102647, in 4.6 hours beside other runs. The final reports
+equal the ones above: the partition's setup +40.9 ps at SS and hold +8.8 ps at
+FF, and the top's setup +6.7 ps at SS and hold +5.5 ps at FF. ``make eco1``
+then gave eco-1j's route figures again (16 and 2 nets sent back, 134 nets of
+the base with other wires). ``signoff run`` on the rebuilt partition, with the
+testbench's new last reset phase on its netlists, gave SIGNOFF PASS (29
+passed), and ``make eco1-signoff`` on the rebuilt eco-1j gave SIGNOFF PASS (30
+passed, ``eco_nets_rerouted`` 299). The top's sign-off was not run on this
+build.

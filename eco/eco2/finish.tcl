@@ -9,9 +9,9 @@ load_design $output/eco2_routed.odb
 set block [ord::get_db_block]
 
 # Swaps
-# The ECO routes every signal net again, and eco-2 came out of that route 21.2 ps short on the
-# patch's paths into the entry_leader registers, which its repair had met on estimates. The swaps
-# are chosen as the flow's final stage chooses them, and swapMaster keeps every wire.
+# The patch's paths into the entry_leader registers come out of the route slower than its repair
+# saw them on estimates. The swaps are chosen as the flow's final stage chooses them, and
+# swapMaster keeps every wire.
 set flavours $output/reports/6_final_flavours.txt
 exec env DESIGN=$design FLAVOURS=$flavours FLAVOURS_INPUT=$output/eco2_routed \
   openroad -no_init -exit -threads 4 flow/flavours.tcl > $output/flavours.log 2>@1

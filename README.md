@@ -4,62 +4,37 @@ Batna-VRC is the vertex reuse cache between the tessellator and the domain shade
 
 ![Routed top of route-10, cells coloured by unit](runs/route-10-batna_vrc.png)
 
-**Status.** Release 1.0 is commit d89e59e, tagged `v1.0`. `make signoff` from a clean checkout built the base and both ECO revisions and signed off every level of each (record signoff-02): SIGNOFF PASS on the base's partition and top, on ECO 1's partition and the base top with it, and on ECO 2's top. The own checks fourstate, scan-shift, slvt, partitions, ir-sum and flat-timing pass on the base, and flat-timing, scan-shift and ir-sum on each ECO revision. `signoff run --release` gives SIGNOFF PASS on the base's partition and top and on the final revision's two levels (below). What is open is listed at the end.
+**Status.** The current sources carry two changes since release 1.0 (tag `v1.0`, commit d89e59e): the ordered queue sends ready rows on `pa_` one a cycle (477ae1a), and every flow stage that times ports reads the SDC again once its parasitics are in (2c67f88). Their base layout is route-10 (runs/route-10.rst). Its partition and top each give SIGNOFF PASS, recorded and with `--release`, and all six own checks pass (fourstate, scan-shift, slvt, partitions, ir-sum and flat-timing). ECO 1 on route-10's partition (eco-1j) gives SIGNOFF PASS, recorded and with `--release`, and the base top with it passes its sign-off and the own checks flat-timing, scan-shift, ir-sum and slvt. ECO 2 on route-10's top (eco-2f), the final revision, is routed, and its sign-off is OPEN on two items listed in `signoff/pending` and below. Release 1.1 is therefore not made, and integration takes release 1.0, whose `make signoff` from a clean checkout signed off every level of all three revisions (record signoff-02). Release 1.0's top sends rows read back from the ordered queue at four in five cycles.
 
-**After release 1.0.** Both ECOs are being redone so that they keep the base's wires and route again only the nets that they change (record eco-route gives the causes that made release 1.0 route every net, and the trials since). eco-1h was ECO 1 on route-04, and `make eco1` now builds it on route-10's partition (eco-1j). Its route holds the partition's scan-enable nets and clock nets with a non-default rule, which the router cannot take back as they are, and routes the patch's nets among the base's other wires. The router's check then runs in a session of its own, and the nets beside a corner-spacing marker are routed again in the next pass, up to three passes; a net once routed again is not held in a later pass. On route-10's partition the third pass leaves nothing beside a changed net. Sign-off counts 299 nets routed again (eco-1h on route-04: 305), within the goal of 329 that the patch gives, against 19,855 in release 1.0, and passes; the run is recorded, and `signoff run --release` gives SIGNOFF PASS (runs/eco-1.rst). The base top with eco-1h's partition passes its sign-off too (recorded; setup +5.3 ps at SS, hold +5.2 ps at FF) and the own checks flat-timing, scan-shift, ir-sum and slvt. ECO 2's layout holds the same nets (eco-2d on route-09: 589 nets routed again against its goal of 616). ECO 2's check also leaves out the markers that the same check finds on the base top's database, and sends back the neighbours of a marker that names one net, with a fourth pass for them. On route-10's top its fourth pass left no marker (eco-2f), but it is not yet signed off on the current sources, and release 1.1 is not made. Release 1.0 (tag `v1.0`) builds the signed-off revisions.
-
-**Current sources.** Two changes since release 1.0 move the layout of both levels, which are therefore laid out again as route-10 (runs/route-10.rst). The ordered queue now sends ready rows on `pa_` one a cycle (477ae1a, below), where release 1.0's top sends rows read back from its register file at four in five cycles. And every flow stage that times ports reads the SDC again once its parasitics are in (2c67f88), because the register that the port budgets count from had been chosen on an unannotated clock tree. Both levels of route-10 are signed off: SIGNOFF PASS on the partition and on the top, each recorded and with `--release`. The top's final stage gives one repeater at the end of a long wire a narrower buffer with half the input capacitance (7d05bc9), since its input was 0.2 ps over the slew limit, and swaps the cells of every input path with under 20 ps to SLVT and input-fed clock gates to LVT (981a3d8), since flat timing counts the input budgets from a register 12.8 ps later than the top's. All six own checks pass on route-10 (fourstate, scan-shift, slvt, partitions, ir-sum and flat-timing). ECO 1 on route-10's partition (eco-1j) is signed off, recorded and with `--release`, and the base top with it passes its sign-off and own checks. ECO 2 on route-10's top is routed (eco-2f) but not signed off. The table below gives release 1.0's figures, and the one after it route-10's.
-
-**RTL freeze.** The RTL is frozen at commit 0adaafe. Four later changes each have a reason from a check or a test: d75a0e5 delays the RTL's own assertions until the reset has acted, because sign-off's netlist simulations start from random register contents; 82eab1c wires the constant bank bit of each fetch lane's index instead of storing it, because sign-off's rtl check found the stored bit unreset; and 4c92345 writes the constant leader bits of the merge, crossbar and collect units as constants, because sign-off's rtl check could prove 24 of their registers only by random runs; and 477ae1a counts the entry of a row sent in the current cycle as free in the ordered queue's read-ahead, because the testbench run `backlog` found rows read back from the queue leaving on `pa_` at four in five cycles (record bench-backlog). Further RTL changes need a reason from a report, a review or a failing test. The two late changes are ECOs on the frozen design (`eco/`).
+**RTL freeze.** The RTL is frozen at commit 0adaafe. Each later change has a reason from a check or a test: d75a0e5 delays the RTL's own assertions until the reset has acted, because sign-off's netlist simulations start from random register contents; 82eab1c wires the constant bank bit of each fetch lane's index; 4c92345 writes the constant leader bits of the merge, crossbar and collect units as constants, which sign-off's rtl check could prove only by random runs; and 477ae1a counts the entry of a row sent in the current cycle as free in the ordered queue's read-ahead, because the testbench run `backlog` found rows leaving at four in five cycles (record bench-backlog). The two late changes are ECOs on the frozen design (`eco/`).
 
 ## Targets and results
 
-Each figure comes from record signoff-02, `make signoff` from a clean checkout at the sources of commit d89e59e, unless its row names another run. The ECO 1 column is eco-1h's, from its recorded sign-offs at both levels and the own checks of the base top with its partition. The base is the partition of route-04 under the top of route-09. ECO 1 is its changed partition under the base top, and ECO 2, the final revision, is ECO 1's partition under ECO 2's top. Where an ECO column is empty, the figure is the base's: that level is the base's database.
+Figures come from the recorded sign-off runs of route-10's partition and top, of eco-1j and of eco-2f (runs/route-10.rst, runs/eco-1.rst, runs/eco-2.rst, runs/signoff.csv), and from the own checks run on them. The top's column is route-10's top with four route-10 partitions; ECO 1's is its partition, and the base top with it, which keeps the base top's figures; ECO 2's is its top with eco-1j's partition.
 
-| target | specification | base | ECO 1 | ECO 2 |
-|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS at every level | partition and top PASS | partition PASS (also with `--release`), top PASS | top PASS (release 1.0, eco-2b) |
-| clock, func mode, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | partition: setup +32.0 ps, hold +8.4 ps (FF); top: setup +5.3 ps, hold +5.2 ps (FF) | partition: setup +32.3 ps, hold +8.5 ps (FF); top: setup +5.3 ps, hold +5.2 ps (FF) | top: setup +5.4 ps, hold +0.1 ps (SS), +10.4 ps (FF) |
-| scan shift, shift mode | 100 MHz | partition: setup +5.29 ns; top: setup +1.88 ns; hold as in func | partition +5.28 ns; top +1.87 ns | top +1.83 ns |
-| sustained rate, factor-16 workload | at least 2.5 points a cycle | 2.687 (sign-off bench) | 2.687 | 2.687, with the round bit clear; the round-bit runs are in runs/eco-2.rst |
-| hit latency to the ordered queue | within 10 cycles | row written 9 cycles after acceptance; on `pa_` after 13 (bench, 0adaafe) | | |
-| cells per partition | about 22,000 | 26,665 at synthesis, 32,578 placed | 26,660 at synthesis, 32,620 placed | |
-| top's own cells | about 17,000 | 33,038 at synthesis, 46,752 placed | | 32,763 at synthesis, 46,799 placed |
-| placed cells, four partitions and the top | about 105,000 | 177,064 (see below) | 177,232 | 177,279 |
-| cells an ECO adds or moves | at most 250 per level | | 105 added, 0 moved | 124 added, 0 moved |
-| partition utilization | 46% | 46.4% routed | 46.4% | |
-| channels between partitions | at most 12 um | 10.0 um (own check `partitions`) | | |
-| SLVT share per level | at most 25% | partition 0.0%, top 0.2% (own check `slvt`) | partition 0.0%, top 0.2% | not run |
-| clock insertion | at most 595 ps | 451.3 to 520.6 ps (own check `flat-timing`) | up to 520.6 ps | up to 521.3 ps |
-| skew across levels, within a partition | 100 ps, 80 ps | 69.5 ps across levels; 44.1 ps in each partition | 69.2 ps; 43.6 ps | 70.7 ps; 43.4 ps |
-| port registers, clock-pin slew | within 50 ps of their mean; 60 ps at TT | top 16.2 ps at SS, 13.5 at TT, 13.1 at FF; 51.4 ps at most, 0 of 8,184 pins over | | top 15.7 ps at SS; 53.7 ps at most |
-| static IR drop per rail | 3% (1.0% partition, 2.0% top) | partition 0.68% VDD, 0.63% VSS; top 1.39% VDD, 1.23% VSS; sum 2.07% and 1.87% (own check `ir-sum`) | sum 2.07% and 1.87% | sum 2.07% and 1.87% |
-| power, workload activity | | partition 42.1 mW (typical), top 229.8 mW with its four partitions | partition 42.1 mW, top 229.8 mW | top 229.8 mW |
-| flat timing across both levels | setup and hold in both modes at SS, TT and FF | setup +1.5 ps at SS, hold +5.8 ps at FF (func) | setup +3.2 ps at SS, hold +8.3 ps at SS, +6.0 ps at FF | setup +3.8 ps at SS, hold +0.6 ps at SS, +7.3 ps at FF |
-| scan shift through every chain, layout delays | shifts at SS and FF | 16 chains at the top and 4 in the partition, 64 bits through each at both corners | same | same |
-| DRC, routing | clean | 0 router violations and 0 DRC at both levels; the top's deck drew 230 of the die's 1,150 windows | 0 and 0 | 0 and 0 |
+| target | specification | partition (route-10) | top (route-10) | ECO 1 (eco-1j) | ECO 2 (eco-2f) |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS at every level | PASS, recorded and with `--release` | PASS, recorded and with `--release` | PASS, recorded and with `--release`; the top with it PASS | OPEN: `eco_nets_rerouted` 651 against 616 |
+| clock, func mode, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | setup +40.9 ps, hold +8.8 ps (FF) | setup +6.7 ps, hold +5.6 ps (FF), +19.1 ps (SS) | setup +44.8 ps, hold +8.4 ps (FF) | setup +8.2 ps, hold +6.1 ps (FF), +20.9 ps (SS) |
+| scan shift, shift mode | 100 MHz | setup +5.31 ns | setup +1.99 ns | setup +5.30 ns | |
+| sustained rate, factor-16 workload | at least 2.5 points a cycle | 2.687 (sign-off bench) | 2.687 | 2.687 | |
+| rows held by `pa_ready` | one a cycle | | 100 rows in 100 cycles (bench run `backlog`) | | |
+| hit latency to the ordered queue | within 10 cycles | | row written 9 cycles after acceptance (bench, at 0adaafe) | | |
+| cells | about 22,000 per partition, 17,000 at the top, 105,000 in all | 26,665 at synthesis, 32,485 placed | 32,949 at synthesis, 46,655 placed; 127,952 over all levels | 26,660 at synthesis | |
+| cells an ECO adds or moves | at most 250 per level | | | 105 added, 0 moved (63 removed, 1 resized) | 125 added, 0 moved (79 removed) |
+| partition utilization, channels | 46%, at most 12 um | 46% | 10.0 um (own check `partitions`) | | |
+| SLVT share per level | at most 25% | 0.0% (4 cells) | 0.5% (218 cells) | | passes (own check `slvt`) |
+| clock insertion, skew | 595 ps; 100 ps across levels, 80 ps in a partition | 41.1 ps in each partition | 538.0 ps at most, 68.5 ps across levels (own check `flat-timing`) | | 538.1 ps, 69.1 ps across levels, 41.7 ps in each partition |
+| port registers, clock-pin slew | within 50 ps of their mean | 13.3 ps at SS | 23.5 ps at SS | | |
+| static IR drop per rail | 3% (1.0% partition, 2.0% top) | 0.68% VDD, 0.63% VSS | 1.33% VDD, 1.21% VSS; sum 2.00% and 1.84% (own check `ir-sum`) | 0.68%, 0.63% | 1.33%, 1.21%; sum 2.00% and 1.84% |
+| power, workload activity | | 42.1 mW | 229.9 mW with its four partitions | 42.1 mW | |
+| flat timing across both levels | setup and hold in both modes at SS, TT and FF | | setup +4.3 ps at SS, hold +7.4 ps at FF (func); passes in both modes | passes under the base top | setup -1.1 ps at SS (func); hold +7.0 ps at FF |
+| scan shift through every chain, layout delays | shifts at SS and FF | | 16 chains at the top and 4 in the partition | passes | passes |
+| DRC, routing | clean | 0 router violations, 0 DRC | 0 router violations, 0 DRC | 0 and 0 | 0 and 0 |
 
-Route-10, the base at the current sources, from its recorded sign-offs of this revision (runs/route-10.rst) and the own checks run on it:
+An empty cell of an ECO column means that the ECO leaves that level's figure as the base's, or that the figure was not read on that revision. Figures of paths that touch an SRAM are estimates: the kit's SRAM and register-file views are typical only, and sign-off derates them by 10%. The IR drop and power of the register files rest on the power figures of the specification, so they are estimates too.
 
-| target | specification | route-10 partition | route-10 top (with four route-10 partitions) |
-|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, recorded and with `--release` | PASS, recorded and with `--release` |
-| clock, func mode, SS | 1.0 GHz | setup +40.9 ps, hold +8.8 ps (FF) | setup +6.7 ps, hold +5.6 ps (FF), +19.1 ps (SS) |
-| scan shift | 100 MHz | setup +5.31 ns | setup +1.99 ns |
-| sustained rate, factor-16 workload | at least 2.5 points a cycle | 2.687 (sign-off bench) | 2.687 |
-| rows held by `pa_ready` | one a cycle | | 100 rows in 100 cycles (bench run `backlog`) |
-| cells | about 22,000 and 17,000 | 26,665 at synthesis, 32,485 placed | 32,949 at synthesis, 46,655 placed; 127,952 over all levels |
-| SLVT share | at most 25% | 0.0% (4 cells) | 0.5% (218 cells) |
-| clock insertion, skew | 595 ps; 100 ps across levels, 80 ps in a partition | 41.1 ps in each partition (flat) | 538.0 ps at most, 68.5 ps across levels (own check `flat-timing`) |
-| port registers | within 50 ps of their mean | 13.3 ps at SS | 23.5 ps at SS |
-| static IR drop | 3% (1.0% partition, 2.0% top) | 0.68% VDD, 0.63% VSS | 1.33% VDD, 1.21% VSS; sum 2.00% and 1.84% (own check `ir-sum`) |
-| power, workload activity | | 42.1 mW | 229.9 mW with its four partitions |
-| flat timing across both levels | setup and hold in both modes at SS, TT and FF | | setup +4.3 ps at SS, hold +7.4 ps at FF (func); passes in both modes |
-| DRC, routing | clean | 0 router violations, 0 DRC | 0 router violations, 0 DRC |
-
-Figures of paths that touch an SRAM are estimates: the kit's SRAM and register-file views are typical only, and sign-off derates them by 10%. The IR drop and power of the register files rest on the power figures of the specification, so they are estimates too.
-
-The plan's 105,000 cells were estimates before synthesis. Synthesis in ASAP7 gave 26,665 cells per partition, 19,137 of them in the per-slot reference counts (`u_refcount`), and 33,038 at the top, where the ordered queue's ready map (`u_order`, 9,853 cells placed on route-06) and the write-back registers of the 256-bit buses (`u_wb`, 7,562) are the largest. The layout then added repair, slew and hold buffers and the clock trees: 5,913 cells per partition and 13,714 at the top (route-08, where placement alone inserted 4,080 slew buffers on long nets to the partitions' pins and the tree stage 5,153 hold buffers). Sign-off counts 128,079 cells over all levels (`all_levels_cells`), which takes each partition at its synthesized size.
+The plan's 105,000 cells were estimates before synthesis. Synthesis in ASAP7 gave 26,665 cells per partition, 19,137 of them in the per-slot reference counts (`u_refcount`), and 32,949 at the top, where the ordered queue's ready map (`u_order`) and the write-back registers of the 256-bit buses (`u_wb`) are the largest. Layout then adds repair, slew and hold buffers and the clock trees. Sign-off counts 127,952 cells over all levels (`all_levels_cells`), which takes each partition at its synthesized size.
 
 ## Layout
 
@@ -94,22 +69,19 @@ make eco2-checks       # flat-timing, scan-shift, ir-sum and slvt on ECO 1's par
 make handoff           # the hand-off views of the base and the final revision (below)
 ```
 
-The ECOs keep the frozen design's sources as they are. Each one's RTL, document, model and bench changes are patches in `eco/`, which these targets apply to a copy; the layout side is a script on the routed database with a sign-off configuration of its own (`signoff/vrc_bank_eco1.toml`, `signoff/batna_vrc_eco1.toml`, `signoff/batna_vrc_eco2.toml`).
+The ECOs keep the frozen design's sources as they are. Each one's RTL, document, model and bench changes are patches in `eco/`, which these targets apply to a copy. The layout side is a script on the routed database with a sign-off configuration of its own (`signoff/vrc_bank_eco1.toml`, `signoff/batna_vrc_eco1.toml`, `signoff/batna_vrc_eco2.toml`). An ECO route lays out only the nets that the patch changed. It holds the scan-enable nets and the clock nets with a non-default rule as special nets with copies of their wires, because the router cannot read their wires back (runs/eco-route.rst). The router's own check then runs in a session of its own after each pass, and the nets beside a marker are routed again in the next pass.
 
-| revision | level | verdict | cells added + moved (limit 250) | setup SS, hold FF | record |
-|---|---|---|---|---|---|
-| ECO 1, release 1.0 | `vrc_bank` | SIGNOFF PASS (recorded at release 1.0) | 105 + 0, 63 removed, 1 resized | +34.1 ps, +8.6 ps | runs/eco-1.rst, eco-1d |
-| ECO 1, after release 1.0 | `vrc_bank` | SIGNOFF PASS (recorded; `--release` passes): 305 nets routed again against a goal of 329 | 105 + 0, 63 removed, 1 resized | +32.3 ps, +8.5 ps | runs/eco-1.rst, eco-1h |
-| ECO 1, current sources | `vrc_bank` on route-10 | SIGNOFF PASS (recorded; `--release` passes): 299 nets routed again against a goal of 329 | 105 + 0, 63 removed, 1 resized | +44.8 ps, +8.4 ps | runs/eco-1.rst, eco-1j |
-| ECO 1 | `batna_vrc` with ECO 1's partition | SIGNOFF PASS (recorded, with eco-1h's partition); flat-timing, scan-shift, ir-sum and slvt pass | 0 (the base top's database) | +5.3 ps, +5.2 ps | runs/eco-1.rst, runs/route-09.rst |
-| ECO 1, current sources | route-10's `batna_vrc` with eco-1j's partition | SIGNOFF PASS (recorded, 30 passed); flat-timing, scan-shift, ir-sum and slvt pass | 0 (the base top's database) | +6.7 ps, +5.6 ps | runs/eco-1.rst, runs/route-10.rst |
-| ECO 2 | `batna_vrc` on ECO 1's partition | SIGNOFF PASS (recorded); flat-timing, scan-shift and ir-sum pass | 124 + 0, 77 removed, 2 resized and 22 swapped in flavour | +5.4 ps, +0.1 ps (SS) | runs/eco-2.rst, eco-2b |
+| revision | level | verdict | cells added + moved (limit 250) | nets routed again (goal) | setup SS, hold FF | record |
+|---|---|---|---|---|---|---|
+| ECO 1 | `vrc_bank` on route-10 | SIGNOFF PASS (recorded; `--release` passes) | 105 + 0, 63 removed, 1 resized | 299 (329) | +44.8 ps, +8.4 ps | runs/eco-1.rst, eco-1j |
+| ECO 1 | route-10's `batna_vrc` with eco-1j's partition | SIGNOFF PASS (recorded); flat-timing, scan-shift, ir-sum and slvt pass | 0 (the base top's database) | | +6.7 ps, +5.6 ps | runs/eco-1.rst, runs/route-10.rst |
+| ECO 2 | `batna_vrc` on route-10, with eco-1j's partition | SIGNOFF OPEN (28 passed); scan-shift, slvt and ir-sum pass, flat-timing fails | 125 + 0, 79 removed | 651 (616) | +8.2 ps, +6.1 ps | runs/eco-2.rst, eco-2f |
 
-In the mutants check of the top with ECO 1's partition, and of ECO 2's top, mutants 14 and 107 survive (96.7% and 95%, above the bars, at the current RTL). Both hold bank 2's write-buffer head, and neither can change an output, because under the two write credits and the read turns the buffer never holds two writes (runs/eco-1.rst, review finding C2).
+In the mutants check of the top with ECO 1's partition, and of ECO 2's top, mutants 14 and 107 survive (96.7% and 95%, above the bars). Both hold bank 2's write-buffer head, and neither can change an output, because under the two write credits and the read turns the buffer never holds two writes (runs/eco-1.rst, review finding C2).
 
 The test command is `make ci`. It runs the hash unit test, `signoff run --only lock,design,bench,mutants,coverage` at both levels, `--only lock,design,bench` on the ECO revisions' patched copies (ECO 1's partition, the top with it, and ECO 2's top), the partition's flow through placement with its floorplan and scan check, and `signoff run --early` at both levels.
 
-`make signoff` builds both levels to GDS, then runs every sign-off step of the three revisions, up to four at a time. Each step writes its verdict to `build/signoff/steps/`, all of them go to `build/signoff/verdicts.txt`, and the target fails if any step did. The steps are ECO 1's layout and then its partition's sign-off; ECO 2's layout up to its detailed route, and then its final stage; the base partition's sign-off and then the base top's; the base top with ECO 1's partition; ECO 2's top; and the own checks of each revision once its top is signed off. The order keeps the runs within the machine's 47 GB. A top's sign-off takes about 20 GB in its first 20 minutes and about 9 GB after that, and ECO 2's detailed route of the top takes 24 GB at 8 threads (eco-2c and eco-2d; 27 GB at 12 threads when it routed every net). The base top's sign-off therefore runs beside ECO 1's layout and is past its first 20 minutes when ECO 2's layout, which synthesizes, proves and places first, reaches its detailed route; the other tops' sign-offs and the base's own checks wait until that route has ended. `SIGNOFF_RESUME=1` keeps the verdicts of a stopped run and runs only the steps that have none. The ECO layouts are file targets, so a stopped run restarts from the stage whose inputs changed. A whole run takes longer than one working session on this machine. Record signoff-02 is the run from a clean checkout that signs off release 1.0. Its base stages ran at commit 32ea8ab, and the checksum records of every base stage's inputs match the release's; the sign-off steps ran at 8ce25fa and, after a fix to ECO 2's sign-off recipe, at d89e59e with `SIGNOFF_RESUME=1`. The netlists, DEFs, databases, abstracts and timing views that were compared equal, byte for byte, those from which the recorded sign-offs were made (the SPEF files but for their date line; the GDS files were not compared), and every figure of its sign-off runs equals the recorded one but the simulation time. Its sign-off steps took 4.2 hours, after 5.3 hours to build both levels. Record signoff-01 is the earlier run from a clean checkout, at commit 1425f24, when the partition came out OPEN and the top FAIL.
+`make signoff` builds both levels to GDS, then runs every sign-off step of the three revisions, up to four at a time. Each step writes its verdict to `build/signoff/steps/`, all of them go to `build/signoff/verdicts.txt`, and the target fails if any step did. The steps are ECO 1's layout and then its partition's sign-off; ECO 2's layout up to its detailed route, and then its final stage; the base partition's sign-off and then the base top's; the base top with ECO 1's partition; ECO 2's top; and the own checks of each revision once its top is signed off. The order keeps the runs within the machine's 47 GB: a top's sign-off takes about 20 GB in its first 20 minutes and about 9 GB after that, and ECO 2's detailed route of the top about 21 GB at 8 threads. The base top's sign-off therefore runs beside ECO 1's layout, and the other tops' sign-offs and the base's own checks wait until ECO 2's route has ended. `SIGNOFF_RESUME=1` keeps the verdicts of a stopped run and runs only the steps that have none. The base stages and the ECO layouts restart from the stage whose inputs changed. Building both levels takes about five hours on this machine, and the sign-off steps about four more.
 
 ## Hand-off views
 
@@ -134,12 +106,10 @@ The SDC comes per corner because the budgets count from the mean clock arrival a
 
 ## Open
 
-- The flavour swaps of the final stage fix setup on the routed wires without moving one. They do not shorten the fetch data paths, whose multiplexers stand 300 um west of their registers; the repair stage's last route took 103 ps from them on route-08.
-- Global route of the top takes 45 minutes, most of it in overflow rounds that end by taking the double-spacing rule off three clock nets.
+- ECO 2 on route-10 (eco-2f) misses its goal of at most 616 nets routed again, with 651 by sign-off's count (451 nets of the base with other wires, 211 of them the patch's, and the new and removed nets). Flat timing of its top with eco-1j's partition misses setup at SS by 1.1 ps on one `pt_key` path into `u_ingress/entry_leader[2]` through the patch's gates. Both stand in `signoff/pending` (runs/eco-2.rst). The 20 worst paths that ECO 2 leaves alone were not compared with the base's.
+- Release 1.0's ECO 2 top (eco-2b) holds hold at SS by +0.1 ps, on a `pt_key` path through an input buffer that the final swaps made SLVT.
+- The hand-off views have been built for release 1.0's revisions only (34 views each, all 12 SDC checks of each passing), not from route-10 or the ECOs on it.
+- The flavour swaps of the final stage fix setup on the routed wires without moving one. They do not shorten the fetch data paths, whose multiplexers stand 300 um west of their registers.
 - The scan chains step between clock trees at the top, since they are stitched by place alone; the repair stage holds those steps at FF.
-- ECO 2's top holds setup by +5.4 ps and hold by +0.1 ps at SS. The hold path runs from a `pt_key` port through an input buffer that the final swaps made SLVT.
-- The router cannot keep a routed database's wires as they are (runs/eco-route.rst). Extraction in the routing session drops the router's 55,805 minimum-area patches, which gave the flow's repair stage over a million violations; it is why that stage routes every net again. Read back, the router stops on scan flops' SE pins that the first route reached along M2 (DRT-1231), even with no change: the smallest case is `detailed_route` on the partition's released `6_final.odb`. It also writes anew every clock net with a non-default rule, whose pin pieces the first route tapered. The ECO routes therefore hold those two kinds of net as special nets with copies of their wires. The router keeps no corner spacing to such copies, and its own check run in the routing session misses the markers beside them, so ECO 1's route checks each pass in a session of its own and routes the held nets that a marker names again (eco-1h, two passes; eco-1j, three). The flow's repair stage was not tried with this method on route-09.
-- ECO 2 on the signed-off route-10 top (eco-2f) is routed in four passes with no marker left beside a changed net. Its sign-off is OPEN: 28 checks pass, `frozen` included, and the goal of at most 616 rerouted nets is missed with 651. Of its own checks, scan-shift, slvt and ir-sum pass, and flat-timing misses setup at SS by 1.1 ps on one `pt_key` path into `u_ingress/entry_leader[2]` through the patch's gates. Both stand in `signoff/pending` (runs/eco-2.rst). Its fourth pass and the check before it were run with the make macro's commands after the stage had stopped at three passes. The 20 worst paths that ECO 2 leaves alone were not compared with the base's.
-- Mutants 14 and 107 of the ECO tops' draws survive, since the second entry of each bank's write buffer is never used (above). The base top's draw at the current RTL has no survivor, once the `reuse` run gained a miss right behind a hit in one set (commit c0e6716).
-- Record signoff-02 ran in a clone with no lock beside it, so its lock check was not applicable at any level. The lock is compared where the checkout has one, as in the runs recorded in `runs/signoff.csv`.
-- At commit e159233, `signoff run --release` gave SIGNOFF PASS on the base's partition (route-04, 29 checks passed) and top (route-09, 30 passed) and on ECO 1's partition (eco-1h, 30 passed). At the current sources it gives SIGNOFF PASS on route-10's partition (29 passed) and on ECO 1 on that partition (eco-1j, 30 passed). route-10's top gives SIGNOFF PASS with `--release` too (30 passed), and ECO 2 on it is not signed off.
+- The router cannot keep a routed database's wires as they are (runs/eco-route.rst), so the flow's repair stage routes every net again, and the ECO routes hold the scan-enable and rule-bearing clock nets as described above. The flow's repair stage was not tried with that method.
+- Mutants 14 and 107 of the ECO tops' draws survive, since the second entry of each bank's write buffer is never used (above).
